@@ -1,0 +1,331 @@
+Interface
+=========
+
+The reorder buffer has two hardened levels. ``rob_top`` is the block that chip
+integration instantiates. ``rob_slice`` is placed eight times inside it, and
+slice ``i`` serves every flow whose index has ``flow[2:0] = i``. All data ports
+are synchronous to ``clk`` except the ring ports, which are synchronous to
+``ring_clk``.
+
+Descriptor
+----------
+
+A descriptor has the same fields on every link. At the top the flow index is
+12 bits. At a slice it is the local 9 bits (``flow[11:3]``).
+
+========== ====== ============================================
+field      bits   meaning
+========== ====== ============================================
+flow       12 / 9 flow index
+psn        24     packet sequence number
+handle     20     receive buffer handle
+length     12     packet length in bytes
+========== ====== ============================================
+
+PSN arithmetic is modulo 2^24. The offset of a PSN is ``(psn - head) mod 2^24``
+where ``head`` is the next PSN that the flow expects.
+
+rob_top ports
+-------------
+
+Arrival link (north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== === ===== ==============================================
+port            dir width description
+=============== === ===== ==============================================
+arr_valid       in  1     descriptor offered
+arr_ready       out 1     registered; a transfer happens when both are high
+arr_flow        in  12
+arr_psn         in  24
+arr_handle      in  20
+arr_length      in  12
+=============== === ===== ==============================================
+
+``arr_ready`` is low during either phase of a core reset (the reset itself and
+the 128-cycle context sweep that follows it). Outside reset it is low only when
+the slice that the descriptor at the arrival port register is steered to has no
+input credit left.
+
+Release link (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== === ===== ==============================================
+port            dir width description
+=============== === ===== ==============================================
+rel_valid       out 1     registered
+rel_ready       in  1
+rel_flow        out 12
+rel_psn         out 24
+rel_handle      out 20
+rel_length      out 12
+rel_error       out 1     the stored copy had an uncorrectable ECC error
+=============== === ===== ==============================================
+
+Releases of one flow leave in strictly increasing PSN order (modulo 2^24), each
+PSN at most once. Releases of different flows may interleave in any order. The
+outputs are held stable while ``rel_valid`` is high and ``rel_ready`` is low.
+
+SACK port (north edge)
+~~~~~~~~~~~~~~~~~~~~~~
+
+=============== === ===== ==============================================
+port            dir width description
+=============== === ===== ==============================================
+sack_valid      out 1     rev A: always low
+sack_ready      in  1     rev A: not used
+sack_flow       out 12    rev A: low
+sack_head_psn   out 24    rev A: low
+sack_bitmap     out 16    rev A: low
+=============== === ===== ==============================================
+
+The SACK port carries selective-acknowledgement records in rev B. Bit ``i`` of
+``sack_bitmap`` is set when PSN ``sack_head_psn + i`` is held, so bit 0 is
+always clear. Rev A drives every SACK output low and ignores ``sack_ready``.
+
+AXI4 spill master (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the write channels exist. Signals that AXI4 lets a master leave out
+(ID, AWSIZE, AWBURST, AWLOCK, AWCACHE, AWPROT, AWQOS) are absent, so the
+interconnect applies their defaults: ID 0, full-width beats and INCR bursts.
+
+=============== === ===== ==============================================
+port            dir width description
+=============== === ===== ==============================================
+axi_awvalid     out 1
+axi_awready     in  1
+axi_awaddr      out 64    byte address, 32-byte aligned
+axi_awlen       out 8     beats minus one, at most 7
+axi_wvalid      out 1
+axi_wready      in  1
+axi_wdata       out 256   two spill records; the lower address in [127:0]
+axi_wstrb       out 32    all ones, or only the 16 bytes of one record
+axi_wlast       out 1
+axi_bvalid      in  1
+axi_bready      out 1
+axi_bresp       in  2     a response other than OKAY is counted, not retried
+=============== === ===== ==============================================
+
+The write data of a burst follows its address in order. At most 8 bursts wait
+for their response. The AXI4 interface is reset by ``rst_n``, so the fabric
+port that it connects to must share that reset.
+
+Ring (west edge)
+~~~~~~~~~~~~~~~~
+
+================== === ===== ===========================================
+port               dir width description
+================== === ===== ===========================================
+ring_in_valid      in  1     a ring word is present
+ring_in_write      in  1     1 write, 0 read
+ring_in_ack        in  1     driven 0 by the ring controller
+ring_in_hop        in  4     node number: 0 the top, 1 to 8 slices 0 to 7
+ring_in_addr       in  8     register address in the node
+ring_in_data       in  32    write data
+ring_out_valid     out 1
+ring_out_write     out 1
+ring_out_ack       out 1     1 when a node recognised the address
+ring_out_hop       out 4
+ring_out_addr      out 8
+ring_out_data      out 32    read data, or the value after a write
+================== === ===== ===========================================
+
+The ring accepts one word in every ``ring_clk`` cycle and has no flow control.
+Each node registers the word, acts on it when the incoming ``hop`` is 0, and
+passes it on with ``hop`` decremented modulo 16. A word therefore returns with
+``hop`` equal to the sent value minus 9 modulo 16. The word passes the top node,
+then slices 0 to 7 from west to east, and returns from slice 7 to the west end
+along the spine. A word that addresses no implemented register returns with
+``ack`` low and its data unchanged. Words inside the ring during a ring reset
+are dropped.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== === ===== ==============================================
+port            dir width description
+=============== === ===== ==============================================
+clk             in  1     core clock, 909 MHz
+rst_n           in  1     core reset, asynchronous assertion, active low
+ring_clk        in  1     ring clock, 250 MHz, asynchronous to clk
+ring_rst_n      in  1     ring reset, asynchronous assertion, active low
+scan_en         in  1     scan shift enable
+test_mode       in  1     held high during scan test
+scan_in         in  5     chains 0 to 3 on clk, chain 4 on ring_clk
+scan_out        out 5
+=============== === ===== ==============================================
+
+Each reset must be held low for at least 48 ns (12 ``ring_clk`` cycles). The
+derivation and the behaviour of each reset alone are given in the
+specification.
+
+rob_slice ports
+---------------
+
+The slice registers every data port inside its own boundary. Flow control
+towards the slice and out of it is by credits, so no ready signal crosses the
+strip.
+
+=============== === ===== ==============================================
+port            dir width description
+=============== === ===== ==============================================
+clk             in  1
+rst_n           in  1     synchronous to clk, active low
+ring_clk        in  1
+ring_rst_n      in  1     synchronous to ring_clk, active low
+scan_en         in  1
+test_mode       in  1
+scan_in         in  5     chains 0 to 3 on clk, chain 4 on ring_clk
+scan_out        out 5
+arr_valid       in  1     one descriptor, needs one input credit
+arr_flow        in  9
+arr_psn         in  24
+arr_handle      in  20
+arr_length      in  12
+arr_credit      out 1     one input credit returned
+rel_valid       out 1     one release, uses one release credit
+rel_flow        out 9
+rel_psn         out 24
+rel_handle      out 20
+rel_length      out 12
+rel_error       out 1
+rel_credit      in  1     one release credit returned
+spill_valid     out 1     one spill record, uses one spill credit
+spill_flow      out 9
+spill_psn       out 24
+spill_handle    out 20
+spill_length    out 12
+spill_reason    out 3
+spill_error     out 1
+spill_credit    in  1     one spill credit returned
+sack_valid      out 1     rev A: always low
+sack_flow       out 9     rev A: low
+sack_head_psn   out 24    rev A: low
+sack_bitmap     out 16    rev A: low
+sack_credit     in  1     rev A: not used
+ring_in_*       in        as at the top, from the west neighbour
+ring_out_*      out       as at the top, to the east neighbour
+=============== === ===== ==============================================
+
+Credits after reset: 8 input credits held by the top for each slice, 8 release
+credits and 4 spill credits held by each slice, and 4 SACK credits (rev B).
+
+Spill records
+-------------
+
+A spill record on the AXI4 link is 128 bits.
+
+========= ====== ===================================================
+bits      field  meaning
+========= ====== ===================================================
+[11:0]    flow
+[35:12]   psn
+[55:36]   handle
+[67:56]   length
+[70:68]   reason see the table below
+[71]      error  the stored copy had an uncorrectable ECC error
+[126:72]  0
+[127]     phase  inverted on each pass over the host ring
+========= ====== ===================================================
+
+The phase bit is bit ``SPILL_SIZE_LOG2`` of the producer index when the record
+is written, so the host sees new records without reading the producer.
+
+====== ================ ======================================================
+reason name             cause
+====== ================ ======================================================
+0      duplicate        offset 1 to 15 and the PSN is already held
+1      beyond_window    offset 16 to 2^23 - 1
+2      stale            offset 2^23 to 2^24 - 1, or not ahead of the head
+                        after an eviction that held nothing
+3      pool_dry         out of order, the flow has no segment and none is free
+4      timeout          held when the flow's segment timed out
+5      low_water        held when the flow's segment was evicted to refill the pool
+6      cleared          held when the flow was cleared by a ring command
+====== ================ ======================================================
+
+Spill ring in host memory
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Records are written to a ring of ``2^SPILL_SIZE_LOG2`` records of 16 bytes at
+``SPILL_BASE``. Record ``n`` (the producer index, counted from 0 when the ring
+is enabled) is written at ``SPILL_BASE + 16 * (n mod 2^SPILL_SIZE_LOG2)``. The
+producer and consumer indexes are 21 bits and run freely. The ring is full when
+the producer index minus the consumer index equals the ring size, and no record
+is written while it is full. A burst never crosses a 256-byte boundary, so it
+never wraps the ring. The packer starts a burst when 16 records wait, or when
+the oldest waiting record has waited ``FLUSH_CYCLES`` cycles.
+
+Registers
+---------
+
+Registers are 32 bits. Reads of unused bits return 0. Writes to read-only
+registers are ignored and acknowledged. Command registers act once for each
+write and read back 0.
+
+Slice node (hop 1 to 8)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+====== =============== ==== ======= ================================================
+addr   name            type reset   description
+====== =============== ==== ======= ================================================
+0x00   ID              RO   see     ``0x52420100`` in rev A, ``0x52420101`` in rev B
+0x01   TICK_CYCLES     RW   0x2000  [15:0] core cycles between timer ticks; 0 stops the wheel
+0x02   TIMEOUT_TICKS   RW   4       [3:0] ticks before an open segment expires; 0 acts as 1
+0x03   LOW_WATER       RW   4       [6:0] evict the oldest segment while fewer are free
+0x04   EVICT_WAIT      RW   16      [7:0] cycles an eviction waits for an empty input FIFO
+0x05   CLEAR_FLOW      CMD          [8:0] flow to clear; its head becomes CLEAR_PSN
+0x06   CLEAR_PSN       RW   0       [23:0] starting PSN for CLEAR_FLOW
+0x07   ECC_INJECT      CMD          [1:0] 1 flips one bit, 2 flips two bits of the
+                                    next descriptor written to a slot
+0x08   SNAPSHOT        CMD          copy every counter into its register
+0x09   STATUS          RO           [0] configuration transfer busy, [1] snapshot
+                                    busy, [2] core in reset
+0x10   ARRIVALS        RO   0       descriptors accepted
+0x11   RELEASES        RO   0       descriptors released
+0x12   SPILL_DUPLICATE RO   0       spills by reason, 0x12 to 0x18 in reason order
+0x13   SPILL_BEYOND    RO   0
+0x14   SPILL_STALE     RO   0
+0x15   SPILL_POOL_DRY  RO   0
+0x16   SPILL_TIMEOUT   RO   0
+0x17   SPILL_LOW_WATER RO   0
+0x18   SPILL_CLEARED   RO   0
+0x19   EVICTIONS       RO   0       segments evicted
+0x1A   ECC_CORRECTED   RO   0       single-bit errors corrected
+0x1B   ECC_FATAL       RO   0       uncorrectable errors
+0x1C   FREE_SEGMENTS   RO           [6:0] free segments at the snapshot
+====== =============== ==== ======= ================================================
+
+Counters count in the core domain and wrap at 2^32. The ring reads the value
+copied by the last SNAPSHOT. A core reset clears the counters. A ring reset
+clears the copies.
+
+Top node (hop 0)
+~~~~~~~~~~~~~~~~
+
+====== =============== ==== ======= ================================================
+addr   name            type reset   description
+====== =============== ==== ======= ================================================
+0x00   ID              RO   see     ``0x52420200`` in rev A, ``0x52420201`` in rev B
+0x01   SPILL_BASE_LO   RW   0       [31:8] of the ring base; [7:0] read 0
+0x02   SPILL_BASE_HI   RW   0       [63:32] of the ring base
+0x03   SPILL_SIZE_LOG2 RW   4       [4:0] ring size, 4 to 20; other values act as the
+                                    nearest of these
+0x04   SPILL_CONSUMER  RW   0       [20:0] consumer index, written by the host
+0x05   SPILL_ENABLE    RW   0       [0] writing 1 loads base and size and clears both
+                                    indexes; either reset clears it
+0x06   FLUSH_CYCLES    RW   64      [7:0] longest wait of a record before a burst
+0x07   SNAPSHOT        CMD          copy every counter into its register
+0x08   STATUS          RO           [0] configuration transfer busy, [1] snapshot
+                                    busy, [2] spill ring enabled in the core,
+                                    [3] bursts outstanding
+0x10   SPILL_PRODUCER  RO   0       [20:0] producer index
+0x11   RECORDS         RO   0       spill records written
+0x12   BURSTS          RO   0       bursts completed
+0x13   WRITE_ERRORS    RO   0       responses other than OKAY
+0x14   RELEASES        RO   0       descriptors sent on the release link
+====== =============== ==== ======= ================================================
+
+While SPILL_ENABLE is 0, bursts already issued complete and new spill records
+wait in the slices, so spills back up into the arrival link if they go on.
