@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked only from the requirements and the plan. Each fault below was shown
+with a concrete failing case. Rows R1 to R12 come from that review. R13 was
+found while working the fix of R1 through. Rows S1 to S5 come from a second
+review of the plan after those fixes. Every fix is now part of the
+specification.
+
+Bench runs are those of the top-level testbench, model runs those of the
+protocol models. A run marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - Head 100 with 101 to 103 and 105 held. PSN 100 moves the head to 104.
+       PSN 119 arrives next and its write reaches the slot of 103 before the
+       release read of 103, so 103 is lost and 119 leaves twice. A segment
+       freed by an eviction while its reads are still queued fails the same
+       way.
+     - serious
+     - Slot writes wait until every read of an older job has issued, reads
+       forward from older buffered writes, and a detached segment is freed
+       only when all reads up to its detaching job have issued (Job order).
+     - bench reorder (slot reuse with ``rel_ready`` low, job order with
+       blockers), model rob_pipeline (planned)
+   * - R2
+     - Flow 5 allocates segment 9 in S4. Two other flows follow. The next
+       arrival of flow 5 reads the context before the write lands and is
+       bypassed only from S4 and one pending write, so it allocates segment 10
+       and segment 9 is lost.
+     - serious
+     - S3 compares with S4 and the three results behind it and takes the
+       newest, which covers every result that the context read cannot see.
+     - bench reorder (same-flow gaps of 1 to 5 cycles), model rob_pipeline
+       (planned)
+   * - R3
+     - An eviction that entered at S4 had read no context, so it knew neither
+       the head nor the PSN order of the held slots.
+     - serious
+     - Evictions enter S1 as commands for their flow, read the context like
+       an arrival and are ordered with the arrivals around them.
+     - bench reorder (eviction meeting an arrival of its flow at every
+       distance), model rob_messages, model rob_pipeline (planned)
+   * - R4
+     - Head 0, PSNs 1 to 15 held, 16 to 40 spilled as beyond window. PSN 0
+       releases up to 15, the head stops at 16, which has already left, and
+       every later PSN is spilled until the PSN space wraps.
+     - serious
+     - A beyond-window arrival on a flow without a segment takes an empty
+       segment marked stuck, so the wheel ages the flow. Its eviction restarts
+       the flow from the kept head.
+     - bench reorder (lost PSN, beyond-window burst recovered within one
+       timeout), bench timeout (stuck segment)
+   * - R5
+     - After an even number of configuration writes, a core reset alone leaves
+       the toggles equal, so the core runs on defaults while the ring reads
+       programmed values. A ring reset alone can fake a toggle edge.
+     - serious
+     - Each handshake end keeps a synchronised copy of the far reset and
+       re-aligns its reference toggle during and at the end of either reset.
+       The ring node sends its whole configuration after either reset.
+     - bench reset_config and reset_snapshot (each reset alone and both, at
+       48 ns, in every cycle of a transfer), bench core_reset, bench
+       ring_reset
+   * - R6
+     - A core reset in mid-burst drops ``WVALID`` with beats still owed, and
+       late B responses are counted against new bursts.
+     - serious
+     - The core reset is also the AXI4 interface's reset, shared by the
+       fabric port, and the master's handshake outputs fall with the
+       assertion. The integration notes state the rule.
+     - bench core_reset (reset in the AW, W and B phases, slave reset with
+       the block)
+   * - R7
+     - The locked cell ceilings (46,000 and 32,000) let the size pass at
+       three times the estimate.
+     - serious
+     - None. The ceiling guards against a runaway synthesis, since settings
+       alone move the count by half. The planned size is held by choosing
+       ``SEGMENTS`` at trial synthesis and by the slice's 51% utilisation,
+       which the project's own script measures.
+     - trial synthesis count against 23,000 and 16,000 (planned)
+   * - R8
+     - Every net along the strip stays in the spine, since M7 runs across it.
+       At the cut beside the stem rev B needs about 482 nets against about
+       414 usable M4 and M6 tracks of a 16 um spine.
+     - serious
+     - Spill streams are merged in each half, and the spine height is set
+       from a written count of rev B's nets at 70% of the M4 and M6 tracks.
+       The busiest cut (between slices 2 and 3) carries 627 nets, so the spine
+       is 25 um (637 usable tracks).
+     - track count in the specification (Floorplan), global-route overflow
+       at the top (planned)
+   * - R9
+     - In rev B up to 15 of 16 arrivals are out of order, each with a SACK
+       record, and a tick adds 512 records. With ``TICK_CYCLES`` at 1,024 the
+       SACK port is oversubscribed.
+     - minor
+     - Arrival records go first and tick records use the free cycles.
+       ``TICK_CYCLES`` is at least 8,192 at 64 segments.
+     - rev B workload at that bound keeps the arrival goal (planned)
+   * - R10
+     - An out-of-order arrival that finds the pool empty at S4 had no rule,
+       and could wait for a free that itself needs S4.
+     - minor
+     - It is spilled (``pool_dry``). The wheel evicts the oldest segment while
+       free segments are below ``LOW_WATER``.
+     - bench reorder (pool dry), bench timeout (low water)
+   * - R11
+     - A flow index given to a new connection with a distant PSN is spilled as
+       stale or beyond window for ever.
+     - minor
+     - A ring command (``CLEAR_FLOW``) sets one flow's head.
+     - bench reorder (clear)
+   * - R12
+     - The kit's ``fakeregfile_128x64`` model has other ports than its LEF, and
+       the ``fakeram`` models OR each write into the old word.
+     - minor
+     - The project writes its own model of each macro.
+     - every bench run (segment and slot reuse), sign-off macros check
+   * - R13
+     - A slot is held, released, held again and released again before the
+       first release read issues. The second release marks the slot busy
+       again, the first read clears the mark, and the third write overtakes
+       the second read. A busy bit per slot cannot tell the visits apart.
+     - serious
+     - Busy bits are replaced by sequence numbers on every job: a write waits
+       for the reads of all older jobs (Job order).
+     - bench reorder (job order with blockers), model rob_pipeline (planned)
+   * - S1
+     - A segment evicted with nothing held cleared the flow's head, so a late
+       packet behind the old head was taken as in order and rewound the flow.
+     - serious
+     - The eviction keeps the head, or moves it past the highest held PSN.
+       After an eviction that held nothing the flow restarts only on a PSN
+       ahead of the kept head, and anything behind it is stale. Empty stuck
+       segments get their own restart rule.
+     - bench reorder (late PSNs after an eviction), bench timeout
+   * - S2
+     - Clearing a flow lost its held descriptors and gave no way to set the
+       new connection's first PSN.
+     - serious
+     - ``CLEAR_FLOW`` is an S1 command that spills the held descriptors with
+       reason ``cleared`` and writes ``CLEAR_PSN`` as an initialised head.
+     - bench reorder (clear with a segment held, clear of a distant
+       connection)
+   * - S3
+     - A reset of either domain alone left the spill ring's indexes out of
+       step with the host, so records were written over unread ones or at the
+       wrong place.
+     - serious
+     - Either reset clears ``SPILL_ENABLE``. Enabling loads base and size and
+       zeroes both indexes.
+     - bench spill_ring, bench core_reset, bench ring_reset
+   * - S4
+     - A segment in steady use was never freed, because its bitmap never
+       emptied for long, and a healthy flow with constant small reordering
+       timed out.
+     - serious
+     - The segment's age restarts at every head advance. A head advance that
+       empties the bitmap detaches the segment, which returns to the pool once
+       older reads have issued.
+     - bench reorder (swapped pairs for longer than the timeout), bench
+       workload, bench timeout (age restart)
+   * - S5
+     - The top's IR-drop analysis had no load for the hardened slices, so it
+       would pass with most of the current missing.
+     - serious
+     - The top's sign-off takes each slice's power from that slice's own
+       sign-off run, which is the tool's default for a hardened block. The
+       slice's power table gives its SRAM powers.
+     - pending: top IR run

@@ -1,0 +1,1016 @@
+Reorder buffer specification
+============================
+
+The reorder buffer puts the descriptors of sprayed packets back in order for
+an 800 Gb/s NIC. The transport receive pipeline hands it one descriptor per
+cycle. The block returns them to the host delivery engine in packet sequence
+number (PSN) order for each flow, and writes what it cannot deliver in order,
+in time, to a ring in host memory over AXI4. It is built in ASAP7 at 909 MHz as
+eight identical hardened slices (``rob_slice``) and a top (``rob_top``) that
+steers arrivals by ``flow[2:0]``, merges releases and spills, and carries the
+register ring.
+
+Ports and registers are defined in the interface specification. This document
+gives the behaviour behind them, the units, the pipeline, the clocks and
+resets, the floorplan and the budgets. Every figure below is either read from
+the ASAP7 platform files or derived here.
+
+Normal operation
+----------------
+
+A descriptor enters the top's arrival port register at the north pins. The top
+sends it down the stem and along the spine to slice ``flow[2:0]``, spending one
+of the eight input credits that it holds for that slice. The slice reads the
+flow's context (head PSN, segment pointer, state bits), classifies the PSN
+against the head and acts in one cycle:
+
+* The expected PSN is released at once, together with every PSN that was
+  already held behind it, and the head moves past the run.
+* A PSN up to 15 ahead of the head is written to a slot of the flow's reorder
+  segment and its received bit is set. The flow gets a segment from the pool on
+  its first out-of-order arrival.
+* Anything else (duplicates, PSNs too far ahead, PSNs behind the head) is
+  spilled: it leaves at once as a spill record with a reason code.
+
+Releases leave each slice in order for each flow and are merged by the top onto
+the release link. Spill records are merged by the top, packed two to a 256-bit
+beat and written to the host's spill ring. A timer wheel ages every open
+segment. When a segment times out, or when the pool runs low, its held
+descriptors are spilled in PSN order and the flow moves on past them, so a lost
+packet never stalls a flow for longer than the timeout.
+
+Every accepted descriptor leaves exactly once, either on the release link or in
+a spill record.
+
+Descriptor and classification
+-----------------------------
+
+A descriptor is flow 12 bits, PSN 24, handle 20 and length 12 (68 bits). A
+slice sees the local flow ``flow[11:3]`` and keeps 512 flow contexts. The
+offset of an arrival is ``(psn - head) mod 2^24``.
+
+The context word is 64 bits: ``head_psn[23:0]``, ``seg_valid``,
+``seg_ptr[SEG_BITS-1:0]``, ``init`` and ``restart``, with unused bits written
+0. The timer buckets live in the segment pool flops, not in the context. The
+context sweep after a core reset writes all zeros, so every flow starts with
+``init = 0`` and ``restart = 0``.
+
+Classification at S4 is the external behaviour of the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - context
+     - offset
+     - class
+     - action
+   * - ``init = 1``
+     - 0
+     - in order
+     - Release it and the run of held PSNs behind it. The head moves past the
+       run.
+   * -
+     - 1 to 15, bit clear
+     - out of order
+     - Hold it in its slot and set the received bit. A flow without a segment
+       is given one. If none is free, the arrival is spilled (``pool_dry``).
+   * -
+     - 1 to 15, bit set
+     - duplicate
+     - Spill (``duplicate``).
+   * -
+     - 16 to 2^23 - 1
+     - beyond window
+     - Spill (``beyond_window``). A flow without a segment is given an empty
+       one, marked stuck, if one is free.
+   * -
+     - 2^23 to 2^24 - 1
+     - stale
+     - Spill (``stale``).
+   * - ``init = 0``, ``restart = 0`` (after the sweep)
+     - any
+     - in order
+     - Release it. ``head := psn + 1``, ``init := 1``.
+   * - ``init = 0``, ``restart = 1`` (after an eviction that held nothing)
+     - 0 to 2^23 - 1
+     - in order (restart)
+     - Release it. ``head := psn + 1``, ``init := 1``, ``restart := 0``.
+   * -
+     - 2^23 to 2^24 - 1
+     - stale
+     - Spill (``stale``).
+
+Further rules of the same step:
+
+* On every head advance of a flow that has a segment, the segment's age
+  restarts: its expiry bucket becomes the current bucket plus
+  ``TIMEOUT_TICKS``.
+* If a head advance leaves the segment's received bitmap empty, the segment is
+  detached at S4 (``seg_valid := 0``). It goes back to the pool once every
+  older read has issued (see Job order).
+* A fresh segment's age starts at its allocation.
+* The received bitmap is slot-indexed: bit ``s`` is set while the PSN with
+  ``psn[3:0] = s`` is held.
+* A stuck segment that later fills and is emptied by a head advance is
+  detached like any other.
+
+The stuck segment exists so that a flow whose next PSN was lost, and whose
+later PSNs all fall beyond the window, is still aged by the wheel and restarted
+by its eviction.
+
+Eviction and clear
+~~~~~~~~~~~~~~~~~~
+
+An eviction (timeout or low water) is a command that enters S1 for the owner
+flow and reads the context exactly like an arrival, bypass included. This
+orders it with the arrivals around it. At S4 it acts on the segment that it
+was issued for:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - segment at S4
+     - spilled
+     - context afterwards
+   * - holds descriptors
+     - the held descriptors in PSN order, reason ``timeout`` or ``low_water``
+     - ``head := highest held PSN + 1``, ``init`` stays 1
+   * - empty and stuck
+     - nothing
+     - ``init := 0``, ``restart := 1``, head kept
+   * - empty, not stuck
+     - nothing
+     - unchanged
+   * - the flow no longer points at this segment
+     - nothing
+     - unchanged, and the command does nothing else
+
+In the first three cases the segment is detached at S4 and returns to the pool
+once older reads have issued. Keeping the head after an eviction that held
+nothing is what stops a late packet from rewinding the flow: a PSN behind the
+kept head is still spilled as stale.
+
+``CLEAR_FLOW`` (flow ``f``, start PSN ``CLEAR_PSN``) is an S1 command for flow
+``f`` as well. At S4 its held descriptors are spilled in PSN order with reason
+``cleared``, its segment is detached, and the context becomes
+``head := CLEAR_PSN``, ``init := 1``, ``restart := 0`` with no segment. It is
+used when a flow index is given to a new connection.
+
+An eviction or clear command takes S1 when the input FIFO is empty, or after it
+has waited ``EVICT_WAIT`` cycles. In the second case the arrival at the FIFO
+head stays where it is and its credit comes back later.
+
+Slice units
+-----------
+
+The slice ports are listed in the interface specification, section "rob_slice
+ports". Its sizing parameter is ``SEGMENTS`` (64, with 48 to 96 allowed after
+trial synthesis). ``SEG_BITS = $clog2(SEGMENTS)``, and every size below that
+depends on it is written in terms of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - contents
+   * - input FIFO
+     - 8 entries, one for each input credit. A credit goes back as an
+       ``arr_credit`` pulse when an entry leaves for S1.
+   * - command queue
+     - evictions from the wheel and clears from the ring node, waiting for S1
+   * - context table
+     - 512 x 64 bits in four ``fakeregfile_128x64``, bank ``flow[1:0]`` of
+       the local flow (``flow[4:3]`` of the global one), word ``flow[8:2]``
+   * - segment pool
+     - per segment in flops: received bitmap (16), owner flow (9), expiry
+       bucket (4), attached and stuck bits, and a free list with a registered head
+   * - descriptor store
+     - ``SEGMENTS x 16`` slots in four ``fakeram_256x64`` banks, bank
+       ``psn[1:0]``, word ``{segment, psn[3:2]}``, SEC-DED protected
+   * - bank scheduler
+     - per bank: a write buffer of 8 entries, read requests from the release
+       and spill engines, forwarding from buffered writes
+   * - timer wheel
+     - 16 buckets, tick counter, expiry and low-water selection
+   * - release engine
+     - emits one descriptor per cycle from release jobs
+   * - spill engine
+     - emits one spill record per cycle from spill jobs
+   * - ring node
+     - configuration, commands and counter snapshots on ``ring_clk``, with
+       handshakes into ``clk``
+
+The slice is split into a front end (input FIFO to S4, pool, wheel) and a back
+end (S5 to S7, banks, engines). They meet at the job bus described under Job
+order.
+
+Context table and bypass
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The context is read in S2 and written at the end of S4. A following arrival of
+the same flow samples the context read address three edges before that write
+lands, so S3 compares its flow with the result in S4 and the three results
+behind it, and takes the newest match. The loop at S4 (classify, head advance,
+allocate, detach) closes in one cycle, and allocation takes the registered
+free-list head so that no search sits in that cycle. The bypass also carries
+the segment's bitmap, so a same-flow arrival one cycle behind sees the bit set
+by the arrival ahead of it.
+
+Segment pool
+~~~~~~~~~~~~
+
+A segment is attached to one flow at a time. It is allocated from the free
+list at S4 and pushed back on the free list when the back end reports it
+drained (``seg_free_valid``, at most one per cycle). The pool reports the
+number of free segments to the ring node and to the low-water check.
+
+Descriptor store and SEC-DED
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot word is ``{1'b0, check[6:0], length[11:0], handle[19:0], psn[23:0]}``.
+The check bits are a Hamming code over the 56 data bits with an overall parity
+bit, a SEC-DED (63,56) code. Bit 63 is written 0. At 64 segments each bank is
+exactly one 256-word macro, since ``64 x 16 / 4 = 256``. Above 64 segments
+each bank takes two macros.
+
+The decoder sits in S7. A single-bit error is corrected and counted
+(``ECC_CORRECTED``). A double-bit error is counted (``ECC_FATAL``) and the
+descriptor leaves with ``rel_error`` or ``spill_error`` set. Its flow and PSN
+are always the ones the engine asked for, never the stored copy, so an
+uncorrectable error cannot reorder or misdirect the stream.
+
+``ECC_INJECT`` arms the next held descriptor written to a slot. Mode 1 flips
+stored bit 0 after encoding, and mode 2 flips bits 0 and 1. Both bits belong to
+the stored PSN, so the released descriptor is complete in either case.
+
+Every slot is written before it is read, because a slot is read only for a
+PSN whose received bit was set by its own write. The banks therefore need no
+clearing after reset.
+
+Job order
+~~~~~~~~~
+
+Every S4 result that touches slots is a job with a sequence number, assigned
+in S4 order. The front end registers one job per cycle at most on the job bus:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - field
+     - meaning
+   * - ``job_kind[1:0]``
+     - 0 release, 1 hold (slot write), 2 spill_one, 3 spill_segment
+   * - ``job_flow[8:0]``
+     - local flow
+   * - ``job_psn[23:0]``
+     - release: the carried descriptor's PSN. Hold and spill_one: the
+       descriptor's PSN. spill_segment: the head before the eviction, so the
+       held PSNs are head + 1 to head + 15.
+   * - ``job_handle``, ``job_length``
+     - the carried, held or spilled descriptor (unused for spill_segment)
+   * - ``job_segment``
+     - the flow's segment
+   * - ``job_run[3:0]``
+     - release: held PSNs after ``job_psn`` to read (0 to 15)
+   * - ``job_mask[15:0]``
+     - spill_segment: slot-indexed map of the held slots
+   * - ``job_reason[2:0]``
+     - spill reason code of the interface specification
+   * - ``job_inject[1:0]``
+     - hold: ECC injection for this write
+   * - ``job_detach``
+     - the segment is detached after this job
+
+The back end answers with ``job_accept_ok`` (registered) and
+``seg_free_valid`` with ``seg_free_id``.
+
+The ordering rules are:
+
+* A slot write waits in its bank's write buffer until every release or spill
+  read that belongs to an older job has issued.
+* Reads never wait for writes. A read forwards data from an older write to the
+  same word that is still in a write buffer.
+* A detached segment goes back to the free list only when every read of every
+  job up to and including the job that detached it has issued.
+* Arrivals are withheld at S1 (their credits are held back) while the back end
+  cannot take 4 more jobs and 4 more writes in every bank. That covers the
+  arrivals already between S1 and the job bus.
+
+These rules replace the plan's busy bit per slot. A single busy bit fails when
+a slot is visited three times before its first release read issues (held,
+released, held again, released again). The second release sets the bit again,
+the first read clears it, and the third write then overtakes the second read.
+Sequence numbers have no such aliasing. The pool may still keep a busy mask per
+segment for observation, but correctness rests on the rule above.
+
+A release job emits the carried descriptor first and then reads its run in PSN
+order (``job_psn + 1`` to ``job_psn + job_run``). A spill_segment job reads the
+slots in ``job_mask`` in PSN order from head + 1 and emits each with its
+reason. A spill_one job emits the descriptor that it carries, with no read.
+
+Bank scheduler
+~~~~~~~~~~~~~~
+
+Each bank is single-ported and takes one access per cycle. Reads go first,
+because a waiting read may hold back older-job writes but never the reverse.
+A write issues from its buffer as soon as the job rule allows it and its bank
+has no read that cycle.
+
+Each descriptor is written at most once and read at most once. At one arrival
+per cycle that is at most two accesses per cycle, spread over four banks by
+``psn[1:0]``, so the average bank load is 50%. In the worst case every write
+falls into one bank, which then needs 1.25 accesses per cycle (every write plus
+a quarter of the reads). Its buffer then fills by a quarter of an entry per
+cycle, and the four entries above the withholding threshold last 16 cycles
+before arrivals are withheld.
+
+Timer wheel and low water
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wheel has 16 buckets. The current bucket advances every ``TICK_CYCLES``
+core cycles (0 stops it). On a tick, every attached segment whose expiry bucket
+equals the new current bucket is queued for eviction with reason ``timeout``.
+A segment therefore expires between ``TIMEOUT_TICKS - 1`` and
+``TIMEOUT_TICKS`` tick periods after its last age restart. ``TIMEOUT_TICKS`` 0
+acts as 1.
+
+While fewer than ``LOW_WATER`` segments are free and no low-water eviction is
+already in flight, the oldest attached segment is evicted with reason
+``low_water``. The oldest is the one whose expiry bucket comes first after the
+current bucket. Among segments of one bucket the choice is free.
+
+Release and spill engines
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engines take jobs in sequence order. Each emits at most one descriptor
+per cycle into its output register, and only while it holds a credit:
+8 release credits and 4 spill credits, held by the slice and full after reset.
+The top returns one credit for every entry it pops from its buffers.
+
+Ring node
+~~~~~~~~~
+
+The slice node holds the registers of the interface specification, section
+"Slice node (hop 1 to 8)". The configuration lives in the ring domain. A
+change is sent to the core as a whole image: the image is held stable, a
+request toggle is synchronised into ``clk``, the core loads the image and
+returns an acknowledge toggle. The core defaults equal the register reset values.
+
+Commands (``CLEAR_FLOW``, ``ECC_INJECT``) travel in the image and reach the
+core as one-cycle pulses. A command written while an earlier one has not been
+sent yet replaces it, so software writes the next command only after
+``STATUS[0]`` reads 0. A ``SNAPSHOT`` sends a request toggle the other way. The
+core copies every counter into a holding register and acknowledges, and the
+ring side copies the holding register.
+
+Each end keeps a synchronised copy of the far end's reset. While either reset
+is asserted, and as it ends, each end copies the far toggle into its own
+reference and acts on nothing. After either reset ends, the node sends its
+whole configuration again. That first transfer loads the configuration and
+re-aligns the command toggles but executes no command. A snapshot that meets a
+reset of either end is dropped: ``STATUS[1]`` returns to 0 and the copies keep
+their values.
+
+Nodes are addressed by hop count, so the slices need no identity straps.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - contents
+   * - arrival port
+     - port register at the north pins, eight input-credit counters, registered
+       ``arr_ready``
+   * - arrival fan-out
+     - a buffered bus down the stem and along the spine: the 65 descriptor bits
+       with the local flow, one valid for each slice, and the credit returns
+   * - release merge
+     - one fair merge in each half (8-entry buffer per slice, round robin),
+       then the root at the centre and the release port register
+   * - spill merge and packer
+     - one fair merge in each half (4-entry buffer per slice), then the packer
+       at the centre
+   * - AXI4 master
+     - AW, W and B channels, spill ring addressing, at most 8 bursts
+       outstanding
+   * - ring head and return
+     - the top node (hop 0) at the centre, and a two-stage return path from
+       slice 7 to the west pins
+   * - reset synchronisers
+     - one per clock, then three pipeline stages to every slice and to the
+       top's own logic
+   * - SACK merge
+     - rev B only (see Revisions), rev A drives every SACK output low
+
+Arrival port and credits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top holds up to 8 input credits for each slice. Its counters reset to 0,
+and each slice returns its 8 initial credits as 8 ``arr_credit`` pulses after
+its context sweep. An accepted descriptor leaves the port register at once if
+its slice has a credit. Otherwise it waits there and ``arr_ready`` is low until
+the credit comes back. The top raises ``arr_ready`` after a core reset only
+when every slice has returned credits.
+
+The credit loop runs from the dispatch register through the slice's port
+register, its count of credits owed, its ``arr_credit`` register, the top's
+credit return register and the credit counter back to the dispatch decision:
+six ``clk`` cycles. Eight credits keep one slice at full rate with two to
+spare. If placement needs the spare latency cycle for a fan-out register, and
+the credit return gets a matching register, the loop grows to eight and still
+fits.
+
+Release merge
+~~~~~~~~~~~~~
+
+Each half merges its four slices round robin from per-slice buffers of 8
+entries, one for each release credit, and adds the two slice bits to the flow.
+The root merges the two halves round robin and adds the half bit. With every
+slice busy, each slice gets at least one eighth of the release link. Both
+levels are registered with skid buffers, and ``rel_ready`` goes only to the
+root.
+
+Spill merge, packer and AXI4 master
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each half merges its slices' spill records round robin from buffers of 4
+entries. The packer at the centre takes up to one record from each half per
+cycle, gives each record its producer index and builds 128-bit records as laid
+out in the interface specification, two to a 256-bit beat. It starts a burst
+when 16 records wait or when the oldest has waited ``FLUSH_CYCLES``. A burst
+never crosses a 256-byte boundary, so it never wraps the ring. The full test
+uses the producer index, which counts records placed in bursts.
+
+The master issues AW ahead of W for each burst, keeps at most 8 bursts waiting
+for B, counts a response other than OKAY in ``WRITE_ERRORS`` without retrying,
+and counts completed bursts in ``BURSTS``. While ``SPILL_ENABLE`` is 0, bursts
+already issued complete and new records wait, so spills back up into the
+slices, then into the job queues, and then into the arrival link.
+
+Ring head and return
+~~~~~~~~~~~~~~~~~~~~
+
+The top node sits at the centre beside the packer and the AXI4 master, whose
+configuration and counters it serves. The ring enters at the west pins, runs
+along the spine to the top node, back to the west edge of slice 0, through the
+slices from west to east across the channels, and returns from slice 7 along
+the spine to the west pins through two registers. A word therefore takes
+11 ``ring_clk`` cycles from ``ring_in`` to ``ring_out``: one in the top node,
+one in each slice and two in the return path.
+
+Reset synchronisers
+~~~~~~~~~~~~~~~~~~~
+
+Each reset pin drives a ``rob_reset_sync`` (asynchronous assertion, release
+through two stages). Its output goes through three pipeline stages to every
+slice and to the top's own logic, each copy with its own stages so that the
+last one can be placed beside the logic that it resets. All core flops leave
+reset on the same ``clk`` edge, and all ring flops on the same ``ring_clk``
+edge. The synchroniser flops are the only non-scan flops. In test mode the
+synchroniser passes the pin straight through, so the tester controls reset.
+
+Outputs that offer or accept a transfer (``arr_ready``, ``rel_valid``,
+``sack_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``) are forced low
+by the synchroniser output of the core reset, which falls as soon as ``rst_n``
+falls. Without that gate they would stay live for the four cycles that the
+pipelined reset takes to arrive, while the AXI4 fabric, which shares
+``rst_n``, is already in reset.
+
+Pipeline and latency
+--------------------
+
+The slice pipeline carries one arrival and one release per cycle:
+
+======= ================================================================
+stage   work
+======= ================================================================
+S1      slice input register, context read address, command entry
+S2      context read (macro), segment pool read by the context's pointer
+S3      context and bitmap registered, same-flow bypass of S4 and three
+        results behind it
+S4      classify, head advance, allocate and detach (the one-cycle loop),
+        job registered
+S5      job select, bank request
+S6      bank read (macro)
+S7      ECC correct, slice output register
+======= ================================================================
+
+In-order latency, from the arrival pins to the release pins without contention
+and with the slot read in the path:
+
+======= ================================================
+edge    register
+======= ================================================
+1       top arrival port register
+2 to 8  slice S1 to S7
+9       release merge, half level
+10      release merge, root
+11      release port register
+======= ================================================
+
+That is 11 of the allowed 12 cycles. The spare cycle is kept for one more
+register on the fan-out, which runs about 500 um from the port register at the
+top of the stem to slice 0 (126 um down the stem and about 376 um along the
+spine).
+
+Throughput
+~~~~~~~~~~
+
+* The arrival link takes one descriptor per cycle whenever the slice that it
+  is steered to holds a credit. A slice takes one arrival per cycle except
+  while a command takes S1 or the back end withholds arrivals.
+* The release link carries one descriptor per cycle. Each slice can release one
+  per cycle, and a release of a run of ``n`` held PSNs takes ``n + 1`` cycles
+  at its output. Over any long window releases cannot outnumber arrivals.
+* The AXI4 beat carries two records, so the packer can drain both half merges
+  at full rate.
+
+The testbench's workload run offers an arrival every cycle with bounded
+reordering. It must accept at least 99.9% of the offered arrivals and release
+in at least 99.5% of the cycles, and a light-load run must show an in-order
+latency of at most 12 cycles.
+
+Clocks and modes
+----------------
+
+============ ========= ===========================================================
+clock        period    notes
+============ ========= ===========================================================
+``clk``      1.10 ns   909 MHz, setup at SS (0.63 V, 100 C), hold also at FF
+                       (0.77 V, 0 C), 5% OCV, uncertainty 33 ps setup and 8 ps
+                       hold
+``ring_clk`` 4.0 ns    250 MHz, asynchronous to ``clk``, same corners and
+                       uncertainty
+shift        10 ns     both clock ports at 100 MHz in mode ``shift``
+============ ========= ===========================================================
+
+Modes are ``func`` (``scan_en = 0``, ``test_mode = 0``) and ``shift``
+(``scan_en = 1``, ``test_mode = 1``). The only crossings are the ring node
+handshakes and the resets:
+
+* the configuration image (ring to core), qualified by the synchronised
+  request toggle
+* the counter holding register (core to ring), qualified by the synchronised
+  acknowledge toggle
+* the toggles and the far-reset copies, through ``rob_sync`` two-flop
+  synchronisers
+* the reset pins, through ``rob_reset_sync``
+
+Crossing paths keep a ``set_max_delay`` of one ``clk`` period (1.1 ns), without
+clock latency, and have no hold check. The reset pins keep a bound of one
+period of their own clock, so every synchroniser flop sees the assertion in the
+same cycle. The slice-to-slice ring hops and the ring return are on
+``ring_clk`` alone.
+
+Resets
+------
+
+Each reset is asserted asynchronously at its pin and released through its
+synchroniser and pipeline. Either may be asserted alone or together with the
+other, at any time.
+
+What a reset of one domain alone does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - state
+     - core reset alone (``rst_n``)
+     - ring reset alone (``ring_rst_n``)
+   * - pipelines, FIFOs, pool, wheel, jobs, write buffers, merges, packer
+     - cleared, and descriptors in flight are lost
+     - untouched, and traffic goes on
+   * - context table
+     - swept to zeros in 128 cycles (all four banks in parallel) with
+       ``arr_ready`` low, then 8 credits are returned by each slice
+     - untouched
+   * - descriptor banks
+     - not cleared (no slot is read before it is written)
+     - untouched
+   * - AXI4 master
+     - cleared with no burst left open, since the fabric port shares ``rst_n``
+     - bursts already issued complete, and no new burst starts while
+       ``SPILL_ENABLE`` is 0
+   * - configuration
+     - the core copy returns to defaults and is reloaded by the ring node's
+       resend, which completes well within the sweep
+     - registers return to their reset values, and the resend then loads the
+       defaults into the core
+   * - ``SPILL_ENABLE``
+     - cleared
+     - cleared
+   * - counters
+     - the core counters are cleared, and the ring copies keep the last snapshot
+     - the core counters go on, and the ring copies are cleared
+   * - ring words
+     - the ring keeps running, reads return the copies, and ``STATUS[2]`` reads 1
+     - words inside the ring are dropped
+   * - commands and snapshots in flight
+     - dropped (the first transfer after the reset executes no command)
+     - dropped
+   * - ports
+     - ``arr_ready``, ``rel_valid``, ``sack_valid``, ``axi_awvalid``,
+       ``axi_wvalid`` and ``axi_bready`` low from the first moment of the reset
+     - ``ring_out_valid`` is low, and words offered on ``ring_in`` are dropped
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+We require every step that a reset must clear to finish while the reset is
+still asserted at the pin, so that no step relies on the synchroniser's release
+delay or on the far end's re-alignment at the end of the reset. A step that
+samples a signal from the other clock counts one extra cycle for the phase of
+its first stage.
+
+The stage counts on which this rests are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - element
+     - clock
+     - stages
+   * - reset synchroniser (``rob_reset_sync``), each reset
+     - own
+     - 2 (release only)
+   * - reset pipeline to every slice and the top
+     - own
+     - 3
+   * - late copies of the ring reset for the ring end of the handshakes
+     - ``ring_clk``
+     - 2
+   * - core end: ring reset copy and request toggles (``rob_sync``)
+     - ``clk``
+     - 2
+   * - core end: re-align flag
+     - ``clk``
+     - 1
+   * - ring end: core quiet flag (``rob_sync``)
+     - ``ring_clk``
+     - 2
+   * - ring end: acknowledge toggles (``rob_sync`` and two delay stages)
+     - ``ring_clk``
+     - 4
+
+Core reset alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - cycles
+     - ns from the pin
+   * - synchroniser output falls
+     - asynchronous
+     - 0
+   * - pipeline reaches every slice and the top
+     - 3 ``clk``
+     - 3.3
+   * - core flops take the reset, the core end starts re-aligning
+     - 1 ``clk``
+     - 4.4
+   * - the ring end sees the core in reset
+     - 2 + 1 ``ring_clk``
+     - 16.4
+   * - the re-aligned acknowledge toggles reach the ring end
+     - 2 + 1 + 2 ``ring_clk`` after 4.4 ns
+     - 24.4
+
+Ring reset alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - cycles
+     - ns from the pin
+   * - synchroniser output falls
+     - asynchronous
+     - 0
+   * - pipeline reaches every node
+     - 3 ``ring_clk``
+     - 12.0
+   * - ring flops take the reset, words in the ring are dropped
+     - 1 ``ring_clk``
+     - 16.0
+   * - the ring end of the handshakes takes the reset (late copies)
+     - 2 ``ring_clk``
+     - 24.0
+   * - the reset request toggles reach the core end
+     - 2 + 1 ``clk``
+     - 27.3
+   * - the core end re-aligns to them
+     - 1 ``clk``
+     - 28.4
+
+The longest path is 28.4 ns. We specify 48 ns (12 ``ring_clk`` cycles) for each
+reset, which leaves 19.6 ns of margin. The ring path is six ``ring_clk``
+periods plus 4.4 ns, so 48 ns would still hold with a ``ring_clk`` period up
+to 7.2 ns. The testbench applies each reset at exactly 48 ns, alone and
+together, from a random start state and in every cycle of a configuration and
+of a snapshot transfer.
+
+After a reset ends
+~~~~~~~~~~~~~~~~~~
+
+After ``rst_n`` rises, the synchroniser releases on the second ``clk`` edge and
+the pipeline on the fifth, and the core logic runs from the sixth. The context
+sweep takes the next 128 cycles, the first credit pulse leaves each slice on
+edge 134, and ``arr_ready`` rises on edge 138 (one edge later when the
+synchroniser's first stage resolves late). An arrival offered earlier is not
+accepted. The configuration resend reaches the core about 30 ns after the release,
+well inside the 141 ns of the sweep, so the first arrival already sees the
+programmed configuration.
+
+After ``ring_rst_n`` rises, the ring nodes run from the sixth ``ring_clk``
+edge. A word captured by the top node on an earlier edge is dropped, so the
+ring controller waits at least 8 ``ring_clk`` cycles before its first word.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop with a synchronous reset (or no reset, for pure
+datapath) except the reset synchroniser flops. There are five chains at both
+levels: chains 0 to 3 on ``clk`` and chain 4 on ``ring_clk``. Chains never mix
+clocks, so no lockup latches are needed. The chains run from the west pins
+through the top's own flops, then slice 0 to slice 7, and back to the west
+pins. ASAP7's only scan flop (``SDFH``) has only ``QN``, so every stage
+inverts, and the shift simulation accounts for that. A chain must not end on
+the first stage of a synchroniser. The scan ports are declared in the RTL. A
+slice drives ``scan_out`` 0 in RTL, and the top connects the slices in chain
+order.
+
+Clock gates are ``rob_clock_gate`` wrappers around ``ICGx2_ASAP7_75t_L``.
+``scan_en`` drives every gate's ``SE``, so all gates are open in shift. Each
+gate's enable is forced on while its domain's reset is asserted, because the
+flops behind it have synchronous resets. Gates are used on groups of
+registers with a common load enable (FIFO and buffer entries, holding
+registers), never in front of a synchroniser or a reset pipeline stage.
+
+Floorplan
+---------
+
+The die is a strip of about 852 x 151 um, between the transport receive
+pipeline to the north and the host delivery engine to the south.
+
+* The eight slices, 96.012 x 126.09 um each, stand in one row along the north
+  edge, slice 0 at the west.
+* The spine, the top's main logic region, is the 25 um band along the south
+  edge under the slices. Its height is set by the track count below.
+* The stem, 20 um wide between slices 3 and 4, carries the arrival and SACK
+  links from the north pins down to the spine and holds the arrival port.
+* The other six gaps between slices are plain channels of 10 um, crossed only
+  by the ring and scan hops.
+* 2 um at each end carries the ring between the spine and the end slices' edge
+  pins.
+
+Width: 8 x 96.012 + 6 x 10 + 20 + 2 x 2 = 852.1 um. Height:
+126.09 + 25 = 151.1 um.
+
+Pins by edge
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 12 18
+
+   * - edge
+     - pins
+     - count
+     - layer
+   * - north, within the stem
+     - ``arr_*``, ``sack_*``
+     - 124
+     - M5
+   * - south, near the centre
+     - ``rel_*``, ``axi_*``, ``clk``
+     - 441
+     - M5
+   * - west end, in the spine band
+     - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``rst_n``,
+       ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 109
+     - M4
+
+At a pitch of two M5 tracks (0.096 um) the north pins take 11.9 um of the
+stem's 20 um, and the south pins 42.3 um.
+
+A slice has its data ports and their credits on the south edge between the
+bank stacks, ``clk`` and ``rst_n`` at the middle of that edge, the ring input,
+``ring_clk``, ``ring_rst_n``, scan and test controls on the west edge, and the
+ring output on the east edge. The ring pins sit in the band between the bank
+stacks and the context tables, at the same height on both edges, so each hop
+crosses its channel straight.
+
+Slice macros
+~~~~~~~~~~~~
+
+The macros have all their signal pins on the left edge (M4) and block M1 to M4,
+so only R0 and MY are used, always with the pins facing logic. The four
+descriptor banks stand as two stacks of two at the west (MY) and east (R0)
+core edges, with the bank scheduler and the engines between them. The four
+context tables stand along the north edge, two at each side with a 12 um
+channel between them, turned to face the classify logic in the middle. Every
+macro has a 2 um halo. The trial placement may still move the context tables.
+
+Spine track count
+~~~~~~~~~~~~~~~~~
+
+M7 is vertical, so every top net that runs along the strip stays in the spine
+on the horizontal layers. We count M4 and M6 only and keep the count at or
+below 70% of their tracks, which leaves the rest for the supply's via stacks,
+pin access and detours. The spine's supply uses M1 and M2 rails with vertical
+M5 and M7 straps, so no horizontal strap takes M4 or M6 tracks. The track
+pitches are those of the platform's track definition: M4 0.048 um and M6
+0.064 um, both horizontal.
+
+The nets of rev B crossing a vertical cut of the spine in the west half, with
+each half's merges under its second slice from the stem (slices 2 and 5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - nets
+     - slices 0 and 1
+     - slices 1 and 2
+     - slices 2 and 3
+     - beside the stem
+   * - arrival bus (65 bits, valid and credit per slice beyond the cut)
+     - 67
+     - 69
+     - 71
+     - 73
+   * - release (68 per slice, half output 70)
+     - 68
+     - 136
+     - 138
+     - 70
+   * - spill (71 per slice, half output 73)
+     - 71
+     - 142
+     - 144
+     - 73
+   * - SACK, rev B (51 per slice, half output 54)
+     - 51
+     - 102
+     - 105
+     - 54
+   * - ring (in to the top node, out to slice 0, return)
+     - 141
+     - 141
+     - 141
+     - 141
+   * - scan (top segment out and back, slice hop, return, enable, test mode)
+     - 22
+     - 22
+     - 22
+     - 22
+   * - resets and clocks
+     - 6
+     - 6
+     - 6
+     - 6
+   * - total
+     - 426
+     - 618
+     - 627
+     - 439
+
+The widths come from the slice ports: a release is 66 data bits, valid and
+credit (68), a spill record 69 bits, valid and credit (71), a SACK record 50
+bits, valid and credit (51). A half output adds two slice bits to the flow and
+has a valid and a ready. The SACK half output also carries whether the record
+came from an arrival or a tick. A ring word is 47 bits and passes the west
+half three times, since the top node sits at the centre.
+
+The busiest cut lies between slices 2 and 3, where slice 3's streams run west
+into the merge and the merged streams run east. Any cut between slices 1 and 2
+is crossed by at least two streams of every kind, wherever a four-way merge
+stands, so no placement of the merges brings the count near the cut beside
+the stem. The east half carries the ring once, so its busiest cut has 533
+nets.
+
+======== =========== =========== ============ ==============
+spine    M4 tracks   M6 tracks   70% of both  busiest cut
+======== =========== =========== ============ ==============
+16 um    333         250         408          627 (108%)
+25 um    520         390         637          627 (68.9%)
+======== =========== =========== ============ ==============
+
+The first cut of 16 um does not hold rev B, nor rev A (522 nets at the same
+cut). We set the spine at 25 um. The top's estimated 16,000 to 17,000 cells
+need only a small part of the spine and stem area (23,800 um2), so the top is
+limited by its wiring, not by its cells.
+
+Budgets
+-------
+
+Port budgets
+~~~~~~~~~~~~
+
+Top ports, from the specification's port delays (minimum delays are 0, drivers
+``BUFx2_ASAP7_75t_R``, loads 4 fF):
+
+=============================== ============ ========= =====================
+ports                           clock        outside   inside the top
+=============================== ============ ========= =====================
+``arr_*`` and ``sack_*``        ``clk``      495 ps    605 ps
+``rel_*``                       ``clk``      440 ps    660 ps
+``axi_*``                       ``clk``      605 ps    495 ps
+``ring_in_*``, ``ring_out_*``   ``ring_clk`` 1.6 ns    2.4 ns
+=============================== ============ ========= =====================
+
+The share inside the top includes the clock uncertainty. Budgets count from
+the mean clock arrival at the registers.
+
+Every slice port is registered inside the slice, and the slice takes 35% of
+the period on each port. Its constraints therefore carry 715 ps of outside
+delay on every ``clk`` port and 2.6 ns on every ``ring_clk`` port, so the
+slice keeps 385 ps and 1.4 ns. A ring hop between neighbours then has
+4.0 - 2 x 1.4 = 1.2 ns for the channel wire and the uncertainty.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The static IR drop limit of 2.5% per rail is shared out between the levels,
+since their drops add: 1.0% inside a slice, fed at its M6 supply pins, and
+1.5% in the top, fed at its M7 pins. At the typical corner (0.70 V) that is
+7.0 mV and 10.5 mV. The analysis counts 4 mW for each ``fakeram_256x64`` and
+3 mW for each ``fakeregfile_128x64``: 28 mW a slice and 224 mW for the eight.
+The top's analysis takes each slice's power from that slice's own sign-off run.
+Timing figures that rest on the SRAMs' typical-only Liberty (218 ps from clock
+to read data, 50 ps setup and hold) are estimates, and the SRAM delays carry a
+10% derate each way.
+
+Utilisation
+~~~~~~~~~~~
+
+Utilisation is the standard-cell area (taps, buffers and clock cells included,
+fill excluded) over the core area less the macros and their halos, measured by
+the project's own script. Slices start at 51% in rev A so that rev B lands
+near 55% in the same outline. For the slice outline:
+
+==================================== ==========
+core (0.54 um inset)                 11,867 um2
+macros (4 x 702.2 + 4 x 280.9)       3,933 um2
+halos of 2 um, inside the core       948 um2
+free for cells                       6,987 um2
+cell area at 51%                     3,563 um2
+average at 23,000 cells              0.155 um2
+rev B, 25,000 cells at that average  55.4%
+==================================== ==========
+
+A scan flop (``SDFHx1``) is 0.365 um2 and a two-input NAND 0.058 um2, so the
+flop count decides whether the slice holds its planned cells.
+
+Vt
+~~
+
+LVT is the primary flavour and is used freely, for flops and clock cells
+among others. SLVT may be used for at most 35% of the cells of each level,
+counted over the final netlist by the project's own script (taps, fill and
+decap excluded). No other flavour is used.
+
+Cells
+~~~~~
+
+About 23,000 cells a slice and 16,000 at the top in rev A, and 25,000 and
+17,000 in rev B (217,000 in all). The locked ceilings are twice each level's
+estimate. They guard against a runaway synthesis, and the planned size is held
+by choosing ``SEGMENTS`` at trial synthesis and by the slice's utilisation.
+
+Revisions
+---------
+
+Rev A signs off first and ships with the SACK port tied off: every SACK output
+is driven low and ``sack_ready`` is ignored. The slice already has its SACK
+ports, driven low, so its pins stay the same in rev B.
+
+Rev B, the final RTL drop, adds selective acknowledgement:
+
+* On each out-of-order arrival, and for each open segment on every timer tick,
+  a slice emits its flow, head PSN and 16-bit received bitmap, rotated to be
+  relative to the head as the interface specification defines it. Open
+  segments keep their head PSN in the pool flops for the tick records.
+* The top merges the eight streams like releases, one record per cycle to the
+  north pins. Arrival records go first and tick records fill the free cycles,
+  so SACK never holds arrivals back.
+* ``TICK_CYCLES`` is at least 16 x 8 x ``SEGMENTS`` (8,192 at 64), so a tick's
+  records fit in the cycles that arrival records leave free.
+
+Rev B must close in rev A's die outline, pins, slice outlines and macro
+placement, so both are sized for rev B here. A script compares the two
+floorplans.
