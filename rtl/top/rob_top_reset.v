@@ -1,0 +1,33 @@
+// Reset synchroniser and equal-depth reset pipelines for one clock domain.
+module rob_top_reset #(
+  parameter COPIES = 9
+) (
+  input  wire              clk,
+  input  wire              rst_async_n,
+  input  wire              test_mode,
+  output wire              rst_sync_n,   // asserts with the pin, releases two cycles later
+  output wire [COPIES-1:0] rst_n
+);
+
+  rob_reset_sync u_sync (
+    .clk         (clk),
+    .rst_async_n (rst_async_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (rst_sync_n)
+  );
+
+  // Every copy has its own three stages so that the last one can be placed
+  // beside the logic it resets. Keep stops synthesis from merging the copies.
+  (* keep *) reg [COPIES-1:0] stage1;
+  (* keep *) reg [COPIES-1:0] stage2;
+  (* keep *) reg [COPIES-1:0] stage3;
+
+  always @(posedge clk) begin
+    stage1 <= {COPIES{rst_sync_n}};
+    stage2 <= stage1;
+    stage3 <= stage2;
+  end
+
+  assign rst_n = stage3;
+
+endmodule
