@@ -1,0 +1,963 @@
+  // COMMAND HELPERS
+
+
+
+  task automatic start_stream(int flow_count, int depth, int max_age);
+    stream_flows.delete();
+    stream_window.delete();
+    stream_age.delete();
+    stream_depth = depth;
+    stream_max_age = max_age;
+    for (int i = 0; i < flow_count; i++) begin
+      int flow;
+      do flow = bench.flow_of(i % 8, rng.below(512));
+      while (stream_next_psn.exists(flow));
+      stream_flows.push_back(flow);
+      stream_next_psn[flow] = rng.next();
+      bench.send(flow, stream_next_psn[flow]);
+      stream_next_psn[flow]++;
+    end
+    stream_on = 1;
+  endtask
+
+  // Sends what the reorder window still holds, oldest first.
+  task automatic stop_stream();
+    stream_on = 0;
+    while (stream_window.size() > 0) begin
+      int index = 0;
+      foreach (stream_age[i])
+        if (stream_age[i] > stream_age[index]) index = i;
+      for (int i = 0; i < index; i++)
+        if (stream_window[i].flow == stream_window[index].flow) index = i;
+      bench.arrival_queue.push_back(stream_window[index]);
+      stream_window.delete(index);
+      stream_age.delete(index);
+    end
+  endtask
+
+  // A late copy of an earlier PSN of a stream flow.
+  task automatic send_late_copy();
+    int flow = stream_flows[rng.below(stream_flows.size())];
+    bench.send(flow, stream_next_psn[flow] - 1 - rng.below(40));
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int window = 16000;
+    void'($value$plusargs("cycles=%d", window));
+    start_run();
+    start_stream(64, 16, 12);
+    bench.cycles(400);
+    measuring = 1;
+    bench.cycles(window);
+    measuring = 0;
+    stop_stream();
+    $display("FIGURE arrival_pct %0.3f", 100.0 * window_accepted / window_offered);
+    $display("FIGURE release_pct %0.3f", 100.0 * window_released / window_cycles);
+    note($sformatf("workload window %0d cycles, %0d offered, %0d accepted, %0d released", window_cycles,
+                   window_offered, window_accepted, window_released));
+    bench.drain();
+    bench.check_counters();
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    start_run();
+    latency_probe = 1;
+    for (int i = 0; i < 48; i++) begin
+      int flow = bench.flow_of(i % 8, 100 + i);
+      bit [23:0] psn = rng.next();
+      bench.send(flow, psn);
+      bench.wait_sent();
+      bench.cycles(20);
+      bench.send(flow, psn + 1);
+      bench.wait_sent();
+      bench.cycles(20);
+    end
+    bench.drain();
+    if (latency_count != 96) fail($sformatf("%0d of 96 latency probes released", latency_count));
+    $display("FIGURE inorder_latency_cycles %0d", latency_worst);
+    bench.check_counters();
+  endtask
+
+  // REORDER CASES
+  // Head 100, 101 to 103 and 105 held; 100 advances to 104 while rel_ready is low, then 119 reuses the slot of 103.
+  task automatic case_slot_reuse(int slice);
+    int flow = bench.flow_of(slice, 11);
+    bench.send(flow, 99);
+    bench.wait_sent();
+    rel_hold = 1;
+    bench.send(flow, 101);
+    bench.send(flow, 102);
+    bench.send(flow, 103);
+    bench.send(flow, 105);
+    bench.send(flow, 100);
+    bench.send(flow, 119);
+    bench.cycles(60);
+    rel_hold = 0;
+    bench.send(flow, 104);
+    for (int psn = 106; psn <= 118; psn++) bench.send(flow, psn);
+    bench.drain();
+    bench.expect_count("slot reuse: releases", bench.releases_of(flow), 21);
+  endtask
+
+  // One slot is held, released, held again and released again while the release link is stalled.
+  task automatic case_job_order(int slice, int blockers, int local_flow);
+    int blocker = bench.flow_of(slice, local_flow);
+    int flow = bench.flow_of(slice, local_flow + 1);
+    bench.send(blocker, 0);
+    bench.send(flow, 0);
+    bench.wait_sent();
+    rel_hold = 1;
+    for (int i = 1; i <= blockers; i++) bench.send(blocker, i);
+    bench.send(flow, 2);
+    bench.send(flow, 6);
+    bench.send(flow, 1);
+    bench.send(flow, 18);
+    bench.send(flow, 3);
+    bench.send(flow, 4);
+    bench.send(flow, 5);
+    for (int psn = 7; psn <= 17; psn++) bench.send(flow, psn);
+    bench.send(flow, 34);
+    for (int psn = 19; psn <= 33; psn++) bench.send(flow, psn);
+    bench.cycles(80);
+    rel_hold = 0;
+    bench.drain();
+    bench.expect_count($sformatf("job order with %0d blockers: releases", blockers), bench.releases_of(flow), 35);
+  endtask
+
+  // Same-flow arrivals at a gap of 1 to 5 bench.cycles, filled by other flows of the slice or left bench.idle.
+  int filler_psn[int];
+
+  task automatic fill(int slice, int count, bit idle_fill);
+    for (int i = 0; i < count; i++) begin
+      if (idle_fill) bench.idle(1);
+      else begin
+        int filler = bench.flow_of(slice, 400 + i);
+        if (!filler_psn.exists(filler)) filler_psn[filler] = 0;
+        bench.send(filler, filler_psn[filler]);
+        filler_psn[filler]++;
+      end
+    end
+  endtask
+
+  task automatic case_gaps(int slice, int gap, int pattern, bit idle_fill, int local_flow);
+    int flow = bench.flow_of(slice, local_flow);
+    bench.send(flow, 0);
+    bench.idle(12);
+    case (pattern)
+      0: begin
+        bench.send(flow, 3);
+        fill(slice, gap - 1, idle_fill);
+        bench.send(flow, 4);
+        bench.idle(8);
+        bench.send(flow, 1);
+        bench.send(flow, 2);
+      end
+      1: begin
+        bench.send(flow, 3);
+        fill(slice, gap - 1, idle_fill);
+        bench.send(flow, 3);
+        bench.idle(8);
+        bench.send(flow, 1);
+        bench.send(flow, 2);
+      end
+      2: begin
+        bench.send(flow, 2);
+        fill(slice, gap - 1, idle_fill);
+        bench.send(flow, 1);
+        fill(slice, gap - 1, idle_fill);
+        bench.send(flow, 3);
+      end
+      3: begin
+        bench.send(flow, 1);
+        fill(slice, gap - 1, idle_fill);
+        bench.send(flow, 2);
+        fill(slice, gap - 1, idle_fill);
+        bench.send(flow, 4);
+        fill(slice, gap - 1, idle_fill);
+        bench.send(flow, 3);
+      end
+      default: begin
+        bench.send(flow, 2);
+        fill(slice, gap - 1, idle_fill);
+        bench.send(flow, 1);
+        fill(slice, gap - 1, idle_fill);
+        bench.send(flow, 4);
+        fill(slice, gap - 1, idle_fill);
+        bench.send(flow, 3);
+        fill(slice, gap - 1, idle_fill);
+        bench.send(flow, 20);
+        fill(slice, gap - 1, idle_fill);
+        bench.send(flow, 5);
+      end
+    endcase
+    bench.idle(12);
+  endtask
+
+  // Evicted flow with 101 to 105 held and head 100; late 100 and 98 are stale, 106 on are released.
+  task automatic case_late_after_eviction(int slice);
+    int flow = bench.flow_of(slice, 21);
+    bench.send(flow, 99);
+    for (int psn = 101; psn <= 105; psn++) bench.send(flow, psn);
+    bench.wait_sent();
+    bench.cycles(250);
+    bench.send(flow, 100);
+    bench.send(flow, 98);
+    for (int psn = 106; psn <= 120; psn++) bench.send(flow, psn);
+    bench.drain();
+    bench.expect_count("late after eviction: timeout spills", bench.spills_of(flow, TIMEOUT), 5);
+    bench.expect_count("late after eviction: stale spills", bench.spills_of(flow, STALE), 2);
+    bench.expect_count("late after eviction: releases", bench.releases_of(flow), 16);
+  endtask
+
+  // Head 1, PSN 2 to 16 held, 17 to 41 beyond the window, 1 releases up to 16 and 17 has already left.
+  task automatic case_beyond_burst(int slice);
+    int flow = bench.flow_of(slice, 31);
+    int earlier;
+    longint start;
+    bench.send(flow, 0);
+    for (int psn = 2; psn <= 41; psn++) bench.send(flow, psn);
+    bench.send(flow, 1);
+    bench.wait_sent();
+    bench.cycles(60);
+    earlier = bench.releases_of(flow);
+    start = cycle;
+    for (int psn = 42; psn < 92; psn++) begin
+      bench.send(flow, psn);
+      bench.idle(7);
+    end
+    bench.wait_sent();
+    bench.drain();
+    bench.expect_count("beyond burst: releases before recovery", earlier, 17);
+    if (bench.releases_of(flow) - earlier < 30)
+      fail($sformatf("beyond burst: flow recovered with only %0d of 50 released", bench.releases_of(flow) - earlier));
+  endtask
+
+  // A PSN that never arrives: the held run times out and the flow goes on past it.
+  task automatic case_lost_psn(int slice);
+    int flow = bench.flow_of(slice, 41);
+    bench.send(flow, 0);
+    for (int psn = 3; psn <= 10; psn++) bench.send(flow, psn);
+    bench.wait_sent();
+    bench.cycles(250);
+    bench.send(flow, 11);
+    bench.send(flow, 12);
+    bench.send(flow, 2);
+    bench.drain();
+    bench.expect_count("lost PSN: timeout spills", bench.spills_of(flow, TIMEOUT), 8);
+    bench.expect_count("lost PSN: releases", bench.releases_of(flow), 3);
+  endtask
+
+  // Swapped pairs for longer than the timeout never expire.
+  task automatic case_swapped_pairs(int slice);
+    int flow = bench.flow_of(slice, 51);
+    bench.send(flow, 9);
+    for (int i = 0; i < 60; i++) begin
+      bench.send(flow, 11 + 2 * i);
+      bench.idle(1);
+      bench.send(flow, 10 + 2 * i);
+      bench.idle(2);
+    end
+    bench.drain();
+    bench.expect_count("swapped pairs: timeout spills", bench.spills_of(flow, TIMEOUT), 0);
+    bench.expect_count("swapped pairs: releases", bench.releases_of(flow), 121);
+  endtask
+
+  // An eviction and an arrival of its flow meet at S1 at every distance.
+  task automatic case_eviction_race(int distance);
+    int flow = bench.flow_of(distance % 8, 200 + distance);
+    int other = bench.flow_of(distance % 8, 250 + distance);
+    bench.send(flow, 0);
+    bench.send(other, 0);
+    bench.idle(6);
+    bench.send(flow, 3);
+    bench.send(other, 2);
+    bench.send(other, 3);
+    bench.idle(distance);
+    bench.send(flow, 2);
+    bench.idle(distance % 4);
+    bench.send(flow, 1);
+    bench.send(other, 1);
+    bench.idle(4);
+  endtask
+
+  // Fill one slice's pool, then an out-of-order arrival finds none free.
+  task automatic case_pool_dry(int slice);
+    int size = model.pool_size[slice];
+    int first = 300;
+    int dry = bench.flow_of(slice, first + size);
+    int beyond = bench.flow_of(slice, first + size + 1);
+    for (int i = 0; i < size; i++) begin
+      bench.send(bench.flow_of(slice, first + i), 0);
+      bench.send(bench.flow_of(slice, first + i), 2);
+    end
+    bench.drain();
+    bench.send(dry, 0);
+    bench.send(dry, 2);
+    bench.send(beyond, 0);
+    bench.send(beyond, 40);
+    bench.drain();
+    bench.expect_count("pool dry: pool_dry spills", bench.spills_of(dry, POOL_DRY), 1);
+    bench.expect_count("pool dry: beyond spills", bench.spills_of(beyond, BEYOND_WINDOW), 1);
+    bench.check_counters(1);
+    bench.send(bench.flow_of(slice, first), 1);
+    bench.drain();
+    bench.send(dry, 3);
+    bench.send(beyond, 1);
+    bench.drain();
+    bench.check_counters(1);
+    bench.send(dry, 1);
+    bench.send(dry, 2);
+    for (int i = 1; i < size; i++) bench.send(bench.flow_of(slice, first + i), 1);
+    bench.drain();
+    bench.expect_count("pool dry: releases of the dry flow", bench.releases_of(dry), 4);
+    bench.check_counters(1);
+  endtask
+
+  // CLEAR_FLOW with a segment held, then a new connection starting at 0 arrives as 1, 0.
+  task automatic case_clear(int slice);
+    int flow = bench.flow_of(slice, 61);
+    int distant = bench.flow_of(slice, 62);
+    bench.send(flow, 0);
+    bench.send(flow, 3);
+    bench.send(flow, 4);
+    bench.send(distant, 5);
+    bench.send(distant, 24'h90_0000);
+    bench.drain();
+    bench.clear_flow(flow, 0);
+    bench.clear_flow(distant, 24'h90_0000);
+    bench.send(flow, 1);
+    bench.send(flow, 0);
+    bench.send(distant, 24'h90_0001);
+    bench.send(distant, 24'h90_0000);
+    bench.drain();
+    bench.expect_count("clear: cleared spills", bench.spills_of(flow, CLEARED), 2);
+    bench.expect_count("clear: releases", bench.releases_of(flow), 3);
+    bench.expect_count("clear of a distant connection: stale spills", bench.spills_of(distant, STALE), 1);
+    bench.expect_count("clear of a distant connection: releases", bench.releases_of(distant), 3);
+  endtask
+
+  task automatic test_reorder();
+    start_run();
+    model.strict_timing = 1;
+    bench.configure_slices(0, 4, 0, 16);
+    case_slot_reuse(0);
+    for (int blockers = 0; blockers <= 24; blockers += 3) case_job_order(blockers % 8, blockers, 60 + 2 * blockers);
+    for (int gap = 1; gap <= 5; gap++)
+      for (int pattern = 0; pattern < 5; pattern++)
+        for (int idle_fill = 0; idle_fill < 2; idle_fill++)
+          case_gaps((gap + pattern) % 8, gap, pattern, idle_fill, 100 + gap * 10 + pattern * 2 + idle_fill);
+    bench.drain();
+    case_pool_dry(1);
+    case_clear(2);
+    bench.configure_slices(32, 1, 0, 16);
+    case_late_after_eviction(3);
+    case_lost_psn(4);
+    bench.configure_slices(8, 1, 0, 16);
+    for (int distance = 0; distance < 24; distance++) case_eviction_race(distance);
+    bench.drain();
+    bench.configure_slices(64, 2, 0, 16);
+    case_beyond_burst(5);
+    bench.configure_slices(16, 3, 0, 16);
+    case_swapped_pairs(6);
+    bench.check_counters();
+  endtask
+
+  // TIMEOUTS AND LOW WATER
+  task automatic test_timeout();
+    int flow;
+    start_run();
+    model.strict_timing = 1;
+    bench.configure_slices(32, 2, 0, 16);
+
+    // single and multiple held, age restart by head advance
+    flow = bench.flow_of(0, 1);
+    bench.send(flow, 0);
+    bench.send(flow, 2);
+    flow = bench.flow_of(1, 2);
+    bench.send(flow, 0);
+    bench.send(flow, 2);
+    bench.send(flow, 3);
+    bench.send(flow, 5);
+    bench.idle(10);
+    bench.send(flow, 1);
+    bench.wait_sent();
+    bench.cycles(200);
+    bench.send(flow, 4);
+    bench.send(flow, 6);
+    bench.drain();
+    bench.expect_count("timeout: single held", bench.spills_of(bench.flow_of(0, 1), TIMEOUT), 1);
+    bench.expect_count("timeout: after age restart", bench.spills_of(flow, TIMEOUT), 1);
+    bench.expect_count("timeout: late PSN after eviction", bench.spills_of(flow, STALE), 1);
+
+    // TIMEOUT_TICKS 0 acts as 1
+    bench.configure_slices(32, 0, 0, 16);
+    flow = bench.flow_of(2, 3);
+    bench.send(flow, 0);
+    bench.send(flow, 5);
+    bench.drain();
+    bench.expect_count("timeout ticks 0", bench.spills_of(flow, TIMEOUT), 1);
+
+    // TICK_CYCLES 0 stops the wheel
+    bench.configure_slices(0, 1, 0, 16);
+    flow = bench.flow_of(3, 4);
+    bench.send(flow, 0);
+    bench.send(flow, 5);
+    bench.wait_sent();
+    bench.cycles(600);
+    bench.expect_count("stopped wheel", bench.spills_of(flow, TIMEOUT), 0);
+    bench.configure_slices(16, 1, 0, 16);
+    bench.drain();
+    bench.expect_count("wheel restarted", bench.spills_of(flow, TIMEOUT), 1);
+
+    // stuck segment: an eviction that held nothing restarts the flow
+    bench.configure_slices(32, 1, 0, 16);
+    flow = bench.flow_of(4, 5);
+    bench.send(flow, 0);
+    bench.send(flow, 100);
+    bench.wait_sent();
+    bench.cycles(200);
+    bench.send(flow, 101);
+    bench.send(flow, 50);
+    bench.send(flow, 102);
+    bench.drain();
+    bench.expect_count("stuck segment: beyond spills", bench.spills_of(flow, BEYOND_WINDOW), 1);
+    bench.expect_count("stuck segment: releases after restart", bench.releases_of(flow), 3);
+    bench.expect_count("stuck segment: stale after restart", bench.spills_of(flow, STALE), 1);
+
+    // low water evicts the oldest segment
+    begin
+      int slice = 2;
+      int size = model.pool_size[slice];
+      int water = 8;
+      int oldest = bench.flow_of(slice, 100);
+      int others = 0;
+      bench.configure_slices(64, 15, water, 16);
+      bench.send(oldest, 0);
+      bench.send(oldest, 2);
+      bench.wait_sent();
+      bench.cycles(150);
+      first_low_water_flow = -1;
+      for (int i = 1; i <= size - water; i++) begin
+        bench.send(bench.flow_of(slice, 100 + i), 0);
+        bench.send(bench.flow_of(slice, 100 + i), 2);
+      end
+      bench.wait_sent();
+      bench.cycles(100);
+      if (first_low_water_flow != oldest)
+        fail($sformatf("low water evicted flow %0d first, the oldest segment is flow %0d", first_low_water_flow, oldest));
+      bench.expect_count("low water: spills of the oldest flow", bench.spills_of(oldest, LOW_WATER), 1);
+      for (int i = 1; i <= size - water; i++) others += bench.spills_of(bench.flow_of(slice, 100 + i), LOW_WATER);
+      bench.expect_count("low water: spills of younger flows", others, 0);
+      // three more allocations take the pool below the mark again
+      for (int i = 1; i <= 3; i++) begin
+        bench.send(bench.flow_of(slice, 200 + i), 0);
+        bench.send(bench.flow_of(slice, 200 + i), 2);
+      end
+      bench.drain();
+      bench.configure_slices(16, 1, 0, 16);
+      bench.drain();
+      bench.check_counters();
+    end
+  endtask
+
+  // BACK-PRESSURE
+  task automatic test_backpressure();
+    start_run();
+    bench.enable_spill_ring(64'h0000_0000_0800_0000, 6, 8);
+    rel_ready_percent = 60;
+    rel_stall_percent = 3;
+    awready_percent = 40;
+    wready_percent = 50;
+    b_delay_max = 60;
+    b_error_percent = 10;
+    start_stream(48, 16, 12);
+    for (int i = 0; i < 6000; i++) begin
+      @(posedge clk);
+      if (rng.below(100) < 3) send_late_copy();
+    end
+    stop_stream();
+    bench.wait_sent();
+    rel_ready_percent = 100;
+    rel_stall_percent = 0;
+    bench.drain();
+    awready_percent = 100;
+    wready_percent = 100;
+    b_delay_max = 2;
+    bench.cycles(200);
+    bench.check_counters();
+  endtask
+
+  // ECC
+  task automatic test_ecc();
+    start_run();
+    bench.configure_slices(0, 4, 0, 16);
+    for (int slice = 0; slice < 8; slice++) begin
+      int flow = bench.flow_of(slice, 70);
+      int other = bench.flow_of(slice, 71);
+      bench.send(flow, 0);
+      bench.send(other, 0);
+      bench.wait_sent();
+      // one bit: the next held descriptor of the slice, not the in-order one before it
+      bench.inject_ecc(slice, 1);
+      bench.send(other, 1);
+      bench.send(flow, 5);
+      bench.send(flow, 2);
+      bench.send(flow, 3);
+      bench.send(flow, 4);
+      bench.send(flow, 1);
+      bench.drain();
+      // two bits: released with rel_error
+      bench.inject_ecc(slice, 2);
+      bench.send(flow, 8);
+      bench.send(flow, 7);
+      bench.send(flow, 6);
+      bench.drain();
+      // two bits: spilled with the error bit
+      bench.inject_ecc(slice, 2);
+      bench.send(flow, 11);
+      bench.send(flow, 10);
+      bench.drain();
+      bench.clear_flow(flow, 100);
+      bench.send(flow, 100);
+      bench.drain();
+      bench.expect_count($sformatf("ECC slice %0d releases", slice), bench.releases_of(flow), 10);
+      bench.expect_count($sformatf("ECC slice %0d cleared spills", slice), bench.spills_of(flow, CLEARED), 2);
+    end
+    bench.check_counters();
+  endtask
+
+  // CORE RESET
+  task automatic core_reset(real length_ns);
+    rst_n = 0;
+    #(length_ns);
+    rst_n = 1;
+  endtask
+
+  task automatic ring_reset(real length_ns);
+    ring_rst_n = 0;
+    #(length_ns);
+    ring_rst_n = 1;
+  endtask
+
+  task automatic check_enable_cleared();
+    bit [31:0] value;
+    bench.ring_read(0, SPILL_ENABLE, value);
+    if (value != 0) fail($sformatf("SPILL_ENABLE reads %0d after a reset", value));
+    bench.ring_read(0, TOP_STATUS, value);
+    if (value[2]) fail("STATUS shows the spill ring enabled in the core after a reset");
+  endtask
+
+  // The spill ring is held off until the host enables it again, then starts at index 0.
+  task automatic spills_wait_for_enable(int flow_base);
+    longint written = bench.records_written;
+    for (int i = 0; i < 6; i++) bench.send(bench.flow_of(i, flow_base), 0);
+    for (int i = 0; i < 6; i++) bench.send(bench.flow_of(i, flow_base), 0);
+    bench.wait_sent();
+    bench.cycles(300);
+    if (bench.records_written != written) fail("spill records written before SPILL_ENABLE was written again");
+    check_enable_cleared();
+    bench.enable_spill_ring(64'h0000_0000_0001_0000, 8);
+    bench.drain();
+  endtask
+
+  task automatic test_core_reset();
+    bit [31:0] value;
+    start_run();
+    bench.enable_spill_ring(64'h0000_0000_0001_0000, 8, 32);
+
+    // mid-traffic, ring reads carry on during the reset
+    start_stream(48, 16, 12);
+    for (int i = 0; i < 800; i++) begin
+      @(posedge clk);
+      if (rng.below(100) < 4) send_late_copy();
+    end
+    fork
+      core_reset(200.0);
+      begin
+        #(40.0);
+        bench.ring_read(1, SLICE_STATUS, value);
+        if (!value[2]) fail("slice STATUS does not show the core in reset");
+        bench.ring_read(0, ID, value);
+      end
+    join
+    // the stream keeps offering from the first cycle after the reset
+    bench.wait_ready(600);
+    bench.ring_read(1, SLICE_STATUS, value);
+    if (value[2]) fail("slice STATUS shows the core in reset after it ended");
+    check_enable_cleared();
+    for (int i = 0; i < 400; i++) begin
+      @(posedge clk);
+      if (rng.below(100) < 4) send_late_copy();
+    end
+    stop_stream();
+    spills_wait_for_enable(300);
+    bench.check_counters();
+
+    // reset with a burst in its address, data and response phases
+    for (int phase = 0; phase < 3; phase++) begin
+      awready_percent = phase == 0 ? 0 : 100;
+      wready_percent = phase == 1 ? 0 : 100;
+      b_delay_max = phase == 2 ? 2000 : 2;
+      for (int i = 0; i < 20; i++) bench.send(bench.flow_of(i % 8, 310 + phase), 0);
+      bench.wait_sent();
+      bench.cycles(120);
+      core_reset(RESET_NS + 12.0);
+      awready_percent = 100;
+      wready_percent = 100;
+      b_delay_max = 2;
+      bench.wait_ready(600);
+      spills_wait_for_enable(320 + phase);
+      bench.check_counters();
+    end
+
+    // an arrival in the first cycle after the reset ends
+    bench.send(bench.flow_of(3, 330), 7);
+    core_reset(RESET_NS);
+    bench.wait_sent();
+    bench.drain();
+    bench.expect_count("arrival offered in the first cycle after reset: releases", bench.releases_of(bench.flow_of(3, 330)), 1);
+    bench.check_counters();
+  endtask
+
+  // RING RESET
+  task automatic check_ring_defaults();
+    bit [31:0] value;
+    int expected[5] = '{'h2000, 4, 4, 16, 0};
+    for (int s = 0; s < 8; s++)
+      for (int i = 0; i < 5; i++) begin
+        int address = i == 4 ? CLEAR_PSN : TICK_CYCLES + i;
+        bench.ring_read(s + 1, address, value);
+        if (value != expected[i]) fail($sformatf("slice %0d register %0h reads %0h after a ring reset", s, address, value));
+      end
+    bench.ring_read(0, SPILL_SIZE_LOG2, value);
+    if (value != 4) fail($sformatf("SPILL_SIZE_LOG2 reads %0d after a ring reset", value));
+    bench.ring_read(0, FLUSH_CYCLES, value);
+    if (value != 64) fail($sformatf("FLUSH_CYCLES reads %0d after a ring reset", value));
+    bench.ring_read(0, SPILL_BASE_LO, value);
+    if (value != 0) fail($sformatf("SPILL_BASE_LO reads %0h after a ring reset", value));
+    bench.ring_read(1, ARRIVALS, value);
+    if (value != 0) fail($sformatf("counter copy reads %0d after a ring reset", value));
+  endtask
+
+  task automatic test_ring_reset();
+    int tags[6];
+    bit [31:0] value;
+    bit dropped;
+    start_run();
+    bench.configure_slices('h3000, 5, 3, 20);
+    start_stream(48, 16, 12);
+    bench.cycles(300);
+    bench.slices_write(SLICE_SNAPSHOT, 1);
+
+    // words in flight are dropped, the first word after the reset is served
+    for (int i = 0; i < 4; i++) bench.ring_issue(0, 2 * i + 1, ID, 0, tags[i]);
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    ring_rst_n = 0;
+    #(60.0);
+    bench.ring_issue(0, 0, ID, 0, tags[4]);
+    bench.ring_issue(0, 8, ID, 0, tags[5]);
+    ring_rst_n = 1;
+    for (int i = 0; i < 4; i++) bench.ring_collect(tags[i], value, dropped);
+    bench.ring_collect(tags[4], value, dropped);
+    if (dropped || value[31:8] != 'h52_4202) fail($sformatf("first ring read after the reset returned %08h", value));
+    bench.ring_collect(tags[5], value, dropped);
+    if (dropped || value[31:8] != 'h52_4201) fail($sformatf("second ring read after the reset returned %08h", value));
+
+    // core traffic goes on
+    for (int i = 0; i < 600; i++) begin
+      @(posedge clk);
+      if (rng.below(100) < 2) send_late_copy();
+    end
+    check_ring_defaults();
+    check_enable_cleared();
+    stop_stream();
+    spills_wait_for_enable(340);
+    bench.check_counters();
+  endtask
+
+  // RESETS AT MINIMUM LENGTH ACROSS THE HANDSHAKES
+  int sweep_flow = 0;
+
+  task automatic sweep_reset(int kind);
+    if (kind == 0) rst_n = 0;
+    if (kind == 1) ring_rst_n = 0;
+    if (kind == 2) begin
+      rst_n = 0;
+      ring_rst_n = 0;
+    end
+    #(RESET_NS);
+    rst_n = 1;
+    ring_rst_n = 1;
+  endtask
+
+  // Only slice 0 carries traffic in the sweep.
+  task automatic reconfigure_after(int kind, int ticks, bit snapshot);
+    if (kind != 1) bench.wait_ready(600);
+    if (snapshot) return;
+    if (kind != 0) begin
+      int tags[3];
+      bit [31:0] echo;
+      bit dropped;
+      bench.ring_issue(1, 1, TIMEOUT_TICKS, 1, tags[0]);
+      bench.ring_issue(1, 1, LOW_WATER_REG, 0, tags[1]);
+      bench.ring_issue(1, 1, TICK_CYCLES, ticks, tags[2]);
+      for (int i = 0; i < 3; i++) bench.ring_collect(tags[i], echo, dropped);
+      bench.wait_status_clear(1, 1);
+    end
+    bench.enable_spill_ring(64'h0000_0000_0001_0000, 6, 8);
+  endtask
+
+  task automatic check_slice0_counters();
+    bit [31:0] value;
+    bench.ring_write(1, SLICE_SNAPSHOT, 1);
+    bench.wait_status_clear(1, 2);
+    bench.ring_read(1, ARRIVALS, value);
+    if (value != model.arrivals[0]) fail($sformatf("slice 0 ARRIVALS reads %0d, expected %0d", value, model.arrivals[0]));
+    bench.ring_read(1, RELEASES, value);
+    if (value != model.releases[0]) fail($sformatf("slice 0 RELEASES reads %0d, expected %0d", value, model.releases[0]));
+  endtask
+
+  task automatic timer_behaviour(int ticks);
+    int flow = bench.flow_of(0, 1 + (sweep_flow++ % 500));
+    model.set_timer(0, ticks, 1, 0, 16);
+    for (int s = 1; s < 8; s++) model.set_timer(s, 0, 1, 0, 16);
+    model.config_done(0);
+    model.grace_until[0] = 0;
+    bench.send(flow, 0);
+    bench.send(flow, 2);
+    bench.wait_sent();
+    bench.cycles(120);
+    bench.send(flow, 1);
+    bench.drain();
+    bench.expect_count($sformatf("timer behaviour with TICK_CYCLES %0d", ticks), bench.spills_of(flow, TIMEOUT),
+                 (ticks != 0 && ticks < 60) ? 1 : 0);
+  endtask
+
+  task automatic test_reset_sweep(bit snapshot);
+    int points = 32;
+    real step_ns = 1.1;
+    bit [31:0] value;
+    int ticks = 0;
+    void'($value$plusargs("points=%d", points));
+    start_run(1);
+    model.strict_timing = 1;
+    bench.quiet_cycles = 60;
+    bench.configure_slices(0, 1, 0, 16);
+    bench.enable_spill_ring(64'h0000_0000_0001_0000, 6, 8);
+
+    // an even number of writes, then a core reset alone
+    if (!snapshot) begin
+      bench.ring_write(1, TICK_CYCLES, 24);
+      bench.ring_write(1, TICK_CYCLES, 0);
+      bench.ring_write(1, TICK_CYCLES, 24);
+      bench.ring_write(1, TICK_CYCLES, 0);
+      bench.ring_write(1, TICK_CYCLES, 24);
+      bench.wait_status_clear(1, 1);
+      sweep_reset(0);
+      reconfigure_after(0, 24, 0);
+      bench.ring_read(1, TICK_CYCLES, value);
+      if (value != 24) fail($sformatf("TICK_CYCLES reads %0d after a core reset", value));
+      timer_behaviour(value);
+      ticks = value;
+    end
+
+    for (int k = 0; k < 3 * points; k++) begin
+      int kind = k % 3;
+      real delay = (k / 3) * step_ns + 0.25;
+      int written = (k % 2) ? 24 : 0;
+      int tag;
+      bit dropped;
+      @(posedge ring_clk);
+      bench.ring_issue(1, 1, snapshot ? SLICE_SNAPSHOT : TICK_CYCLES, snapshot ? 1 : written, tag);
+      @(posedge ring_clk);
+      #(delay);
+      sweep_reset(kind);
+      bench.ring_collect(tag, value, dropped);
+      // the access in the first cycle after a ring reset is the ring_reset run's case
+      if (kind != 0) repeat (16) @(posedge ring_clk);
+      if (kind != 0) begin
+        bench.ring_read(1, TICK_CYCLES, value);
+        if (value != 'h2000) fail($sformatf("TICK_CYCLES reads %0h after a ring reset", value));
+      end
+      reconfigure_after(kind, kind == 0 ? written : 0, snapshot);
+      if (!snapshot) begin
+        bench.ring_read(1, TICK_CYCLES, value);
+        if (kind == 0 && value != written)
+          fail($sformatf("TICK_CYCLES reads %0d after a core reset, %0d was written", value, written));
+        timer_behaviour(value);
+      end else begin
+        bench.wait_status_clear(1, 2);
+        if (kind != 0) begin
+          bench.ring_read(1, ARRIVALS, value);
+          if (value != 0) fail($sformatf("counter copy reads %0d after a ring reset", value));
+        end
+        for (int i = 0; i < 3; i++) bench.send(bench.flow_of(0, 1 + (sweep_flow++ % 500)), i);
+        bench.drain();
+        check_slice0_counters();
+      end
+    end
+    bench.check_counters();
+  endtask
+
+  // SPILL RING
+  task automatic stale_spills(int count, int local_flow);
+    int flow = bench.flow_of(local_flow % 8, local_flow);
+    bench.send(flow, 1000);
+    for (int i = 0; i < count; i++) bench.send(flow, 999 - i);
+  endtask
+
+  task automatic test_spill_ring();
+    bit [31:0] value;
+    longint start;
+    start_run();
+    bench.configure_slices(0, 4, 0, 16);
+
+    // wrap and phase
+    bench.enable_spill_ring(64'h0000_0012_3456_7800, 4, 8);
+    for (int i = 0; i < 10; i++) stale_spills(10, 20 + i);
+    bench.drain();
+    if (bench.producer_expected != 100) fail($sformatf("%0d of 100 spill records written", bench.producer_expected));
+
+    // a full ring holds spills until the consumer moves
+    bench.host_auto = 0;
+    bench.cycles(100);
+    if (bench.consumer_issued != bench.host_consumer) begin
+      bench.consumer_issued = bench.host_consumer;
+      bench.ring_write(0, SPILL_CONSUMER, bench.consumer_issued[20:0]);
+    end
+    bench.cycles(100);
+    stale_spills(40, 40);
+    bench.cycles(600);
+    if (bench.producer_expected != bench.consumer_issued + 16)
+      fail($sformatf("full ring: producer %0d, consumer %0d", bench.producer_expected, bench.consumer_issued));
+    bench.host_auto = 1;
+    bench.drain();
+    if (bench.producer_expected != 140) fail($sformatf("%0d of 140 spill records written", bench.producer_expected));
+
+    // one record waits at most FLUSH_CYCLES
+    start = cycle;
+    bench.send(bench.flow_of(1, 50), 5);
+    bench.send(bench.flow_of(1, 50), 4);
+    bench.drain();
+    if (bench.flow_spills.exists(bench.flow_of(1, 50) * 8 + STALE) == 0) fail("flushed record not seen");
+
+    // sixteen waiting records start a burst without the flush wait, from a 256-byte boundary
+    if (bench.producer_expected % 16 != 0) begin
+      stale_spills(16 - bench.producer_expected % 16, 52);
+      bench.drain();
+    end
+    bench.ring_write(0, FLUSH_CYCLES, 255);
+    start = cycle;
+    stale_spills(16, 51);
+    bench.wait_sent();
+    while (bench.spills_of(bench.flow_of(51 % 8, 51), STALE) < 16 && cycle - start < 250) @(posedge clk);
+    if (bench.spills_of(bench.flow_of(51 % 8, 51), STALE) < 16) fail("sixteen waiting records did not start a burst");
+    bench.drain();
+
+    // ring size below the range acts as 16 records
+    bench.enable_spill_ring(64'h0000_0000_0000_2000, 2, 8);
+    bench.host_size_log2 = 4;
+    for (int i = 0; i < 16; i++) bench.memory[bench.host_base + 16 * i] = {1'b1, 127'b0};
+    stale_spills(40, 60);
+    bench.drain();
+    bench.ring_write(0, SPILL_SIZE_LOG2, 25);
+    bench.ring_read(0, SPILL_SIZE_LOG2, value);
+
+    // either reset clears the enable, the host enables again and records start at index 0
+    ring_reset(RESET_NS);
+    bench.cycles(40);
+    spills_wait_for_enable(70);
+    core_reset(RESET_NS);
+    bench.wait_ready(600);
+    spills_wait_for_enable(80);
+    bench.ring_read(0, SPILL_PRODUCER, value);
+    bench.check_counters();
+  endtask
+
+  // RANDOM MIX
+  task automatic test_random();
+    int ticks_choice[4] = '{0, 64, 96, 128};
+    int flows[$];
+    bit [23:0] next_psn[int];
+    int quiet[int];
+    start_run();
+    model.strict_timing = 1;
+    bench.configure_slices(ticks_choice[rng.below(4)], 2 + rng.below(2), rng.below(3) * 2, 4 + rng.below(40));
+    bench.enable_spill_ring(64'h0000_0000_0004_0000, 4 + rng.below(4), 4 + rng.below(40));
+    rel_ready_percent = 80 + rng.below(21);
+    awready_percent = 50 + rng.below(51);
+    wready_percent = 50 + rng.below(51);
+    b_delay_max = rng.below(40);
+    for (int i = 0; i < 32; i++) begin
+      int flow = bench.flow_of(i % 8, 500 + i);
+      flows.push_back(flow);
+      next_psn[flow] = rng.next();
+      bench.send(flow, next_psn[flow]);
+      next_psn[flow]++;
+    end
+    for (int step = 0; step < 16000; step++) begin
+      int flow = flows[rng.below(flows.size())];
+      int roll = rng.below(1000);
+      @(posedge clk);
+      if (bench.arrival_queue.size() > 6) continue;
+      if (quiet.exists(flow)) begin
+        if (--quiet[flow] == 0) quiet.delete(flow);
+        continue;
+      end
+      if (roll < 30) next_psn[flow]++;
+      else if (roll < 50) bench.send(flow, next_psn[flow] - 1 - rng.below(20));
+      else if (roll < 55) bench.send(flow, next_psn[flow] - 5000);
+      else if (roll < 58) next_psn[flow] += 20 + rng.below(40);
+      else if (roll < 160) begin
+        bench.send(flow, next_psn[flow] + 1);
+        bench.send(flow, next_psn[flow]);
+        next_psn[flow] += 2;
+      end else if (roll < 190) begin
+        bench.send(flow, next_psn[flow] + 2);
+        bench.send(flow, next_psn[flow]);
+        bench.send(flow, next_psn[flow] + 1);
+        next_psn[flow] += 3;
+      end else if (roll < 192 && step % 500 == 0) begin
+        quiet[flow] = 600;
+        fork
+          begin
+            bench.cycles(100);
+            bench.clear_flow(flow, next_psn[flow] + 1000);
+            next_psn[flow] += 1000;
+          end
+        join_none
+      end else begin
+        bench.send(flow, next_psn[flow]);
+        next_psn[flow]++;
+      end
+    end
+    bench.wait_sent();
+    rel_ready_percent = 100;
+    rel_stall_percent = 0;
+    awready_percent = 100;
+    wready_percent = 100;
+    bench.cycles(400);
+    bench.drain();
+    bench.check_counters();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "reorder": test_reorder();
+      "timeout": test_timeout();
+      "backpressure": test_backpressure();
+      "ecc": test_ecc();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "reset_config": test_reset_sweep(0);
+      "reset_snapshot": test_reset_sweep(1);
+      "spill_ring": test_spill_ring();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
