@@ -62,8 +62,9 @@ rel_length      out 12
 rel_error       out 1     the stored copy had an uncorrectable ECC error
 =============== === ===== ==============================================
 
-Releases of one flow leave in strictly increasing PSN order (modulo 2^24), each
-PSN at most once. Releases of different flows may interleave in any order. The
+Between resets and clears of a flow, its releases leave in strictly increasing
+PSN order, each PSN at most once. Increasing is meant modulo 2^24, with every step
+below 2^23. Releases of different flows may interleave in any order. The
 outputs are held stable while ``rel_valid`` is high and ``rel_ready`` is low.
 
 SACK port (north edge)
@@ -134,11 +135,14 @@ ring_out_data      out 32    read data, or the value after a write
 The ring accepts one word in every ``ring_clk`` cycle and has no flow control.
 Each node registers the word, acts on it when the incoming ``hop`` is 0, and
 passes it on with ``hop`` decremented modulo 16. A word therefore returns with
-``hop`` equal to the sent value minus 9 modulo 16. The word passes the top node,
+``hop`` equal to the sent value minus 9 modulo 16, 11 ``ring_clk`` cycles after
+it was sent. The word passes the top node,
 then slices 0 to 7 from west to east, and returns from slice 7 to the west end
 along the spine. A word that addresses no implemented register returns with
 ``ack`` low and its data unchanged. Words inside the ring during a ring reset
-are dropped.
+are dropped. After ``ring_rst_n`` rises, the ring takes words from the sixth
+``ring_clk`` edge on, once the reset synchroniser and the reset pipeline to the
+nodes have released. A word offered earlier is dropped.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -208,8 +212,10 @@ ring_in_*       in        as at the top, from the west neighbour
 ring_out_*      out       as at the top, to the east neighbour
 =============== === ===== ==============================================
 
-Credits after reset: 8 input credits held by the top for each slice, 8 release
-credits and 4 spill credits held by each slice, and 4 SACK credits (rev B).
+Credits after reset: the top's input credit counters start at 0, and each slice
+returns its 8 input credits as 8 ``arr_credit`` pulses once its context sweep
+has ended. Each slice starts with 8 release credits, 4 spill credits and, in
+rev B, 4 SACK credits.
 
 Spill records
 -------------
@@ -277,8 +283,9 @@ addr   name            type reset   description
 0x04   EVICT_WAIT      RW   16      [7:0] cycles an eviction waits for an empty input FIFO
 0x05   CLEAR_FLOW      CMD          [8:0] flow to clear; its head becomes CLEAR_PSN
 0x06   CLEAR_PSN       RW   0       [23:0] starting PSN for CLEAR_FLOW
-0x07   ECC_INJECT      CMD          [1:0] 1 flips one bit, 2 flips two bits of the
-                                    next descriptor written to a slot
+0x07   ECC_INJECT      CMD          [1:0] 1 flips one bit, 2 or 3 flip two bits of
+                                    the next descriptor written to a slot, 0
+                                    cancels an injection not yet used
 0x08   SNAPSHOT        CMD          copy every counter into its register
 0x09   STATUS          RO           [0] configuration transfer busy, [1] snapshot
                                     busy, [2] core in reset
@@ -320,7 +327,8 @@ addr   name            type reset   description
 0x08   STATUS          RO           [0] configuration transfer busy, [1] snapshot
                                     busy, [2] spill ring enabled in the core,
                                     [3] bursts outstanding
-0x10   SPILL_PRODUCER  RO   0       [20:0] producer index
+0x10   SPILL_PRODUCER  RO   0       [20:0] producer index: records given to issued
+                                    bursts
 0x11   RECORDS         RO   0       spill records written
 0x12   BURSTS          RO   0       bursts completed
 0x13   WRITE_ERRORS    RO   0       responses other than OKAY

@@ -1,0 +1,40 @@
+include = "signoff/rob_top.limits.toml"
+name = "rob_top-$variant"
+design = "designs/rob_top_$variant.json"
+patience = 8
+
+[vars]
+variant = "a"
+
+[files]
+synth = "build/flow/rob_top/results/asap7/rob_top/base/1_2_yosys.v"
+odb = "build/flow/rob_top/results/asap7/rob_top/base/6_final.odb"
+gds = "build/flow/rob_top/results/asap7/rob_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rob_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rob_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "rob_slice"
+lef = "build/flow/rob_slice/results/asap7/rob_slice/base/rob_slice.lef"
+gds = "build/flow/rob_slice/results/asap7/rob_slice/base/6_final.gds"
+lib = { slow = "build/flow/rob_slice/views/rob_slice_slow.lib", fast = "build/flow/rob_slice/views/rob_slice_fast.lib", typical = "build/flow/rob_slice/views/rob_slice_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement; the RTL passes the chains through the slices only"
