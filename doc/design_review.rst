@@ -5,11 +5,11 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked only from the requirements and the plan. Each fault below was shown
 with a concrete failing case. Rows R1 to R12 come from that review. R13 was
 found while working the fix of R1 through. Rows S1 to S5 come from a second
-review of the plan after those fixes. Every fix is now part of the
-specification.
+review of the plan after those fixes. Rows B1 to B4 were found while the RTL
+and the testbench were built. Every fix is now part of the specification.
 
-Bench runs are those of the top-level testbench, model runs those of the
-protocol models. A run marked planned does not exist yet.
+Bench runs are those of the top-level testbench, and model runs those of the
+two protocol models (``make model``). A row marked pending has no run yet.
 
 .. list-table::
    :header-rows: 1
@@ -31,17 +31,16 @@ protocol models. A run marked planned does not exist yet.
        forward from older buffered writes, and a detached segment is freed
        only when all reads up to its detaching job have issued (Job order).
      - bench reorder (slot reuse with ``rel_ready`` low, job order with
-       blockers), model rob_pipeline (planned)
+       blockers), model rob_pipeline
    * - R2
      - Flow 5 allocates segment 9 in S4. Two other flows follow. The next
        arrival of flow 5 reads the context before the write lands and is
        bypassed only from S4 and one pending write, so it allocates segment 10
        and segment 9 is lost.
      - serious
-     - S3 compares with S4 and the three results behind it and takes the
-       newest, which covers every result that the context read cannot see.
+     - Every result that the context read cannot see is bypassed, newest
+       first. In the pipeline as built that is three results (B1).
      - bench reorder (same-flow gaps of 1 to 5 cycles), model rob_pipeline
-       (planned)
    * - R3
      - An eviction that entered at S4 had read no context, so it knew neither
        the head nor the PSN order of the held slots.
@@ -49,7 +48,7 @@ protocol models. A run marked planned does not exist yet.
      - Evictions enter S1 as commands for their flow, read the context like
        an arrival and are ordered with the arrivals around them.
      - bench reorder (eviction meeting an arrival of its flow at every
-       distance), model rob_messages, model rob_pipeline (planned)
+       distance), model rob_messages, model rob_pipeline
    * - R4
      - Head 0, PSNs 1 to 15 held, 16 to 40 spilled as beyond window. PSN 0
        releases up to 15, the head stops at 16, which has already left, and
@@ -77,7 +76,7 @@ protocol models. A run marked planned does not exist yet.
      - serious
      - The core reset is also the AXI4 interface's reset, shared by the
        fabric port, and the master's handshake outputs fall with the
-       assertion. The integration notes state the rule.
+       assertion (B2). The integration notes state the rule.
      - bench core_reset (reset in the AW, W and B phases, slave reset with
        the block)
    * - R7
@@ -88,7 +87,7 @@ protocol models. A run marked planned does not exist yet.
        alone move the count by half. The planned size is held by choosing
        ``SEGMENTS`` at trial synthesis and by the slice's 51% utilisation,
        which the project's own script measures.
-     - trial synthesis count against 23,000 and 16,000 (planned)
+     - pending: trial synthesis count against 23,000 and 16,000
    * - R8
      - Every net along the strip stays in the spine, since M7 runs across it.
        At the cut beside the stem rev B needs about 482 nets against about
@@ -98,8 +97,8 @@ protocol models. A run marked planned does not exist yet.
        from a written count of rev B's nets at 70% of the M4 and M6 tracks.
        The busiest cut (between slices 2 and 3) carries 627 nets, so the spine
        is 25 um (637 usable tracks).
-     - track count in the specification (Floorplan), global-route overflow
-       at the top (planned)
+     - track count in the specification (Floorplan); pending: global-route
+       overflow at the top
    * - R9
      - In rev B up to 15 of 16 arrivals are out of order, each with a SACK
        record, and a tick adds 512 records. With ``TICK_CYCLES`` at 1,024 the
@@ -107,7 +106,7 @@ protocol models. A run marked planned does not exist yet.
      - minor
      - Arrival records go first and tick records use the free cycles.
        ``TICK_CYCLES`` is at least 8,192 at 64 segments.
-     - rev B workload at that bound keeps the arrival goal (planned)
+     - pending: rev B workload at that bound keeps the arrival goal
    * - R10
      - An out-of-order arrival that finds the pool empty at S4 had no rule,
        and could wait for a free that itself needs S4.
@@ -126,7 +125,7 @@ protocol models. A run marked planned does not exist yet.
        the ``fakeram`` models OR each write into the old word.
      - minor
      - The project writes its own model of each macro.
-     - every bench run (segment and slot reuse), sign-off macros check
+     - every bench run (segment and slot reuse), sign-off check macros
    * - R13
      - A slot is held, released, held again and released again before the
        first release read issues. The second release marks the slot busy
@@ -135,7 +134,7 @@ protocol models. A run marked planned does not exist yet.
      - serious
      - Busy bits are replaced by sequence numbers on every job: a write waits
        for the reads of all older jobs (Job order).
-     - bench reorder (job order with blockers), model rob_pipeline (planned)
+     - bench reorder (job order with blockers), model rob_pipeline
    * - S1
      - A segment evicted with nothing held cleared the flow's head, so a late
        packet behind the old head was taken as in order and rewound the flow.
@@ -179,3 +178,50 @@ protocol models. A run marked planned does not exist yet.
        sign-off run, which is the tool's default for a hardened block. The
        slice's power table gives its SRAM powers.
      - pending: top IR run
+   * - B1
+     - The plan bypasses S4 and the three results behind it, four in all. As
+       built, the table takes a write one edge after the S4 result register,
+       so an item whose S4 is cycle ``v`` reads a table that already holds the
+       result of cycle ``v - 4``. The results to bypass are ``v - 1`` to
+       ``v - 3``, and without the ``v - 3`` bypass a same-flow arrival three
+       cycles behind reads a stale context and allocates a second segment, as
+       in R2.
+     - minor
+     - The specification gives the register edges and the count of three:
+       ``v - 1`` from the loop register in S4, ``v - 2`` and ``v - 3`` at the
+       S3 register.
+     - bench reorder (same-flow gaps of 1 to 5 cycles), model rob_pipeline
+       (its own timing needs four, see the specification, Known limitations)
+   * - B2
+     - AXI4 requires the master's valid outputs to be low while the reset is
+       asserted. The pipelined core reset reaches the master three edges after
+       ``rst_n`` falls, so ``AWVALID`` and ``WVALID`` stay high for those
+       cycles while the fabric port, which shares ``rst_n``, is already in
+       reset. The arrival, release and ring ports have the same gap.
+     - serious
+     - ``arr_ready``, ``rel_valid``, ``axi_awvalid``, ``axi_wvalid``,
+       ``axi_bready`` and ``ring_out_valid`` are gated with the synchroniser
+       output and drop with the reset pin. The inputs of those handshakes are
+       ignored from the moment the pin falls.
+     - bench core_reset (reset in the AW, W and B phases), bench ring_reset
+   * - B3
+     - A slot write waits for every older read of the slice. With the spill
+       ring disabled and a segment spill queued, every younger write waits,
+       the write buffers fill and arrivals of every flow of the slice are held
+       back, although none of their writes touches the stalled slots.
+     - minor
+     - None. The rule is safe and simple, and a stopped spill ring backs
+       spills up into the arrival link in any case. Waiting only for older
+       reads of the same bank would narrow the stall. Listed in the
+       specification under Known limitations.
+     - bench spill_ring (a full ring holds spills until the consumer moves)
+   * - B4
+     - A ring controller that sends its first word on the fifth ``ring_clk``
+       edge after ``ring_rst_n`` rises loses it, because the synchroniser (two
+       edges) and the reset pipeline (three) hold the nodes in reset until
+       then.
+     - minor
+     - The interface specification, the specification and the integration
+       notes state that the ring takes words from the sixth edge. The bench's
+       ring controller sends its first word there.
+     - bench ring_reset (first word after the reset is served)

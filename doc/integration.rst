@@ -55,8 +55,13 @@ Resets
 * After ``rst_n`` rises, ``arr_ready`` stays low for about 140 ``clk``
   cycles while the block clears its flow contexts. The arrival source only
   has to honour ``arr_ready``.
-* After ``ring_rst_n`` rises, wait at least 8 ``ring_clk`` cycles before
-  sending the first ring word. Earlier words may be dropped.
+* After ``ring_rst_n`` rises, the ring takes words from the sixth
+  ``ring_clk`` edge on (the seventh when the release falls close to an edge).
+  A word sent earlier is dropped.
+* The handshake outputs (``arr_ready``, ``rel_valid``, ``axi_awvalid``,
+  ``axi_wvalid``, ``axi_bready``, ``ring_out_valid``) fall as soon as their
+  reset pin falls, and the block ignores the inputs of those handshakes from
+  then on.
 
 AXI4 reset sharing
 ~~~~~~~~~~~~~~~~~~
@@ -64,9 +69,15 @@ AXI4 reset sharing
 The AXI4 spill master is reset by ``rst_n``. The fabric port that it connects
 to must use the same reset, as AXI4 requires of both ends of an interface.
 The master drops ``AWVALID``, ``WVALID`` and ``BREADY`` as soon as ``rst_n``
-falls, forgets every burst in flight, and starts again with no response owed.
-A fabric port that stayed out of reset would be left with an open burst and
-would deliver late responses to a master that no longer expects them.
+falls, ignores ``AWREADY``, ``WREADY`` and ``BVALID`` from then on, forgets
+every burst in flight, and starts again with no response owed. A fabric port
+that stayed out of reset would be left with an open burst and would deliver
+late responses to a master that no longer expects them.
+
+The master may present the W beats of a burst before its AW handshake, in AW
+order, as AXI4 allows. Its bursts are at most 8 beats, never cross a 256-byte
+boundary, and start at least 2 cycles apart. ``BREADY`` is high whenever the
+master is out of reset.
 
 Ring usage
 ----------
@@ -82,11 +93,15 @@ flow control, and matches the words that come back.
 * Counters are read in two steps: write ``SNAPSHOT``, wait until
   ``STATUS[1]`` reads 0, then read the copies. A snapshot that meets a reset
   is dropped, with ``STATUS[1]`` returning to 0 and the copies unchanged.
-* Write a command register (``CLEAR_FLOW``, ``ECC_INJECT``) only when
-  ``STATUS[0]`` reads 0. A command written earlier replaces the one not yet
-  sent. Write ``CLEAR_PSN`` before ``CLEAR_FLOW``.
+* Write a slice's command register (``CLEAR_FLOW``, ``ECC_INJECT``) only
+  when its ``STATUS[0]`` and ``STATUS[2]`` read 0. A command written earlier
+  replaces the one not yet sent, and one written while ``STATUS[2]`` reads 1
+  is dropped. Write ``CLEAR_PSN`` before ``CLEAR_FLOW``, which takes the value
+  that ``CLEAR_PSN`` holds at that moment. A slice that stalls on its release
+  or spill credits queues up to 4 clears and drops a fifth.
 * After a core reset the block reloads the programmed configuration by itself.
-  Commands that were in flight are dropped.
+  A command in flight at a core reset is lost, and one in flight at a ring
+  reset may or may not execute.
 
 Host spill ring usage
 ---------------------
@@ -98,7 +113,10 @@ Host spill ring usage
    only if the memory starts with phase 1.
 3. Write ``SPILL_BASE_LO``, ``SPILL_BASE_HI`` and ``SPILL_SIZE_LOG2``, then
    ``SPILL_ENABLE`` = 1. Enabling loads base and size and sets the producer
-   and consumer indexes to 0.
+   and consumer indexes to 0. A later change of base or size takes effect
+   only with another write of 1. The returned word carries the value after
+   the write, so a write of 1 that returns 0 was ignored because the block was
+   in or just leaving a reset, and must be repeated.
 4. Read records in order. A record is new when its phase bit equals bit
    ``SPILL_SIZE_LOG2`` of the host's consumer index. After reading records,
    write the consumer index to ``SPILL_CONSUMER``, so the block can reuse

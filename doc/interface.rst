@@ -42,8 +42,9 @@ arr_handle      in  20
 arr_length      in  12
 =============== === ===== ==============================================
 
-``arr_ready`` is low during either phase of a core reset (the reset itself and
-the 128-cycle context sweep that follows it). Outside reset it is low only when
+``arr_ready`` is low during a core reset and after it until every slice has
+ended its 128-cycle context sweep and returned its credits, which is about 138
+``clk`` edges after ``rst_n`` rises. Outside reset it is low only when
 the slice that the descriptor at the arrival port register is steered to has no
 input credit left.
 
@@ -108,7 +109,8 @@ axi_bready      out 1
 axi_bresp       in  2     a response other than OKAY is counted, not retried
 =============== === ===== ==============================================
 
-The write data of a burst follows its address in order. At most 8 bursts wait
+Write data leaves in the order of the addresses, and a burst's beats may
+start before its address handshake, as AXI4 allows. At most 8 bursts wait
 for their response. The AXI4 interface is reset by ``rst_n``, so the fabric
 port that it connects to must share that reset.
 
@@ -258,17 +260,22 @@ Records are written to a ring of ``2^SPILL_SIZE_LOG2`` records of 16 bytes at
 ``SPILL_BASE``. Record ``n`` (the producer index, counted from 0 when the ring
 is enabled) is written at ``SPILL_BASE + 16 * (n mod 2^SPILL_SIZE_LOG2)``. The
 producer and consumer indexes are 21 bits and run freely. The ring is full when
-the producer index minus the consumer index equals the ring size, and no record
-is written while it is full. A burst never crosses a 256-byte boundary, so it
-never wraps the ring. The packer starts a burst when 16 records wait, or when
-the oldest waiting record has waited ``FLUSH_CYCLES`` cycles.
+the producer index minus the consumer index is the ring size or more, and no
+record is written while it is full. A burst never crosses a 256-byte boundary, so it
+never wraps the ring. The packer starts a burst when 16 records wait, or
+``FLUSH_CYCLES`` cycles after a record reached an empty packer. A burst that
+leaves records behind does not restart that count, and 0 starts a burst at
+once.
 
 Registers
 ---------
 
 Registers are 32 bits. Reads of unused bits return 0. Writes to read-only
-registers are ignored and acknowledged. Command registers act once for each
-write and read back 0.
+registers are ignored and acknowledged. Command registers read back 0. Each
+node holds one command of each kind until it has been sent to the core, and a
+second write of the same kind before then replaces the first. A command written
+while the core end is held (slice STATUS[2]) is dropped. Software waits for STATUS[0] to read 0
+between two CLEAR_FLOW commands.
 
 Slice node (hop 1 to 8)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -288,7 +295,8 @@ addr   name            type reset   description
                                     cancels an injection not yet used
 0x08   SNAPSHOT        CMD          copy every counter into its register
 0x09   STATUS          RO           [0] configuration transfer busy, [1] snapshot
-                                    busy, [2] core in reset
+                                    busy, [2] core end held: during either reset
+                                    and a few cycles after it
 0x10   ARRIVALS        RO   0       descriptors accepted
 0x11   RELEASES        RO   0       descriptors released
 0x12   SPILL_DUPLICATE RO   0       spills by reason, 0x12 to 0x18 in reason order
@@ -298,7 +306,8 @@ addr   name            type reset   description
 0x16   SPILL_TIMEOUT   RO   0
 0x17   SPILL_LOW_WATER RO   0
 0x18   SPILL_CLEARED   RO   0
-0x19   EVICTIONS       RO   0       segments evicted
+0x19   EVICTIONS       RO   0       timeout and low-water evictions that found
+                                    their segment, empty ones included
 0x1A   ECC_CORRECTED   RO   0       single-bit errors corrected
 0x1B   ECC_FATAL       RO   0       uncorrectable errors
 0x1C   FREE_SEGMENTS   RO           [6:0] free segments at the snapshot
@@ -321,8 +330,12 @@ addr   name            type reset   description
                                     nearest of these
 0x04   SPILL_CONSUMER  RW   0       [20:0] consumer index, written by the host
 0x05   SPILL_ENABLE    RW   0       [0] writing 1 loads base and size and clears both
-                                    indexes; either reset clears it
-0x06   FLUSH_CYCLES    RW   64      [7:0] longest wait of a record before a burst
+                                    indexes; either reset clears it; a write of 1
+                                    while the core end is held (during a reset
+                                    and a few cycles after it) reads back 0 and
+                                    is ignored; new base or size values take effect
+                                    at the next write of 1
+0x06   FLUSH_CYCLES    RW   64      [7:0] flush wait, see the spill ring rules
 0x07   SNAPSHOT        CMD          copy every counter into its register
 0x08   STATUS          RO           [0] configuration transfer busy, [1] snapshot
                                     busy, [2] spill ring enabled in the core,

@@ -12,8 +12,8 @@ register ring.
 
 Ports and registers are defined in the interface specification. This document
 gives the behaviour behind them, the units, the pipeline, the clocks and
-resets, the floorplan and the budgets. Every figure below is either read from
-the ASAP7 platform files or derived here.
+resets, the floorplan and the budgets, as the RTL implements them. Every
+figure below is either read from the ASAP7 platform files or derived here.
 
 Normal operation
 ----------------
@@ -51,7 +51,8 @@ offset of an arrival is ``(psn - head) mod 2^24``.
 
 The context word is 64 bits: ``head_psn[23:0]``, ``seg_valid``,
 ``seg_ptr[SEG_BITS-1:0]``, ``init`` and ``restart``, with unused bits written
-0. The timer buckets live in the segment pool flops, not in the context. The
+0. The timer buckets live in the segment pool flops, not in the context. A
+detached context keeps its old ``seg_ptr`` bits with ``seg_valid = 0``. The
 context sweep after a core reset writes all zeros, so every flow starts with
 ``init = 0`` and ``restart = 0``.
 
@@ -107,13 +108,16 @@ Further rules of the same step:
   restarts: its expiry bucket becomes the current bucket plus
   ``TIMEOUT_TICKS``.
 * If a head advance leaves the segment's received bitmap empty, the segment is
-  detached at S4 (``seg_valid := 0``). It goes back to the pool once every
-  older read has issued (see Job order).
+  detached at S4 (``seg_valid := 0``) by the release job. It goes back to the
+  pool once every older read has issued (see Job order).
 * A fresh segment's age starts at its allocation.
 * The received bitmap is slot-indexed: bit ``s`` is set while the PSN with
   ``psn[3:0] = s`` is held.
-* A stuck segment that later fills and is emptied by a head advance is
-  detached like any other.
+* The stuck mark stays until the segment is detached. An in-order arrival on a
+  flow whose stuck segment holds nothing detaches it with the release job, and
+  a stuck segment that later fills and is emptied by a head advance is detached
+  like any other.
+* Every S4 item writes its context back to the table, changed or not.
 
 The stuck segment exists so that a flow whose next PSN was lost, and whose
 later PSNs all fall beyond the window, is still aged by the wheel and restarted
@@ -148,19 +152,34 @@ was issued for:
      - unchanged, and the command does nothing else
 
 In the first three cases the segment is detached at S4 and returns to the pool
-once older reads have issued. Keeping the head after an eviction that held
+once older reads have issued. An eviction that finds an empty segment still
+issues a segment spill job, with an empty mask and the detach set, so that the
+segment is freed in job order. Keeping the head after an eviction that held
 nothing is what stops a late packet from rewinding the flow: a PSN behind the
 kept head is still spilled as stale.
 
 ``CLEAR_FLOW`` (flow ``f``, start PSN ``CLEAR_PSN``) is an S1 command for flow
 ``f`` as well. At S4 its held descriptors are spilled in PSN order with reason
 ``cleared``, its segment is detached, and the context becomes
-``head := CLEAR_PSN``, ``init := 1``, ``restart := 0`` with no segment. It is
-used when a flow index is given to a new connection.
+``head := CLEAR_PSN``, ``init := 1``, ``restart := 0`` with no segment. A
+clear of a flow without a segment writes the context and issues no job. The
+command is used when a flow index is given to a new connection. The slice
+queues up to 4 clears from the ring node, and a clear that arrives while four
+wait is dropped.
 
-An eviction or clear command takes S1 when the input FIFO is empty, or after it
-has waited ``EVICT_WAIT`` cycles. In the second case the arrival at the FIFO
-head stays where it is and its credit comes back later.
+Commands at S1
+~~~~~~~~~~~~~~
+
+A waiting command takes S1 when the input FIFO is empty, or after it has
+waited ``EVICT_WAIT`` cycles. In the second case the arrival at the FIFO head
+stays where it is and its credit comes back later. Clears go before
+evictions.
+
+A command enters S1 only after a cycle in which nothing entered S1, so its
+context never comes from the S4 loop register and the eviction arithmetic stays
+out of the loop. A command that interrupts a stream of arrivals therefore
+takes two S1 cycles from it. Every S1 issue, arrival or command, needs
+``job_accept_ok`` from the back end.
 
 Slice units
 -----------
@@ -180,13 +199,15 @@ depends on it is written in terms of it.
      - 8 entries, one for each input credit. A credit goes back as an
        ``arr_credit`` pulse when an entry leaves for S1.
    * - command queue
-     - evictions from the wheel and clears from the ring node, waiting for S1
+     - 4 clears from the ring node and one eviction request from the wheel,
+       waiting for S1
    * - context table
      - 512 x 64 bits in four ``fakeregfile_128x64``, bank ``flow[1:0]`` of
        the local flow (``flow[4:3]`` of the global one), word ``flow[8:2]``
    * - segment pool
      - per segment in flops: received bitmap (16), owner flow (9), expiry
-       bucket (4), attached and stuck bits, and a free list with a registered head
+       bucket (4), attached, stuck and timeout-pending bits, and a free list
+       with a registered head
    * - descriptor store
      - ``SEGMENTS x 16`` slots in four ``fakeram_256x64`` banks, bank
        ``psn[1:0]``, word ``{segment, psn[3:2]}``, SEC-DED protected
@@ -196,9 +217,11 @@ depends on it is written in terms of it.
    * - timer wheel
      - 16 buckets, tick counter, expiry and low-water selection
    * - release engine
-     - emits one descriptor per cycle from release jobs
+     - a queue of 8 release jobs and the current one, one descriptor per cycle
    * - spill engine
-     - emits one spill record per cycle from spill jobs
+     - a queue of 8 spill jobs and the current one, one record per cycle
+   * - detach queue
+     - 16 detached segments waiting for their older reads
    * - ring node
      - configuration, commands and counter snapshots on ``ring_clk``, with
        handshakes into ``clk``
@@ -210,22 +233,50 @@ order.
 Context table and bypass
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The context is read in S2 and written at the end of S4. A following arrival of
-the same flow samples the context read address three edges before that write
-lands, so S3 compares its flow with the result in S4 and the three results
-behind it, and takes the newest match. The loop at S4 (classify, head advance,
-allocate, detach) closes in one cycle, and allocation takes the registered
-free-list head so that no search sits in that cycle. The bypass also carries
-the segment's bitmap, so a same-flow arrival one cycle behind sees the bit set
-by the arrival ahead of it.
+The front end's registers stand at these edges, counted from the slice port
+register (edge 2 of the latency table under Pipeline and latency):
+
+======= ================================================================
+edge    register
+======= ================================================================
+2       slice port register (S1), context read address
+3       S2 register, on which the table samples the read address
+4       S3 register, context and bitmap with the older bypasses
+5       S4 result register and job register
+6       context table takes the S4 result as its write
+======= ================================================================
+
+The table's write port is driven from the S4 result register, so the table
+takes a write one edge after S4 ends. When a read and a write meet on one edge
+the register file returns the old word. Counting cycle ``v`` as the one that
+starts at edge ``v``, an item whose S4 is cycle ``v`` read the table at edge
+``v - 1`` and therefore sees the writes of S4 cycles up to ``v - 4``. The results of cycles ``v - 1``, ``v - 2`` and ``v - 3`` are
+bypassed, three in all:
+
+* ``v - 1`` inside S4, from the loop register, with its flow match registered
+  in S3.
+* ``v - 2`` and ``v - 3`` at the input of the S3 register, newest first.
+
+The bypass carries the whole context with the bitmap and the stuck mark, so a
+same-flow arrival one cycle behind sees the bit set by the arrival ahead of it.
+Since every S4 item writes its context back, every bypass entry is valid.
+
+The loop at S4 (classify, head advance, allocate, detach) closes in one cycle.
+Allocation takes the registered free-list head, so no search sits in that
+cycle.
 
 Segment pool
 ~~~~~~~~~~~~
 
 A segment is attached to one flow at a time. It is allocated from the free
 list at S4 and pushed back on the free list when the back end reports it
-drained (``seg_free_valid``, at most one per cycle). The pool reports the
-number of free segments to the ring node and to the low-water check.
+drained (``seg_free_valid``, at most one per cycle). The free list is a mask
+with a head chosen one cycle ahead, so an allocation only selects between two
+registered values. The free list is updated at the S4 edge, and the other pool
+flops one cycle later from the S4 result register. That delay is safe because
+only the owner flow touches a segment and its own bypass covers the cycle. The
+pool reports the number of free segments to the ring node and to the
+low-water check.
 
 Descriptor store and SEC-DED
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -234,17 +285,26 @@ A slot word is ``{1'b0, check[6:0], length[11:0], handle[19:0], psn[23:0]}``.
 The check bits are a Hamming code over the 56 data bits with an overall parity
 bit, a SEC-DED (63,56) code. Bit 63 is written 0. At 64 segments each bank is
 exactly one 256-word macro, since ``64 x 16 / 4 = 256``. Above 64 segments
-each bank takes two macros.
+each bank takes two macros, chosen by the upper word bit, and the choice is
+registered with the read.
 
-The decoder sits in S7. A single-bit error is corrected and counted
-(``ECC_CORRECTED``). A double-bit error is counted (``ECC_FATAL``) and the
-descriptor leaves with ``rel_error`` or ``spill_error`` set. Its flow and PSN
-are always the ones the engine asked for, never the stored copy, so an
-uncorrectable error cannot reorder or misdirect the stream.
+The decoder sits in S7. Each slot read is counted once:
 
-``ECC_INJECT`` arms the next held descriptor written to a slot. Mode 1 flips
-stored bit 0 after encoding, and mode 2 flips bits 0 and 1. Both bits belong to
-the stored PSN, so the released descriptor is complete in either case.
+* A single-bit error, in a data or a check bit, is corrected and counted in
+  ``ECC_CORRECTED``.
+* A double-bit error, or a syndrome of 63 (which names no bit) with odd
+  parity, is counted in ``ECC_FATAL``, and the descriptor leaves with
+  ``rel_error`` or ``spill_error`` set.
+
+The flow and PSN of a slot read are always the ones the engine asked for,
+never the stored copy, so an uncorrectable error cannot reorder or misdirect
+the stream. Handle and length come from the corrected copy.
+
+``ECC_INJECT`` arms the next hold job, which is consumed by it. A newer
+command replaces one not yet used, and mode 0 cancels it. Mode 1 flips stored
+bit 0 after encoding, and modes 2 and 3 flip bits 0 and 1. Both bits belong to
+the stored PSN, and so does the bit that the decoder flips for that syndrome,
+so an injected double error shows only as the error bit.
 
 Every slot is written before it is read, because a slot is read only for a
 PSN whose received bit was set by its own write. The banks therefore need no
@@ -253,8 +313,8 @@ clearing after reset.
 Job order
 ~~~~~~~~~
 
-Every S4 result that touches slots is a job with a sequence number, assigned
-in S4 order. The front end registers one job per cycle at most on the job bus:
+Every S4 result that touches slots is a job, and jobs are ordered as they
+leave S4. The front end registers one job per cycle at most on the job bus:
 
 .. list-table::
    :header-rows: 1
@@ -292,64 +352,129 @@ The ordering rules are:
 
 * A slot write waits in its bank's write buffer until every release or spill
   read that belongs to an older job has issued.
-* Reads never wait for writes. A read forwards data from an older write to the
-  same word that is still in a write buffer.
+* Reads never wait for writes. A read takes its data from the youngest
+  buffered write of the same word that is older than the read's job, if there
+  is one. The read still takes its bank for the cycle, and the SRAM is read
+  even on a forward hit.
 * A detached segment goes back to the free list only when every read of every
-  job up to and including the job that detached it has issued.
-* Arrivals are withheld at S1 (their credits are held back) while the back end
-  cannot take 4 more jobs and 4 more writes in every bank. That covers the
-  arrivals already between S1 and the job bus.
-
-These rules replace the plan's busy bit per slot. A single busy bit fails when
-a slot is visited three times before its first release read issues (held,
-released, held again, released again). The second release sets the bit again,
-the first read clears it, and the third write then overtakes the second read.
-Sequence numbers have no such aliasing. The pool may still keep a busy mask per
-segment for observation, but correctness rests on the rule above.
+  job up to and including the job that detached it has issued. Frees leave in
+  detach order, at most one per cycle, two cycles after the last of those
+  reads issues.
 
 A release job emits the carried descriptor first and then reads its run in PSN
 order (``job_psn + 1`` to ``job_psn + job_run``). A spill_segment job reads the
 slots in ``job_mask`` in PSN order from head + 1 and emits each with its
-reason. A spill_one job emits the descriptor that it carries, with no read.
+reason. A spill_segment job with an empty mask emits nothing and only
+detaches. A spill_one job emits the descriptor that it carries, with no read.
+
+The rules are kept as read counts. Each engine issues its reads in job order
+and counts them. A write or a detach records, when it arrives, how many reads
+each engine had queued before it, and it may leave once both engines' issued
+counts have reached those marks. An issued count moves by at most one a cycle,
+so one equality check for each mark, kept in a sticky flag, finds that
+moment. A queue holds at most 15 reads for each of its 9 jobs (8 waiting and
+the current one), 135 in all, so the counts are 8 bits wide.
+
+These rules replace a busy bit per slot. A single busy bit fails when a slot
+is visited three times before its first release read issues (held, released,
+held again, released again). The second release sets the bit again, the first
+read clears it, and the third write then overtakes the second read. Read
+counts have no such aliasing.
+
+Back-end queues
+~~~~~~~~~~~~~~~
+
+``job_accept_ok`` is registered and 0 in reset. It is high when every queue
+(release, spill, detach and each write buffer) has at least 4 free entries
+after the edge that loads it. The front end decides S1 on it and fills the job
+register three edges later, so four jobs can still arrive after it falls, all
+for one queue at worst.
+
+================ ========= ==================================================
+queue            entries   arrivals are held back when
+================ ========= ==================================================
+release jobs     8 + 1     more than 4 jobs wait
+spill jobs       8 + 1     more than 4 jobs wait
+detached         16        more than 12 segments wait
+write buffer     8 a bank  more than 4 writes wait in any bank
+================ ========= ==================================================
+
+The "+ 1" is the job that the engine is working on.
 
 Bank scheduler
 ~~~~~~~~~~~~~~
 
-Each bank is single-ported and takes one access per cycle. Reads go first,
-because a waiting read may hold back older-job writes but never the reverse.
-A write issues from its buffer as soon as the job rule allows it and its bank
-has no read that cycle.
+Each bank is single-ported and takes one access per cycle, granted in this
+order:
 
-Each descriptor is written at most once and read at most once. At one arrival
-per cycle that is at most two accesses per cycle, spread over four banks by
-``psn[1:0]``, so the average bank load is 50%. In the worst case every write
-falls into one bank, which then needs 1.25 accesses per cycle (every write plus
-a quarter of the reads). Its buffer then fills by a quarter of an entry per
-cycle, and the four entries above the withholding threshold last 16 cycles
-before arrivals are withheld.
+#. a write at the head of a buffer that holds 5 or more entries (the level at
+   which ``job_accept_ok`` falls), if the job rule lets it go
+#. a release read
+#. a spill read
+#. a write at the head of its buffer that the job rule lets go
+
+A write buffer leaves in FIFO order. The first rule drains a buffer that holds
+arrivals back, and otherwise reads go first, because a waiting read can hold
+back younger writes but a waiting write never holds back a read.
+
+Each held descriptor costs one write and one read of its bank, and a carried
+descriptor costs none. At one arrival per cycle the four banks together see at
+most two accesses per cycle, spread over them by ``psn[1:0]``, which is 50% of
+their capacity.
 
 Timer wheel and low water
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The wheel has 16 buckets. The current bucket advances every ``TICK_CYCLES``
-core cycles (0 stops it). On a tick, every attached segment whose expiry bucket
-equals the new current bucket is queued for eviction with reason ``timeout``.
-A segment therefore expires between ``TIMEOUT_TICKS - 1`` and
+core cycles (0 stops it). The tick is registered, so the bucket advances one
+cycle after the count reaches ``TICK_CYCLES``. On a tick, every attached
+segment whose expiry bucket equals the new current bucket is marked
+timeout-pending. A segment therefore expires between ``TIMEOUT_TICKS - 1`` and
 ``TIMEOUT_TICKS`` tick periods after its last age restart. ``TIMEOUT_TICKS`` 0
-acts as 1.
+acts as 1. One tick can expire every segment, and the pending segments are
+issued as eviction commands one at a time.
+
+A detach clears a segment's pending mark and cancels a request already picked
+for it, so an eviction never reaches a segment that has been freed and reused.
+An age restart cancels a pending timeout in the same way. A timeout command
+that is already in S1 to S3 still evicts, so a segment can be evicted with
+reason ``timeout`` up to about 3 cycles after its age restarted.
 
 While fewer than ``LOW_WATER`` segments are free and no low-water eviction is
-already in flight, the oldest attached segment is evicted with reason
-``low_water``. The oldest is the one whose expiry bucket comes first after the
-current bucket. Among segments of one bucket the choice is free.
+in flight, the oldest attached segment is evicted with reason ``low_water``.
+The oldest is the one whose expiry bucket comes first after the current
+bucket. The search tests one bucket per cycle, from the current bucket plus 1
+round to the current bucket, with the same comparators as the expiry, so it
+skips tick cycles and restarts at every tick. It skips segments already
+pending a timeout. Among segments of one bucket the choice is free. A
+low-water eviction is in flight from its pick until its segment is back on
+the free list, and an age restart does not cancel it.
 
 Release and spill engines
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engines take jobs in sequence order. Each emits at most one descriptor
+The engines take their jobs in job order. Each emits at most one descriptor
 per cycle into its output register, and only while it holds a credit:
 8 release credits and 4 spill credits, held by the slice and full after reset.
-The top returns one credit for every entry it pops from its buffers.
+A credit is taken when the descriptor issues at S5, so it covers S6, S7 and
+the top's buffer. A returned credit can be used in the next cycle. The top
+returns one credit for every entry it pops from its buffers.
+
+An idle release engine with an empty queue issues the carried descriptor of a
+release job straight from the job bus. It then takes three edges from the job
+register (edge 5) to ``rel_valid`` (edge 8). A spill record leaves one edge
+later (edge 9).
+
+Counters
+~~~~~~~~
+
+* ``ARRIVALS`` counts descriptors received at the slice's arrival port, and
+  ``RELEASES`` the descriptors on its release port.
+* Spills with reasons 0 to 3 are counted at S4. Spills with reasons 4 to 6 are
+  counted by the back end, once for each descriptor as it leaves.
+* ``EVICTIONS`` counts every timeout or low-water command that finds its
+  segment at S4, empty segments included. Clears are not counted.
+* ``ECC_CORRECTED`` and ``ECC_FATAL`` count slot reads, from both engines.
 
 Ring node
 ~~~~~~~~~
@@ -358,22 +483,38 @@ The slice node holds the registers of the interface specification, section
 "Slice node (hop 1 to 8)". The configuration lives in the ring domain. A
 change is sent to the core as a whole image: the image is held stable, a
 request toggle is synchronised into ``clk``, the core loads the image and
-returns an acknowledge toggle. The core defaults equal the register reset values.
+returns an acknowledge toggle. The core defaults equal the register reset
+values.
 
-Commands (``CLEAR_FLOW``, ``ECC_INJECT``) travel in the image and reach the
-core as one-cycle pulses. A command written while an earlier one has not been
-sent yet replaces it, so software writes the next command only after
-``STATUS[0]`` reads 0. A ``SNAPSHOT`` sends a request toggle the other way. The
-core copies every counter into a holding register and acknowledges, and the
-ring side copies the holding register.
+Commands (``CLEAR_FLOW``, ``ECC_INJECT``) travel as one-shot bits in the image,
+reach the core as one-cycle pulses and execute once for each transfer. One
+command of each kind can wait for the next transfer, and a second one of the
+same kind written before that replaces it, so software writes the next command
+only after ``STATUS[0]`` reads 0. ``CLEAR_FLOW`` takes the value that
+``CLEAR_PSN`` holds when ``CLEAR_FLOW`` is written. Commands written while
+``STATUS[2]`` is set are dropped.
+
+A ``SNAPSHOT`` sends a request toggle the other way. The core copies every
+counter into a holding register and acknowledges, and the ring side copies the
+holding register. A ``SNAPSHOT`` written while one is in progress causes one
+more snapshot after it.
+
+The slice's ``STATUS`` bits mean:
+
+* ``[0]``: a configuration transfer is pending or in flight.
+* ``[1]``: a snapshot is pending or in flight.
+* ``[2]``: the core end is held. That covers either reset and the few cycles
+  after it ends (about 2 ``clk`` plus 2 to 3 ``ring_clk`` cycles) in which the
+  two ends re-align.
 
 Each end keeps a synchronised copy of the far end's reset. While either reset
 is asserted, and as it ends, each end copies the far toggle into its own
 reference and acts on nothing. After either reset ends, the node sends its
 whole configuration again. That first transfer loads the configuration and
-re-aligns the command toggles but executes no command. A snapshot that meets a
-reset of either end is dropped: ``STATUS[1]`` returns to 0 and the copies keep
-their values.
+re-aligns the command toggles but carries no command: the ring end strips
+them and the core end ignores any. A command already queued goes in the
+transfer after it. A snapshot that meets a reset of either end is dropped:
+``STATUS[1]`` returns to 0 and the copies keep their values.
 
 Nodes are addressed by hop count, so the slices need no identity straps.
 
@@ -396,11 +537,11 @@ Top units
      - one fair merge in each half (8-entry buffer per slice, round robin),
        then the root at the centre and the release port register
    * - spill merge and packer
-     - one fair merge in each half (4-entry buffer per slice), then the packer
-       at the centre
+     - one fair merge in each half (4-entry buffer per slice), then the root
+       and a 16-record store at the centre
    * - AXI4 master
-     - AW, W and B channels, spill ring addressing, at most 8 bursts
-       outstanding
+     - AW, W and B channels, spill ring addressing, a queue of 8 issued
+       bursts
    * - ring head and return
      - the top node (hop 0) at the centre, and a two-stage return path from
        slice 7 to the west pins
@@ -417,8 +558,9 @@ The top holds up to 8 input credits for each slice. Its counters reset to 0,
 and each slice returns its 8 initial credits as 8 ``arr_credit`` pulses after
 its context sweep. An accepted descriptor leaves the port register at once if
 its slice has a credit. Otherwise it waits there and ``arr_ready`` is low until
-the credit comes back. The top raises ``arr_ready`` after a core reset only
-when every slice has returned credits.
+the credit comes back, which holds back arrivals for every slice. After a core
+reset the top raises ``arr_ready`` only once every slice has returned a
+credit.
 
 The credit loop runs from the dispatch register through the slice's port
 register, its count of credits owed, its ``arr_credit`` register, the top's
@@ -432,28 +574,78 @@ Release merge
 ~~~~~~~~~~~~~
 
 Each half merges its four slices round robin from per-slice buffers of 8
-entries, one for each release credit, and adds the two slice bits to the flow.
-The root merges the two halves round robin and adds the half bit. With every
-slice busy, each slice gets at least one eighth of the release link. Both
-levels are registered with skid buffers, and ``rel_ready`` goes only to the
-root.
+entries. The buffer depth equals the slice's release credits, because a credit
+goes back only when its entry is popped, and 8 is more than the credit round
+trip of 4 to 5 cycles, so one slice alone can release at full rate. The root
+alternates between the halves when both have data. The release flow is
+``{local flow, slice index}``, with the half as the top bit of the slice
+index. With every slice busy, each slice gets at least one eighth of the
+release link.
+
+The root takes each half through an elastic stage of 2 entries with a
+registered ready, so no ready path runs along the spine. The release port
+register has one spare entry, so ``rel_ready`` only steers the port's own
+flops. The W channel's port register is built the same way.
 
 Spill merge, packer and AXI4 master
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each half merges its slices' spill records round robin from buffers of 4
-entries. The packer at the centre takes up to one record from each half per
-cycle, gives each record its producer index and builds 128-bit records as laid
-out in the interface specification, two to a 256-bit beat. It starts a burst
-when 16 records wait or when the oldest has waited ``FLUSH_CYCLES``. A burst
-never crosses a 256-byte boundary, so it never wraps the ring. The full test
-uses the producer index, which counts records placed in bursts.
+entries, one for each spill credit. With a credit round trip of 4 to 5
+cycles, one slice that spills back to back gets 80 to 100% of the cycles. The
+root at the centre takes one record per cycle, alternating between the halves
+when both have data, into a store of 16 records, which is one full burst.
+Records are laid out as in the interface specification, two to a 256-bit
+beat, record ``n`` in the lower half when ``n`` is even. The unused half of a
+beat that carries one record is 0, with its strobes low.
 
-The master issues AW ahead of W for each burst, keeps at most 8 bursts waiting
-for B, counts a response other than OKAY in ``WRITE_ERRORS`` without retrying,
-and counts completed bursts in ``BURSTS``. While ``SPILL_ENABLE`` is 0, bursts
-already issued complete and new records wait, so spills back up into the
-slices, then into the job queues, and then into the arrival link.
+A burst is issued when 16 records wait or when the flush timer has reached
+``FLUSH_CYCLES``, and takes the smallest of:
+
+* the records waiting
+* the free space of the host ring
+* the records up to the next 256-byte boundary
+* 16
+
+A burst therefore never crosses a 256-byte boundary and never wraps the ring.
+The flush timer starts when a record reaches an empty packer. A burst that
+leaves records behind does not restart it, so those records may go early but
+never wait longer than ``FLUSH_CYCLES``. ``FLUSH_CYCLES`` 0 flushes at once.
+A consumer index that makes the producer index minus the consumer index
+exceed the ring size counts as a full ring.
+
+The master issues bursts at least 2 cycles apart and keeps at most 8 waiting
+for B, one entry of its burst queue each. W beats may go before their AW
+handshake, in AW order. ``axi_bready`` is high whenever the master is out of
+reset. A response other than OKAY is not retried. The top node's counters
+count as follows:
+
+================== ==========================================================
+counter            counts
+================== ==========================================================
+``SPILL_PRODUCER`` records given to issued bursts (the producer index)
+``RECORDS``        records carried by W handshakes (one or two a beat)
+``BURSTS``         B handshakes
+``WRITE_ERRORS``   B responses other than OKAY
+================== ==========================================================
+
+The core turns the spill ring on only with a load, which takes base and size
+together:
+
+* Writing 1 to ``SPILL_ENABLE`` sends a load. It clears the ring-side
+  consumer index and the core's producer index. A write of 1 while the ring is
+  enabled loads again.
+* A later write of ``SPILL_BASE_LO``, ``SPILL_BASE_HI`` or
+  ``SPILL_SIZE_LOG2`` takes effect only with the next write of 1.
+* A write of 1 while the top node's core end is held (during either reset and
+  the few cycles after it) is ignored, and the reply carries 0.
+* Either reset clears ``SPILL_ENABLE``, the ring-side register included.
+* ``SPILL_SIZE_LOG2`` reads back the value written. The core uses it clamped
+  to 4 to 20.
+
+While ``SPILL_ENABLE`` is 0, bursts already issued complete and new records
+wait, so spills back up into the slices, then into the job queues, and then
+into the arrival link.
 
 Ring head and return
 ~~~~~~~~~~~~~~~~~~~~
@@ -477,12 +669,14 @@ reset on the same ``clk`` edge, and all ring flops on the same ``ring_clk``
 edge. The synchroniser flops are the only non-scan flops. In test mode the
 synchroniser passes the pin straight through, so the tester controls reset.
 
-Outputs that offer or accept a transfer (``arr_ready``, ``rel_valid``,
-``sack_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``) are forced low
-by the synchroniser output of the core reset, which falls as soon as ``rst_n``
-falls. Without that gate they would stay live for the four cycles that the
-pipelined reset takes to arrive, while the AXI4 fabric, which shares
-``rst_n``, is already in reset.
+The pipelined reset reaches the logic three edges after the pin falls. So that
+no transfer starts into a reset, the outputs that offer or accept a transfer
+(``arr_ready``, ``rel_valid``, ``axi_awvalid``, ``axi_wvalid``,
+``axi_bready`` and ``ring_out_valid``) are gated with the synchroniser output
+of their own reset, which falls with the pin. The inputs of the same
+handshakes (``arr_valid``, ``rel_ready``, ``axi_awready``, ``axi_wready``,
+``axi_bvalid``) are gated in the same way, so they are ignored from the moment
+the pin falls.
 
 Pipeline and latency
 --------------------
@@ -492,13 +686,13 @@ The slice pipeline carries one arrival and one release per cycle:
 ======= ================================================================
 stage   work
 ======= ================================================================
-S1      slice input register, context read address, command entry
+S1      slice port register, context read address, command entry
 S2      context read (macro), segment pool read by the context's pointer
-S3      context and bitmap registered, same-flow bypass of S4 and three
-        results behind it
-S4      classify, head advance, allocate and detach (the one-cycle loop),
-        job registered
-S5      job select, bank request
+S3      context and bitmap registered, with the bypass of the two older
+        results
+S4      classify, head advance, allocate and detach (the one-cycle loop)
+        with the bypass of the previous result, job registered
+S5      job select, bank request, credit taken
 S6      bank read (macro)
 S7      ECC correct, slice output register
 ======= ================================================================
@@ -516,22 +710,24 @@ edge    register
 11      release port register
 ======= ================================================
 
-That is 11 of the allowed 12 cycles. The spare cycle is kept for one more
-register on the fan-out, which runs about 500 um from the port register at the
-top of the stem to slice 0 (126 um down the stem and about 376 um along the
-spine).
+That is 11 of the allowed 12 cycles. A carried descriptor takes the same 11
+edges, because an idle release engine passes it through S5 to S7 at once. The
+spare cycle is kept for one more register on the fan-out, which runs about
+500 um from the port register at the top of the stem to slice 0 (126 um down
+the stem and about 376 um along the spine).
 
 Throughput
 ~~~~~~~~~~
 
 * The arrival link takes one descriptor per cycle whenever the slice that it
   is steered to holds a credit. A slice takes one arrival per cycle except
-  while a command takes S1 or the back end withholds arrivals.
+  while a command takes S1 (two cycles when it interrupts a stream) or the back
+  end withholds arrivals.
 * The release link carries one descriptor per cycle. Each slice can release one
   per cycle, and a release of a run of ``n`` held PSNs takes ``n + 1`` cycles
   at its output. Over any long window releases cannot outnumber arrivals.
-* The AXI4 beat carries two records, so the packer can drain both half merges
-  at full rate.
+* The spill root takes one record per cycle. An AXI4 beat carries two, so the
+  W channel needs about half of the cycles to keep up with it.
 
 The testbench's workload run offers an arrival every cycle with bounded
 reordering. It must accept at least 99.9% of the offered arrivals and release
@@ -603,10 +799,10 @@ What a reset of one domain alone does:
    * - configuration
      - the core copy returns to defaults and is reloaded by the ring node's
        resend, which completes well within the sweep
-     - registers return to their reset values, and the resend then loads the
-       defaults into the core
+     - registers return to their reset values. The core keeps its old
+       configuration until the resend of the defaults lands.
    * - ``SPILL_ENABLE``
-     - cleared
+     - cleared, in the core and in the ring node
      - cleared
    * - counters
      - the core counters are cleared, and the ring copies keep the last snapshot
@@ -614,111 +810,64 @@ What a reset of one domain alone does:
    * - ring words
      - the ring keeps running, reads return the copies, and ``STATUS[2]`` reads 1
      - words inside the ring are dropped
-   * - commands and snapshots in flight
-     - dropped (the first transfer after the reset executes no command)
+   * - commands in flight
+     - lost
+     - may or may not execute
+   * - snapshots in flight
+     - dropped
      - dropped
    * - ports
-     - ``arr_ready``, ``rel_valid``, ``sack_valid``, ``axi_awvalid``,
-       ``axi_wvalid`` and ``axi_bready`` low from the first moment of the reset
+     - ``arr_ready``, ``rel_valid``, ``axi_awvalid``, ``axi_wvalid`` and
+       ``axi_bready`` low from the first moment of the reset, and the inputs
+       of their handshakes ignored
      - ``ring_out_valid`` is low, and words offered on ``ring_in`` are dropped
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-We require every step that a reset must clear to finish while the reset is
-still asserted at the pin, so that no step relies on the synchroniser's release
-delay or on the far end's re-alignment at the end of the reset. A step that
-samples a signal from the other clock counts one extra cycle for the phase of
-its first stage.
+A reset must last until every flop that it clears has taken it, and until the
+far end of each ring handshake has seen it. We count from the pin's falling
+edge and add one cycle because an assertion just before an edge may be seen
+only on the next one.
 
-The stage counts on which this rests are:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 20 30
-
-   * - element
-     - clock
-     - stages
-   * - reset synchroniser (``rob_reset_sync``), each reset
-     - own
-     - 2 (release only)
-   * - reset pipeline to every slice and the top
-     - own
-     - 3
-   * - late copies of the ring reset for the ring end of the handshakes
-     - ``ring_clk``
-     - 2
-   * - core end: ring reset copy and request toggles (``rob_sync``)
-     - ``clk``
-     - 2
-   * - core end: re-align flag
-     - ``clk``
-     - 1
-   * - ring end: core quiet flag (``rob_sync``)
-     - ``ring_clk``
-     - 2
-   * - ring end: acknowledge toggles (``rob_sync`` and two delay stages)
-     - ``ring_clk``
-     - 4
-
-Core reset alone:
+The ring reset alone has the longest chain:
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
    * - step
-     - cycles
-     - ns from the pin
-   * - synchroniser output falls
-     - asynchronous
-     - 0
-   * - pipeline reaches every slice and the top
-     - 3 ``clk``
-     - 3.3
-   * - core flops take the reset, the core end starts re-aligning
-     - 1 ``clk``
-     - 4.4
-   * - the ring end sees the core in reset
-     - 2 + 1 ``ring_clk``
-     - 16.4
-   * - the re-aligned acknowledge toggles reach the ring end
-     - 2 + 1 + 2 ``ring_clk`` after 4.4 ns
-     - 24.4
-
-Ring reset alone:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - step
-     - cycles
+     - ``ring_clk`` edge
      - ns from the pin
    * - synchroniser output falls
      - asynchronous
      - 0
    * - pipeline reaches every node
-     - 3 ``ring_clk``
-     - 12.0
-   * - ring flops take the reset, words in the ring are dropped
-     - 1 ``ring_clk``
-     - 16.0
-   * - the ring end of the handshakes takes the reset (late copies)
-     - 2 ``ring_clk``
-     - 24.0
-   * - the reset request toggles reach the core end
-     - 2 + 1 ``clk``
-     - 27.3
-   * - the core end re-aligns to them
-     - 1 ``clk``
-     - 28.4
+     - 3
+     - 12
+   * - node flops take the reset, words in the ring are dropped
+     - 4
+     - 16
+   * - ring-end handshake flops take their late copy of the reset
+     - 6
+     - 24
+   * - one more cycle for an assertion just before an edge
+     - 7
+     - 28
 
-The longest path is 28.4 ns. We specify 48 ns (12 ``ring_clk`` cycles) for each
-reset, which leaves 19.6 ns of margin. The ring path is six ``ring_clk``
-periods plus 4.4 ns, so 48 ns would still hold with a ``ring_clk`` period up
-to 7.2 ns. The testbench applies each reset at exactly 48 ns, alone and
+The core end sees the ring reset through a two-flop ``clk`` synchroniser on
+the pipelined reset, so it is held within that chain as well.
+
+The core reset alone takes 3 ``clk`` cycles through the pipeline, one for the
+core flops and the core end of the handshakes to take it, and one more for an
+assertion just before an edge: 5 cycles (5.5 ns). The core end stays held as
+long as the pin is low, and the ring end sees that through a two-flop
+``ring_clk`` synchroniser, which needs it for at least 2 ``ring_clk`` cycles
+(8 ns).
+
+The longest chain is 28 ns (7 ``ring_clk`` cycles). We specify 48 ns
+(12 ``ring_clk`` cycles) for each reset, which leaves 5 ``ring_clk`` cycles
+of margin. The testbench applies each reset at exactly 48 ns, alone and
 together, from a random start state and in every cycle of a configuration and
 of a snapshot transfer.
 
@@ -727,16 +876,20 @@ After a reset ends
 
 After ``rst_n`` rises, the synchroniser releases on the second ``clk`` edge and
 the pipeline on the fifth, and the core logic runs from the sixth. The context
-sweep takes the next 128 cycles, the first credit pulse leaves each slice on
-edge 134, and ``arr_ready`` rises on edge 138 (one edge later when the
-synchroniser's first stage resolves late). An arrival offered earlier is not
-accepted. The configuration resend reaches the core about 30 ns after the release,
-well inside the 141 ns of the sweep, so the first arrival already sees the
-programmed configuration.
+sweep takes the next 128 cycles and ends on edge 133, the first credit pulse
+leaves each slice on edge 134, and ``arr_ready`` rises on edge 138 (one edge
+later when the synchroniser's first stage resolves late). An arrival offered
+earlier is not accepted, and one offered in the first cycle that
+``arr_ready`` is high is. The configuration resend reaches the core about
+30 ns after the release, well inside the 141 ns of the sweep, so the first
+arrival already sees the programmed configuration.
 
-After ``ring_rst_n`` rises, the ring nodes run from the sixth ``ring_clk``
-edge. A word captured by the top node on an earlier edge is dropped, so the
-ring controller waits at least 8 ``ring_clk`` cycles before its first word.
+After ``ring_rst_n`` rises, the synchroniser releases on the second
+``ring_clk`` edge and the pipeline on the fifth. The ring takes a word
+captured on the sixth edge or later (one edge later when the synchroniser's
+first stage resolves late), and a word captured on the fifth edge or earlier
+is dropped. Commands written while ``STATUS[2]`` reads 1 are dropped (see
+Ring node), so software waits for it to read 0 after either reset.
 
 Scan and clock gating
 ---------------------
@@ -754,10 +907,10 @@ order.
 
 Clock gates are ``rob_clock_gate`` wrappers around ``ICGx2_ASAP7_75t_L``.
 ``scan_en`` drives every gate's ``SE``, so all gates are open in shift. Each
-gate's enable is forced on while its domain's reset is asserted, because the
-flops behind it have synchronous resets. Gates are used on groups of
-registers with a common load enable (FIFO and buffer entries, holding
-registers), never in front of a synchroniser or a reset pipeline stage.
+entry of a queue or buffer has its own gate (the slice's job queues, write
+buffers and detach queue, the top's merge buffers and spill store). The gated
+flops hold data only and have no reset, so no reset waits on a gate's enable.
+No gate stands in front of a synchroniser or a reset pipeline stage.
 
 Floorplan
 ---------
@@ -1014,3 +1167,38 @@ Rev B, the final RTL drop, adds selective acknowledgement:
 Rev B must close in rev A's die outline, pins, slice outlines and macro
 placement, so both are sized for rev B here. A script compares the two
 floorplans.
+
+Known limitations
+-----------------
+
+The design as built has these weaknesses, each accepted:
+
+* A slot write waits for every older read of the slice, not only for those of
+  its own word or bank. A stalled spill engine (spill ring disabled or full)
+  with a segment spill queued therefore holds every younger write, and in time
+  every arrival of the slice, although the stalled reads touch none of their
+  slots. The rule is kept because it is safe and simple. Waiting only for older
+  reads of the same bank would narrow the stall.
+* A descriptor whose slice has no input credit waits in the top's port
+  register with ``arr_ready`` low, so it holds back arrivals for every slice.
+* ``STATUS[0] = 0`` means that the last clear has reached the slice, not that
+  it has executed. A slice that stalls on release or spill credits queues up
+  to 4 clears, and a fifth is dropped.
+* A timeout command already in S1 to S3 still evicts after an age restart of
+  its segment, up to about 3 cycles later.
+* A command in flight when a ring reset starts may or may not execute.
+
+The top-level testbench leaves these open:
+
+* ``EVICTIONS`` is not compared against the reference model.
+* Only the first low-water eviction of a run is checked for taking the oldest
+  segment.
+* ``CLEAR_FLOW`` never races arrivals of its own flow.
+* SACK records (rev B) are not checked.
+* ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0, so the bench does
+  not exercise scan.
+
+The pipeline model has one register more than the RTL between the context read
+and the S4 result, so it checks four bypassed results against its own timing.
+The count of three in the RTL rests on the testbench's same-flow arrivals at
+gaps of 1 to 5 cycles.
