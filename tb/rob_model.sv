@@ -26,6 +26,7 @@ package rob_model_pkg;
   localparam bit [2:0] LOW_WATER = 3'd5;
   localparam bit [2:0] CLEARED = 3'd6;
 
+  localparam int SEGMENTS = 48;           // segments in each slice's pool
   localparam int ALTERNATIVES_MAX = 256;
   localparam longint RELEASE_LATE = 300;    // without back-pressure a release leaves well within this
   localparam int PENDING_FREE_MAX = 24;  // detached segments that may still wait for their reads
@@ -195,7 +196,7 @@ package rob_model_pkg;
         grace_until[s] = 0;
         config_cycle[s] = 0;
         for (int r = 0; r < 7; r++) spills[s][r] = 0;
-        pool_size[s] = 64;
+        pool_size[s] = SEGMENTS;
         tick_cycles[s] = 'h2000;
         timeout_ticks[s] = 4;
         low_water[s] = 4;

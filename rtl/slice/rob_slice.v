@@ -1,6 +1,6 @@
 // Reorder buffer slice, serving the flows steered to it by flow[2:0].
 module rob_slice #(
-  parameter SEGMENTS = 64
+  parameter SEGMENTS = 48
 ) (
   input  wire        clk,
   input  wire        rst_n,
@@ -61,6 +61,18 @@ module rob_slice #(
 
   localparam SEG_BITS = $clog2(SEGMENTS);
 
+  // RESET STAGES
+  // The last stage of each reset pipeline sits in the slice, so the port
+  // drives one flop and the reset tree gets a whole cycle.
+  reg core_rst_n;
+  reg ring_side_rst_n;
+
+  always @(posedge clk)
+    core_rst_n <= rst_n;
+
+  always @(posedge ring_clk)
+    ring_side_rst_n <= ring_rst_n;
+
   // REV A TIE-OFFS
   assign scan_out      = 5'd0;
   assign sack_valid    = 1'b0;
@@ -91,7 +103,7 @@ module rob_slice #(
 
   rob_slice_input u_input (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (core_rst_n),
     .arr_valid   (arr_valid),
     .arr_flow    (arr_flow),
     .arr_psn     (arr_psn),
@@ -130,7 +142,7 @@ module rob_slice #(
     .SEG_BITS (SEG_BITS)
   ) u_command (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n),
     .sweep_done      (sweep_done),
     .job_accept_ok   (job_accept_ok),
     .cfg_evict_wait  (cfg_evict_wait),
@@ -200,7 +212,7 @@ module rob_slice #(
     .SEG_BITS (SEG_BITS)
   ) u_context (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (core_rst_n),
     .sweep_done        (sweep_done),
     .s1_valid          (s1_valid),
     .s1_kind           (s1_kind),
@@ -272,7 +284,7 @@ module rob_slice #(
     .SEG_BITS (SEG_BITS)
   ) u_classify (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (core_rst_n),
     .s3_valid         (s3_valid),
     .s3_kind          (s3_kind),
     .s3_flow          (s3_flow),
@@ -338,7 +350,7 @@ module rob_slice #(
     .SEG_BITS (SEG_BITS)
   ) u_pool (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (core_rst_n),
     .allocate         (allocate),
     .free_valid       (free_valid),
     .free_segment     (free_segment),
@@ -366,7 +378,7 @@ module rob_slice #(
     .SEG_BITS (SEG_BITS)
   ) u_timer (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (core_rst_n),
     .cfg_tick_cycles    (cfg_tick_cycles),
     .cfg_timeout_ticks  (cfg_timeout_ticks),
     .cfg_low_water      (cfg_low_water),
@@ -402,7 +414,7 @@ module rob_slice #(
 
   rob_slice_counters u_counters (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n),
     .count_arrival   (count_arrival),
     .count_duplicate (count_duplicate),
     .count_beyond    (count_beyond),
@@ -428,7 +440,7 @@ module rob_slice #(
     .SEGMENTS (SEGMENTS)
   ) u_back (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .job_valid         (job_valid),
     .job_kind          (job_kind),
@@ -469,9 +481,9 @@ module rob_slice #(
   // RING NODE
   rob_ring_node_slice u_ring_node (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (core_rst_n),
     .ring_clk          (ring_clk),
-    .ring_rst_n        (ring_rst_n),
+    .ring_rst_n        (ring_side_rst_n),
     .ring_in_valid     (ring_in_valid),
     .ring_in_write     (ring_in_write),
     .ring_in_ack       (ring_in_ack),
