@@ -1,0 +1,32 @@
+# PLATFORM
+export PLATFORM = asap7
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_ROOT
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+export KIT_DIR = $(FLOW_HOME)/platforms/asap7
+
+# RTL read from the file list kept beside the sources
+read_file_list = $(foreach f,$(shell sed -e 's/\#.*//' -e '/^[+-]/d' $(1)),$(if $(filter /%,$(f)),$(f),$(PROJECT_ROOT)/$(f)))
+
+# SYNTHESIS
+# Synthesis maps at the slow corner. LVT comes first, so flops and clock
+# buffers are LVT and SLVT is left to repair.
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1100
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+# DFFHQx4 has no scan twin, and the RVT library is loaded only for the port
+# driver that the SDC names. The platform sets this list with '=', so it is
+# overridden here.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+export DONT_USE_CELLS
+
+# Port driver of the SDC
+export ADDITIONAL_LIBS += $(KIT_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+# RUN
+export NUM_CORES ?= 6
+export SKIP_REPORT_METRICS ?= 0

@@ -1,0 +1,137 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD = $(FLOW_ROOT)/build/flow
+FLOW_THREADS ?= 6
+LEVEL ?= rob_slice
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+  NUM_CORES=$(FLOW_THREADS) $(FLOW_OVERRIDES)
+flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+flow_reports = $(FLOW_BUILD)/$(1)/reports
+
+# Variables given on the command line that change a run (file list, outline)
+FLOW_OVERRIDES = $(foreach v,SLICE_FILE_LIST TOP_FILE_LIST SLICE_WIDTH SLICE_HEIGHT,$(if $($(v)),$(v)=$($(v))))
+
+# STAGE INPUTS
+flow_common = flow/asap7.mk flow/$(1)/config.mk constraints/$(1)_func.sdc
+rob_slice_list = $(or $(SLICE_FILE_LIST),rtl/files_slice.f)
+rob_top_list = $(or $(TOP_FILE_LIST),rtl/files_top.f)
+flow_rtl = $($(1)_list) $(shell sed -e 's/\#.*//' -e '/^[+-]/d' $(FLOW_ROOT)/$($(1)_list) $($(1)_list) 2>/dev/null)
+
+synth_inputs = $(call flow_common,$(1)) $(call flow_rtl,$(1)) $($(1)_blocks)
+rob_top_blocks = build/flow/rob_slice/views/rob_slice.lef build/flow/rob_slice/views/rob_slice_slow.lib
+floorplan_inputs = $(call flow_common,$(1)) flow/$(1)/floorplan.mk flow/scripts/floorplan_util.tcl flow/scripts/scan_swap.tcl \
+  $($(1)_floorplan_scripts) $(FLOW_BUILD)/$(1)/stamps/synth.sha
+place_inputs = $(call flow_common,$(1)) flow/$(1)/place.mk flow/scripts/floorplan_util.tcl \
+  flow/scripts/scan_stitch.tcl flow/scripts/place_connect.tcl $($(1)_place_scripts) $(FLOW_BUILD)/$(1)/stamps/floorplan.sha
+rob_slice_floorplan_scripts = flow/scripts/slice_macros.tcl flow/scripts/slice_pins.tcl \
+  flow/scripts/slice_io.tcl flow/scripts/slice_pdn.tcl
+rob_slice_place_scripts = flow/scripts/slice_pins.tcl
+rob_top_place_scripts = flow/scripts/top_pins.tcl
+rob_top_floorplan_scripts = flow/scripts/top_macros.tcl flow/scripts/top_pins.tcl \
+  flow/scripts/top_io.tcl flow/scripts/top_pdn.tcl
+
+synth_output = 1_synth.odb
+floorplan_output = 2_floorplan.odb
+place_output = 3_place.odb
+synth_steps = do-yosys-canonicalize do-yosys do-1_synth
+floorplan_steps = do-floorplan
+place_steps = do-place
+
+# ONE STAGE
+# A stage runs again only when the content of its inputs or its settings
+# changes, never for a file's date. Its stamp holds the hash of its inputs,
+# and the next stage hashes that stamp with its own, so a change restarts the
+# flow at the stage that it touches. Each stage is a make of its own, so the
+# hash is taken after the stage before it has written its stamp.
+ifdef FLOW_STAGE
+stage_stamp := $(FLOW_BUILD)/$(LEVEL)/stamps/$(FLOW_STAGE).sha
+stage_inputs := $(call $(FLOW_STAGE)_inputs,$(LEVEL))
+stage_missing := $(filter-out $(wildcard $(addprefix $(FLOW_ROOT)/,$(filter-out /%,$(stage_inputs))) $(filter /%,$(stage_inputs))),\
+  $(addprefix $(FLOW_ROOT)/,$(filter-out /%,$(stage_inputs))) $(filter /%,$(stage_inputs)))
+stage_settings := $(FLOW_OVERRIDES) $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
+stage_hash := $(shell cd $(FLOW_ROOT) && { sha256sum $(stage_inputs); echo '$(stage_settings)'; } 2>/dev/null | sha256sum | cut -c1-64)
+stage_old := $(shell cat $(stage_stamp) 2>/dev/null)
+stage_result := $(call flow_results,$(LEVEL))/$($(FLOW_STAGE)_output)
+
+.PHONY: flow-stage
+flow-stage:
+ifneq ($(stage_missing),)
+	@echo "$(LEVEL) $(FLOW_STAGE): missing input $(stage_missing)"; exit 1
+endif
+ifeq ($(stage_hash)$(wildcard $(stage_result)),$(stage_old)$(stage_result))
+	@echo "$(LEVEL) $(FLOW_STAGE): inputs unchanged, keeping $(notdir $(stage_result))"
+else
+	@mkdir -p $(dir $(stage_stamp))
+	rm -f $(stage_stamp)
+	$(call orfs,$(LEVEL)) $($(FLOW_STAGE)_steps)
+	echo $(stage_hash) > $(stage_stamp)
+endif
+endif
+
+# STAGES
+.PHONY: flow-synth flow-floorplan flow-place
+flow-synth:
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk flow-stage FLOW_STAGE=synth LEVEL=$(LEVEL)
+	@grep -E "Number of cells|Chip area" $(call flow_reports,$(LEVEL))/asap7/$(LEVEL)/base/synth_stat.txt | tail -2
+
+flow-floorplan: flow-synth
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk flow-stage FLOW_STAGE=floorplan LEVEL=$(LEVEL)
+
+flow-place: flow-floorplan
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk flow-stage FLOW_STAGE=place LEVEL=$(LEVEL)
+	ln -sf $(call flow_results,$(LEVEL))/3_place.odb $(FLOW_BUILD)/$(LEVEL)/placed.odb
+
+# REPORTS AND CHECKS
+.PHONY: flow-timing check-floorplan check-floorplan-broken flow-ci-checks ci-flow
+flow-timing:
+	$(call orfs,$(LEVEL)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_place.tcl \
+	  RUN_LOG_NAME_STEM=report_place FLOW_REPORT=$(FLOW_BUILD)/$(LEVEL)/place_timing.rpt
+	@grep -E "^(wns|tns|worst)" $(FLOW_BUILD)/$(LEVEL)/place_timing.rpt
+
+check-floorplan:
+	$(call orfs,$(LEVEL)) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$(FLOW_BUILD)/$(LEVEL)/placed.odb
+
+# A copy of the placed slice with one bank turned R180 must fail the check.
+check-floorplan-broken:
+	$(call orfs,rob_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/break_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=break_floorplan CHECK_DB=$(FLOW_BUILD)/rob_slice/placed.odb \
+	  BROKEN_DB=$(FLOW_BUILD)/rob_slice/broken.odb
+	if $(call orfs,rob_slice) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_broken CHECK_DB=$(FLOW_BUILD)/rob_slice/broken.odb; then \
+	  echo "check_floorplan passed a slice with a bank turned R180"; exit 1; \
+	else echo "check_floorplan rejected the broken copy, as it must"; fi
+
+flow-ci-checks:
+	$(call orfs,$(LEVEL)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/ci_checks.tcl \
+	  RUN_LOG_NAME_STEM=ci_checks CHECK_DB=$(FLOW_BUILD)/$(LEVEL)/placed.odb
+
+ci-flow:
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk flow-place LEVEL=rob_slice
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk flow-ci-checks LEVEL=rob_slice
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk check-floorplan LEVEL=rob_slice
+
+# SLICE ABSTRACT
+# LEF and a Liberty view a corner for the top, from the placed slice. The
+# views rest on estimated wires and ideal clocks until the slice is routed.
+.PHONY: flow-abstract
+flow-abstract: flow-place
+	for corner in slow typical fast; do \
+	  $(call orfs,$(LEVEL)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner \
+	    CHECK_DB=$(FLOW_BUILD)/$(LEVEL)/placed.odb ABSTRACT_DIR=$(FLOW_BUILD)/$(LEVEL)/views || exit 1; \
+	done
+	cp $(FLOW_BUILD)/$(LEVEL)/views/$(LEVEL).lef $(call flow_results,$(LEVEL))/$(LEVEL).lef
+
+# Synthesis of the top on the slice's views
+.PHONY: flow-top-synth
+flow-top-synth:
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk flow-abstract LEVEL=rob_slice
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk flow-synth LEVEL=rob_top
+
+# Outline of the slice for 51% utilisation from its last synthesis
+.PHONY: flow-outline
+flow-outline:
+	tclsh $(FLOW_ROOT)/flow/scripts/outline.tcl \
+	  $(call flow_reports,rob_slice)/asap7/rob_slice/base/synth_stat.txt
