@@ -73,6 +73,7 @@ package rob_bench_pkg;
     longint producer_expected = 0;    // records since SPILL_ENABLE was written
     int flow_releases[int];
     int flow_spills[int];         // key: flow * 8 + reason
+    longint spill_cycle[int];     // first record seen, same key
     bit [23:0] last_release_psn[int];
     longint last_output_cycle = 0;
     arrival_t arrival_queue[$];

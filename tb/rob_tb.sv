@@ -236,13 +236,21 @@ module rob_tb;
     return item;
   endfunction
 
+  // Edges are counted in the arrival block itself, so the count and the handshake see the same edge.
+  longint core_rise_cycle = 0;
+  bit accept_log = 0;
+  longint accept_edge[bit [35:0]];   // edge of the handshake, 1 for the first edge with rst_n high
+
   always @(posedge clk) begin
     cycle++;
+    if (!rst_n) core_rise_cycle = 0;
+    else if (core_rise_cycle == 0) core_rise_cycle = cycle;
 
     if (arr_valid && arr_ready) begin
       if (rst_n && bench.arrival_queue.size() > 0) begin
         model.arrive(arr_flow, arr_psn, arr_handle, arr_length);
         if (latency_probe) arrival_cycle[{arr_flow, arr_psn}] = cycle;
+        if (accept_log) accept_edge[{arr_flow, arr_psn}] = cycle - core_rise_cycle + 1;
       end
       if (bench.arrival_queue.size() > 0) void'(bench.arrival_queue.pop_front());
     end
@@ -468,6 +476,7 @@ module rob_tb;
           automatic int flow = record[11:0];
           model.spill_seen(flow, record[35:12], record[55:36], record[67:56], record[70:68], record[71]);
           bench.flow_spills[flow * 8 + record[70:68]] = bench.spills_of(flow, record[70:68]) + 1;
+          if (!bench.spill_cycle.exists(flow * 8 + record[70:68])) bench.spill_cycle[flow * 8 + record[70:68]] = cycle;
           if (record[70:68] == LOW_WATER && first_low_water_flow < 0) first_low_water_flow = flow;
           bench.last_output_cycle = cycle;
           bench.host_consumer++;

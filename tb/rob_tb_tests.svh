@@ -338,6 +338,89 @@
     bench.expect_count("clear of a distant connection: releases", bench.releases_of(distant), 3);
   endtask
 
+  // Clears of three flows of every slice, each after traffic on the flows cleared before it. The
+  // commands find the input FIFO empty, so each must act before the flow's next arrival.
+  task automatic case_clear_sequence();
+    bench.configure_slices(0, 4, 0, 255);
+    for (int step = 0; step < 3; step++) begin
+      for (int s = 0; s < 8; s++) bench.clear_flow(bench.flow_of(s, 170 + step), 1000 * (step + 1));
+      for (int s = 0; s < 8; s++)
+        for (int earlier = 0; earlier <= step; earlier++) begin
+          int flow = bench.flow_of(s, 170 + earlier);
+          bench.send(flow, 1000 * (earlier + 1) + step - earlier);
+        end
+      bench.drain();
+    end
+    for (int s = 0; s < 8; s++)
+      for (int earlier = 0; earlier < 3; earlier++)
+        bench.expect_count($sformatf("clear sequence: releases of flow %0d", bench.flow_of(s, 170 + earlier)),
+                           bench.releases_of(bench.flow_of(s, 170 + earlier)), 3 - earlier);
+    bench.configure_slices(0, 4, 0, 16);
+  endtask
+
+  // Release reads and spill reads want one bank in the same cycles. Each release job reads one slot of
+  // the bank, and the cleared segment holds only slots of that bank, so its reads follow back to back.
+  task automatic case_bank_race(int slice, int bank);
+    int releasers = 40;
+    int first = bank == 2 ? 2 : bank == 3 ? 3 : bank == 0 ? 4 : 5;
+    int spiller = bench.flow_of(slice, 460);
+    int hop = slice + 1;
+    for (int r = 0; r < releasers; r++) begin
+      int flow = bench.flow_of(slice, 420 + r);
+      for (int psn = 0; psn < first - 1; psn++) bench.send(flow, psn);
+      bench.send(flow, first);
+    end
+    bench.send(spiller, 0);
+    for (int psn = 2; psn <= 16; psn++)
+      if (psn % 4 == bank) bench.send(spiller, psn);
+    bench.drain();
+    bench.ring_write(hop, CLEAR_PSN, 5000);
+    bench.wait_status_clear(hop, 1);
+    for (int r = 0; r < releasers; r++) begin
+      bench.send(bench.flow_of(slice, 420 + r), first - 1);
+      bench.idle(2);
+    end
+    bench.cycles(10);
+    model.clear(spiller, 5000);
+    bench.ring_write(hop, CLEAR_FLOW, spiller >> 3);
+    bench.wait_status_clear(hop, 1);
+    bench.drain();
+    bench.expect_count($sformatf("bank %0d race: cleared spills", bank), bench.spills_of(spiller, CLEARED), bank == 1 ? 3 : 4);
+  endtask
+
+  // Writes fill every bank's buffer behind the reads of a cleared segment. Each pass adds 15 spill reads,
+  // so the read positions that the buffered writes wait for differ from pass to pass.
+  task automatic case_deep_writes(int slice);
+    int hop = slice + 1;
+    int tag;
+    bit [31:0] echo;
+    bit dropped;
+    for (int pass = 0; pass < 9; pass++) begin
+      int spiller = bench.flow_of(slice, 470 + pass);
+      bench.send(spiller, 0);
+      for (int psn = 2; psn <= 16; psn++) bench.send(spiller, psn);
+      for (int h = 0; h < 25; h++) bench.send(bench.flow_of(slice, 480 + h), 10 * pass);
+      bench.drain();
+      bench.ring_write(hop, CLEAR_PSN, 7000);
+      bench.wait_status_clear(hop, 1);
+      // The clear lands among the writes, and a slow AXI4 port keeps its reads waiting for credits.
+      awready_percent = 10;
+      model.clear(spiller, 7000);
+      bench.ring_issue(1, hop, CLEAR_FLOW, spiller >> 3, tag);
+      for (int psn = 2; psn <= 5; psn++)
+        for (int h = 0; h < 25; h++) bench.send(bench.flow_of(slice, 480 + h), 10 * pass + psn);
+      bench.ring_collect(tag, echo, dropped);
+      bench.wait_status_clear(hop, 1);
+      bench.wait_sent();
+      awready_percent = 100;
+      for (int h = 0; h < 25; h++) bench.send(bench.flow_of(slice, 480 + h), 10 * pass + 1);
+      for (int psn = 6; psn < 10; psn++)
+        for (int h = 0; h < 25; h++) bench.send(bench.flow_of(slice, 480 + h), 10 * pass + psn);
+      bench.drain();
+      bench.expect_count($sformatf("deep writes pass %0d: cleared spills", pass), bench.spills_of(spiller, CLEARED), 15);
+    end
+  endtask
+
   task automatic test_reorder();
     start_run();
     model.strict_timing = 1;
@@ -361,6 +444,11 @@
     case_beyond_burst(5);
     bench.configure_slices(16, 3, 0, 16);
     case_swapped_pairs(6);
+    bench.drain();
+    bench.configure_slices(0, 4, 0, 16);
+    case_clear_sequence();
+    for (int bank = 0; bank < 4; bank++) case_bank_race(4 + bank, bank);
+    case_deep_writes(3);
     bench.check_counters();
   endtask
 
@@ -418,13 +506,16 @@
     bench.send(flow, 100);
     bench.wait_sent();
     bench.cycles(200);
+    // the kept head is 1, so PSN 0 is behind it and stale although the flow restarts
+    bench.send(flow, 0);
+    bench.idle(6);
     bench.send(flow, 101);
     bench.send(flow, 50);
     bench.send(flow, 102);
     bench.drain();
     bench.expect_count("stuck segment: beyond spills", bench.spills_of(flow, BEYOND_WINDOW), 1);
     bench.expect_count("stuck segment: releases after restart", bench.releases_of(flow), 3);
-    bench.expect_count("stuck segment: stale after restart", bench.spills_of(flow, STALE), 1);
+    bench.expect_count("stuck segment: stale after restart", bench.spills_of(flow, STALE), 2);
 
     // low water evicts the oldest segment
     begin
@@ -450,16 +541,115 @@
       bench.expect_count("low water: spills of the oldest flow", bench.spills_of(oldest, LOW_WATER), 1);
       for (int i = 1; i <= size - water; i++) others += bench.spills_of(bench.flow_of(slice, 100 + i), LOW_WATER);
       bench.expect_count("low water: spills of younger flows", others, 0);
-      // three more allocations take the pool below the mark again
+      // Three more allocations take the pool below the mark again. One eviction is in flight at a time,
+      // and each returns one segment, so exactly three follow.
       for (int i = 1; i <= 3; i++) begin
         bench.send(bench.flow_of(slice, 200 + i), 0);
         bench.send(bench.flow_of(slice, 200 + i), 2);
       end
       bench.drain();
+      others = 0;
+      for (int i = 1; i <= size - water; i++) others += bench.spills_of(bench.flow_of(slice, 100 + i), LOW_WATER);
+      for (int i = 1; i <= 3; i++) others += bench.spills_of(bench.flow_of(slice, 200 + i), LOW_WATER);
+      bench.expect_count("low water: evictions after the pool fell below the mark again", others, 3);
       bench.configure_slices(16, 1, 0, 16);
       bench.drain();
       bench.check_counters();
     end
+
+    stuck_every_segment();
+    for (int slice = 0; slice < 8; slice++) restart_meets_timeout(slice);
+    bench.check_counters();
+  endtask
+
+  // Every segment of every slice is given once to a stuck flow and once to a flow that holds two PSNs,
+  // then the wheel evicts them all. Only the stuck flows restart.
+  task automatic stuck_every_segment();
+    for (int round = 0; round < 2; round++) begin
+      bench.configure_slices(0, 1, 0, 16);
+      for (int k = 0; k < 96; k++)
+        for (int slice = 0; slice < 8; slice++)
+          if (k < model.pool_size[slice]) begin
+            int flow = bench.flow_of(slice, 300 + 100 * round + k);
+            bench.send(flow, 0);
+            if ((k + round) % 2) begin
+              bench.send(flow, 2);
+              bench.send(flow, 15);
+            end else
+              bench.send(flow, 100);
+          end
+      bench.drain();
+      bench.configure_slices(16, 1, 0, 16);
+      bench.drain();
+      for (int slice = 0; slice < 8; slice++)
+        for (int k = 0; k < model.pool_size[slice]; k++) begin
+          int flow = bench.flow_of(slice, 300 + 100 * round + k);
+          if ((k + round) % 2) bench.send(flow, 16);
+          else begin
+            bench.send(flow, 0);
+            bench.send(flow, 200);
+          end
+        end
+      bench.drain();
+      for (int slice = 0; slice < 8; slice++)
+        for (int k = 0; k < model.pool_size[slice]; k++) begin
+          int flow = bench.flow_of(slice, 300 + 100 * round + k);
+          string what = $sformatf("slice %0d segment %0d of round %0d", slice, k, round);
+          bench.expect_count({what, ": releases"}, bench.releases_of(flow), 2);
+          if ((k + round) % 2)
+            bench.expect_count({what, ": timeout spills"}, bench.spills_of(flow, TIMEOUT), 2);
+          else
+            bench.expect_count({what, ": stale spills after the restart"}, bench.spills_of(flow, STALE), 1);
+        end
+    end
+  endtask
+
+  // A queued timeout waits behind a stream of arrivals, and the flow's head advances in the cycles around
+  // the one in which the eviction takes S1. An age restart seen before the command is taken cancels it.
+  task automatic restart_meets_timeout(int slice);
+    int ticks = 128;
+    int flow = bench.flow_of(slice, 14);
+    longint stream_end;
+
+    // behind an endless stream the eviction takes S1 after EVICT_WAIT cycles
+    bench.configure_slices(ticks, 2, 0, 16);
+    bench.send(flow, 0);
+    bench.send(flow, 2);
+    for (int i = 0; i < 2 * ticks + 200; i++) begin
+      int filler = bench.flow_of(slice, 20 + i % 8);
+      if (!filler_psn.exists(filler)) filler_psn[filler] = 0;
+      bench.send(filler, filler_psn[filler]++);
+    end
+    bench.wait_sent();
+    stream_end = cycle;
+    bench.drain();
+    if (!bench.spill_cycle.exists(flow * 8 + TIMEOUT) || bench.spill_cycle[flow * 8 + TIMEOUT] > stream_end)
+      fail($sformatf("slice %0d: a timeout waited for the end of a stream of arrivals, EVICT_WAIT 16", slice));
+
+    bench.configure_slices(ticks, 2, 0, 255);
+    for (int trailing = 1; trailing < 4; trailing++) begin
+      flow = bench.flow_of(slice, 10 + trailing);
+      bench.send(flow, 0);
+      bench.send(flow, 2);
+      bench.send(flow, 4);
+      for (int i = 0; i < 2 * ticks + 40; i++) begin
+        int filler = bench.flow_of(slice, 20 + i % 8);
+        if (!filler_psn.exists(filler)) filler_psn[filler] = 0;
+        bench.send(filler, filler_psn[filler]++);
+      end
+      bench.send(flow, 1);
+      for (int i = 0; i < trailing; i++) begin
+        int filler = bench.flow_of(slice, 20 + i % 8);
+        bench.send(filler, filler_psn[filler]++);
+      end
+      bench.wait_sent();
+      bench.cycles(ticks / 2);
+      bench.expect_count($sformatf("restart %0d arrivals before the queued timeout: timeout spills", trailing),
+                         bench.spills_of(flow, TIMEOUT), 0);
+      bench.drain();
+    end
+    bench.configure_slices(16, 1, 0, 16);
+    bench.drain();
   endtask
 
   // BACK-PRESSURE
@@ -619,6 +809,48 @@
     bench.drain();
     bench.expect_count("arrival offered in the first cycle after reset: releases", bench.releases_of(bench.flow_of(3, 330)), 1);
     bench.check_counters();
+
+    tick_phase_after_reset();
+  endtask
+
+  // The wheel counts core cycles from the first one after a core reset. Probes are held one a cycle
+  // around the first tick: those held before it expire on it, the rest one period later.
+  task automatic tick_phase_after_reset();
+    int ticks = 400;
+    int probes = 24;
+    int flows[$];
+    bench.configure_slices(ticks, 1, 0, 16);
+    core_reset(RESET_NS);
+    fork
+      bench.enable_spill_ring(64'h0000_0000_0001_0000, 8, 16);
+    join_none
+    bench.wait_ready(600);
+    accept_log = 1;
+    for (int i = 0; i < probes; i++) begin
+      flows.push_back(bench.flow_of(i % 8, 420 + i / 8));
+      bench.send(flows[i], 0);
+    end
+    while (cycle - core_rise_cycle + 1 < ticks - 14) @(posedge clk);
+    foreach (flows[i]) bench.send(flows[i], 2);
+    bench.wait_sent();
+    while (cycle - core_rise_cycle + 1 < 3 * ticks + 300) @(posedge clk);
+    // The bucket advances on edge ticks + 6, and a probe accepted on edge e is in S4 on edge e + 4, so the
+    // probe accepted on edge ticks + 1 meets the advance and may expire on either tick.
+    foreach (flows[i]) begin
+      longint held = accept_edge[{flows[i][11:0], 24'd2}];
+      longint key = flows[i] * 8 + TIMEOUT;
+      longint seen = bench.spill_cycle.exists(key) ? bench.spill_cycle[key] - core_rise_cycle + 1 : 0;
+      bit early = seen != 0 && seen < ticks + 6 + ticks / 2;
+      if (seen == 0 || seen > held + ticks + 150)
+        fail($sformatf("tick phase: probe held on edge %0d after the core reset, TICK_CYCLES %0d, TIMEOUT_TICKS 1, has no timeout spill by edge %0d",
+                       held, ticks, held + ticks + 150));
+      else if (held <= ticks && !early)
+        fail($sformatf("tick phase: probe held on edge %0d expired on the second tick, the first is on edge %0d", held, ticks + 6));
+      else if (held >= ticks + 2 && early)
+        fail($sformatf("tick phase: probe held on edge %0d expired on the first tick, which is on edge %0d", held, ticks + 6));
+    end
+    accept_log = 0;
+    bench.drain();
   endtask
 
   // RING RESET
@@ -645,8 +877,31 @@
     int tags[6];
     bit [31:0] value;
     bit dropped;
+    int cleared[8];
+    int injected[8];
     start_run();
     bench.configure_slices('h3000, 5, 3, 20);
+
+    // The last transfer to each core before the ring reset carries a command: a clear on even slices,
+    // an injection on odd ones. Neither may act again when the ring reset ends.
+    for (int s = 0; s < 8; s++) begin
+      cleared[s] = bench.flow_of(s, 450);
+      injected[s] = bench.flow_of(s, 451);
+      stream_next_psn[cleared[s]] = 0;
+      stream_next_psn[injected[s]] = 0;
+      bench.send(injected[s], 0);
+    end
+    bench.drain();
+    for (int s = 0; s < 8; s++)
+      if (s % 2 == 0) begin
+        bench.clear_flow(cleared[s], 5000);
+        for (int psn = 5000; psn < 5004; psn++) bench.send(cleared[s], psn);
+      end else begin
+        bench.inject_ecc(s, 2);
+        bench.send(injected[s], 2);
+        bench.send(injected[s], 1);
+      end
+    bench.drain();
     start_stream(48, 16, 12);
     bench.cycles(300);
     bench.slices_write(SLICE_SNAPSHOT, 1);
@@ -675,6 +930,16 @@
     check_enable_cleared();
     stop_stream();
     spills_wait_for_enable(340);
+    for (int s = 0; s < 8; s++)
+      if (s % 2 == 0) bench.send(cleared[s], 5004);
+      else begin
+        bench.send(injected[s], 4);
+        bench.send(injected[s], 3);
+      end
+    bench.drain();
+    for (int s = 0; s < 8; s++)
+      if (s % 2 == 0) bench.expect_count("clear before a ring reset: releases", bench.releases_of(cleared[s]), 5);
+      else bench.expect_count("injection before a ring reset: releases", bench.releases_of(injected[s]), 5);
     bench.check_counters();
   endtask
 

@@ -58,7 +58,10 @@ module rob_slice_timer #(
   end
 
   wire [3:0] timeout_ticks  = (cfg_timeout_ticks == 4'd0) ? 4'd1 : cfg_timeout_ticks;
-  wire [3:0] restart_bucket = bucket + timeout_ticks;
+  // An age restart on a tick cycle counts from the bucket that the tick makes
+  // current. Counted from the old one, its expiry would equal the new current
+  // bucket, which no later tick compares until the wheel wraps.
+  wire [3:0] restart_bucket = (tick ? bucket + 4'd1 : bucket) + timeout_ticks;
 
   // BUCKET COMPARE
   // One compare per segment serves both users: on a tick it finds the
