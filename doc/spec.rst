@@ -915,10 +915,13 @@ No gate stands in front of a synchroniser or a reset pipeline stage.
 Floorplan
 ---------
 
-The die is a strip of about 852 x 151 um, between the transport receive
-pipeline to the north and the host delivery engine to the south.
+The die is a strip of 1068.93 x 188.73 um, between the transport receive
+pipeline to the north and the host delivery engine to the south. The plan's
+first cut of 852 x 146 um assumed slices of 96 x 126 um. The trial synthesis
+gave about twice the planned cells (see the run records), so the slice outline
+and the die follow from the synthesised cell area instead.
 
-* The eight slices, 96.012 x 126.09 um each, stand in one row along the north
+* The eight slices, 123.228 x 161.46 um each, stand in one row along the north
   edge, slice 0 at the west.
 * The spine, the top's main logic region, is the 25 um band along the south
   edge under the slices. Its height is set by the track count below.
@@ -929,8 +932,9 @@ pipeline to the north and the host delivery engine to the south.
 * 2 um at each end carries the ring between the spine and the end slices' edge
   pins.
 
-Width: 8 x 96.012 + 6 x 10 + 20 + 2 x 2 = 852.1 um. Height:
-126.09 + 25 = 151.1 um.
+The floorplan script derives the die from the slice abstract: eight slices,
+six channels, the stem and the slice halos across, and the slice, its halo and
+the spine up, each rounded to the site and row grid inside a 0.54 um margin.
 
 Pins by edge
 ~~~~~~~~~~~~
@@ -1114,17 +1118,18 @@ Utilisation
 Utilisation is the standard-cell area (taps, buffers and clock cells included,
 fill excluded) over the core area less the macros and their halos, measured by
 the project's own script. Slices start at 51% in rev A so that rev B lands
-near 55% in the same outline. For the slice outline:
+near 55% in the same outline. The outline is computed from the synthesised
+cell area, with 10% growth from synthesis to placement (scan swap and repair
+buffers), and keeps the ratio of the plan's first cut:
 
 ==================================== ==========
-core (0.54 um inset)                 11,867 um2
-macros (4 x 702.2 + 4 x 280.9)       3,933 um2
-halos of 2 um, inside the core       948 um2
-free for cells                       6,987 um2
-cell area at 51%                     3,563 um2
-average at 23,000 cells              0.155 um2
-rev B, 25,000 cells at that average  55.4%
+synthesised cell area, 48 segments   6,759 um2
+core for 51%, macros and halos       19,579 um2
+slice outline                        123.228 x 161.46 um
+placed utilisation (run 5)           50.8%
 ==================================== ==========
+
+Rev B adds about 8% of cells, which lands near 55% in the same outline.
 
 A scan flop (``SDFHx1``) is 0.365 um2 and a two-input NAND 0.058 um2, so the
 flop count decides whether the slice holds its planned cells.
@@ -1167,6 +1172,38 @@ Rev B, the final RTL drop, adds selective acknowledgement:
 Rev B must close in rev A's die outline, pins, slice outlines and macro
 placement, so both are sized for rev B here. A script compares the two
 floorplans.
+
+Model checks
+------------
+
+Two Murphi models check the ordering protocol (``make model``, rumur). The
+message model has two flows sharing one segment, four slots, PSNs modulo 16 and
+up to two waiting commands. It checks that every accepted PSN leaves exactly
+once, that releases are in order and never behind the head, that spill reasons
+match the offset and that eviction spills are in PSN order, with liveness. It
+leaves out pipeline timing, the timer wheel, SACK and ECC. Run with the plan's
+eviction rule (the initialised bit cleared), it releases a late PSN behind the
+head, which is why an eviction keeps the head.
+
+The pipeline model clocks S1 to S7 edge by edge with the context table, pool
+bitmaps, free list, job queue, one write buffer and the reader. It checks
+ownership, data, order, queue overflow and progress. The full size (two flows,
+two segments, PSNs modulo 16) did not finish in 15 minutes, so it runs as one
+flow with two segments at PSNs modulo 8, two flows with one segment and a
+bounded number of arrivals, and scripted sequences at PSNs modulo 16 for the
+three-visit and queue cases. It leaves out SACK, ECC, the sweep, clears, stuck
+segments and wheel timing, and has one bank. Its weakened variants fail as
+intended: a single busy bit per slot, a segment freed at detach, a bypass one
+result short and an accept margin of four jobs.
+
+Two differences from the RTL stand. The model has one more register between
+the context read and the S4 result than the RTL, so it checks a bypass of four
+results where the RTL needs three; the RTL's count rests on the bench's
+same-flow gap cases. At the model's timing an accept margin of four jobs
+overflows its job queue. The RTL's margin of four was derived for its own
+pipeline timing, and the bench's back-pressure runs pass, but a
+directed case for that sequence (eight in-order arrivals of two flows with
+releases stalled) is not in the bench yet.
 
 Known limitations
 -----------------
