@@ -679,10 +679,146 @@
     bench.check_counters();
   endtask
 
+  // SPILL COUNTERS BY REASON
+  // Two spills of each reason in every slice, one reason after another, so a counter that takes another
+  // reason's count is off by at least one at the snapshot.
+  task automatic spill_every_reason();
+    for (int s = 0; s < 8; s++) begin
+      bench.send(bench.flow_of(s, 200), 0);
+      bench.send(bench.flow_of(s, 200), 2);
+      bench.send(bench.flow_of(s, 200), 2);
+      bench.send(bench.flow_of(s, 200), 2);
+    end
+    bench.drain();
+    for (int s = 0; s < 8; s++) begin
+      bench.send(bench.flow_of(s, 201), 0);
+      bench.send(bench.flow_of(s, 201), 40);
+      bench.send(bench.flow_of(s, 201), 41);
+    end
+    bench.drain();
+    for (int s = 0; s < 8; s++) begin
+      bench.send(bench.flow_of(s, 202), 1000);
+      bench.send(bench.flow_of(s, 202), 999);
+      bench.send(bench.flow_of(s, 202), 998);
+    end
+    bench.drain();
+
+    // pool dry
+    for (int k = 0; k < 98; k++)
+      for (int s = 0; s < 8; s++)
+        if (k < model.pool_size[s] + 2) begin
+          bench.send(bench.flow_of(s, 300 + k), 0);
+          bench.send(bench.flow_of(s, 300 + k), 2);
+        end
+    bench.drain();
+    for (int s = 0; s < 8; s++)
+      for (int k = 0; k < model.pool_size[s]; k++) bench.send(bench.flow_of(s, 300 + k), 1);
+    bench.drain();
+
+    // timeout
+    bench.configure_slices(16, 1, 0, 16);
+    for (int s = 0; s < 8; s++) begin
+      bench.send(bench.flow_of(s, 203), 0);
+      bench.send(bench.flow_of(s, 203), 2);
+      bench.send(bench.flow_of(s, 203), 3);
+    end
+    bench.drain();
+
+    // low water
+    bench.configure_slices(64, 15, 8, 16);
+    for (int s = 0; s < 8; s++) begin
+      bench.send(bench.flow_of(s, 204), 0);
+      bench.send(bench.flow_of(s, 204), 2);
+      bench.send(bench.flow_of(s, 204), 3);
+    end
+    bench.wait_sent();
+    bench.cycles(150);
+    for (int k = 1; k <= 88; k++)
+      for (int s = 0; s < 8; s++)
+        if (k <= model.pool_size[s] - 8) begin
+          bench.send(bench.flow_of(s, 400 + k), 0);
+          bench.send(bench.flow_of(s, 400 + k), 2);
+        end
+    bench.wait_sent();
+    bench.cycles(100);
+    bench.configure_slices(0, 4, 0, 16);
+    for (int s = 0; s < 8; s++)
+      for (int k = 1; k <= model.pool_size[s] - 8; k++) bench.send(bench.flow_of(s, 400 + k), 1);
+    bench.drain();
+
+    // cleared
+    for (int s = 0; s < 8; s++) begin
+      bench.send(bench.flow_of(s, 205), 0);
+      bench.send(bench.flow_of(s, 205), 2);
+      bench.send(bench.flow_of(s, 205), 3);
+    end
+    bench.drain();
+    for (int s = 0; s < 8; s++) bench.clear_flow(bench.flow_of(s, 205), 500);
+    bench.drain();
+
+    for (int s = 0; s < 8; s++) begin
+      bench.expect_count($sformatf("slice %0d pool dry spills", s),
+                         bench.spills_of(bench.flow_of(s, 300 + model.pool_size[s]), POOL_DRY) +
+                         bench.spills_of(bench.flow_of(s, 301 + model.pool_size[s]), POOL_DRY), 2);
+      bench.expect_count($sformatf("slice %0d duplicate spills", s), bench.spills_of(bench.flow_of(s, 200), DUPLICATE), 2);
+      bench.expect_count($sformatf("slice %0d beyond spills", s), bench.spills_of(bench.flow_of(s, 201), BEYOND_WINDOW), 2);
+      bench.expect_count($sformatf("slice %0d stale spills", s), bench.spills_of(bench.flow_of(s, 202), STALE), 2);
+      bench.expect_count($sformatf("slice %0d timeout spills", s), bench.spills_of(bench.flow_of(s, 203), TIMEOUT), 2);
+      bench.expect_count($sformatf("slice %0d low water spills", s), bench.spills_of(bench.flow_of(s, 204), LOW_WATER), 2);
+      bench.expect_count($sformatf("slice %0d cleared spills", s), bench.spills_of(bench.flow_of(s, 205), CLEARED), 2);
+    end
+    bench.check_counters(1);
+  endtask
+
+  // CONFIGURATION WRITES
+  // Distinct values go to every configuration register of every slice while a flow that was cleared holds
+  // two PSNs. Each write is one transfer to the core, and none may repeat the clear.
+  task automatic config_after_clear();
+    bit [31:0] value;
+    for (int s = 0; s < 8; s++) begin
+      int flow = bench.flow_of(s, 210);
+      bench.clear_flow(flow, 6000);
+      bench.send(flow, 6000);
+      bench.send(flow, 6002);
+      bench.send(flow, 6003);
+    end
+    bench.drain();
+    for (int round = 0; round < 4; round++)
+      for (int s = 0; s < 8; s++) begin
+        int written[4];
+        written[0] = 'h3000 + 16 * round + s;
+        written[1] = 12 + round % 4;
+        written[2] = 1 + s % 4 + round;
+        written[3] = 20 + 8 * round + s;
+        model.set_timer(s, written[0], written[1], written[2], written[3]);
+        for (int i = 0; i < 4; i++) begin
+          bench.ring_write(s + 1, TICK_CYCLES + i, written[i]);
+          bench.wait_status_clear(s + 1, 1);
+        end
+        model.config_done(s);
+        for (int i = 0; i < 4; i++) begin
+          bench.ring_read(s + 1, TICK_CYCLES + i, value);
+          if (value != written[i])
+            fail($sformatf("slice %0d register %0h reads %0h, %0h was written", s, TICK_CYCLES + i, value, written[i]));
+        end
+      end
+    bench.configure_slices(0, 4, 0, 16);
+    for (int s = 0; s < 8; s++) bench.send(bench.flow_of(s, 210), 6001);
+    bench.drain();
+    for (int s = 0; s < 8; s++) begin
+      bench.expect_count($sformatf("slice %0d configuration after a clear: releases", s),
+                         bench.releases_of(bench.flow_of(s, 210)), 4);
+      bench.expect_count($sformatf("slice %0d configuration after a clear: cleared spills", s),
+                         bench.spills_of(bench.flow_of(s, 210), CLEARED), 0);
+    end
+  endtask
+
   // ECC
   task automatic test_ecc();
     start_run();
     bench.configure_slices(0, 4, 0, 16);
+    spill_every_reason();
+    config_after_clear();
     for (int slice = 0; slice < 8; slice++) begin
       int flow = bench.flow_of(slice, 70);
       int other = bench.flow_of(slice, 71);

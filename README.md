@@ -81,4 +81,7 @@ deliberately broken copy. Other targets: `make sim-all`, `make model`,
 `make flow-place LEVEL=rob_slice`, `make flow-floorplan LEVEL=rob_top` and
 `make signoff`.
 
+A clean run of `.ci/run` took 32 minutes on this machine, most of it in the
+top's mutants, against an aim of 20.
+
 `build/` holds every generated file and is not committed.
