@@ -95,4 +95,9 @@ reason = "rev A ties the SACK port off, so its credit return is not read until r
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "every slice flop has a synchronous reset and the clock gates take scan_en, so the slice has nothing for test mode to bypass; the pin keeps the slice's interface equal to the top's test controls"
+reason = "the clock gates take scan_en and no slice flop has an asynchronous reset, so test mode has nothing to bypass in the slice; the pin keeps the slice's interface equal to the top's test controls"
+
+# RTL COMPARISON
+[[retimed]]
+registers = ["u_timer.evict_reason[2]", "u_context.s2_reason[2]", "u_context.s3_reason[2]"]
+reason = "bit 2 of the eviction and clear reason codes is always 1, so synthesis replaces these unreset flops with a constant"

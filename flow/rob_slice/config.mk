@@ -7,6 +7,12 @@ SLICE_FILE_LIST ?= $(PROJECT_ROOT)/rtl/files_slice.f
 export VERILOG_FILES = $(call read_file_list,$(SLICE_FILE_LIST))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/rob_slice_flow.sdc
 
+# SYNTHESIS
+# State registers keep their RTL encoding. The FSM pass recoded the job kind
+# one-hot under its RTL name, so the RTL comparison paired bits of different
+# meaning.
+export SYNTH_ARGS = -noabc -nofsm
+
 # MACROS
 export ADDITIONAL_LEFS = $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
 BLOCK_LIBS_SLOW = $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib

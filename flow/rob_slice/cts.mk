@@ -6,6 +6,13 @@ export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_detach_macros.tcl
 
+# The tree builder's dummy loads are left out. They evened out the leaf loads
+# with 360 cells (60 um2, 0.4% of the slice's utilisation), and the tree holds
+# its skew without them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -buf_list {$(CTS_BUF_LIST)}
+
 # The chains are stitched again leaf by leaf once the tree stands, which
 # saves most of the hold buffers on shift paths.
 export SCAN_BY_LEAF = 1

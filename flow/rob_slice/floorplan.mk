@@ -7,9 +7,11 @@ export DIE_AREA := 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
 export CORE_AREA := $(shell awk 'BEGIN {printf "0.54 0.54 %.3f %.3f", $(SLICE_WIDTH) - 0.54, $(SLICE_HEIGHT) - 0.54}')
 
 # MACROS AND PINS
-export MACRO_PLACE_HALO = 2 2
+# Macro pins are on the east or west edge, so the north and south sides,
+# which carry no pins, keep a halo of 1 um.
+export MACRO_PLACE_HALO = 2 1
 export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
+export MACRO_ROWS_HALO_Y = 1
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/slice_io.tcl
 

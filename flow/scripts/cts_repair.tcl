@@ -3,9 +3,9 @@ set block [ord::get_db_block]
 
 # MACRO CLOCK PINS
 # Each macro clock pin gets a leaf of its own: a copy of the leaf buffer
-# nearest to it, fed from the same net and placed at the pin. Joined to a
-# register leaf, an SRAM pin stretched that leaf by up to 30 um and its clock
-# slew at the flops passed 150 ps.
+# nearest to it, placed at the pin. Joined to a register leaf, an SRAM pin
+# stretched that leaf by up to 30 um and its clock slew at the flops passed
+# 150 ps.
 proc is_register_clock {iterm} {
   set master [[$iterm getInst] getMaster]
   return [expr {![$master isBlock] && [$iterm isInputSignal] &&
@@ -66,7 +66,15 @@ foreach entry $::macro_clock_pins {
   if {$best eq ""} {
     error "no register leaf on $net_name for $inst_name/$pin_name"
   }
+  # The copy is fed one level above that leaf. Fed beside it, the SRAMs were
+  # clocked 20 to 45 ps after their registers, and their 50 ps hold time took
+  # chains of hold buffers on the write data, while their input setup paths
+  # kept more than 90 ps at SS.
   set feed [[$best findITerm A] getNet]
+  set feed_driver [$feed getFirstOutput]
+  if {$feed_driver ne "NULL" && [string match BUF* [[[$feed_driver getInst] getMaster] getName]]} {
+    set feed [[[$feed_driver getInst] findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_macro_$macro_leaf"]
   set leaf_net [odb::dbNet_create $block "clknet_macro_$macro_leaf"]
   $leaf_net setSigType CLOCK
@@ -81,7 +89,7 @@ foreach entry $::macro_clock_pins {
   }
   $buffer setLocation $buffer_x [expr {$y - [[$buffer getMaster] getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  puts "Leaf clknet_macro_$macro_leaf for $inst_name/$pin_name, fed as [$best getName] at [to_um $best_distance] um"
+  puts "Leaf clknet_macro_$macro_leaf for $inst_name/$pin_name, near [$best getName] at [to_um $best_distance] um, fed from [$feed getName]"
   incr macro_leaf
 }
 global_connect

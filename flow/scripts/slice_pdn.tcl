@@ -27,8 +27,9 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
-  -halo {2 2 2 2} -grid_over_boundary
+  -halo [list $halo_x $halo_y $halo_x $halo_y] -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
