@@ -933,13 +933,31 @@ Clock trees
 -----------
 
 Each slice builds its own ``clk`` and ``ring_clk`` trees from its clock pins
-(BUFx4 to BUFx12, LVT, clusters of up to 24 sinks within 40 um). Clock wires
-are estimated on M5, where the trees are routed (M4 and above), and not at the
-platform's mean of 51 ohm/um. The tree builder would give the SRAMs a tree of
-their own and clock them well ahead of their registers, so the flow takes the
-SRAM clock pins off the net before the tree is built and joins each to the
-nearest leaf of the register tree afterwards. The clock gates are sinks of the
-main tree, and each gated net gets its own small tree.
+(BUFx4 to BUFx12, LVT, clusters of up to 24 sinks within 40 um). The tree
+builder would give the SRAMs a tree of their own and clock them well ahead of
+their registers, so the flow takes the SRAM clock pins off the net before the
+tree is built. Afterwards each gets a leaf of its own, a copy of the nearest
+register leaf's buffer fed one level above that leaf, so the SRAMs are not
+clocked after their registers. The clock gates are sinks of the main tree,
+and each gated net gets its own small tree.
+
+Clock wires should be estimated on M5, where the trees are routed (M4 and
+above), and not at the platform's mean of 51 ohm/um. The flow reads its wire
+script only as ``LAYER_PARASITICS_FILE``, so the slice's runs so far kept the
+platform's value, and the top takes the M5 estimate from its tree on (see
+the run records). Sign-off reads extracted parasitics either way.
+
+The top builds its ``clk`` tree on its own registers and clock gates. The
+slices' ``clk`` pins are taken off the net before the tree and fed from a
+binary trunk along the spine (root at the foot of the stem, one branch to the
+middle of each half, one to the middle of each pair of slices, a tap under
+each slice's pin), so all eight see the same buffers and nearly the same
+wires. Delay stages at the root of the top's tree bring the slices' registers
+(pin plus the midpoint of the slice's own tree) onto the mean arrival of the
+top's registers, balanced on the mean of SS and FF. Each slice's
+``ring_clk`` pin has a tap in the spine under its channel, and one driver in
+the middle of the spine feeds the eight taps. The top's chain segments are
+stitched again leaf by leaf as in the slice.
 
 The scan chains are stitched again once the tree stands, leaf by leaf (leaves
 in serpentine order, flops in serpentine order inside each leaf). A shift path
@@ -965,9 +983,9 @@ and the die follow from the synthesised cell area instead.
   edge, slice 0 at the west.
 * The spine, the top's main logic region, is the 25 um band along the south
   edge under the slices. Its height is set by the track count below.
-* The stem, 20 um wide between slices 3 and 4, carries the arrival and SACK
+* The stem, 20.196 um wide between slices 3 and 4, carries the arrival and SACK
   links from the north pins down to the spine and holds the arrival port.
-* The other six gaps between slices are plain channels of 10 um, crossed only
+* The other six gaps between slices are plain channels of 9.828 um, crossed only
   by the ring and scan hops.
 * 2 um at each end carries the ring between the spine and the end slices' edge
   pins.
@@ -975,6 +993,11 @@ and the die follow from the synthesised cell area instead.
 The floorplan script derives the die from the slice abstract: eight slices,
 six channels, the stem and the slice halos across, and the slice, its halo and
 the spine up, each rounded to the site and row grid inside a 0.54 um margin.
+The slices' pins sit on the slice's own tracks, so each slice origin also
+falls on the strip's M5 pitch in x and M4 pitch in y. Slices therefore step
+by multiples of 0.432 um, the common grid of the site and the M5 pitch: the
+plain channels come out at 9.828 um, the stem at 20.196 um, and the slices
+stand at y = 25.92 um, 0.81 um lower than the site grid alone would put them.
 
 Pins by edge
 ~~~~~~~~~~~~
@@ -1022,7 +1045,8 @@ macros stand 1.08 um in from the core edge, since the detailed router found no
 path to the pins of a macro flush with it (see the run records). The four
 context tables stand along the north edge, two at each side with a 12 um
 channel between them, turned to face the classify logic in the middle. Every
-macro has a 2 um halo. The trial placement may still move the context tables.
+macro has a 2 um halo on its east and west sides, where its pins are, and
+1 um on the north and south sides.
 
 Spine track count
 ~~~~~~~~~~~~~~~~~

@@ -28,14 +28,16 @@ place_inputs = $(call flow_common,$(1)) flow/$(1)/place.mk flow/scripts/floorpla
 cts_inputs = $(call flow_common,$(1)) flow/$(1)/cts.mk $($(1)_cts_scripts) $(FLOW_BUILD)/$(1)/stamps/place.sha
 route_inputs = $(call flow_common,$(1)) flow/$(1)/route.mk $($(1)_route_scripts) $(FLOW_BUILD)/$(1)/stamps/cts.sha
 names_inputs = $(call flow_common,$(1)) flow/scripts/port_net_names.tcl $(FLOW_BUILD)/$(1)/stamps/route.sha
-final_inputs = $(call flow_common,$(1)) $(FLOW_BUILD)/$(1)/stamps/names.sha
+final_inputs = $(call flow_common,$(1)) $($(1)_final_blocks) $(FLOW_BUILD)/$(1)/stamps/names.sha
+rob_top_final_blocks = build/flow/rob_slice/results/asap7/rob_slice/base/6_final.gds
 rob_slice_cts_scripts = flow/scripts/cts_detach_macros.tcl flow/scripts/cts_repair.tcl flow/scripts/floorplan_util.tcl \
   flow/scripts/scan_stitch.tcl
-rob_top_cts_scripts = flow/scripts/top_cts_ring.tcl flow/scripts/top_cts_repair.tcl flow/scripts/floorplan_util.tcl
+rob_top_cts_scripts = flow/scripts/top_cts_prepare.tcl flow/scripts/top_cts_repair.tcl flow/scripts/top_clock_trunk.tcl \
+  flow/scripts/top_scan_stitch.tcl flow/scripts/top_legalise.tcl flow/scripts/floorplan_util.tcl
 rob_slice_floorplan_scripts = flow/scripts/slice_macros.tcl flow/scripts/slice_pins.tcl \
   flow/scripts/slice_io.tcl flow/scripts/slice_pdn.tcl
 rob_slice_place_scripts = flow/scripts/slice_pins.tcl
-rob_top_place_scripts = flow/scripts/top_pins.tcl flow/scripts/top_scan_stitch.tcl
+rob_top_place_scripts = flow/scripts/top_pins.tcl flow/scripts/top_scan_stitch.tcl flow/scripts/top_legalise.tcl
 rob_top_floorplan_scripts = flow/scripts/top_macros.tcl flow/scripts/top_pins.tcl \
   flow/scripts/top_io.tcl flow/scripts/top_pdn.tcl flow/scripts/top_pdn_centre.tcl
 
@@ -166,6 +168,12 @@ flow-power-sources:
 	TOP_DB=$(call flow_results,rob_top)/2_floorplan.odb SOURCES_FILE=$(FLOW_ROOT)/signoff/rob_slice_sources.toml \
 	  FLOW_SCRIPTS=$(FLOW_ROOT)/flow/scripts openroad -exit -no_init -threads 1 $(FLOW_ROOT)/flow/scripts/power_sources.tcl
 
+# Feed points of the top's drop analysis, from the routed top
+.PHONY: flow-top-power-sources
+flow-top-power-sources:
+	SOURCES_DB=$(call flow_results,rob_top)/6_final.odb ROW_PITCH=15 SOURCES_OUT=$(FLOW_ROOT)/signoff/rob_top_sources.toml \
+	  openroad -exit -no_init -threads 1 $(FLOW_ROOT)/flow/scripts/top_power_sources.tcl
+
 # Synthesis of the top on the slice's views
 .PHONY: flow-top-synth
 flow-top-synth:
@@ -186,10 +194,10 @@ flow-picture:
 	mkdir -p $(FLOW_BUILD)/pictures
 	PICTURE_DB=$(call flow_results,rob_slice)/6_final.odb PICTURE_DEF=$(FLOW_BUILD)/pictures/rob_slice.def \
 	  openroad -exit -no_init $(FLOW_ROOT)/flow/scripts/write_def.tcl
-	PICTURE_DB=$(call flow_results,rob_top)/2_floorplan.odb PICTURE_DEF=$(FLOW_BUILD)/pictures/rob_top.def \
+	PICTURE_DB=$(call flow_results,rob_top)/6_final.odb PICTURE_DEF=$(FLOW_BUILD)/pictures/rob_top.def \
 	  openroad -exit -no_init $(FLOW_ROOT)/flow/scripts/write_def.tcl
 	klayout -zz -rd def_file=$(FLOW_BUILD)/pictures/rob_slice.def -rd png_file=$(FLOW_ROOT)/runs/rob_slice_routed.png \
 	  -rd width=360 -rd height=470 -rd extra_lef= -r $(FLOW_ROOT)/flow/scripts/layout_picture.py
-	klayout -zz -rd def_file=$(FLOW_BUILD)/pictures/rob_top.def -rd png_file=$(FLOW_ROOT)/runs/rob_top_floorplan.png \
+	klayout -zz -rd def_file=$(FLOW_BUILD)/pictures/rob_top.def -rd png_file=$(FLOW_ROOT)/runs/rob_top_routed.png \
 	  -rd width=900 -rd height=160 -rd extra_lef=$(FLOW_BUILD)/rob_slice/views/rob_slice.lef \
 	  -r $(FLOW_ROOT)/flow/scripts/layout_picture.py

@@ -1,7 +1,7 @@
 TIMING_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TIMING_BUILD = $(TIMING_ROOT)/build/timing
 TIMING_THREADS = 1
-TIMING_RESULTS = $(TIMING_ROOT)/build/flow/$(1)/results/asap7/$(1)/base
+level_results = $(TIMING_ROOT)/build/flow/$(1)/results/asap7/$(1)/base
 
 # KIT LIBERTY
 # The slice's flow gives the corner's kit views (LVT, SLVT and the RVT port
@@ -17,8 +17,8 @@ timing_libs = $(shell MAKEFLAGS= make --no-print-directory -s -C $(FLOW_HOME) \
 FLAT_SOURCE ?= signoff
 FLAT_VARIANT ?= a
 ifeq ($(FLAT_SOURCE),flow)
-flat_netlist = $(call TIMING_RESULTS,$(1))/6_final.v
-flat_spef = $(call TIMING_RESULTS,$(1))/6_final.spef
+flat_netlist = $(call level_results,$(1))/6_final.v
+flat_spef = $(call level_results,$(1))/6_final.spef
 else
 flat_netlist = $(TIMING_ROOT)/build/signoff/$(1)-$(FLAT_VARIANT)/layout/final.v
 flat_spef = $(TIMING_ROOT)/build/signoff/$(1)-$(FLAT_VARIANT)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
@@ -50,20 +50,22 @@ flat-timing-broken:
 	@if $(call flat_run,func,slow,$(TIMING_BUILD)/no_such.spef,flat_broken_missing); then \
 	  echo "flat timing passed without the slice SPEF"; exit 1; fi
 	@grep -E '^Error' $(TIMING_BUILD)/flat_broken_missing.log
-	@grep -q 'missing input $(TIMING_BUILD)/no_such.spef' $(TIMING_BUILD)/flat_broken_missing.log
+	@grep -q 'missing input $(TIMING_BUILD)/no_such.spef' $(TIMING_BUILD)/flat_broken_missing.log || \
+	  { echo "flat timing failed, but not on the missing slice SPEF"; exit 1; }
 	@echo "flat timing rejected the missing slice SPEF, as it must"
 	@awk '/^\*D_NET/ {count++; skip = (count % 10 == 0)} !skip {print} /^\*END/ {skip = 0}' \
 	  $(call flat_spef,rob_slice,slow) > $(TIMING_BUILD)/slice_cut.spef
 	@if $(call flat_run,func,slow,$(TIMING_BUILD)/slice_cut.spef,flat_broken_cut); then \
 	  echo "flat timing passed a slice SPEF without every tenth net"; exit 1; fi
 	@grep -E '^(FLAT|FAIL)|^Error' $(TIMING_BUILD)/flat_broken_cut.log
-	@grep -q '^FAIL.*u_slice0: [0-9]* nets without parasitics' $(TIMING_BUILD)/flat_broken_cut.log
+	@grep -q '^FAIL.*u_slice0: [0-9]* nets without parasitics' $(TIMING_BUILD)/flat_broken_cut.log || \
+	  { echo "flat timing failed, but not on the nets cut from the slice SPEF"; exit 1; }
 	@echo "flat timing rejected the cut slice SPEF, as it must"
 
 # PORT-REGISTER CLOCKS
 # The level's routed database when there is one, else the one after the
 # clock tree. A placed database has no tree and must fail.
-clock_db = $(firstword $(wildcard $(call TIMING_RESULTS,$(1))/6_final.odb) $(call TIMING_RESULTS,$(1))/4_cts.odb)
+clock_db = $(firstword $(wildcard $(call level_results,$(1))/6_final.odb) $(call level_results,$(1))/4_cts.odb)
 clock_run = $(call orfs,$(1)) NUM_CORES=$(TIMING_THREADS) run RUN_SCRIPT=$(TIMING_ROOT)/scripts/clock_ports.tcl \
   LOG_DIR=$(TIMING_BUILD)/logs RUN_LOG_NAME_STEM=$(3) CLOCK_DB=$(2) CLOCK_CORNER=$(4) \
   CLOCK_REPORT=$(TIMING_BUILD)/$(3).rpt > /dev/null
@@ -79,8 +81,9 @@ clock-ports:
 
 clock-ports-broken:
 	@mkdir -p $(TIMING_BUILD)/logs
-	@if $(call clock_run,rob_slice,$(call TIMING_RESULTS,rob_slice)/3_place.odb,clock_ports_broken,slow); then \
+	@if $(call clock_run,rob_slice,$(call level_results,rob_slice)/3_place.odb,clock_ports_broken,slow); then \
 	  echo "clock_ports passed a placed slice without a clock tree"; exit 1; fi
 	@grep -E '^(CLOCK|FAIL)|^Error' $(TIMING_BUILD)/logs/clock_ports_broken.log
-	@grep -q '^FAIL.*the tree is not built' $(TIMING_BUILD)/logs/clock_ports_broken.log
+	@grep -q '^FAIL.*the tree is not built' $(TIMING_BUILD)/logs/clock_ports_broken.log || \
+	  { echo "clock_ports failed, but not on the missing tree"; exit 1; }
 	@echo "clock_ports rejected the placed slice, as it must"

@@ -29,9 +29,13 @@ read_verilog $top_netlist
 link_design rob_top
 
 # Slice instances
+# Clock taps and port buffers of the top also carry slice names, so the
+# slices are the hierarchical cells of the slice's module.
 set slices {}
 foreach inst [get_cells u_slice*] {
-  lappend slices [get_full_name $inst]
+  if {[get_property $inst ref_name] eq "rob_slice"} {
+    lappend slices [get_full_name $inst]
+  }
 }
 set slices [lsort $slices]
 if {$slices ne {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7}} {

@@ -9,4 +9,5 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # DETAILED PLACEMENT
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_legalise.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_connect.tcl

@@ -1,5 +1,4 @@
 source $::env(FLOW_SCRIPTS)/floorplan_util.tcl
-set block [ord::get_db_block]
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the mean clock arrival at the registers, which only
@@ -7,7 +6,13 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# SCAN SEGMENTS BY LEAF
+set ::scan_by_leaf 1
+source $::env(FLOW_SCRIPTS)/top_scan_stitch.tcl
+
 estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/top_clock_trunk.tcl
 
 # CLOCK BALANCE
 # A slice register sees the clock at the slice pin plus the slice's own
@@ -68,6 +73,7 @@ foreach slice [instances_of_master rob_slice] {
   set_dont_touch [get_nets [$slice getName]_ring_clk*]
 }
 repair_timing_helper
+source $::env(FLOW_SCRIPTS)/top_legalise.tcl
 detailed_placement
 check_placement -verbose
 global_connect

@@ -5,6 +5,13 @@
 # R0, so each ring hop crosses one channel straight.
 source $::env(FLOW_SCRIPTS)/floorplan_util.tcl
 
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [to_um [$core xMin]]
@@ -19,12 +26,35 @@ if {[llength $slices] != 8} {
 }
 set slice_width [master_width rob_slice]
 set slice_height [master_height rob_slice]
-set row_width [expr {8 * $slice_width + 6 * $channel + $stem}]
+
+# The slice's pins sit on its own tracks (M5 on the bottom edge, M4 on the
+# sides), so each slice origin must fall on the strip's M5 pitch in x and
+# M4 pitch in y as well as on the site and row grid, or the router finds no
+# access to them (DRT-0073). Slices therefore step by multiples of the
+# common grid in x, which leaves the plain channels a little under 10 um and
+# the stem a little over 20 um, and stand up to 0.81 um below the core edge.
+set block_site [[lindex [$block getRows] 0] getSite]
+set site_width [to_um [$block_site getWidth]]
+set track_pitch [to_um [[[[ord::get_db] getTech] findLayer M5] getPitch]]
+set grid [expr {$site_width * $track_pitch / [to_um [gcd [to_dbu $site_width] [to_dbu $track_pitch]]]}]
+set channel_pitch [expr {floor(($slice_width + $channel) / $grid + 1e-6) * $grid}]
+set stem_pitch [expr {ceil(($slice_width + $stem) / $grid - 1e-6) * $grid}]
+set row_width [expr {6 * $channel_pitch + $stem_pitch + $slice_width}]
 set x [expr {($core_left + $core_right - $row_width) / 2}]
-set y [expr {$core_top - $slice_height}]
+set offset $core_left
+while {[to_dbu $offset] % [to_dbu $track_pitch] != 0} {
+  set offset [expr {$offset + $site_width}]
+}
+set x [expr {$offset + floor(($x - $offset) / $grid) * $grid}]
+set core_bottom [to_um [$core yMin]]
+set row_height [to_um [$block_site getHeight]]
+set y [expr {$core_bottom + floor(($core_top - $slice_height - $core_bottom) / $row_height + 1e-6) * $row_height}]
+while {[to_dbu $y] % [to_dbu [to_um [[[[ord::get_db] getTech] findLayer M4] getPitch]]] != 0} {
+  set y [expr {$y - $row_height}]
+}
 foreach slice $slices index {0 1 2 3 4 5 6 7} {
   place_on_grid $slice $x $y R0
-  set x [expr {$x + $slice_width + ($index == 3 ? $stem : $channel)}]
+  set x [expr {$x + ($index == 3 ? $stem_pitch : $channel_pitch)}]
 }
 
 # HALOS

@@ -13,7 +13,7 @@ set strip_width 3.0                     ;# serpentine strip across the spine
 # Clock port that reaches a clock pin, through buffers, inverters and gates.
 proc clock_source {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 200 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
@@ -107,6 +107,45 @@ proc segment_order {insts start_x spine_middle east_end strip_width} {
                  [serpentine $westbound $east_end -1 $strip_width]]
 }
 
+# Once the clock tree is built, the flops are taken leaf by leaf: the leaves
+# in segment order of their centres, and each leaf's flops in segment order
+# inside it. A shift path between two leaves sees their skew, which broke
+# hold on thousands of hops between gated entries and free flops.
+proc leaf_segment_order {insts start_x spine_middle east_end strip_width} {
+  set leaves {}
+  foreach inst $insts {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set centres {}
+  set eastbound {}
+  set westbound {}
+  dict for {leaf flops} $leaves {
+    set x 0.0
+    set y 0.0
+    foreach flop $flops {
+      lassign [centre $flop] flop_x flop_y
+      set x [expr {$x + $flop_x}]
+      set y [expr {$y + $flop_y}]
+    }
+    set x [expr {$x / [llength $flops]}]
+    set y [expr {$y / [llength $flops]}]
+    set entry [list $x $y $flops]
+    if {$x > $start_x && $y >= $spine_middle} {
+      lappend eastbound $entry
+    } else {
+      lappend westbound $entry
+    }
+  }
+  set result {}
+  foreach entry [lsort -real -index 0 $eastbound] {
+    lappend result {*}[serpentine [lindex $entry 2] $start_x 1 $strip_width]
+  }
+  foreach entry [lsort -real -decreasing -index 0 $westbound] {
+    lappend result {*}[serpentine [lindex $entry 2] $east_end -1 $strip_width]
+  }
+  return $result
+}
+
 # Faults of one chain's flop list: a flop of another clock, or a last flop
 # that is the first stage of a synchroniser.
 proc chain_faults {flops clock domain_of} {
@@ -144,8 +183,14 @@ set spine_middle [expr {([to_um [$core yMin]] + $spine_top) / 2}]
 set east_end [to_um [$core xMax]]
 set start_x [to_um [[$last_slice getBBox] xMin]]
 
-set core_order [segment_order [dict get $members clk] $start_x $spine_middle $east_end $strip_width]
-set ring_order [segment_order [dict get $members ring_clk] $start_x $spine_middle $east_end $strip_width]
+set by_leaf [expr {[info exists ::scan_by_leaf] && $::scan_by_leaf}]
+if {$by_leaf} {
+  set order_proc leaf_segment_order
+} else {
+  set order_proc segment_order
+}
+set core_order [$order_proc [dict get $members clk] $start_x $spine_middle $east_end $strip_width]
+set ring_order [$order_proc [dict get $members ring_clk] $start_x $spine_middle $east_end $strip_width]
 set chains {{} {} {} {}}
 set position 0
 foreach flop $core_order {
@@ -209,8 +254,78 @@ proc buffer_output {inst} {
   return "NULL"
 }
 
+# In the tree step the segments are stitched again in leaf order. The port
+# buffer keeps its place and takes the new last flop, and buffers that the
+# flow had put on the old shift nets are removed once nothing reads them.
+proc restitch_segment {block last_slice index flops} {
+  set slice_net [[$last_slice findITerm "scan_out\[$index\]"] getNet]
+  set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set port_buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq "" || ![string match BUF* [[$port_buffer getMaster] getName]]} {
+    utl::error FLW 932 "scan_out\[$index\] has no port buffer"
+  }
+  set touched [list $slice_net [[$port_buffer findITerm A] getNet]]
+  set previous $slice_net
+  foreach flop $flops {
+    set si [$flop findITerm SI]
+    lappend touched [$si getNet]
+    $si disconnect
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  set input [$port_buffer findITerm A]
+  $input disconnect
+  $input connect $previous
+  return $touched
+}
+
+proc remove_unread_buffers {nets} {
+  set removed 0
+  while {[llength $nets]} {
+    set next {}
+    foreach net [lsort -unique $nets] {
+      if {[llength [$net getBTerms]]} continue
+      set driver ""
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      if {$input ne "NULL"} {
+        lappend next $input
+      }
+    }
+    set nets $next
+  }
+  return $removed
+}
+
 set segment_lengths {}
+if {$by_leaf} {
+  set touched {}
+  foreach flops $checked index {0 1 2 3 4} {
+    lappend touched {*}[restitch_segment $block $last_slice $index $flops]
+    lappend segment_lengths [llength $flops]
+  }
+  set touched [lsearch -all -inline -not -exact $touched NULL]
+  set removed [remove_unread_buffers $touched]
+  utl::info FLW 933 "Scan segments stitched again by clock leaf, $removed buffers removed."
+}
 foreach flops $checked index {0 1 2 3 4} {
+  if {$by_leaf} break
   set slice_net [[$last_slice findITerm "scan_out\[$index\]"] getNet]
   set port [$block findBTerm "scan_out\[$index\]"]
   set port_net [$port getNet]

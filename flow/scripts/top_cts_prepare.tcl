@@ -27,3 +27,17 @@ set middle [expr {([to_um [$core xMin]] + [to_um [$core xMax]]) / 2}]
 insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $taps \
   -location [list $middle [expr {$spine_top - 3.0}]] -buffer_name ring_clk_slices \
   -net_name ring_clk_slices
+
+# SLICE CLOCK PINS
+# On one net with the top's registers, the builder puts the eight slices and
+# the entry clock gates on its macro tree and delays the free registers by
+# about 300 ps behind them, which breaks hold on the scan hops between them.
+# The slices' clk pins are therefore taken off the net here and fed after the
+# tree from a trunk of their own (top_clock_trunk.tcl).
+set ::slice_clock_pins {}
+foreach slice $slices {
+  set iterm [$slice findITerm clk]
+  lappend ::slice_clock_pins [$slice getName]
+  $iterm disconnect
+}
+utl::info FLW 970 "Took [llength $::slice_clock_pins] slice clock pins off the clk net."
