@@ -128,6 +128,24 @@ that are not bookkeeping:
   long-wire buffers.
 * Crossings: the AXI master's outstanding count reaches the ring-side status
   synchroniser through an OR of its four bits.
+* DRC (407 of 2,033 windows): 3 bent M7 wires at the slices' south edges by
+  their clk pins, 16 M7 shapes over 640 nm wide at the centre pairs, and 66
+  V6 spacing markers near (197, 27) um.
+
+Every other check of the run passed, LVS and the gate-level bench among
+them, apart from the stale rows of the pending list. The run read the feed
+points of the floorplan's grid, which no longer meet the routed M7 straps
+(``power.sources: ['M7', 395.92, 22.54] lies on no wire of VDD``). With
+feed points written from the routed grid (``make flow-top-power-sources``),
+a run of the ``ir`` check alone passes at 1.03% (7.21 mV, VDD, at
+``u_slice5``) and 0.85% on VSS, against 1.5%.
+
+Flat timing (``make flat-timing``, run 18 with slice run 12) misses in every
+run: setup -114.8 ps at SS, hold -55.6 ps at SS and -65.6 ps at FF in func,
+-60.9 and -65.6 ps in shift. The worst hold paths run from the top's ring
+node into ``u_slice0``'s (ring_clk) and into the top's release and spill
+entries (clk). The port-register script on the routed database reads 104.2
+ps (SS) and 80.0 ps (FF) from the mean, as sign-off does.
 
 Rejected: no insertion delay
 ----------------------------

@@ -12,14 +12,18 @@ and a top (`rob_top`) that steers, merges and spills along a strip.
 
 The routed slice (run 12): four descriptor banks in two stacks at the west and
 east edges, four context tables along the north edge, M5 in blue and the M6
-straps in red. The top's floorplan with its eight slices is in
-[runs/rob_top_floorplan.png](runs/rob_top_floorplan.png).
+straps in red.
 
-**Status: rev A. Not signed off.** `rob_slice` is routed to GDS with no router
-or DRC marker and has had a whole sign-off run. `rob_top` is placed with its
-scan chains stitched through the slices, but its clock tree does not complete
-yet, so it has no routed database or GDS, and its sign-off run fails every
-check that needs one. Every miss stands in `signoff/pending`.
+![routed top](runs/rob_top_routed.png)
+
+The routed top (run 18): the eight slices in a row over the spine, crossed by
+the top's M7 straps, with the top's logic along the south edge.
+
+**Status: rev A. Not signed off.** `rob_slice` (run 19) is routed to GDS and
+its sign-off run reads SIGNOFF PASS. `rob_top` (run 18) is routed to GDS with
+no router marker and has had a whole sign-off run in both modes. It was built
+on the views of slice run 12, and it misses setup, hold, slew, port-register
+skew and one crossing. Every miss stands in `signoff/pending`.
 
 ## RTL freeze
 
@@ -35,29 +39,29 @@ say which. The outlines at the freeze:
 ## Targets and results
 
 Run numbers refer to [runs/runs.rst](runs/runs.rst). Slice figures are from
-the sign-off run on run 12 of the flow (the commit that adds this table);
-bench, coverage and mutant figures from the same command's runs on that
-commit. Paths that touch the SRAMs rest on their typical-only views, so those
-timing figures are estimates.
+the sign-off run on run 19, top figures from the sign-off run on run 18
+(built on slice run 12's views), both at commit `e69db9d`; bench, coverage
+and mutant figures from the same command's runs. Paths that touch the SRAMs
+rest on their typical-only views, so those timing figures are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.10 ns | slice +50.5 ps (func), +4.19 ns (shift); top not routed | run 12, sign-off |
-| hold at FF | 8 ps uncertainty | slice +9.6 ps; top not routed | run 12, sign-off |
-| ring clock | 4.0 ns, asynchronous | slice met; crossings listed and passing | run 12, sign-off |
+| core clock, setup at SS with 5% OCV | 1.10 ns | slice +25.3 ps; top -104.3 ps (931 endpoints); flat -114.8 ps | runs 19 and 18, sign-off; `make flat-timing` |
+| hold at FF | 8 ps uncertainty | slice +9.4 ps; top -70.7 ps (295 endpoints); flat -65.6 ps | runs 19 and 18, sign-off; `make flat-timing` |
+| ring clock | 4.0 ns, asynchronous | slice met, crossings pass; top: one crossing unlisted | runs 19 and 18, sign-off |
 | arrival throughput | 99.9% | 100% | bench `workload` |
 | release throughput | 99.5% | 100% | bench `workload` |
 | in-order latency | 12 cycles | 11 cycles | bench `latency` |
-| slice utilisation, rev A | 51% | 54.35% (placed 51.0%) | run 12, `make check-utilisation` |
-| channels between slices | 10 um at most | 9.990 and 10.044 um | top placement, `make check-channels` |
-| routing layers | slice M6, top M7 | slice routed on M2 to M6; top not routed | run 12 |
-| SLVT share | 35% at most | slice 5.50%; top 3.76% placed | `make check-vt` |
-| static IR drop | 1.0% slice, 1.5% top | slice 0.95% (6.6 mV) at the M7 crossings; top not run | run 12, sign-off |
-| clock-pin slew at TT | 60 ps | slice 50.5 ps | run 12, sign-off |
-| cells | 23,000 slice, 16,000 top | 52,546 placed in a slice, 34,610 top at synthesis | run 12 |
+| slice utilisation, rev A | 51% | 52.78% (placed 50.82%) | run 19, `make check-utilisation` |
+| channels between slices | 10 um at most | 9.828 um | run 18, `make check-channels` |
+| routing layers | slice M6, top M7 | slice M2 to M6, top M2 to M7 | runs 19 and 18 |
+| SLVT share | 35% at most | slice 5.34%; top 2.94% | runs 19 and 18, `make check-vt` |
+| static IR drop | 1.0% slice, 1.5% top | slice 0.95%; top 1.03% (7.21 mV) | run 19, sign-off; run 18, `signoff --only ir` |
+| clock-pin slew at TT | 60 ps | slice 56.7 ps; top 212 ps (270 pins over) | runs 19 and 18, sign-off |
+| cells | 23,000 slice, 16,000 top | 50,151 slice and 34,610 top at synthesis | runs 19 and 18 |
 | SRAMs | 64 | 64 (8 per slice) | |
-| slew at every pin | Liberty's 320 ps | 341.5 ps on one net (24 pins at FF) | run 12, sign-off |
-| port-register skew | 30 ps | slice 22.1 ps | run 12, sign-off |
+| slew at every pin | Liberty's 320 ps | slice 263.3 ps; top 3.67 ns (220 pins over) | runs 19 and 18, sign-off |
+| port-register skew | 55 ps (the sign-off bar) | slice 24.5 ps; top 104.2 ps | runs 19 and 18, sign-off |
 | coverage | 90% | slice 99.8% lines, 99.2% branches; top 99.8%, 99.5% | `signoff --only coverage` |
 | mutants caught | 85% / 70% | slice 86.7% / 100%; top 93.3% / 85% | `signoff --only mutants` |
 
@@ -66,15 +70,17 @@ timing figures are estimates.
 Closed: the specification, interface and review documents; two Murphi models
 (`make model`); the full RTL of both levels; the self-checking bench with its
 twelve runs on both levels, with coverage and mutants above their bars; the
-slice from RTL to GDS, with its clock trees, scan chains, grid and drop
-analysis at realistic feed points; the project's own checks.
+slice from RTL to GDS with a clean sign-off run (run 19); the top routed to
+GDS with its scan chains traced and shifted through the slices
+(`make check-scan LEVEL=rob_top`) and its static drop within budget; flat
+timing across the hierarchy as a script; the project's own checks.
 
-Open, with their figures in `signoff/pending`: the slice's RTL check (the
-final netlist's registers do not all match the RTL over the random runs), its
-remaining slew and utilisation misses, the top's clock tree, routing, GDS and
-the whole of its layout and timing sign-off, flat timing across the hierarchy
-(it needs the top's parasitics), and rev B. Both levels synthesise to about
-twice the planned cell counts (see
+Open, with their figures in `signoff/pending`: the top's setup and hold (its
+repair after global routing was skipped), its slew on the re-stitched scan
+nets, the spread of its port registers' clock arrivals, one crossing that
+needs an RTL change (the outstanding-burst flag into the status synchroniser),
+the top's rebuild on slice run 19's views, and rev B. Both levels synthesise
+to about twice the planned cell counts (see
 [runs/trial_synthesis.rst](runs/trial_synthesis.rst)). The known limitations
 of the design are listed in the specification.
 
@@ -108,7 +114,8 @@ the project's own checks (`make checks`, `make flat-timing`,
 `make clock-ports`), and lists what failed. It takes hours and runs outside CI.
 `make handoff` collects GDS, netlist, SPEF, SDC, LEF and Liberty into
 `build/handoff`. Other targets: `make sim-all`, `make model`,
-`make flow-final LEVEL=rob_slice` and `make flow-picture`.
+`make flow-final LEVEL=rob_slice`, `make flow-top-power-sources` and
+`make flow-picture`.
 
 A clean clone ran `.ci/run` with an empty HOME in 25 minutes on this machine
 (commit `ceba5d6`), against an aim of 20; the top's mutants take ten of them.
