@@ -117,7 +117,8 @@ the project's own checks (`make checks`, `make flat-timing`,
 `make flow-final LEVEL=rob_slice`, `make flow-top-power-sources` and
 `make flow-picture`.
 
-A clean clone ran `.ci/run` with an empty HOME in 25 minutes on this machine
-(commit `ceba5d6`), against an aim of 20; the top's mutants take ten of them.
+A clean clone ran `.ci/run` with an empty HOME in 31 minutes on this machine
+(commit `e69db9d`, while other runs shared the cores), against an aim of 20;
+the top's mutants take about ten of them.
 
 `build/` holds every generated file and is not committed.
