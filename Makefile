@@ -15,15 +15,20 @@ help:
 	@echo "make signoff    both levels to GDS, the sign-off of each and the project's own checks"
 
 # CI
-ci: ci-bench ci-mutants ci-flow ci-early ci-check
+# The bench, the mutants and the slice's placement run side by side, each
+# sign-off run in a folder of its own, at 4 + 6 + 4 threads.
+CI_OUT = build/signoff/ci
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-bench ci-mutants ci-flow FLOW_THREADS=4
+	$(MAKE) --no-print-directory ci-early ci-check
 
 ci-bench:
-	signoff run signoff/rob_top.toml --only lock,design,bench,coverage
-	signoff run signoff/rob_slice.toml --only lock,design,bench,coverage
+	signoff run signoff/rob_top.toml --only lock,design,bench,coverage -j 4 --out $(CI_OUT)/rob_top-bench
+	signoff run signoff/rob_slice.toml --only lock,design,bench,coverage -j 4 --out $(CI_OUT)/rob_slice-bench
 
 ci-mutants:
-	signoff run signoff/rob_slice.toml --only mutants -j $(SIGNOFF_THREADS)
-	signoff run signoff/rob_top.toml --only mutants -j $(SIGNOFF_THREADS)
+	signoff run signoff/rob_slice.toml --only mutants -j 6 --out $(CI_OUT)/rob_slice-mutants
+	signoff run signoff/rob_top.toml --only mutants -j 6 --out $(CI_OUT)/rob_top-mutants
 
 ci-early: flow-top-synth
 	signoff run signoff/rob_slice.toml --early build/flow/rob_slice/placed.odb

@@ -5,6 +5,17 @@ export PROJECT_ROOT
 export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 export KIT_DIR = $(FLOW_HOME)/platforms/asap7
 
+# VARIANT
+# Rev A is variant a and rev B variant b of both levels, from the same RTL.
+# The parameter SACK_EXPORT at the top of each level selects rev B's SACK
+# export; variant a keeps the RTL's default value, so that its netlist is the
+# one that rev A closed on. Variant b builds in a folder of its own.
+ROB_VARIANT ?= a
+VARIANT_SUFFIX = $(if $(filter b,$(ROB_VARIANT)),-b)
+ifeq ($(ROB_VARIANT),b)
+export VERILOG_TOP_PARAMS = SACK_EXPORT 1
+endif
+
 # RTL read from the file list kept beside the sources
 read_file_list = $(foreach f,$(shell sed -e 's/\#.*//' -e '/^[+-]/d' $(1)),$(if $(filter /%,$(f)),$(f),$(PROJECT_ROOT)/$(f)))
 
@@ -36,10 +47,15 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call PORT_DRIVER_LIB,SS) $(BLOCK_LIBS_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call PORT_DRIVER_LIB,FF) $(BLOCK_LIBS_FAST)
 
+# WIRE ESTIMATES
 # Clock nets are estimated on M5, where the tree is routed, and not at the
-# platform's mean of 51 ohm/um.
+# platform's mean of 51 ohm/um. The flow's stages read their estimate from
+# LAYER_PARASITICS_FILE and never from SET_RC_TCL, which only the project's
+# own scripts read: until both named the script, every stage of both levels
+# kept the platform's clock wire (the top's slice trunk read 90 ps slow).
 override SET_RC_TCL = $(PROJECT_ROOT)/flow/scripts/set_rc.tcl
 export SET_RC_TCL
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/scripts/set_rc.tcl
 
 # REPAIR MARGINS
 # Hold keeps 15 ps, since flat timing reads hold inside a block a few ps worse

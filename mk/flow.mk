@@ -3,14 +3,20 @@ FLOW_BUILD = $(FLOW_ROOT)/build/flow
 FLOW_THREADS ?= 6
 LEVEL ?= rob_slice
 
+# Variant a (rev A) builds in build/flow/LEVEL, variant b (rev B) in
+# build/flow/LEVEL-b, from the same files.
+ROB_VARIANT ?= a
+VARIANT_SUFFIX = $(if $(filter b,$(ROB_VARIANT)),-b)
+flow_dir = $(FLOW_BUILD)/$(1)$(VARIANT_SUFFIX)
+
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(call flow_dir,$(1)) ROB_VARIANT=$(ROB_VARIANT) \
   NUM_CORES=$(FLOW_THREADS) $(FLOW_OVERRIDES)
-flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
-flow_reports = $(FLOW_BUILD)/$(1)/reports
+flow_results = $(call flow_dir,$(1))/results/asap7/$(1)/base
+flow_reports = $(call flow_dir,$(1))/reports
 
 # Variables given on the command line that change a run (file list, outline)
-FLOW_OVERRIDES = $(foreach v,SLICE_FILE_LIST TOP_FILE_LIST SLICE_WIDTH SLICE_HEIGHT,$(if $($(v)),$(v)=$($(v))))
+FLOW_OVERRIDES = $(foreach v,SLICE_FILE_LIST TOP_FILE_LIST SLICE_WIDTH SLICE_HEIGHT SLICE_VIEWS SLICE_GDS,$(if $($(v)),$(v)=$($(v))))
 
 # STAGE INPUTS
 flow_common = flow/asap7.mk flow/$(1)/config.mk flow/scripts/set_rc.tcl constraints/$(1)_func.sdc \
@@ -20,16 +26,16 @@ rob_top_list = $(or $(TOP_FILE_LIST),rtl/files_top.f)
 flow_rtl = $($(1)_list) $(shell sed -e 's/\#.*//' -e '/^[+-]/d' $(FLOW_ROOT)/$($(1)_list) $($(1)_list) 2>/dev/null)
 
 synth_inputs = $(call flow_common,$(1)) $(call flow_rtl,$(1)) $($(1)_blocks)
-rob_top_blocks = build/flow/rob_slice/views/rob_slice.lef build/flow/rob_slice/views/rob_slice_slow.lib
+rob_top_blocks = $(addprefix $(or $(SLICE_VIEWS),build/flow/rob_slice$(VARIANT_SUFFIX)/views)/,rob_slice.lef rob_slice_slow.lib rob_slice_fast.lib)
 floorplan_inputs = $(call flow_common,$(1)) flow/$(1)/floorplan.mk flow/scripts/floorplan_util.tcl flow/scripts/scan_swap.tcl \
-  $($(1)_floorplan_scripts) $(FLOW_BUILD)/$(1)/stamps/synth.sha
+  $($(1)_floorplan_scripts) $(call flow_results,$(1))/1_2_yosys.v
 place_inputs = $(call flow_common,$(1)) flow/$(1)/place.mk flow/scripts/floorplan_util.tcl \
-  flow/scripts/scan_stitch.tcl flow/scripts/place_connect.tcl $($(1)_place_scripts) $(FLOW_BUILD)/$(1)/stamps/floorplan.sha
-cts_inputs = $(call flow_common,$(1)) flow/$(1)/cts.mk $($(1)_cts_scripts) $(FLOW_BUILD)/$(1)/stamps/place.sha
-route_inputs = $(call flow_common,$(1)) flow/$(1)/route.mk $($(1)_route_scripts) $(FLOW_BUILD)/$(1)/stamps/cts.sha
-names_inputs = $(call flow_common,$(1)) flow/scripts/port_net_names.tcl $(FLOW_BUILD)/$(1)/stamps/route.sha
-final_inputs = $(call flow_common,$(1)) $($(1)_final_blocks) $(FLOW_BUILD)/$(1)/stamps/names.sha
-rob_top_final_blocks = build/flow/rob_slice/results/asap7/rob_slice/base/6_final.gds
+  flow/scripts/scan_stitch.tcl flow/scripts/place_connect.tcl $($(1)_place_scripts) $(call flow_dir,$(1))/stamps/floorplan.sha
+cts_inputs = $(call flow_common,$(1)) flow/$(1)/cts.mk $($(1)_cts_scripts) $(call flow_dir,$(1))/stamps/place.sha
+route_inputs = $(call flow_common,$(1)) flow/$(1)/route.mk $($(1)_route_scripts) $(call flow_dir,$(1))/stamps/cts.sha
+names_inputs = $(call flow_common,$(1)) flow/scripts/port_net_names.tcl $(call flow_dir,$(1))/stamps/route.sha
+final_inputs = $(call flow_common,$(1)) $($(1)_final_blocks) $(call flow_dir,$(1))/stamps/names.sha
+rob_top_final_blocks = $(or $(SLICE_GDS),build/flow/rob_slice$(VARIANT_SUFFIX)/results/asap7/rob_slice/base/6_final.gds)
 rob_slice_cts_scripts = flow/scripts/cts_detach_macros.tcl flow/scripts/cts_repair.tcl flow/scripts/floorplan_util.tcl \
   flow/scripts/scan_stitch.tcl
 rob_top_cts_scripts = flow/scripts/top_cts_prepare.tcl flow/scripts/top_cts_repair.tcl flow/scripts/top_clock_trunk.tcl \
@@ -63,7 +69,7 @@ final_steps = do-finish do-gds
 # flow at the stage that it touches. Each stage is a make of its own, so the
 # hash is taken after the stage before it has written its stamp.
 ifdef FLOW_STAGE
-stage_stamp := $(FLOW_BUILD)/$(LEVEL)/stamps/$(FLOW_STAGE).sha
+stage_stamp := $(call flow_dir,$(LEVEL))/stamps/$(FLOW_STAGE).sha
 stage_inputs := $(call $(FLOW_STAGE)_inputs,$(LEVEL))
 stage_missing := $(filter-out $(wildcard $(addprefix $(FLOW_ROOT)/,$(filter-out /%,$(stage_inputs))) $(filter /%,$(stage_inputs))),\
   $(addprefix $(FLOW_ROOT)/,$(filter-out /%,$(stage_inputs))) $(filter /%,$(stage_inputs)))
@@ -90,40 +96,40 @@ endif
 # STAGES
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-names flow-final
 flow-synth:
-	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk flow-stage FLOW_STAGE=synth LEVEL=$(LEVEL)
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk ROB_VARIANT=$(ROB_VARIANT) flow-stage FLOW_STAGE=synth LEVEL=$(LEVEL)
 	@grep -E "Number of cells|Chip area" $(call flow_reports,$(LEVEL))/asap7/$(LEVEL)/base/synth_stat.txt | tail -2
 
 flow-floorplan: flow-synth
-	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk flow-stage FLOW_STAGE=floorplan LEVEL=$(LEVEL)
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk ROB_VARIANT=$(ROB_VARIANT) flow-stage FLOW_STAGE=floorplan LEVEL=$(LEVEL)
 
 flow-place: flow-floorplan
-	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk flow-stage FLOW_STAGE=place LEVEL=$(LEVEL)
-	ln -sf $(call flow_results,$(LEVEL))/3_place.odb $(FLOW_BUILD)/$(LEVEL)/placed.odb
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk ROB_VARIANT=$(ROB_VARIANT) flow-stage FLOW_STAGE=place LEVEL=$(LEVEL)
+	ln -sf $(call flow_results,$(LEVEL))/3_place.odb $(call flow_dir,$(LEVEL))/placed.odb
 
 flow-cts: flow-place
-	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk flow-stage FLOW_STAGE=cts LEVEL=$(LEVEL)
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk ROB_VARIANT=$(ROB_VARIANT) flow-stage FLOW_STAGE=cts LEVEL=$(LEVEL)
 
 flow-route: flow-cts
-	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk flow-stage FLOW_STAGE=route LEVEL=$(LEVEL)
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk ROB_VARIANT=$(ROB_VARIANT) flow-stage FLOW_STAGE=route LEVEL=$(LEVEL)
 
 # Port net names are put right on the routed database in place, which is safe
 # to repeat.
 flow-names: flow-route
-	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk flow-stage FLOW_STAGE=names LEVEL=$(LEVEL)
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk ROB_VARIANT=$(ROB_VARIANT) flow-stage FLOW_STAGE=names LEVEL=$(LEVEL)
 
 flow-final: flow-names
-	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk flow-stage FLOW_STAGE=final LEVEL=$(LEVEL)
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk ROB_VARIANT=$(ROB_VARIANT) flow-stage FLOW_STAGE=final LEVEL=$(LEVEL)
 
 # REPORTS AND CHECKS
 .PHONY: flow-timing check-floorplan check-floorplan-broken flow-ci-checks ci-flow
 flow-timing:
 	$(call orfs,$(LEVEL)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_place.tcl \
-	  RUN_LOG_NAME_STEM=report_place FLOW_REPORT=$(FLOW_BUILD)/$(LEVEL)/place_timing.rpt
-	@grep -E "^(wns|tns|worst)" $(FLOW_BUILD)/$(LEVEL)/place_timing.rpt
+	  RUN_LOG_NAME_STEM=report_place FLOW_REPORT=$(call flow_dir,$(LEVEL))/place_timing.rpt
+	@grep -E "^(wns|tns|worst)" $(call flow_dir,$(LEVEL))/place_timing.rpt
 
 check-floorplan:
 	$(call orfs,$(LEVEL)) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$(FLOW_BUILD)/$(LEVEL)/placed.odb
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$(call flow_dir,$(LEVEL))/placed.odb
 
 # A copy of the placed slice with one bank turned R180 must fail the check.
 check-floorplan-broken:
@@ -137,7 +143,7 @@ check-floorplan-broken:
 
 flow-ci-checks:
 	$(call orfs,$(LEVEL)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/ci_checks.tcl \
-	  RUN_LOG_NAME_STEM=ci_checks CHECK_DB=$(FLOW_BUILD)/$(LEVEL)/placed.odb \
+	  RUN_LOG_NAME_STEM=ci_checks CHECK_DB=$(call flow_dir,$(LEVEL))/placed.odb \
 	  CHECK_SDC=$(FLOW_ROOT)/constraints/$(LEVEL)_func.sdc
 
 ci-flow:
@@ -150,17 +156,17 @@ ci-flow:
 # extracted parasitics once it exists, else from the placed slice with
 # estimated wires and ideal clocks (as in CI). views/source.txt says which.
 .PHONY: flow-abstract
-abstract_final = $(and $(wildcard $(FLOW_BUILD)/$(LEVEL)/stamps/final.sha),$(wildcard $(call flow_results,$(LEVEL))/6_final.spef))
-abstract_db = $(if $(abstract_final),$(call flow_results,$(LEVEL))/6_final.odb,$(FLOW_BUILD)/$(LEVEL)/placed.odb)
+abstract_final = $(and $(wildcard $(call flow_dir,$(LEVEL))/stamps/final.sha),$(wildcard $(call flow_results,$(LEVEL))/6_final.spef))
+abstract_db = $(if $(abstract_final),$(call flow_results,$(LEVEL))/6_final.odb,$(call flow_dir,$(LEVEL))/placed.odb)
 abstract_spef = $(if $(abstract_final),$(call flow_results,$(LEVEL))/6_final.spef)
 flow-abstract: flow-place
 	for corner in slow typical fast; do \
 	  $(call orfs,$(LEVEL)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_SPEF=$(abstract_spef) \
-	    CHECK_DB=$(abstract_db) ABSTRACT_DIR=$(FLOW_BUILD)/$(LEVEL)/views || exit 1; \
+	    CHECK_DB=$(abstract_db) ABSTRACT_DIR=$(call flow_dir,$(LEVEL))/views || exit 1; \
 	done
-	echo $(abstract_db) > $(FLOW_BUILD)/$(LEVEL)/views/source.txt
-	cp $(FLOW_BUILD)/$(LEVEL)/views/$(LEVEL).lef $(call flow_results,$(LEVEL))/$(LEVEL).lef
+	echo $(abstract_db) > $(call flow_dir,$(LEVEL))/views/source.txt
+	cp $(call flow_dir,$(LEVEL))/views/$(LEVEL).lef $(call flow_results,$(LEVEL))/$(LEVEL).lef
 
 # Feed points of the slice's drop analysis, from the top floorplan
 .PHONY: flow-power-sources

@@ -29,3 +29,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+[[goal]]
+figure = "die_area_um2"
+max = 19900

@@ -84,3 +84,7 @@ min = 99.5
 [[goal]]
 figure = "bench_inorder_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 201750

@@ -10,7 +10,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/rob_top_flow.sdc
 # SLICE ABSTRACT
 # The slice is read as a block from its abstract, so its RTL in the file list
 # gives way to the Liberty view.
-SLICE_VIEWS = $(PROJECT_ROOT)/build/flow/rob_slice/views
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/flow/rob_slice$(VARIANT_SUFFIX)/views
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/rob_slice.lef
 BLOCK_LIBS_SLOW = $(SLICE_VIEWS)/rob_slice_slow.lib
 BLOCK_LIBS_FAST = $(SLICE_VIEWS)/rob_slice_fast.lib
@@ -19,7 +19,7 @@ export ADDITIONAL_LIBS += $(BLOCK_LIBS_SLOW)
 # SLICE LAYOUT
 # The routed slice's GDS is merged once it exists. Until then the slice cell
 # stays empty in the top's GDS. The SRAMs inside the slice have no layout.
-SLICE_GDS = $(PROJECT_ROOT)/build/flow/rob_slice/results/asap7/rob_slice/base/6_final.gds
+SLICE_GDS ?= $(PROJECT_ROOT)/build/flow/rob_slice$(VARIANT_SUFFIX)/results/asap7/rob_slice/base/6_final.gds
 ifneq ($(wildcard $(SLICE_GDS)),)
 export ADDITIONAL_GDS = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY = fake.*

@@ -6,6 +6,11 @@
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
+
+# Long tree wires along the strip get a buffer every 60 um. Without them the
+# builder's long leaf wires gave 270 register clock pins over 60 ps of slew at
+# the typical corner (run 18).
+export CTS_BUF_DISTANCE = 60
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_prepare.tcl
 
 # Repair after the tree runs in the hook, once the SDC is read again.
@@ -14,9 +19,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_repair.tcl
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/rob_top_flow.sdc
 
 
-# WIRE ESTIMATES
-# This flow reads its wire estimates from LAYER_PARASITICS_FILE and not from
-# SET_RC_TCL, so without this line every stage kept the platform's clock wire
-# of 51 ohm/um, and the slices' trunk read 90 ps slower at each corner than
-# on M5. The top takes the M5 estimate from the clock tree on.
-export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/scripts/set_rc.tcl
+# Slew and capacitance keep a margin of 10% at every repair after the tree, so
+# that the fast corner's tighter limits hold after routing.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10

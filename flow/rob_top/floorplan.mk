@@ -5,7 +5,7 @@
 # and the 25 um spine up, each rounded up to the site and row grid inside a
 # 0.54 um margin. The spine height comes from the track count of rev B's
 # nets at the busiest cut (specification, floorplan).
-SLICE_LEF = $(PROJECT_ROOT)/build/flow/rob_slice/views/rob_slice.lef
+SLICE_LEF = $(SLICE_VIEWS)/rob_slice.lef
 # The sizes are taken once, since ORFS expands its exported variables for
 # every command.
 ifeq ($(origin TOP_WIDTH),undefined)

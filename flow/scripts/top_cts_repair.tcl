@@ -65,13 +65,15 @@ proc write_balance {file_name} {
 }
 write_balance $::env(REPORTS_DIR)/clock_balance.rpt
 
-# TIMING REPAIR
+# DESIGN AND TIMING REPAIR
 # The ring clock taps stay as built, so the eight ring_clk pins keep equal
-# delays behind them.
+# delays behind them. The chains were stitched again above, so their new
+# shift nets are buffered before timing repair.
 foreach slice [instances_of_master rob_slice] {
   set_dont_touch [get_cells [$slice getName]_ring_clk_tap*]
   set_dont_touch [get_nets [$slice getName]_ring_clk*]
 }
+repair_design_helper
 repair_timing_helper
 source $::env(FLOW_SCRIPTS)/top_legalise.tcl
 detailed_placement

@@ -1,18 +1,22 @@
 # SLICE CENTRE STRAPS
 # The slice's supply current enters its M6 pins at their middle, which can
 # lie up to half a strap pitch from the nearest M7 strap of the strip grid.
-# One more M7 pair is drawn over each slice's middle, twice as wide as the
-# strip's straps, with two via arrays onto every M6 pin that it crosses, so
-# the current leaves the pins within a micron and through twelve cuts.
+# Two more M7 straps a net are drawn over each slice's middle, each as wide
+# as the strip's straps (the deck allows no wider M7 across the strip), with
+# a via array onto every M6 pin that they cross, so the current leaves the
+# pins within a micron and through twelve cuts. The four straps keep 1 um
+# clear of the slice's clock pins, since the router reached the clk pin
+# under a strap from M7 and left bent M7 and close V6 cuts there (run 18).
 source $::env(FLOW_SCRIPTS)/floorplan_util.tcl
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set m7 [$tech findLayer M7]
 set via_width [to_dbu 0.544]
-set width [expr {2 * $via_width}]
 set spacing [to_dbu 0.128]
+set width [expr {2 * $via_width + $spacing}]
 set clearance [to_dbu 0.128]
+set pin_clearance [to_dbu 1.0]
 
 proc strap_via {block} {
   foreach via [$block getVias] {
@@ -44,10 +48,22 @@ foreach slice [instances_of_master rob_slice] {
   lassign [$slice getLocation] x y
   set box [$slice getBBox]
   set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set edge_pins {}
+  foreach iterm [$slice getITerms] {
+    if {[lsearch {clk ring_clk} [[$iterm getMTerm] getName]] < 0} continue
+    set pin [$iterm getBBox]
+    if {[$pin yMin] - [$box yMin] < [to_dbu 1.0] || [$box yMax] - [$pin yMax] < [to_dbu 1.0]} {
+      lappend edge_pins [list [$pin xMin] [$pin xMax]]
+    }
+  }
   # The pair moves off the middle, in either order, until it clears the
-  # other net's straps of the strip grid.
+  # strip grid's straps and the edge pins.
   set lefts {}
-  foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10} {
+  set shifts {0}
+  for {set step 1} {$step <= 40} {incr step} {
+    lappend shifts $step [expr {-$step}]
+  }
+  foreach shift $shifts {
     foreach order {0 1} {
       set centre [expr {$middle + $shift * [to_dbu 0.1]}]
       set pair [list [expr {$centre - $spacing / 2 - $width}] [expr {$centre + $spacing / 2}]]
@@ -55,11 +71,18 @@ foreach slice [instances_of_master rob_slice] {
         set pair [lreverse $pair]
       }
       set clear 1
-      foreach net $nets left $pair {
-        set other [lindex $nets [expr {1 - [lsearch $nets $net]}]]
-        foreach existing [m7_boxes $block $m7 $other] {
+      set low [expr {[lindex [lsort -integer $pair] 0] - $pin_clearance}]
+      set high [expr {[lindex [lsort -integer $pair] 1] + $width + $pin_clearance}]
+      foreach pin $edge_pins {
+        lassign $pin x1 x2
+        if {$x1 < $high && $low < $x2} {
+          set clear 0
+        }
+      }
+      foreach net $nets {
+        foreach existing [m7_boxes $block $m7 $net] {
           lassign $existing x1 x2
-          if {$left < $x2 + $clearance && $x1 < $left + $width + $clearance} {
+          if {$low + $pin_clearance < $x2 + $clearance && $x1 < $high - $pin_clearance + $clearance} {
             set clear 0
           }
         }
@@ -72,21 +95,23 @@ foreach slice [instances_of_master rob_slice] {
     if {[llength $lefts]} break
   }
   if {![llength $lefts]} {
-    utl::error FLW 942 "no room for the centre straps over [$slice getName] within 1 um of its middle"
+    utl::error FLW 942 "no room for the centre straps over [$slice getName] within 4 um of its middle"
   }
   foreach net $nets left $lefts {
     set swire [lindex [$net getSWires] 0]
     set right [expr {$left + $width}]
-    odb::dbSBox_create $swire $m7 $left [$box yMin] $right [$box yMax] STRIPE
     set vias 0
-    foreach iterm [$slice getITerms] {
-      if {[$iterm getNet] ne $net} continue
-      foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach geometry [$mpin getGeometry] {
-          if {[[$geometry getTechLayer] getName] ne "M6"} continue
-          if {$x + [$geometry xMin] > $left || $x + [$geometry xMax] < $right} continue
-          foreach via_x [list [expr {$left + $via_width / 2}] [expr {$right - $via_width / 2}]] {
-            odb::dbSBox_create $swire $via $via_x [expr {$y + ([$geometry yMin] + [$geometry yMax]) / 2}] STRIPE
+    foreach strap_left [list $left [expr {$right - $via_width}]] {
+      set strap_right [expr {$strap_left + $via_width}]
+      odb::dbSBox_create $swire $m7 $strap_left [$box yMin] $strap_right [$box yMax] STRIPE
+      foreach iterm [$slice getITerms] {
+        if {[$iterm getNet] ne $net} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          foreach geometry [$mpin getGeometry] {
+            if {[[$geometry getTechLayer] getName] ne "M6"} continue
+            if {$x + [$geometry xMin] > $strap_left || $x + [$geometry xMax] < $strap_right} continue
+            odb::dbSBox_create $swire $via [expr {$strap_left + $via_width / 2}] \
+              [expr {$y + ([$geometry yMin] + [$geometry yMax]) / 2}] STRIPE
             incr vias
           }
         }

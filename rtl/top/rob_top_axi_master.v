@@ -38,7 +38,7 @@ module rob_top_axi_master (
   output reg  [31:0]  cnt_records,
   output reg  [31:0]  cnt_bursts,
   output reg  [31:0]  cnt_write_errors,
-  output wire         bursts_outstanding
+  output reg          bursts_outstanding
 );
 
   // PRECOMPUTED BURST LIMITS
@@ -226,19 +226,27 @@ module rob_top_axi_master (
     end
   end
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      outstanding <= 4'd0;
-    end else begin
-      case ({issue, response_seen && outstanding != 4'd0})
-        2'b10:   outstanding <= outstanding + 4'd1;
-        2'b01:   outstanding <= outstanding - 4'd1;
-        default: outstanding <= outstanding;
-      endcase
-    end
+  reg [3:0] outstanding_next;
+
+  always @(*) begin
+    case ({issue, response_seen && outstanding != 4'd0})
+      2'b10:   outstanding_next = outstanding + 4'd1;
+      2'b01:   outstanding_next = outstanding - 4'd1;
+      default: outstanding_next = outstanding;
+    endcase
   end
 
-  assign bursts_outstanding = outstanding != 4'd0;
+  // The flag crosses to the ring clock, so it leaves from a register of its
+  // own and not from a gate over the count.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding        <= 4'd0;
+      bursts_outstanding <= 1'b0;
+    end else begin
+      outstanding        <= outstanding_next;
+      bursts_outstanding <= outstanding_next != 4'd0;
+    end
+  end
 
   // COUNTERS
   always @(posedge clk) begin

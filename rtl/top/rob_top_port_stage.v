@@ -46,8 +46,10 @@ module rob_top_port_stage #(
     end
   end
 
+  // The spare takes every accepted word, since up_ready is low while it is
+  // full. out_ready then steers only the output register.
   always @(posedge clk) begin
-    if (up_fire && (spare_valid || !drain)) begin
+    if (up_fire) begin
       spare_data <= up_data;
     end
   end

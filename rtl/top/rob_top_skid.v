@@ -1,6 +1,7 @@
-// Two-entry elastic stage with a registered ready that passes data through while empty.
+// Two-entry elastic stage with a registered ready, passing data through while empty if BYPASS is set.
 module rob_top_skid #(
-  parameter WIDTH = 8
+  parameter WIDTH  = 8,
+  parameter BYPASS = 1
 ) (
   input  wire             clk,
   input  wire             rst_n,
@@ -18,8 +19,15 @@ module rob_top_skid #(
 
   wire in_fire = in_valid && in_ready;
 
-  assign out_valid = count != 2'd0 || in_fire;
-  assign out_data  = count != 2'd0 ? entry0 : in_data;
+  generate
+    if (BYPASS) begin : g_bypass
+      assign out_valid = count != 2'd0 || in_fire;
+      assign out_data  = count != 2'd0 ? entry0 : in_data;
+    end else begin : g_registered
+      assign out_valid = count != 2'd0;
+      assign out_data  = entry0;
+    end
+  endgenerate
 
   reg [1:0] count_next;
 

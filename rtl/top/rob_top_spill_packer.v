@@ -27,6 +27,9 @@ module rob_top_spill_packer #(
   localparam POINTER_BITS = $clog2(STORE_DEPTH);
 
   // ROOT INPUTS
+  // Full register stages: a half's record crosses the stem in a cycle of its
+  // own, and never together with the root arbiter and the store's gate
+  // enables.
   wire        west_valid;
   wire        east_valid;
   wire [71:0] west_head;
@@ -34,7 +37,7 @@ module rob_top_spill_packer #(
   wire        west_take;
   wire        east_take;
 
-  rob_top_skid #(.WIDTH(72)) u_west (
+  rob_top_skid #(.WIDTH(72), .BYPASS(0)) u_west (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (half_valid[0]),
@@ -45,7 +48,7 @@ module rob_top_spill_packer #(
     .out_take  (west_take)
   );
 
-  rob_top_skid #(.WIDTH(72)) u_east (
+  rob_top_skid #(.WIDTH(72), .BYPASS(0)) u_east (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (half_valid[1]),
