@@ -73,7 +73,10 @@ stage_stamp := $(call flow_dir,$(LEVEL))/stamps/$(FLOW_STAGE).sha
 stage_inputs := $(call $(FLOW_STAGE)_inputs,$(LEVEL))
 stage_missing := $(filter-out $(wildcard $(addprefix $(FLOW_ROOT)/,$(filter-out /%,$(stage_inputs))) $(filter /%,$(stage_inputs))),\
   $(addprefix $(FLOW_ROOT)/,$(filter-out /%,$(stage_inputs))) $(filter /%,$(stage_inputs)))
-stage_settings := $(FLOW_OVERRIDES) $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
+# Stages after synthesis are keyed on the netlist, so a file list given on
+# the command line counts only for synthesis.
+stage_settings := $(if $(filter synth,$(FLOW_STAGE)),$(FLOW_OVERRIDES),$(filter-out SLICE_FILE_LIST=% TOP_FILE_LIST=%,$(FLOW_OVERRIDES))) \
+  $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
 stage_hash := $(shell cd $(FLOW_ROOT) && { sha256sum $(stage_inputs); echo '$(stage_settings)'; } 2>/dev/null | sha256sum | cut -c1-64)
 stage_old := $(shell cat $(stage_stamp) 2>/dev/null)
 stage_result := $(call flow_results,$(LEVEL))/$($(FLOW_STAGE)_output)
@@ -207,3 +210,31 @@ flow-picture:
 	klayout -zz -rd def_file=$(FLOW_BUILD)/pictures/rob_top.def -rd png_file=$(FLOW_ROOT)/runs/rob_top_routed.png \
 	  -rd width=900 -rd height=160 -rd extra_lef=$(FLOW_BUILD)/rob_slice/views/rob_slice.lef \
 	  -r $(FLOW_ROOT)/flow/scripts/layout_picture.py
+
+# Placed top with its cells coloured by unit, beside the routed picture
+PLACED_DB ?= $(call flow_results,rob_top)/3_place.odb
+PLACED_PNG ?= $(FLOW_ROOT)/runs/rob_top_placed.png
+.PHONY: flow-picture-placed flow-picture-placed-broken
+flow-picture-placed:
+	mkdir -p $(FLOW_BUILD)/pictures
+	UNIT_DB=$(PLACED_DB) UNIT_BOXES=$(FLOW_BUILD)/pictures/rob_top_units.txt \
+	  openroad -exit -no_init -threads 1 $(FLOW_ROOT)/flow/scripts/unit_boxes.tcl
+	klayout -zz -rd boxes_file=$(FLOW_BUILD)/pictures/rob_top_units.txt -rd png_file=$(PLACED_PNG) \
+	  -rd width=900 -r $(FLOW_ROOT)/flow/scripts/unit_picture.py
+
+# The dump must stop on a missing database, the picture on an empty or
+# garbled dump.
+flow-picture-placed-broken:
+	mkdir -p $(FLOW_BUILD)/pictures
+	if UNIT_DB=$(FLOW_BUILD)/pictures/missing.odb UNIT_BOXES=$(FLOW_BUILD)/pictures/missing.txt \
+	  openroad -exit -no_init -threads 1 $(FLOW_ROOT)/flow/scripts/unit_boxes.tcl; then \
+	  echo "unit_boxes passed a missing database"; exit 1; \
+	else echo "unit_boxes rejected a missing database, as it must"; fi
+	: > $(FLOW_BUILD)/pictures/empty.txt
+	printf 'dbu 1000\ndie 0 0 1068930 188730\ncell _1_ u_arrival net 0 0 x 270\n' > $(FLOW_BUILD)/pictures/garbled.txt
+	for dump in empty garbled; do \
+	  if klayout -zz -rd boxes_file=$(FLOW_BUILD)/pictures/$$dump.txt -rd png_file=$(FLOW_BUILD)/pictures/$$dump.png \
+	    -rd width=900 -r $(FLOW_ROOT)/flow/scripts/unit_picture.py; then \
+	    echo "unit_picture passed the $$dump dump"; exit 1; \
+	  else echo "unit_picture rejected the $$dump dump, as it must"; fi; \
+	done

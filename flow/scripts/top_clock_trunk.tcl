@@ -4,9 +4,11 @@
 # the middle of each pair of slices, and a tap right below each slice's clk
 # pin. Every slice then sees the same buffers and nearly the same wires, so
 # the eight stay together at both corners. A slice register sees the trunk,
-# its tap and the slice's own tree, and the top's registers see the tree that
-# the builder made. Delay buffers ahead of the top's tree, or ahead of a tap,
-# bring the slices' registers onto the mean of the top's registers.
+# its tap and the slice's own tree. The top's registers hang in three groups
+# (top_cts_prepare.tcl): the west and east groups on the half branches, so
+# that a path between a slice and the top logic below it shares the trunk
+# down to its half, and the centre group on the trunk's root. Delay buffers
+# ahead of each group root and each tap bring all of them together.
 source $::env(FLOW_SCRIPTS)/floorplan_util.tcl
 
 set block [ord::get_db_block]
@@ -15,7 +17,6 @@ lassign [vertical_extent $slices] spine_top slice_top
 set row_height [to_um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
-set tree_loads [$port_net getITerms]
 
 # The output net takes a name of its own, since a netlist that names a
 # cell and a net alike cannot be read back.
@@ -75,10 +76,12 @@ foreach slice $slices {
 }
 set pins [lsort -real -index 0 $pins]
 set taps {}
+set half_nets {}
 foreach half {0 1} {
   set half_pins [lrange $pins [expr {4 * $half}] [expr {4 * $half + 3}]]
   set half_x [expr {([lindex $half_pins 0 0] + [lindex $half_pins 3 0]) / 2}]
   set half_net [trunk_run $root_net $port_x $half_x $trunk_y 3 half$half]
+  dict set half_nets $half $half_net
   foreach pair {0 1} {
     set pair_pins [lrange $half_pins [expr {2 * $pair}] [expr {2 * $pair + 1}]]
     set pair_x [expr {([lindex $pair_pins 0 0] + [lindex $pair_pins 1 0]) / 2}]
@@ -94,7 +97,7 @@ foreach half {0 1} {
   }
 }
 
-# BALANCE
+# ARRIVALS
 # The slice's tree is taken as the midpoint between its shortest and longest
 # branch in its Liberty view.
 proc slice_tree_ps {corner pin} {
@@ -126,85 +129,150 @@ proc pin_arrival_ps {pin_name corner} {
   return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk $corner] * 1e12}]
 }
 
-proc top_mean_ps {corner} {
+# TOP GROUPS ON THE TRUNK
+# The builder's buffers on the port net, ahead of the three group roots, are
+# taken out, and each root is fed from its point of the trunk.
+proc remove_dangling {block} {
+  set removed 1
+  set count 0
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || ![string match clkbuf_* [$inst getName]]} continue
+      set net [$output getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      set removed 1
+      incr count
+    }
+  }
+  return $count
+}
+set feeds [dict create west [dict get $half_nets 0] centre $root_net east [dict get $half_nets 1]]
+dict for {group root_name} $::top_group_roots {
+  set root [$block findInst $root_name]
+  set input [$root findITerm A]
+  $input disconnect
+  $input connect [dict get $feeds $group]
+}
+utl::info FLW 976 "Removed [remove_dangling $block] builder buffers ahead of the group roots."
+
+# Registers below each group root, through buffers and clock gates.
+proc group_registers {block root_name} {
+  set found {}
+  set nets [list [[[$block findInst $root_name] findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other getIoType] eq "OUTPUT" && [$other getNet] ne "NULL"} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+set group_members {}
+dict for {group root_name} $::top_group_roots {
+  dict set group_members $group [group_registers $block $root_name]
+}
+
+proc group_means_ps {group_members} {
   lassign [::clock_arrival::measure clk] name pins means
-  return [expr {[dict get $means $corner] * 1e12}]
+  set sums {}
+  dict for {pin corners} $pins {
+    dict for {group members} $group_members {
+      if {[dict exists $members [sta::get_full_name [$pin instance]]]} {
+        dict for {corner value} $corners {
+          dict lappend sums $group,$corner $value
+        }
+      }
+    }
+  }
+  set result {}
+  dict for {key values} $sums {
+    dict set result $key [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]
+  }
+  return [list $result [dict map {corner value} $means {expr {$value * 1e12}}]]
 }
 
-# Lateness of a slice's registers against the top's mean, in ps. The trunk's
-# wires weigh more at the fast corner than the top's tree does, so a slice
-# is balanced on the mean of its lateness at the two corners.
-proc top_means_ps {} {
-  return [dict create slow [top_mean_ps slow] fast [top_mean_ps fast]]
+proc slice_arrival_ps {name corner} {
+  return [expr {[pin_arrival_ps $name/clk $corner] + [slice_tree_ps $corner clk]}]
 }
 
-proc slice_offset_ps {name corner means} {
-  return [expr {[pin_arrival_ps $name/clk $corner] + [slice_tree_ps $corner clk] - [dict get $means $corner]}]
+proc entity_arrivals {slices group_members} {
+  lassign [group_means_ps $group_members] groups means
+  set result {}
+  dict for {group members} $group_members {
+    dict set result $group [expr {([dict get $groups $group,slow] + [dict get $groups $group,fast]) / 2}]
+  }
+  foreach slice $slices {
+    set name [$slice getName]
+    dict set result $name [expr {([slice_arrival_ps $name slow] + [slice_arrival_ps $name fast]) / 2}]
+  }
+  return $result
 }
 
-proc slice_lateness_ps {name means} {
-  return [expr {([slice_offset_ps $name slow $means] + [slice_offset_ps $name fast $means]) / 2}]
-}
-
-proc latest_slice_ps {slices} {
-  set means [top_means_ps]
-  return [tcl::mathfunc::max {*}[lmap slice $slices {slice_lateness_ps [$slice getName] $means}]]
-}
-
+# BALANCE
+# Every group and every slice is brought up to the latest of them, on the
+# mean of its arrivals at the two corners, by delay buffers ahead of its
+# group root or its tap.
 estimate_parasitics -placement
-set stage 0
-set late [latest_slice_ps $slices]
-set step 0
-while {$late > 0 && $stage < 40} {
-  set count 1
-  if {$step > 0} {
-    set count [expr {max(1, int(ceil($late / $step)))}]
-  }
-  set before $late
-  for {set index 0} {$index < $count} {incr index} {
-    set delay [insert_ahead $tree_loads BUFx4_ASAP7_75t_L clk_tree_delay_$stage $port_x [expr {3 * $row_height}]]
-    set tree_loads [list [$delay findITerm A]]
-    incr stage
-  }
-  estimate_parasitics -placement
-  set late [latest_slice_ps $slices]
-  set step [expr {($before - $late) / $count}]
-  if {$step <= 0} {
-    utl::error FLW 974 "A delay buffer ahead of the top's tree did not delay it."
-  }
-}
-utl::info FLW 971 [format "Held the top's tree back by %d buffers, latest slice %+.1f ps." $stage $late]
-set means [top_means_ps]
-
-# Each slice's delay buffers are added in one go, from the delay that one
-# buffer of the same kind gave ahead of the top's tree (about 10 ps when
-# the top's tree needed none), since every step otherwise costs a whole
-# arrival search.
-if {$step <= 0} {
-  set step 10.0
+set arrivals [entity_arrivals $slices $group_members]
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+set inputs {}
+dict for {group root_name} $::top_group_roots {
+  set root [$block findInst $root_name]
+  dict set inputs $group [list [$root findITerm A] [to_um [lindex [$root getLocation] 0]] [expr {2 * $row_height}]]
 }
 foreach slice $slices {
   set name [$slice getName]
-  set x [pin_center_x [$slice findITerm clk]]
-  set chain_input [[dict get $taps $name] findITerm A]
-  set stage 0
-  set offset [slice_lateness_ps $name $means]
-  while {$offset < -$step / 2 && $stage < 40} {
-    set count [expr {max(1, round(-$offset / $step))}]
-    set before $offset
+  dict set inputs $name [list [[dict get $taps $name] findITerm A] [pin_center_x [$slice findITerm clk]] [expr {$tap_y - $row_height}]]
+}
+set step 25.0
+set target_fixed $target
+for {set round 0} {$round < 6} {incr round} {
+  set added 0
+  set gained 0.0
+  dict for {entity entry} $inputs {
+    lassign $entry input x y
+    set late [expr {$target_fixed - [dict get $arrivals $entity]}]
+    set count [expr {$round == 0 ? int($late / $step) : int(round($late / $step))}]
     for {set index 0} {$index < $count} {incr index} {
-      set delay [insert_ahead [list $chain_input] BUFx4_ASAP7_75t_L ${name}_clk_delay_$stage $x [expr {$tap_y - $row_height}]]
-      set chain_input [$delay findITerm A]
-      incr stage
+      set delay [insert_ahead [list $input] BUFx4_ASAP7_75t_L ${entity}_clk_hold_${round}_$index $x $y]
+      set input [$delay findITerm A]
+      incr added
     }
-    estimate_parasitics -placement
-    set offset [slice_lateness_ps $name $means]
-    if {$offset <= $before} {
-      utl::error FLW 973 "A delay buffer ahead of $name/clk did not delay it."
-    }
+    dict set inputs $entity [list $input $x $y]
   }
-  utl::info FLW 972 [format "%s: %d delay buffers, slice registers %+.1f ps slow, %+.1f ps fast against the top's mean." \
-    $name $stage [slice_offset_ps $name slow $means] [slice_offset_ps $name fast $means]]
+  if {$added == 0} break
+  estimate_parasitics -placement
+  set before $arrivals
+  set arrivals [entity_arrivals $slices $group_members]
+  dict for {entity value} $arrivals {
+    set gained [expr {$gained + $value - [dict get $before $entity]}]
+  }
+  set step [expr {max(5.0, $gained / $added)}]
+  utl::info FLW 977 [format "Balance round %d: %d delay buffers of %.1f ps, spread %.1f ps." $round $added $step \
+    [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]]
+}
+lassign [group_means_ps $group_members] groups means
+dict for {entity value} $arrivals {
+  utl::info FLW 978 [format "%s: %.1f ps (mean of corners); top mean slow %.1f, fast %.1f" $entity $value [dict get $means slow] [dict get $means fast]]
 }
 
 # The trunk stays as balanced through repair. Its cells get their supplies
@@ -213,6 +281,7 @@ foreach slice $slices {
 global_connect
 foreach inst [$block getInsts] {
   if {[string match clk_trunk_* [$inst getName]] || [string match clk_tree_delay_* [$inst getName]] ||
+      [string match clk_top_*_root [$inst getName]] || [string match *_clk_hold_* [$inst getName]] ||
       [string match *_clk_tap [$inst getName]] || [string match *_clk_delay_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
     set_dont_touch [get_nets -of_objects [get_pins [$inst getName]/Y]]

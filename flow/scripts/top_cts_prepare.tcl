@@ -41,3 +41,51 @@ foreach slice $slices {
   $iterm disconnect
 }
 utl::info FLW 970 "Took [llength $::slice_clock_pins] slice clock pins off the clk net."
+
+# TOP TREE GROUPS
+# The top's clk sinks are split into a west, a centre and an east group by
+# position, each on a root buffer of its own, so that the builder makes three
+# trees. After the tree the west and east roots are fed from the slice
+# trunk's half branches and the centre root from the trunk's root, so that a
+# path between a slice and the top logic below it shares the trunk down to
+# its half.
+set clock_net [[$block findBTerm clk] getNet]
+set stem_x [expr {([[[lindex $slices 3] getBBox] xMax] + [[[lindex $slices 4] getBBox] xMin]) / 2}]
+set centre_reach [to_dbu 100]
+set ::top_groups {}
+foreach group {west centre east} {
+  dict set ::top_groups $group {}
+}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set x [lindex [$inst getLocation] 0]
+  if {abs($x - $stem_x) < $centre_reach} {
+    set group centre
+  } elseif {$x < $stem_x} {
+    set group west
+  } else {
+    set group east
+  }
+  dict lappend ::top_groups $group $iterm
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::top_group_roots {}
+dict for {group iterms} $::top_groups {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set root [odb::dbInst_create $block $master clk_top_${group}_root]
+  $root setLocation $x [expr {3 * $row_height}]
+  $root setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_top_${group}_out]
+  $net setSigType CLOCK
+  [$root findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$root findITerm A] connect $clock_net
+  dict set ::top_group_roots $group [$root getName]
+  utl::info FLW 975 "clk group $group: [llength $iterms] sinks on [$root getName] at x [to_um $x] um."
+}
+global_connect
