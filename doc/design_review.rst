@@ -6,7 +6,8 @@ and worked only from the requirements and the plan. Each fault below was shown
 with a concrete failing case. Rows R1 to R12 come from that review. R13 was
 found while working the fix of R1 through. Rows S1 to S5 come from a second
 review of the plan after those fixes. Rows B1 to B4 were found while the RTL
-and the testbench were built. Every fix is now part of the specification.
+and the testbench were built. Rows RB1 to RB5 come from a review of rev B's
+SACK export. Every fix is now part of the specification.
 
 Bench runs are those of the top-level testbench, and model runs those of the
 two protocol models (``make model``). A row marked pending has no run yet.
@@ -95,7 +96,7 @@ two protocol models (``make model``). A row marked pending has no run yet.
      - serious
      - Spill streams are merged in each half, and the spine height is set
        from a written count of rev B's nets at 70% of the M4 and M6 tracks.
-       The busiest cut (between slices 2 and 3) carries 627 nets, so the spine
+       The busiest cut (between slices 2 and 3) carries 626 nets, so the spine
        is 25 um (637 usable tracks).
      - track count in the specification (Floorplan); pending: global-route
        overflow at the top
@@ -225,3 +226,59 @@ two protocol models (``make model``). A row marked pending has no run yet.
        notes state that the ring takes words from the sixth edge. The bench's
        ring controller sends its first word there.
      - bench ring_reset (first word after the reset is served)
+   * - RB1
+     - One flow sends 15 holds in every 16 arrivals, so its slice makes 15
+       SACK records in 16 cycles. With its own register on ``sack_credit``
+       the credit loop is 5 cycles, so 4 credits carry at most 4 records in
+       5. The queue fills and arrival records are dropped with
+       ``sack_ready`` high.
+     - serious
+     - 6 SACK credits and 6-entry buffers per slice in the top (784 more
+       flops, no new spine nets). One slice alone can send one record a
+       cycle.
+     - pending, being written: bench sustained SACK run at the lowest
+       ``TICK_CYCLES``, one flow at 15 holds in 16 (no drop)
+   * - RB2
+     - At a tick every slice fills its top buffer with tick records, and the
+       merges ranked a buffer by its head, so a burst of holds in one slice
+       waits behind its tick records at one pop in 8 cycles and about 18
+       arrival records are dropped at every tick sweep with ``sack_ready``
+       high.
+     - serious
+     - A slice sends a tick record only while it holds all its SACK credits,
+       so at most one stands ahead of its arrival records. The merges and the
+       root rank a buffer or stage by whether it holds any arrival record.
+     - pending, being written: bench all-segments tick run with a burst of
+       holds during the sweep (no drop)
+   * - RB3
+     - ``SACK_MERGED`` was defined three ways: once per tick, once per marked
+       segment with drops included, and not at all for a drop followed by a
+       tick.
+     - minor
+     - Each tick adds the number of segments that it marks whose mark is
+       already set, whichever event set it. The interface table splits
+       drop then tick from tick then drop.
+     - pending, being written: bench SACK back-pressure run (counter values
+       against the model)
+   * - RB4
+     - A flow restarted at offset 2^23 - 1 after an empty stuck segment was
+       evicted gives two records whose heads differ by 2^23 + 1 modulo 2^24, so
+       the rule that the head never moves back modulo 2^24 fails a correct
+       design. The release link's rule has the same edge.
+     - minor
+     - The modulo clause is removed. Record heads, and the order of
+       releases, are checked against the reference model's own sequence of
+       heads for the flow.
+     - pending, being written: record check of every bench SACK run, with
+       that restart in the SACK back-pressure run
+   * - RB5
+     - A segment attached on the tick's own edge could be read as marked or
+       not, so one design reports the flow and another leaves it unreported
+       until the next tick.
+     - minor
+     - A tick marks every segment attached after its edge, so a segment
+       attached on that edge is marked and one detached on it is not. A hold
+       that allocates on that edge gives its arrival record and then a tick
+       record.
+     - pending, being written: bench all-segments tick run (allocation on
+       the tick's edge)

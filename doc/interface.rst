@@ -64,8 +64,12 @@ rel_error       out 1     the stored copy had an uncorrectable ECC error
 =============== === ===== ==============================================
 
 Between resets and clears of a flow, its releases leave in strictly increasing
-PSN order, each PSN at most once. Increasing is meant modulo 2^24, with every step
-below 2^23. Releases of different flows may interleave in any order. The
+PSN order, each PSN at most once. Increasing is meant along the flow's own
+sequence of heads, which a release, an eviction or a restart moves forward by
+less than 2^23 each time. Two releases can therefore lie 2^23 or more apart
+modulo 2^24 (a restart at offset 2^23 - 1, or evictions between them), so a
+test follows the heads with the reference model rather than the difference of
+two released PSNs. Releases of different flows may interleave in any order. The
 outputs are held stable while ``rel_valid`` is high and ``rel_ready`` is low.
 
 SACK port (north edge)
@@ -74,16 +78,15 @@ SACK port (north edge)
 =============== === ===== ==============================================
 port            dir width description
 =============== === ===== ==============================================
-sack_valid      out 1     rev A: always low
+sack_valid      out 1     rev A: always low. Rev B: a record is offered
 sack_ready      in  1     rev A: not used
 sack_flow       out 12    rev A: low
 sack_head_psn   out 24    rev A: low
 sack_bitmap     out 16    rev A: low
 =============== === ===== ==============================================
 
-The SACK port carries selective-acknowledgement records in rev B. Bit ``i`` of
-``sack_bitmap`` is set when PSN ``sack_head_psn + i`` is held, so bit 0 is
-always clear. Rev A drives every SACK output low and ignores ``sack_ready``.
+Rev A drives every SACK output low and ignores ``sack_ready``. Rev B carries
+the records of section "SACK records" under the rules given there.
 
 AXI4 spill master (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -205,11 +208,12 @@ spill_length    out 12
 spill_reason    out 3
 spill_error     out 1
 spill_credit    in  1     one spill credit returned
-sack_valid      out 1     rev A: always low
+sack_valid      out 1     rev A: always low. Rev B: one record, uses one
+                          SACK credit
 sack_flow       out 9     rev A: low
 sack_head_psn   out 24    rev A: low
-sack_bitmap     out 16    rev A: low
-sack_credit     in  1     rev A: not used
+sack_bitmap     out 16    rev A: low. Rev B: [0] is 1 for a tick record
+sack_credit     in  1     rev A: not used. Rev B: one SACK credit returned
 ring_in_*       in        as at the top, from the west neighbour
 ring_out_*      out       as at the top, to the east neighbour
 =============== === ===== ==============================================
@@ -217,7 +221,7 @@ ring_out_*      out       as at the top, to the east neighbour
 Credits after reset: the top's input credit counters start at 0, and each slice
 returns its 8 input credits as 8 ``arr_credit`` pulses once its context sweep
 has ended. Each slice starts with 8 release credits, 4 spill credits and, in
-rev B, 4 SACK credits.
+rev B, 6 SACK credits.
 
 Spill records
 -------------
@@ -267,6 +271,91 @@ never wraps the ring. The packer starts a burst when 16 records wait, or
 leaves records behind does not restart that count, and 0 starts a burst at
 once.
 
+SACK records
+------------
+
+In rev B the SACK port carries selective acknowledgements. A record shows the
+state of one flow that has a reorder segment: the next PSN that the flow
+expects and which of the 15 PSNs after it are held. Arrival records and tick
+records are made as the specification describes under "Revisions".
+
+=============== ===== ======================================================
+port            bits  meaning
+=============== ===== ======================================================
+sack_flow       11:0  flow index, the slice in ``[2:0]``
+sack_head_psn   23:0  head PSN, the next PSN that the flow expects
+sack_bitmap     15:1  bit ``i`` set when PSN ``sack_head_psn + i`` is held
+sack_bitmap     0     always 0
+=============== ===== ======================================================
+
+==== =======================================================================
+id   handshake rule
+==== =======================================================================
+H1   A record moves on a rising ``clk`` edge at which ``sack_valid`` and
+     ``sack_ready`` are both high, one a cycle at most. The record and
+     ``sack_valid`` come from flops (``sack_valid`` gated only by H5), and
+     ``sack_ready`` goes only into flops.
+H2   Once ``sack_valid`` is high, it stays high and the record unchanged
+     until the record moves. A core reset is the only exception.
+H3   ``sack_valid`` does not wait for ``sack_ready``, which may stay low for
+     any number of cycles and change in any cycle.
+H4   ``sack_ready`` low never holds back arrivals, releases or spills.
+H5   ``sack_valid`` falls as ``rst_n`` falls, and the record offered is lost.
+     ``sack_ready`` is ignored while the core is in reset.
+==== =======================================================================
+
+==== =======================================================================
+id   order and content rule
+==== =======================================================================
+O1   A record shows a state that its flow had, with a segment, just after one
+     of its arrivals or commands took effect: its head and the PSNs it held.
+O2   Records of one flow leave in the order in which the flow passed
+     through the states they show. A test checks each head against the
+     reference model's own sequence of heads for the flow, not against the
+     record before, since the head can move 2^23 or more between two
+     records. Unless a ``CLEAR_FLOW`` of the flow or a core reset lies
+     between two states, a record with the same head as the one before shows
+     every PSN that one showed.
+O3   Each held arrival gives one arrival record, which shows the state just
+     after the hold, unless its slice drops it. For each slice, holds equal
+     arrival records plus ``SACK_DROPPED``. The top drops no record.
+O4   After each tick, every segment attached after the tick's edge
+     (attached on that edge included, detached on it not) is reported by a
+     record that shows a state no older than the tick (a tick record, or an
+     arrival record made after the tick), unless the segment is detached
+     first.
+O5   Records of different flows have no order among them, and records have
+     none with releases and spills, so a record can show PSNs that leave
+     later as releases or spills.
+==== =======================================================================
+
+Where a tick record and an arrival record of one flow meet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - events, in order
+     - records that leave, in order
+   * - tick, arrival held and its record queued before the mark is served
+     - the arrival record only, standing for the tick
+   * - tick, mark served, arrival held
+     - the tick record, then the arrival record
+   * - arrival record queued, tick before it leaves
+     - the arrival record, then a tick record
+   * - arrival held with the slice's queue full, then a tick before the mark
+       is served
+     - one tick record. ``SACK_DROPPED`` counts one and ``SACK_MERGED`` one
+   * - tick, then an arrival held with the slice's queue full before the
+       mark is served
+     - one tick record, and ``SACK_DROPPED`` counts one
+   * - arrival held on the tick's edge, allocating the segment on that edge
+     - the arrival record, then a tick record
+   * - tick, second tick before the mark is served
+     - one tick record, and ``SACK_MERGED`` counts one
+   * - tick, eviction or clear detaches the segment before the mark is served
+     - no tick record. Queued arrival records still leave.
+
 Registers
 ---------
 
@@ -285,6 +374,8 @@ addr   name            type reset   description
 ====== =============== ==== ======= ================================================
 0x00   ID              RO   see     ``0x52420100`` in rev A, ``0x52420101`` in rev B
 0x01   TICK_CYCLES     RW   0x2000  [15:0] core cycles between timer ticks; 0 stops the wheel
+                                    (rev B: at least 16 x 8 x SEGMENTS, 6,144 at
+                                    48 segments)
 0x02   TIMEOUT_TICKS   RW   4       [3:0] ticks before an open segment expires; 0 acts as 1
 0x03   LOW_WATER       RW   4       [6:0] evict the oldest segment while fewer are free
 0x04   EVICT_WAIT      RW   16      [7:0] cycles an eviction waits for an empty input FIFO
@@ -311,11 +402,17 @@ addr   name            type reset   description
 0x1A   ECC_CORRECTED   RO   0       single-bit errors corrected
 0x1B   ECC_FATAL       RO   0       uncorrectable errors
 0x1C   FREE_SEGMENTS   RO           [6:0] free segments at the snapshot
+0x1D   SACK_DROPPED    RO   0       rev B: arrival records dropped with the SACK
+                                    queue full
+0x1E   SACK_MERGED     RO   0       rev B: each tick adds the number of segments
+                                    that it marks whose mark is already set,
+                                    whether by a tick or a dropped record
 ====== =============== ==== ======= ================================================
 
 Counters count in the core domain and wrap at 2^32. The ring reads the value
 copied by the last SNAPSHOT. A core reset clears the counters. A ring reset
-clears the copies.
+clears the copies. Rev A does not implement the SACK counters, so a word to
+0x1D or 0x1E of a slice, or to 0x15 of the top node, returns with ``ack`` low.
 
 Top node (hop 0)
 ~~~~~~~~~~~~~~~~
@@ -346,6 +443,7 @@ addr   name            type reset   description
 0x12   BURSTS          RO   0       bursts completed
 0x13   WRITE_ERRORS    RO   0       responses other than OKAY
 0x14   RELEASES        RO   0       descriptors sent on the release link
+0x15   SACK_RECORDS    RO   0       rev B: records moved on the SACK port
 ====== =============== ==== ======= ================================================
 
 While SPILL_ENABLE is 0, bursts already issued complete and new spill records

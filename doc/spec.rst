@@ -225,6 +225,9 @@ depends on it is written in terms of it.
    * - ring node
      - configuration, commands and counter snapshots on ``ring_clk``, with
        handshakes into ``clk``
+   * - SACK source
+     - rev B only (see Revisions): a head copy and a tick mark per segment,
+       a queue of 8 arrival records, the SACK output register and 6 credits
 
 The slice is split into a front end (input FIFO to S4, pool, wheel) and a back
 end (S5 to S7, banks, engines). They meet at the job bus described under Job
@@ -549,7 +552,9 @@ Top units
      - one per clock, then three pipeline stages to every slice and to the
        top's own logic
    * - SACK merge
-     - rev B only (see Revisions), rev A drives every SACK output low
+     - rev B only (see Revisions): a 6-entry buffer per slice, one merge in
+       each half, the root and a 2-entry port stage at the north pins. Rev A
+       drives every SACK output low.
 
 Arrival port and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -575,8 +580,11 @@ Release merge
 
 Each half merges its four slices round robin from per-slice buffers of 8
 entries. The buffer depth equals the slice's release credits, because a credit
-goes back only when its entry is popped, and 8 is more than the credit round
-trip of 4 to 5 cycles, so one slice alone can release at full rate. The root
+goes back only when its entry is popped. A credit taken at S5 is free again 6
+cycles later (S6, S7, the slice's output register, the top's buffer, which can
+pop it at once, the credit register and the slice's credit counter), so 6
+credits let one slice alone release at full rate. The 2 further entries of
+each buffer have no derivation (see Budgets, Cells). The root
 alternates between the halves when both have data. The release flow is
 ``{local flow, slice index}``, with the half as the top bit of the slice
 index. With every slice busy, each slice gets at least one eighth of the
@@ -591,8 +599,8 @@ Spill merge, packer and AXI4 master
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each half merges its slices' spill records round robin from buffers of 4
-entries, one for each spill credit. With a credit round trip of 4 to 5
-cycles, one slice that spills back to back gets 80 to 100% of the cycles. The
+entries, one for each spill credit. With the same credit loop of 6 cycles,
+one slice that spills back to back gets 4 cycles in 6. The
 root at the centre takes one record per cycle, alternating between the halves
 when both have data, into a store of 16 records, which is one full burst.
 Records are laid out as in the interface specification, two to a 256-bit
@@ -1086,11 +1094,11 @@ each half's merges under its second slice from the stem (slices 2 and 5):
      - 142
      - 144
      - 73
-   * - SACK, rev B (51 per slice, half output 54)
+   * - SACK, rev B (51 per slice, half output 53)
      - 51
      - 102
-     - 105
-     - 54
+     - 104
+     - 53
    * - ring (in to the top node, out to slice 0, return)
      - 141
      - 141
@@ -1109,34 +1117,36 @@ each half's merges under its second slice from the stem (slices 2 and 5):
    * - total
      - 426
      - 618
-     - 627
-     - 439
+     - 626
+     - 438
 
 The widths come from the slice ports: a release is 66 data bits, valid and
-credit (68), a spill record 69 bits, valid and credit (71), a SACK record 50
+credit (68), a spill record 69 bits, valid and credit (71), a SACK record 49
 bits, valid and credit (51). A half output adds two slice bits to the flow and
-has a valid and a ready. The SACK half output also carries whether the record
-came from an arrival or a tick. A ring word is 47 bits and passes the west
-half three times, since the top node sits at the centre.
+has a valid and a ready. A SACK record carries its kind (arrival or tick) in
+bitmap bit 0, which the bitmap itself never uses, so the kind takes no net. A
+ring word is 47 bits and passes the west half three times, since the top node
+sits at the centre.
 
 The busiest cut lies between slices 2 and 3, where slice 3's streams run west
 into the merge and the merged streams run east. Any cut between slices 1 and 2
 is crossed by at least two streams of every kind, wherever a four-way merge
 stands, so no placement of the merges brings the count near the cut beside
-the stem. The east half carries the ring once, so its busiest cut has 533
+the stem. The east half carries the ring once, so its busiest cut has 532
 nets.
 
 ======== =========== =========== ============ ==============
 spine    M4 tracks   M6 tracks   70% of both  busiest cut
 ======== =========== =========== ============ ==============
-16 um    333         250         408          627 (108%)
-25 um    520         390         637          627 (68.9%)
+16 um    333         250         408          626 (107%)
+25 um    520         390         637          626 (68.8%)
 ======== =========== =========== ============ ==============
 
 The first cut of 16 um does not hold rev B, nor rev A (522 nets at the same
-cut). We set the spine at 25 um. The top's estimated 16,000 to 17,000 cells
-need only a small part of the spine and stem area (23,800 um2), so the top is
-limited by its wiring, not by its cells.
+cut). We set the spine at 25 um. The top's planned 31,000 to 32,900 cells
+(about 4,800 um2 at synthesis in rev A, 5,300 um2 as built) take about a fifth
+of the spine and stem area (23,800 um2), so the top is limited by its wiring,
+not by its cells.
 
 Budgets
 -------
@@ -1195,7 +1205,7 @@ slice outline                        123.228 x 161.46 um
 placed utilisation (run 5)           50.8%
 ==================================== ==========
 
-Rev B adds about 8% of cells, which lands near 55% in the same outline.
+Rev B lands near 57% in the same outline (see Revisions).
 
 A scan flop (``SDFHx1``) is 0.365 um2 and a two-input NAND 0.058 um2, so the
 flop count decides whether the slice holds its planned cells.
@@ -1211,10 +1221,114 @@ decap excluded). No other flavour is used.
 Cells
 ~~~~~
 
-About 23,000 cells a slice and 16,000 at the top in rev A, and 25,000 and
-17,000 in rev B (217,000 in all). The locked ceilings are twice each level's
-estimate. They guard against a runaway synthesis, and the planned size is held
-by choosing ``SEGMENTS`` at trial synthesis and by the slice's utilisation.
+The planned counts are those of the flow's synthesis, flat, with each SRAM and
+each slice block counted as one cell:
+
+============= ========= ========= ============= =========
+level         rev A     rev B     locked cells  size bar
+============= ========= ========= ============= =========
+``rob_slice`` 50,200    54,600    46,000        69,000
+``rob_top``   31,000    32,900    32,000        48,000
+strip         432,600   469,700
+============= ========= ========= ============= =========
+
+Rev B adds about 8% in all, in the proportions of the first estimates (25,000
+against 23,000 a slice, 17,000 against 16,000 at the top). Those estimates
+were not built up from the units, and were about half of what the units hold. The storage sets the count: a slice holds about 10,000 flops and the top
+10,400, and each flop brings two to four cells of logic (load enables, read
+multiplexers, compares, counters).
+
+The unit synthesis (run record "Cells by unit", ``make unit-cells``) gives
+each unit's share. Since each unit is mapped on its own, its units add up 7.0%
+above the flat count at the slice and 4.2% at the top, so the unit figures
+below are on that basis. In rev A:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - unit
+     - cells
+     - what sets the count
+   * - bank scheduler, descriptor banks
+     - 16,230
+     - 4 write buffers of 8 entries of 87 bits (slot word, word address, two
+       read marks) with their forwarding compares, SEC-DED encode, 4 SRAMs
+   * - segment pool
+     - 7,640
+     - 48 segments of 27 bits in flops, the free list, the bitmap read at S2
+   * - ring node, crossings
+     - 5,050
+     - the 391-bit counter snapshot, held in both clocks, and the 72-bit
+       configuration image
+   * - timer wheel, low water
+     - 3,640
+     - 48 expiry compares and three 48-way picks
+   * - release and spill engines
+     - 5,540
+     - 9 jobs of 75 and 69 bits, the PSN-order mask
+   * - input FIFO
+     - 2,970
+     - 8 entries of 65 bits, one for each input credit
+   * - classify, S4 loop
+     - 2,420
+     - offset compares, head advance, the job register
+   * - job order, detach queue
+     - 2,300
+     - 16 detached segments of 22 bits, read counts
+   * - counters
+     - 2,990
+     - sixteen 32-bit counters
+   * - release and spill outputs
+     - 2,170
+     - S6, S7 and the port register of each port, with SEC-DED decode
+   * - context table, S2, S3, command queue, wiring
+     - 2,740
+     - 4 register files, 3 bypassed contexts, 4 clears of 33 bits
+   * - slice, at unit synthesis
+     - 53,690
+     - 50,159 flat as built, planned 50,200
+   * - release merge
+     - 9,440
+     - 8 slices, 6 entries of 66 bits each (12,082 as built with 8)
+   * - spill merge
+     - 7,630
+     - 8 slices, 4 entries of 69 bits each
+   * - spill root, record store
+     - 4,940
+     - 16 records of 72 bits, one burst
+   * - AXI4 master, W port
+     - 4,260
+     - the 289-bit W port register with its spare entry
+   * - ring head, crossings
+     - 3,290
+     - configuration and counters in both clocks
+   * - release root, port
+     - 2,960
+     - two 2-entry stages and the port with its spare entry
+   * - arrival port, ring return, resets, wiring
+     - 1,020
+     - 68-bit port register and 8 credit counters, two 47-bit ring stages
+   * - top, at unit synthesis
+     - 33,540
+     - 34,733 flat as built, planned 31,000
+
+The top's release buffers hold 8 entries a slice, where the credit loop of 6
+cycles needs 6 (see Release merge). The 2 further entries a slice, 1,056 flops
+in all, take about 3,800 cells of the top's flat count (34,733 as built, 30,977
+with 6 entries), and the plan leaves them out. The input FIFO keeps its 2 entries for
+the spare latency cycle (see Arrival port and credits). The clear queue and
+the waiting room of the detach queue and of the job queues have no derivation
+either. The plan counts them as built, and the run record gives the depth that
+each needs and the cells it would save.
+
+The locked ``cells`` figures, 46,000 a slice and 32,000 at the top, are twice
+the first estimates and are the specification's limits. The sign-off size
+check passes a synthesised netlist of up to 1.5 times them (69,000 and
+48,000). Rev A as built synthesises to 50,159 and 34,733 cells, 1.09 times the
+locked figures and 73% and 72% of the bar. The plan puts rev B at 79% of the
+slice's bar and 69% of the top's. The planned size is held by choosing
+``SEGMENTS`` at trial synthesis and by the slice's utilisation.
 
 Revisions
 ---------
@@ -1223,21 +1337,154 @@ Rev A signs off first and ships with the SACK port tied off: every SACK output
 is driven low and ``sack_ready`` is ignored. The slice already has its SACK
 ports, driven low, so its pins stay the same in rev B.
 
-Rev B, the final RTL drop, adds selective acknowledgement:
+Rev B, the final RTL drop, adds selective-acknowledgement (SACK) export. The
+record and the port's rules are given in the interface specification, section
+"SACK records". Rev B must close in rev A's die outline, pins, slice outlines
+and macro placement, so both are sized for rev B here, and a script compares
+the two floorplans.
 
-* On each out-of-order arrival, and for each open segment on every timer tick,
-  a slice emits its flow, head PSN and 16-bit received bitmap, rotated to be
-  relative to the head as the interface specification defines it. Open
-  segments keep their head PSN in the pool flops for the tick records.
-* The top merges the eight streams like releases, one record per cycle to the
-  north pins. Arrival records go first and tick records fill the free cycles,
-  so SACK never holds arrivals back.
-* ``TICK_CYCLES`` is at least 16 x 8 x ``SEGMENTS`` (8,192 at 64), so a tick's
-  records fit in the cycles that arrival records leave free.
+SACK source
+~~~~~~~~~~~
 
-Rev B must close in rev A's die outline, pins, slice outlines and macro
-placement, so both are sized for rev B here. A script compares the two
-floorplans.
+A slice makes two kinds of record:
+
+* An arrival record for each arrival that S4 holds in a slot, with the flow's
+  head and bitmap after the hold, from the S4 result register. No other
+  arrival makes one, not even a beyond-window arrival that takes a stuck
+  segment.
+* A tick record for each segment attached after a timer tick's edge, stuck
+  ones included, with the owner flow, head and bitmap as the pool flops hold
+  them when the record is read.
+
+Each segment keeps a copy of its flow's head PSN in the pool flops. The copy,
+the bitmap, the owner and the attached bit are written from the S4 result
+register on the same edge, so a tick record shows a state that the flow had
+after one S4 step. The bitmap is rotated by ``head[3:0]``.
+
+Arrival records wait in a queue of 8 entries. A tick instead sets a mark on
+every segment that is attached after the tick's edge, so a segment attached on
+that edge is marked and one detached on it is not. A mark is served by reading
+its segment's flops. The output register takes the oldest queued record or,
+only in a cycle in which the queue is empty and no arrival record enters it, a
+marked segment, round robin from the last one served. It loads only while the
+slice holds one of its 6 SACK credits, and it takes a marked segment only
+while the slice holds all 6. At most one tick record therefore stands ahead of
+a slice's arrival records in the top. An arrival record enters the queue on
+the edge on which the pool flops take the same S4 result, so the records of
+one flow leave the slice in the order of the states they show. On the slice
+port ``sack_bitmap[0]``, which the bitmap never uses, is 1 for a tick record,
+so the kind needs no pin.
+
+A mark is set by a tick and by a dropped arrival record of its segment. It is
+cleared when it is served, when an arrival record of its segment enters the
+queue (that record is at least as new as the tick), and by a detach on the
+edge on which the pool flops take it. A detach wins over a set on the same
+edge, and a set wins over any other clear.
+
+SACK merge
+~~~~~~~~~~
+
+The top merges the streams in two halves and a root like the spill records, so
+the spine's wiring stays as counted under Floorplan. Each slice has a buffer
+of 6 entries, one for each SACK credit. The top returns a credit on
+``sack_credit`` for each entry that it pops. The loop from the slice's output
+register through the top's buffer and credit flop back to a usable credit
+takes 4 cycles, and 5 with the slice's own register on ``sack_credit``, so 6
+credits let one slice alone send one record a cycle. Each half's merge, beside
+its release and spill merges, picks round robin among the slices whose buffer
+holds an arrival record and, only when there is none, among the others. Each
+buffer keeps a count of its arrival records for this, and records leave it in
+order. The root at the foot of the stem takes each half through an elastic
+stage of 2 entries with a registered ready, prefers a stage that holds an
+arrival record, and alternates between the halves when both rank alike. The
+port stage at the north pins has 2 entries and a registered ready towards the
+root, so ``sack_ready`` steers only its own flops. It drives ``sack_flow`` as
+``{local flow, slice index}`` and ``sack_bitmap[0]`` low. Arrival records thus
+go first at every level, and tick records fill the free cycles.
+
+Queue depth and tick period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``sack_ready`` high the port takes one record a cycle, the most that the
+arrival link brings in. One slice alone can also send one record a cycle, so
+arrival records outrun the port only while slices work off arrivals that
+waited in their input FIFOs. A slice holds at most 8 (its input credits), and
+after a stall of its back end all 8 can be holds. If all eight slices work off
+such a backlog together, each makes 9 records in 8 cycles (the backlog and one
+new arrival), sends 6 on its credits and one more as the root serves each
+slice once in 8 cycles, and keeps 2. That backlog drains only as fast as
+arrivals go unheld, 1 in 16 at worst, so later stalls can find it still there.
+The queue holds 8 entries of 48 bits (flow, head and bitmap bits 15 to 1),
+room for four such backlogs.
+
+``TICK_CYCLES`` must be at least 16 x 8 x ``SEGMENTS``, 6,144 at 48 segments,
+which its reset value of 8,192 meets. A tick marks at most 8 x ``SEGMENTS``
+segments in the strip. A segment holds at most 15 PSNs, and each run of holds
+ends with the in-order arrival that releases it, so arrival records take at
+most 15 of every 16 port cycles (losses and evictions aside). Tick records get
+the rest, at least ``TICK_CYCLES / 16`` cycles a tick. A slice with an empty
+queue sends a tick record once per credit loop, so its 48 marks take about 240
+cycles. With ``sack_ready`` high every mark is therefore served before the
+next tick and ``SACK_MERGED`` stays 0, unless arrival records keep one slice's
+credits out for a whole tick period. That slice's marks merge at the next tick
+and are served once its arrival records pause. A smaller ``TICK_CYCLES`` is
+not clamped, and marks still set at the next tick merge.
+
+Back-pressure, races and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SACK source has no path to S1, ``job_accept_ok`` or any other credit, so
+arrivals, releases and spills never wait for the SACK port. The top drops no
+record. While ``sack_ready`` is low the top's stages and buffers fill, then
+the slice queues. An arrival record that finds all 8 entries taken is dropped,
+counted in ``SACK_DROPPED``, and marks its segment, so the flow's state goes
+out later as a tick record. Each tick adds to ``SACK_MERGED`` the number of
+segments that it marks whose mark was already set, whichever event set it.
+Tick records are thus delayed and merged, never dropped, and a mark is lost
+only with its segment's detach. When ``sack_ready`` rises, the port sends what
+the top holds, then each slice's queue, then the marks.
+
+A tick record read before an eviction or ``CLEAR_FLOW`` reaches the pool flops
+can show PSNs that the command then spills, and none is read after it. Queued
+arrival records of the flow still leave, after a clear if need be. A tick with
+the pool dry marks every segment, and low-water evictions remove the marks of
+those they detach.
+
+A core reset clears the queues, marks and SACK credits (6 again) of the
+slices and the top's buffers and stages on the same ``clk`` edge, so no credit
+is lost or doubled. The head copies have no reset. ``sack_valid`` is gated
+with the core synchroniser output like ``rel_valid``, and ``sack_ready`` is
+ignored from the reset pin's fall. SACK adds no handshake between clocks, so
+the minimum reset length stands. A ring reset alone leaves SACK running: a
+record offered at the port stays offered, the core keeps ``TICK_CYCLES`` until
+the resend of the defaults lands, and the ring copies of the counters clear.
+
+Cells and variants
+~~~~~~~~~~~~~~~~~~
+
+Rev B is planned at 54,600 cells a slice and 32,900 at the top (see Budgets,
+Cells), about 4,400 and 1,900 over rev A's plan (estimates). About 1,800
+of the slice's new cells are flops, mostly the 48 head copies of 24 bits, so
+its cell area grows by about 12% and its placed utilisation lands near 57%
+(from 50.8%) rather than 55%. The top's SACK buffers alone take 2,352 flops
+(8 slices, 6 entries of 49 bits), so its share is nearer 3,000 cells.
+
+Rev A and rev B are variants a and b of both levels (``rob_slice-b``,
+``rob_top-b``), built from the same files. The parameter ``SACK_EXPORT`` at
+the top of ``rob_slice`` and ``rob_top`` selects them: 0, the RTL default, is
+rev A and 1 is rev B. ``rob_top`` hands it to every slice instance, whose
+names stay ``u_slice0`` to ``u_slice7``. Rev B's logic (SACK source and merge,
+SACK counters and their addresses, the rev B ID) stands in generate blocks on
+``SACK_EXPORT``, and the other branch keeps rev A's tie-offs as they are.
+``make flow-final LEVEL=... ROB_VARIANT=b`` builds in ``build/flow/LEVEL-b``
+with ``SACK_EXPORT`` 1, and variant b of the top reads variant b's slice
+views. Variant a builds in ``build/flow/LEVEL`` as before.
+
+Variant a's synthesised netlist must not change. A project check synthesises
+variant a of each level and compares ``1_2_yosys.v`` byte for byte with the
+netlist of the last commit before rev B's RTL, and its ``-broken`` twin must
+fail on a copy with one cell changed. The floorplan stage hashes that netlist,
+so an unchanged one also keeps rev A's databases from the floorplan on.
 
 Model checks
 ------------

@@ -180,3 +180,127 @@ checks-broken:
 	  echo "== $$target"; $(MAKE) -s --no-print-directory -C $(CHECKS_ROOT) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "broken-input checks failed:$$failed"; exit 1; fi
+
+# UNIT CELLS
+# Each level is synthesised twice with the flow's own settings: flat, as the
+# flow does, and with only the unit modules kept, so that the stat report
+# counts each unit on its own. The top reads the slice's views like its flow,
+# and a file list given on the command line stands in for the checkout's.
+SIZE_BUILD ?= $(CHECKS_ROOT)/build/size
+size_work = $(SIZE_BUILD)/$(1)/$(2)
+size_report = $(call size_work,$(1),$(2))/reports/asap7/$(1)/base/synth_stat.txt
+size_units = python3 $(CHECKS_ROOT)/scripts/unit_cells.py
+size_overrides = $(foreach v,SLICE_FILE_LIST TOP_FILE_LIST SLICE_VIEWS,$(if $($(v)),$(v)=$($(v))))
+
+define size_synth
+$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CHECKS_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(call size_work,$(1),$(2)) NUM_CORES=1 $(size_overrides) $(3) \
+  do-yosys-canonicalize do-yosys > $(call size_work,$(1),$(2)).log 2>&1 \
+  || { echo "synthesis of $(1) ($(2)) failed, see $(call size_work,$(1),$(2)).log"; exit 1; }
+endef
+
+define size_level
+rm -rf $(call size_work,$(1),flat) $(call size_work,$(1),units)
+mkdir -p $(SIZE_BUILD)/$(1)
+$(call size_synth,$(1),flat)
+$(call size_synth,$(1),units,SYNTH_CANONICALIZE_TCL=$(CHECKS_ROOT)/scripts/unit_hierarchy.tcl \
+  UNIT_MODULES="$$($(size_units) $(1) --modules)" UNIT_RENAME="$$($(size_units) $(1) --renames)")
+grep -q '^unit_hierarchy: kept' $(call size_work,$(1),units).log \
+  || { echo "the units of $(1) were not kept, see $(call size_work,$(1),units).log"; exit 1; }
+$(size_units) $(1) $(call size_report,$(1),units) --flat $(call size_report,$(1),flat)
+endef
+
+.PHONY: unit-cells unit-cells-broken
+unit-cells:
+	@yosys -V
+	$(call size_level,rob_slice)
+	$(call size_level,rob_top)
+
+# A missing report, a report with a line in another format and a flat report
+# must each fail.
+unit-cells-broken:
+	@test -f $(call size_report,rob_slice,units) || { echo "no unit report of rob_slice, run make unit-cells"; exit 1; }
+	mkdir -p $(SIZE_BUILD)/broken
+	sed '0,/^ *\([0-9][0-9]*\) .* cells$$/s//   Number of cells: \1/' $(call size_report,rob_slice,units) \
+	  > $(SIZE_BUILD)/broken/other_format.txt
+	@for case in missing:$(SIZE_BUILD)/broken/missing.txt:"cannot read" \
+	    other_format:$(SIZE_BUILD)/broken/other_format.txt:"unparsed line" \
+	    flat:$(call size_report,rob_slice,flat):"not hierarchical"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; report=$${rest%%:*}; expected=$${rest#*:}; \
+	  if $(size_units) rob_slice $$report > $(SIZE_BUILD)/broken/$$name.log 2>&1; then \
+	    echo "unit_cells passed the $$name report"; exit 1; fi; \
+	  cat $(SIZE_BUILD)/broken/$$name.log; \
+	  grep -q "$$expected" $(SIZE_BUILD)/broken/$$name.log \
+	    || { echo "unit_cells failed the $$name report, but not for that fault"; exit 1; }; \
+	done
+	@echo "unit_cells rejected every broken report, as it must"
+
+# VARIANT A NETLIST
+# Variant a of each level is synthesised by the flow's own synth stage and
+# compared byte for byte with the netlist of the last commit before rev B's
+# RTL, built the same way from that commit's own files. The netlist's source
+# attributes hold the checkout's path and line numbers, so both runs set the
+# flow's SYNTH_REPEATABLE_BUILD, which leaves them out. Both top runs read one
+# copy of the slice's views, taken before either starts.
+BASELINE_COMMIT = 949e81e
+VARIANT_A_BUILD ?= $(CHECKS_ROOT)/build/variant_a
+variant_a_netlist = $(VARIANT_A_BUILD)/$(1)/$(2)/results/asap7/$(2)/base/1_2_yosys.v
+
+# variant_a_synth: source tree, run name, level
+define variant_a_synth
+$(MAKE) --no-print-directory -C $(1) -f mk/flow.mk flow-synth LEVEL=$(3) ROB_VARIANT=a \
+  FLOW_BUILD=$(VARIANT_A_BUILD)/$(2) FLOW_THREADS=1 SYNTH_REPEATABLE_BUILD=1 SLICE_VIEWS=$(VARIANT_A_BUILD)/views \
+  > $(VARIANT_A_BUILD)/$(2)_$(3).log 2>&1 || { echo "synthesis of $(3) ($(2)) failed, see $(VARIANT_A_BUILD)/$(2)_$(3).log"; exit 1; }
+endef
+
+# variant_a_compare: run name, level. Prints the verdict and fails on a
+# difference or a missing netlist.
+define variant_a_compare
+@for netlist in $(call variant_a_netlist,baseline,$(2)) $(call variant_a_netlist,$(1),$(2)); do \
+  [ -s $$netlist ] || { echo "FAIL $(2): no netlist $$netlist"; exit 1; }; done
+@if cmp $(call variant_a_netlist,baseline,$(2)) $(call variant_a_netlist,$(1),$(2)); then \
+  echo "$(2) ($(1)): identical to $(BASELINE_COMMIT), $$(grep -c '' $(call variant_a_netlist,$(1),$(2))) lines"; \
+else echo "FAIL $(2) ($(1)): differs from $(BASELINE_COMMIT)"; exit 1; fi
+endef
+
+.PHONY: check-variant-a check-variant-a-broken
+check-variant-a:
+	@yosys -V
+	rm -rf $(VARIANT_A_BUILD)
+	mkdir -p $(VARIANT_A_BUILD)/source $(VARIANT_A_BUILD)/views
+	git -C $(CHECKS_ROOT) archive --output=$(VARIANT_A_BUILD)/source.tar $(BASELINE_COMMIT)
+	tar -xf $(VARIANT_A_BUILD)/source.tar -C $(VARIANT_A_BUILD)/source
+	cp $(CHECKS_ROOT)/build/flow/rob_slice/views/rob_slice.lef $(CHECKS_ROOT)/build/flow/rob_slice/views/rob_slice_slow.lib \
+	  $(CHECKS_ROOT)/build/flow/rob_slice/views/rob_slice_fast.lib $(VARIANT_A_BUILD)/views/
+	$(call variant_a_synth,$(VARIANT_A_BUILD)/source,baseline,rob_slice)
+	$(call variant_a_synth,$(CHECKS_ROOT),current,rob_slice)
+	$(call variant_a_synth,$(VARIANT_A_BUILD)/source,baseline,rob_top)
+	$(call variant_a_synth,$(CHECKS_ROOT),current,rob_top)
+	$(call variant_a_compare,current,rob_slice)
+	$(call variant_a_compare,current,rob_top)
+
+# A copy of the RTL whose rev A tie-off drives sack_bitmap[0] high must give a
+# slice netlist that differs, and so must a copy of the current netlist with
+# one cell changed. Needs the baseline of check-variant-a.
+check-variant-a-broken:
+	@test -s $(call variant_a_netlist,baseline,rob_slice) \
+	  || { echo "no baseline netlist of rob_slice, run make check-variant-a"; exit 1; }
+	rm -rf $(VARIANT_A_BUILD)/broken $(VARIANT_A_BUILD)/broken_rtl $(VARIANT_A_BUILD)/broken_cell
+	mkdir -p $(VARIANT_A_BUILD)/broken
+	cd $(CHECKS_ROOT) && cp -r constraints flow mk rtl $(VARIANT_A_BUILD)/broken/
+	sed -i "s/assign sack_bitmap      = 16'd0;/assign sack_bitmap      = 16'd1;/" $(VARIANT_A_BUILD)/broken/rtl/slice/rob_slice.v
+	@if cmp -s $(CHECKS_ROOT)/rtl/slice/rob_slice.v $(VARIANT_A_BUILD)/broken/rtl/slice/rob_slice.v; then \
+	  echo "the rev A tie-off of sack_bitmap was not found in rtl/slice/rob_slice.v"; exit 1; fi
+	$(call variant_a_synth,$(VARIANT_A_BUILD)/broken,broken_rtl,rob_slice)
+	@if $(MAKE) -s --no-print-directory -f $(CHECKS_ROOT)/mk/checks.mk variant-a-compare-one RUN=broken_rtl LEVEL=rob_slice; then \
+	  echo "check-variant-a passed a slice whose rev A tie-off was changed"; exit 1; fi
+	mkdir -p $(dir $(call variant_a_netlist,broken_cell,rob_slice))
+	sed '0,/DFFHQNx1_ASAP7_75t_L/s//DFFHQNx2_ASAP7_75t_L/' $(call variant_a_netlist,baseline,rob_slice) \
+	  > $(call variant_a_netlist,broken_cell,rob_slice)
+	@if $(MAKE) -s --no-print-directory -f $(CHECKS_ROOT)/mk/checks.mk variant-a-compare-one RUN=broken_cell LEVEL=rob_slice; then \
+	  echo "check-variant-a passed a netlist with one cell changed"; exit 1; fi
+	@echo "check-variant-a rejected both broken copies, as it must"
+
+.PHONY: variant-a-compare-one
+variant-a-compare-one:
+	$(call variant_a_compare,$(RUN),$(LEVEL))

@@ -1,15 +1,10 @@
-include = ["signoff/rob_slice.limits.toml", "signoff/rob_slice_sources.toml"]
+include = ["signoff/rob_slice.limits.toml", "signoff/rob_slice_sources.toml", "signoff/rob_slice_$variant.toml"]
 name = "rob_slice-$variant"
 design = "designs/rob_slice_$variant.json"
 patience = 4
 
 [vars]
 variant = "a"
-
-[files]
-synth = "build/flow/rob_slice/results/asap7/rob_slice/base/1_2_yosys.v"
-odb = "build/flow/rob_slice/results/asap7/rob_slice/base/6_final.odb"
-gds = "build/flow/rob_slice/results/asap7/rob_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -82,16 +77,6 @@ to = ["u_ring_node.u_crossing.snap_copy"]
 reason = "the counter snapshot is held while its acknowledge toggle crosses, and the ring side copies it only on the synchronised toggle"
 
 # STRUCTURE
-[[allow]]
-what = "constant_output"
-names = ["sack_valid", "sack_flow", "sack_head_psn", "sack_bitmap"]
-reason = "rev A ties the SACK port off; rev B drives it"
-
-[[allow]]
-what = "unread_input"
-names = ["sack_credit"]
-reason = "rev A ties the SACK port off, so its credit return is not read until rev B"
-
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]

@@ -1,15 +1,10 @@
-include = ["signoff/rob_top.limits.toml", "signoff/rob_top_sources.toml"]
+include = ["signoff/rob_top.limits.toml", "signoff/rob_top_sources.toml", "signoff/rob_top_$variant.toml"]
 name = "rob_top-$variant"
 design = "designs/rob_top_$variant.json"
 patience = 8
 
 [vars]
 variant = "a"
-
-[files]
-synth = "build/flow/rob_top/results/asap7/rob_top/base/1_2_yosys.v"
-odb = "build/flow/rob_top/results/asap7/rob_top/base/6_final.odb"
-gds = "build/flow/rob_top/results/asap7/rob_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,12 +21,6 @@ model = ["rtl/macros/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "rob_slice"
-lef = "build/flow/rob_slice/results/asap7/rob_slice/base/rob_slice.lef"
-gds = "build/flow/rob_slice/results/asap7/rob_slice/base/6_final.gds"
-lib = { slow = "build/flow/rob_slice/views/rob_slice_slow.lib", fast = "build/flow/rob_slice/views/rob_slice_fast.lib", typical = "build/flow/rob_slice/views/rob_slice_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -97,16 +86,6 @@ to = ["u_ring_node.u_crossing.snap_copy"]
 reason = "the counter snapshot is held while its acknowledge toggle crosses, and the ring side copies it only on the synchronised toggle"
 
 # STRUCTURE
-[[allow]]
-what = "constant_output"
-names = ["sack_valid", "sack_flow", "sack_head_psn", "sack_bitmap"]
-reason = "rev A ties the SACK port off; rev B drives it"
-
-[[allow]]
-what = "unread_input"
-names = ["sack_ready"]
-reason = "rev A ties the SACK port off, so its ready is not read until rev B"
-
 [[allow]]
 what = "constant_output"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]"]

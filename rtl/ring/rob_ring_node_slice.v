@@ -1,6 +1,7 @@
 // Register ring node of a slice, with its crossings into the core clock.
 module rob_ring_node_slice #(
-  parameter [31:0] ID_VALUE = 32'h5242_0100
+  parameter [31:0] ID_VALUE    = 32'h5242_0100,
+  parameter        SACK_EXPORT = 0   // rev B: SACK counters, ID bit 0 set
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -39,6 +40,10 @@ module rob_ring_node_slice #(
   input  wire [31:0]  cnt_evictions,
   input  wire [31:0]  cnt_ecc_corrected,
   input  wire [31:0]  cnt_ecc_fatal,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [31:0]  cnt_sack_dropped,
+  input  wire [31:0]  cnt_sack_merged,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  wire [6:0]   free_segments
 );
 
@@ -55,6 +60,10 @@ module rob_ring_node_slice #(
   localparam ADDR_COUNTER_FIRST = 8'h10;
   localparam ADDR_COUNTER_LAST  = 8'h1B;
   localparam ADDR_FREE_SEGMENTS = 8'h1C;
+  localparam ADDR_SACK_DROPPED  = 8'h1D;
+  localparam ADDR_SACK_MERGED   = 8'h1E;
+
+  localparam [31:0] ID_READ = SACK_EXPORT ? (ID_VALUE | 32'd1) : ID_VALUE;
 
   localparam [15:0] TICK_CYCLES_RESET   = 16'h2000;
   localparam [3:0]  TIMEOUT_TICKS_RESET = 4'd4;
@@ -63,8 +72,9 @@ module rob_ring_node_slice #(
 
   // Image layout, low to high: tick cycles, timeout ticks, low water, evict
   // wait, clear command, inject command.
-  localparam IMAGE_WIDTH = 72;
-  localparam SNAP_WIDTH  = 12 * 32 + 7;
+  localparam IMAGE_WIDTH   = 72;
+  localparam COUNTER_WIDTH = 12 * 32 + 7;
+  localparam SNAP_WIDTH    = COUNTER_WIDTH + (SACK_EXPORT ? 64 : 0);
 
   localparam [IMAGE_WIDTH-1:0] IMAGE_RESET =
     {3'b000, 33'd0, 1'b0, EVICT_WAIT_RESET, LOW_WATER_RESET, TIMEOUT_TICKS_RESET, TICK_CYCLES_RESET};
@@ -179,8 +189,10 @@ module rob_ring_node_slice #(
   wire                   config_busy;
   wire                   snap_busy;
 
-  wire [SNAP_WIDTH-1:0] snap_data = {free_segments, cnt_ecc_fatal, cnt_ecc_corrected, cnt_evictions,
-                                     cnt_spill, cnt_releases, cnt_arrivals};
+  wire [SNAP_WIDTH-1:0] snap_data;
+
+  assign snap_data[COUNTER_WIDTH-1:0] = {free_segments, cnt_ecc_fatal, cnt_ecc_corrected, cnt_evictions,
+                                         cnt_spill, cnt_releases, cnt_arrivals};
 
   rob_ring_config_crossing #(
     .IMAGE_WIDTH  (IMAGE_WIDTH),
@@ -227,7 +239,7 @@ module rob_ring_node_slice #(
     known = 1'b1;
     value = 32'd0;
     case (addr)
-      ADDR_ID:            value = ID_VALUE;
+      ADDR_ID:            value = ID_READ;
       ADDR_TICK_CYCLES:   value = {16'd0, write_tick_cycles ? data[15:0] : tick_cycles};
       ADDR_TIMEOUT_TICKS: value = {28'd0, write_timeout_ticks ? data[3:0] : timeout_ticks};
       ADDR_LOW_WATER:     value = {25'd0, write_low_water ? data[6:0] : low_water};
@@ -237,7 +249,7 @@ module rob_ring_node_slice #(
       ADDR_ECC_INJECT:    value = 32'd0;
       ADDR_SNAPSHOT:      value = 32'd0;
       ADDR_STATUS:        value = {29'd0, core_held, snap_busy, config_busy};
-      ADDR_FREE_SEGMENTS: value = {25'd0, snap_copy[SNAP_WIDTH-1 -: 7]};
+      ADDR_FREE_SEGMENTS: value = {25'd0, snap_copy[COUNTER_WIDTH-1 -: 7]};
       default: begin
         if (addr >= ADDR_COUNTER_FIRST && addr <= ADDR_COUNTER_LAST) begin
           value = counter_value;
@@ -248,23 +260,55 @@ module rob_ring_node_slice #(
     endcase
   end
 
-  // RING STAGE
-  always @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      ring_out_valid <= 1'b0;
-      ring_out_write <= 1'b0;
-      ring_out_ack   <= 1'b0;
-      ring_out_hop   <= 4'd0;
-      ring_out_addr  <= 8'd0;
-      ring_out_data  <= 32'd0;
-    end else begin
-      ring_out_valid <= ring_in_valid;
-      ring_out_write <= ring_in_write;
-      ring_out_ack   <= (hit && known) || ring_in_ack;
-      ring_out_hop   <= ring_in_hop - 4'd1;
-      ring_out_addr  <= ring_in_addr;
-      ring_out_data  <= (hit && known) ? value : ring_in_data;
+  // SACK COUNTERS
+  // Rev B adds them to the snapshot above free segments. The ring stage
+  // stands in both branches, so that rev A's is left exactly as it was.
+  generate
+    if (SACK_EXPORT) begin : g_sack_counters
+      wire        sack_known   = (addr == ADDR_SACK_DROPPED) || (addr == ADDR_SACK_MERGED);
+      wire [31:0] sack_dropped = snap_copy[COUNTER_WIDTH +: 32];
+      wire [31:0] sack_merged  = snap_copy[COUNTER_WIDTH+32 +: 32];
+      wire        read_known   = known || sack_known;
+      wire [31:0] read_value   = !sack_known ? value : (addr == ADDR_SACK_MERGED) ? sack_merged : sack_dropped;
+
+      assign snap_data[SNAP_WIDTH-1:COUNTER_WIDTH] = {cnt_sack_merged, cnt_sack_dropped};
+
+      always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+          ring_out_valid <= 1'b0;
+          ring_out_write <= 1'b0;
+          ring_out_ack   <= 1'b0;
+          ring_out_hop   <= 4'd0;
+          ring_out_addr  <= 8'd0;
+          ring_out_data  <= 32'd0;
+        end else begin
+          ring_out_valid <= ring_in_valid;
+          ring_out_write <= ring_in_write;
+          ring_out_ack   <= (hit && read_known) || ring_in_ack;
+          ring_out_hop   <= ring_in_hop - 4'd1;
+          ring_out_addr  <= ring_in_addr;
+          ring_out_data  <= (hit && read_known) ? read_value : ring_in_data;
+        end
+      end
+    end else begin : g_ring_stage
+      always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+          ring_out_valid <= 1'b0;
+          ring_out_write <= 1'b0;
+          ring_out_ack   <= 1'b0;
+          ring_out_hop   <= 4'd0;
+          ring_out_addr  <= 8'd0;
+          ring_out_data  <= 32'd0;
+        end else begin
+          ring_out_valid <= ring_in_valid;
+          ring_out_write <= ring_in_write;
+          ring_out_ack   <= (hit && known) || ring_in_ack;
+          ring_out_hop   <= ring_in_hop - 4'd1;
+          ring_out_addr  <= ring_in_addr;
+          ring_out_data  <= (hit && known) ? value : ring_in_data;
+        end
+      end
     end
-  end
+  endgenerate
 
 endmodule

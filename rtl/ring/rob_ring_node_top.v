@@ -1,6 +1,7 @@
 // Register ring node of the top, with its crossings into the core clock.
 module rob_ring_node_top #(
-  parameter [31:0] ID_VALUE = 32'h5242_0200
+  parameter [31:0] ID_VALUE    = 32'h5242_0200,
+  parameter        SACK_EXPORT = 0   // rev B: SACK record counter, ID bit 0 set
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -34,7 +35,7 @@ module rob_ring_node_top #(
   input  wire [31:0]  cnt_records,
   input  wire [31:0]  cnt_bursts,
   input  wire [31:0]  cnt_write_errors,
-  input  wire [31:0]  cnt_releases,
+  input  wire [32*SACK_EXPORT+31:0] cnt_releases,  // rev B: SACK records above the releases
   input  wire         bursts_outstanding
 );
 
@@ -52,6 +53,9 @@ module rob_ring_node_top #(
   localparam ADDR_BURSTS          = 8'h12;
   localparam ADDR_WRITE_ERRORS    = 8'h13;
   localparam ADDR_RELEASES        = 8'h14;
+  localparam ADDR_SACK_RECORDS    = 8'h15;
+
+  localparam [31:0] ID_READ = SACK_EXPORT ? (ID_VALUE | 32'd1) : ID_VALUE;
 
   localparam [4:0] SIZE_LOG2_RESET    = 5'd4;
   localparam [7:0] FLUSH_CYCLES_RESET = 8'd64;
@@ -59,7 +63,7 @@ module rob_ring_node_top #(
   // Image layout, low to high: flush cycles, size, consumer, base, enable,
   // load command.
   localparam IMAGE_WIDTH = 92;
-  localparam SNAP_WIDTH  = 21 + 4 * 32;
+  localparam SNAP_WIDTH  = 21 + 4 * 32 + 32 * SACK_EXPORT;
 
   localparam [IMAGE_WIDTH-1:0] IMAGE_RESET  = {2'b00, 56'd0, 21'd0, SIZE_LOG2_RESET, FLUSH_CYCLES_RESET};
   localparam [IMAGE_WIDTH-1:0] COMMAND_MASK = {1'b1, 91'd0};
@@ -222,7 +226,7 @@ module rob_ring_node_top #(
     known = 1'b1;
     value = 32'd0;
     case (addr)
-      ADDR_ID:              value = ID_VALUE;
+      ADDR_ID:              value = ID_READ;
       ADDR_SPILL_BASE_LO:   value = {write_base_lo ? data[31:8] : base[23:0], 8'd0};
       ADDR_SPILL_BASE_HI:   value = write_base_hi ? data : base[55:24];
       ADDR_SPILL_SIZE_LOG2: value = {27'd0, write_size_log2 ? data[4:0] : size_log2};
@@ -240,23 +244,51 @@ module rob_ring_node_top #(
     endcase
   end
 
-  // RING STAGE
-  always @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      ring_out_valid <= 1'b0;
-      ring_out_write <= 1'b0;
-      ring_out_ack   <= 1'b0;
-      ring_out_hop   <= 4'd0;
-      ring_out_addr  <= 8'd0;
-      ring_out_data  <= 32'd0;
-    end else begin
-      ring_out_valid <= ring_in_valid;
-      ring_out_write <= ring_in_write;
-      ring_out_ack   <= (hit && known) || ring_in_ack;
-      ring_out_hop   <= ring_in_hop - 4'd1;
-      ring_out_addr  <= ring_in_addr;
-      ring_out_data  <= (hit && known) ? value : ring_in_data;
+  // SACK COUNTER
+  // Rev B reads it from the snapshot above the release counter. The ring
+  // stage stands in both branches, so that rev A's is left exactly as it was.
+  generate
+    if (SACK_EXPORT) begin : g_sack_counter
+      wire        sack_known = (addr == ADDR_SACK_RECORDS);
+      wire        read_known = known || sack_known;
+      wire [31:0] read_value = sack_known ? snap_copy[SNAP_WIDTH-1 -: 32] : value;
+
+      always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+          ring_out_valid <= 1'b0;
+          ring_out_write <= 1'b0;
+          ring_out_ack   <= 1'b0;
+          ring_out_hop   <= 4'd0;
+          ring_out_addr  <= 8'd0;
+          ring_out_data  <= 32'd0;
+        end else begin
+          ring_out_valid <= ring_in_valid;
+          ring_out_write <= ring_in_write;
+          ring_out_ack   <= (hit && read_known) || ring_in_ack;
+          ring_out_hop   <= ring_in_hop - 4'd1;
+          ring_out_addr  <= ring_in_addr;
+          ring_out_data  <= (hit && read_known) ? read_value : ring_in_data;
+        end
+      end
+    end else begin : g_ring_stage
+      always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+          ring_out_valid <= 1'b0;
+          ring_out_write <= 1'b0;
+          ring_out_ack   <= 1'b0;
+          ring_out_hop   <= 4'd0;
+          ring_out_addr  <= 8'd0;
+          ring_out_data  <= 32'd0;
+        end else begin
+          ring_out_valid <= ring_in_valid;
+          ring_out_write <= ring_in_write;
+          ring_out_ack   <= (hit && known) || ring_in_ack;
+          ring_out_hop   <= ring_in_hop - 4'd1;
+          ring_out_addr  <= ring_in_addr;
+          ring_out_data  <= (hit && known) ? value : ring_in_data;
+        end
+      end
     end
-  end
+  endgenerate
 
 endmodule

@@ -1,6 +1,10 @@
 // Reorder buffer slice, serving the flows steered to it by flow[2:0].
+`ifndef ROB_SACK_EXPORT
+`define ROB_SACK_EXPORT 0
+`endif
 module rob_slice #(
-  parameter SEGMENTS = 48
+  parameter SEGMENTS    = 48,
+  parameter SACK_EXPORT = `ROB_SACK_EXPORT   // 1 for rev B
 ) (
   input  wire        clk,
   input  wire        rst_n,
@@ -73,12 +77,8 @@ module rob_slice #(
   always @(posedge ring_clk)
     ring_side_rst_n <= ring_rst_n;
 
-  // REV A TIE-OFFS
-  assign scan_out      = 5'd0;
-  assign sack_valid    = 1'b0;
-  assign sack_flow     = 9'd0;
-  assign sack_head_psn = 24'd0;
-  assign sack_bitmap   = 16'd0;
+  // SCAN
+  assign scan_out = 5'd0;
 
   // CONFIGURATION AND COMMANDS
   wire [15:0] cfg_tick_cycles;
@@ -344,6 +344,9 @@ module rob_slice #(
   wire [SEG_BITS-1:0]    seg_free_id;
   wire [SEGMENTS-1:0]    attached;
   wire [9*SEGMENTS-1:0]  owner;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [16*SEGMENTS-1:0] pool_bitmaps;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   rob_slice_pool #(
     .SEGMENTS (SEGMENTS),
@@ -369,10 +372,15 @@ module rob_slice #(
     .read_bitmap      (pool_read_bitmap),
     .read_stuck       (pool_read_stuck),
     .attached         (attached),
-    .owner            (owner)
+    .owner            (owner),
+    .bitmaps          (pool_bitmaps)
   );
 
   // TIMER WHEEL
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire wheel_tick;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   rob_slice_timer #(
     .SEGMENTS (SEGMENTS),
     .SEG_BITS (SEG_BITS)
@@ -395,7 +403,8 @@ module rob_slice #(
     .evict_flow         (evict_flow),
     .evict_segment      (evict_segment),
     .evict_reason       (evict_reason),
-    .evict_taken        (evict_taken)
+    .evict_taken        (evict_taken),
+    .tick_out           (wheel_tick)
   );
 
   // COUNTERS
@@ -478,8 +487,268 @@ module rob_slice #(
     .cnt_ecc_fatal     (cnt_ecc_fatal)
   );
 
+  // SACK SOURCE
+  // Rev B only. An arrival record is made for each hold at S4, and a tick
+  // marks every attached segment, whose state is read from the pool flops
+  // and the head copies when the mark is served.
+  wire [31:0] cnt_sack_dropped;
+  wire [31:0] cnt_sack_merged;
+
+  generate
+    if (SACK_EXPORT) begin : g_sack
+      localparam JOB_HOLD     = 2'd1;
+      localparam SACK_CREDITS = 3'd6;
+      localparam GROUPS       = (SEGMENTS + 7) / 8;
+
+      localparam [SEG_BITS-1:0] SEGMENT_LAST = SEGMENTS - 1;
+
+      wire [SEGMENTS-1:0] update_onehot = {{(SEGMENTS-1){1'b0}}, 1'b1} << r1_seg_ptr;
+
+      // Head copies, written with the pool's bitmap from the same S4 result,
+      // so a tick record pairs a head with the bitmap of the same step. Each
+      // copy has its own clock gate in place of a load enable on every bit.
+      wire [24*SEGMENTS-1:0] heads;
+
+      genvar s;
+      for (s = 0; s < SEGMENTS; s = s + 1) begin : segment
+        wire       head_clk;
+        reg [23:0] head_copy;
+
+        rob_clock_gate u_gate (
+          .clk       (clk),
+          .enable    (r1_valid && r1_seg_valid && update_onehot[s]),
+          .scan_en   (scan_en),
+          .gated_clk (head_clk)
+        );
+
+        always @(posedge head_clk) begin
+          head_copy <= r1_head;
+        end
+
+        assign heads[24*s +: 24] = head_copy;
+      end
+
+      // Arrival records enter the queue on the edge on which the pool flops
+      // take the same S4 result. With all 8 entries taken a record is dropped
+      // and marks its segment instead. Bitmaps are rotated so that bit i is
+      // the slot of head + i, and bit 0, the head's own slot, is never held.
+      wire        hold         = job_valid && (job_kind == JOB_HOLD);
+      /* verilator lint_off UNUSEDSIGNAL */
+      wire [31:0] hold_doubled = {r1_bitmap, r1_bitmap} >> r1_head[3:0];
+      /* verilator lint_on UNUSEDSIGNAL */
+      wire [47:0] hold_record  = {hold_doubled[15:1], r1_head, r1_flow};
+
+      reg         queue_room;   // fewer than 8 records queued
+      wire        queue_room_next;
+      wire        queue_empty;
+      wire [47:0] queue_head;
+      wire        serve_queue;
+
+      wire push = hold && queue_room;
+      wire drop = hold && !queue_room;
+
+      rob_slice_job_queue #(
+        .WIDTH (48),
+        .DEPTH (8),
+        .ROOM  (1)
+      ) u_sack_queue (
+        .clk        (clk),
+        .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
+        .push       (push),
+        .push_entry (hold_record),
+        .pop        (serve_queue),
+        .empty      (queue_empty),
+        .head_entry (queue_head),
+        .room       (queue_room_next)
+      );
+
+      always @(posedge clk) begin
+        if (!core_rst_n)
+          queue_room <= 1'b1;
+        else
+          queue_room <= queue_room_next;
+      end
+
+      // Tick marks. A tick marks every segment attached after its edge, so
+      // one allocated on that edge is marked. A detach wins over a set on the
+      // same edge, and a set wins over a serve or a queued arrival record.
+      reg  [SEGMENTS-1:0] marks;
+      reg  [SEG_BITS-1:0] last_served;
+      wire                serve_mark;
+      wire [SEGMENTS-1:0] serve_onehot;
+
+      wire [SEGMENTS-1:0] allocate_set = (r1_valid && r1_allocate) ? update_onehot : {SEGMENTS{1'b0}};
+      wire [SEGMENTS-1:0] detach_clear = (r1_valid && r1_detach) ? update_onehot : {SEGMENTS{1'b0}};
+      wire [SEGMENTS-1:0] push_clear   = push ? update_onehot : {SEGMENTS{1'b0}};
+      wire [SEGMENTS-1:0] drop_set     = drop ? update_onehot : {SEGMENTS{1'b0}};
+      wire [SEGMENTS-1:0] tick_set     = wheel_tick ? ((attached | allocate_set) & ~detach_clear) : {SEGMENTS{1'b0}};
+      wire [SEGMENTS-1:0] serve_clear  = serve_mark ? serve_onehot : {SEGMENTS{1'b0}};
+
+      wire [SEGMENTS-1:0] marks_kept = marks & ~push_clear & ~serve_clear;
+      wire [SEGMENTS-1:0] merged     = tick_set & marks;
+
+      always @(posedge clk) begin
+        if (!core_rst_n)
+          marks <= {SEGMENTS{1'b0}};
+        else
+          marks <= (marks_kept | tick_set | drop_set) & ~detach_clear;
+      end
+
+      // Marks are served round robin: the lowest mark above the segment
+      // served last, or else the lowest of all.
+      wire [SEGMENTS-1:0] served_onehot = {{(SEGMENTS-1){1'b0}}, 1'b1} << last_served;
+      wire [SEGMENTS-1:0] after_last    = ~((served_onehot << 1) - {{(SEGMENTS-1){1'b0}}, 1'b1});
+
+      wire                next_found;
+      wire [SEGMENTS-1:0] next_onehot;
+      wire [SEG_BITS-1:0] next_index;
+      wire                first_found;
+      wire [SEGMENTS-1:0] first_onehot;
+      wire [SEG_BITS-1:0] first_index;
+
+      rob_slice_lowest #(
+        .WIDTH      (SEGMENTS),
+        .INDEX_BITS (SEG_BITS)
+      ) u_next_mark (
+        .request (marks & after_last),
+        .found   (next_found),
+        .onehot  (next_onehot),
+        .index   (next_index)
+      );
+
+      rob_slice_lowest #(
+        .WIDTH      (SEGMENTS),
+        .INDEX_BITS (SEG_BITS)
+      ) u_first_mark (
+        .request (marks),
+        .found   (first_found),
+        .onehot  (first_onehot),
+        .index   (first_index)
+      );
+
+      wire [SEG_BITS-1:0] serve_index = next_found ? next_index : first_index;
+
+      assign serve_onehot = next_found ? next_onehot : first_onehot;
+
+      // The marked segment's flops are read through its one-hot select, which
+      // maps to far fewer cells than an indexed part-select.
+      wire [49*(SEGMENTS+1)-1:0] mark_reads;
+
+      assign mark_reads[48:0] = 49'd0;
+
+      for (s = 0; s < SEGMENTS; s = s + 1) begin : read
+        assign mark_reads[49*(s+1) +: 49] = mark_reads[49*s +: 49] |
+          ({49{serve_onehot[s]}} & {owner[9*s +: 9], heads[24*s +: 24], pool_bitmaps[16*s +: 16]});
+      end
+
+      wire [8:0]  mark_flow   = mark_reads[49*SEGMENTS+40 +: 9];
+      wire [23:0] mark_head   = mark_reads[49*SEGMENTS+16 +: 24];
+      wire [15:0] mark_bitmap = mark_reads[49*SEGMENTS +: 16];
+      /* verilator lint_off UNUSEDSIGNAL */
+      wire [31:0] mark_doubled = {mark_bitmap, mark_bitmap} >> mark_head[3:0];
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      // Output register. Queued arrival records go first, and a mark is
+      // served only in a cycle in which the queue is empty and no arrival
+      // record enters it. A mark also waits for all 6 credits, so at most one
+      // tick record stands ahead of the slice's arrival records in the top.
+      reg  [2:0]  credits;
+      reg         credit_return;
+      reg         record_valid;
+      reg  [8:0]  record_flow;
+      reg  [23:0] record_head;
+      reg  [15:0] record_bitmap;   // [0] set for a tick record
+
+      assign serve_queue = (credits != 3'd0) && !queue_empty;
+      assign serve_mark  = (credits == SACK_CREDITS) && queue_empty && !push && first_found;
+
+      wire load = serve_queue || serve_mark;
+
+      always @(posedge clk) begin
+        if (!core_rst_n) begin
+          record_valid  <= 1'b0;
+          credit_return <= 1'b0;
+          credits       <= SACK_CREDITS;
+          last_served   <= SEGMENT_LAST;
+        end else begin
+          record_valid  <= load;
+          credit_return <= sack_credit;
+          if (load && !credit_return)
+            credits <= credits - 3'd1;
+          else if (credit_return && !load)
+            credits <= credits + 3'd1;
+          if (serve_mark)
+            last_served <= serve_index;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (serve_queue) begin
+          record_flow   <= queue_head[8:0];
+          record_head   <= queue_head[32:9];
+          record_bitmap <= {queue_head[47:33], 1'b0};
+        end else if (serve_mark) begin
+          record_flow   <= mark_flow;
+          record_head   <= mark_head;
+          record_bitmap <= {mark_doubled[15:1], 1'b1};
+        end
+      end
+
+      assign sack_valid    = record_valid;
+      assign sack_flow     = record_flow;
+      assign sack_head_psn = record_head;
+      assign sack_bitmap   = record_bitmap;
+
+      // Counters. Merged marks are summed in groups of eight, which keeps the
+      // adder shallow, and reach the counter a cycle later.
+      wire [8*GROUPS-1:0]                merged_wide = merged;
+      wire [(SEG_BITS+1)*(GROUPS+1)-1:0] merged_sums;
+      reg  [SEG_BITS:0]                  merged_count;
+      reg  [31:0]                        dropped_total;
+      reg  [31:0]                        merged_total;
+
+      assign merged_sums[SEG_BITS:0] = {(SEG_BITS+1){1'b0}};
+
+      genvar g;
+      for (g = 0; g < GROUPS; g = g + 1) begin : group
+        wire [7:0] bits = merged_wide[8*g +: 8];
+        wire [3:0] ones = ({3'd0, bits[0]} + {3'd0, bits[1]}) + ({3'd0, bits[2]} + {3'd0, bits[3]}) +
+                          ({3'd0, bits[4]} + {3'd0, bits[5]}) + ({3'd0, bits[6]} + {3'd0, bits[7]});
+
+        assign merged_sums[(SEG_BITS+1)*(g+1) +: SEG_BITS+1] =
+          merged_sums[(SEG_BITS+1)*g +: SEG_BITS+1] + {{(SEG_BITS-3){1'b0}}, ones};
+      end
+
+      always @(posedge clk) begin
+        if (!core_rst_n) begin
+          merged_count  <= {(SEG_BITS+1){1'b0}};
+          dropped_total <= 32'd0;
+          merged_total  <= 32'd0;
+        end else begin
+          merged_count <= merged_sums[(SEG_BITS+1)*GROUPS +: SEG_BITS+1];
+          if (drop)
+            dropped_total <= dropped_total + 32'd1;
+          merged_total <= merged_total + {{(31-SEG_BITS){1'b0}}, merged_count};
+        end
+      end
+
+      assign cnt_sack_dropped = dropped_total;
+      assign cnt_sack_merged  = merged_total;
+    end else begin : g_sack_tie_off
+      assign sack_valid       = 1'b0;
+      assign sack_flow        = 9'd0;
+      assign sack_head_psn    = 24'd0;
+      assign sack_bitmap      = 16'd0;
+      assign cnt_sack_dropped = 32'd0;
+      assign cnt_sack_merged  = 32'd0;
+    end
+  endgenerate
+
   // RING NODE
-  rob_ring_node_slice u_ring_node (
+  rob_ring_node_slice #(
+    .SACK_EXPORT (SACK_EXPORT)
+  ) u_ring_node (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .ring_clk          (ring_clk),
@@ -511,6 +780,8 @@ module rob_slice #(
     .cnt_evictions     (cnt_evictions),
     .cnt_ecc_corrected (cnt_ecc_corrected),
     .cnt_ecc_fatal     (cnt_ecc_fatal),
+    .cnt_sack_dropped  (cnt_sack_dropped),
+    .cnt_sack_merged   (cnt_sack_merged),
     .free_segments     (free_count[6:0])
   );
 

@@ -28,7 +28,8 @@ module rob_slice_pool #(
   output wire                   read_stuck,
 
   output wire [SEGMENTS-1:0]    attached,
-  output wire [9*SEGMENTS-1:0]  owner
+  output wire [9*SEGMENTS-1:0]  owner,
+  output wire [16*SEGMENTS-1:0] bitmaps
 );
 
   localparam [31:0] SEGMENT_TOTAL = SEGMENTS;
@@ -117,5 +118,6 @@ module rob_slice_pool #(
 
   assign read_bitmap = bitmap_flat[16*read_segment +: 16];
   assign read_stuck  = stuck_flat[read_segment];
+  assign bitmaps     = bitmap_flat;
 
 endmodule

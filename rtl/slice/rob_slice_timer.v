@@ -26,7 +26,9 @@ module rob_slice_timer #(
   output reg  [8:0]             evict_flow,
   output reg  [SEG_BITS-1:0]    evict_segment,
   output reg  [2:0]             evict_reason,
-  input  wire                   evict_taken
+  input  wire                   evict_taken,
+
+  output wire                   tick_out
 );
 
   localparam REASON_TIMEOUT   = 3'd4;
@@ -56,6 +58,8 @@ module rob_slice_timer #(
         bucket <= bucket + 4'd1;
     end
   end
+
+  assign tick_out = tick;
 
   wire [3:0] timeout_ticks  = (cfg_timeout_ticks == 4'd0) ? 4'd1 : cfg_timeout_ticks;
   // An age restart on a tick cycle counts from the bucket that the tick makes

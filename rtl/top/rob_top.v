@@ -1,5 +1,10 @@
 // Reorder buffer top: eight slices, arrival fan-out, release and spill merges, AXI4 spill master and ring head.
-module rob_top (
+`ifndef ROB_SACK_EXPORT
+`define ROB_SACK_EXPORT 0
+`endif
+module rob_top #(
+  parameter SACK_EXPORT = `ROB_SACK_EXPORT   // 1 for rev B
+) (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         ring_clk,
@@ -109,12 +114,6 @@ module rob_top (
   wire top_rst_n      = core_rst_n[8];
   wire top_ring_rst_n = ring_rst_pipe_n[8];
 
-  // REV A SACK TIE-OFF
-  assign sack_valid    = 1'b0;
-  assign sack_flow     = 12'd0;
-  assign sack_head_psn = 24'd0;
-  assign sack_bitmap   = 16'd0;
-
   // ARRIVAL PORT AND FAN-OUT
   wire [7:0]  slice_arr_valid;
   wire [8:0]  slice_arr_flow;
@@ -156,6 +155,7 @@ module rob_top (
   wire [191:0] slice_sack_head_psn;
   wire [127:0] slice_sack_bitmap;
   /* verilator lint_on UNUSEDSIGNAL */
+  wire [7:0]   slice_sack_credit;
 
   // RING AND SCAN CHAINS
   // Ring word k enters slice k; word 8 leaves slice 7 for the return path.
@@ -208,7 +208,7 @@ module rob_top (
     .sack_flow      (slice_sack_flow[8:0]),
     .sack_head_psn  (slice_sack_head_psn[23:0]),
     .sack_bitmap    (slice_sack_bitmap[15:0]),
-    .sack_credit    (1'b0),
+    .sack_credit    (slice_sack_credit[0]),
     .ring_in_valid  (ring_valid[0]),
     .ring_in_write  (ring_write[0]),
     .ring_in_ack    (ring_ack[0]),
@@ -257,7 +257,7 @@ module rob_top (
     .sack_flow      (slice_sack_flow[17:9]),
     .sack_head_psn  (slice_sack_head_psn[47:24]),
     .sack_bitmap    (slice_sack_bitmap[31:16]),
-    .sack_credit    (1'b0),
+    .sack_credit    (slice_sack_credit[1]),
     .ring_in_valid  (ring_valid[1]),
     .ring_in_write  (ring_write[1]),
     .ring_in_ack    (ring_ack[1]),
@@ -306,7 +306,7 @@ module rob_top (
     .sack_flow      (slice_sack_flow[26:18]),
     .sack_head_psn  (slice_sack_head_psn[71:48]),
     .sack_bitmap    (slice_sack_bitmap[47:32]),
-    .sack_credit    (1'b0),
+    .sack_credit    (slice_sack_credit[2]),
     .ring_in_valid  (ring_valid[2]),
     .ring_in_write  (ring_write[2]),
     .ring_in_ack    (ring_ack[2]),
@@ -355,7 +355,7 @@ module rob_top (
     .sack_flow      (slice_sack_flow[35:27]),
     .sack_head_psn  (slice_sack_head_psn[95:72]),
     .sack_bitmap    (slice_sack_bitmap[63:48]),
-    .sack_credit    (1'b0),
+    .sack_credit    (slice_sack_credit[3]),
     .ring_in_valid  (ring_valid[3]),
     .ring_in_write  (ring_write[3]),
     .ring_in_ack    (ring_ack[3]),
@@ -404,7 +404,7 @@ module rob_top (
     .sack_flow      (slice_sack_flow[44:36]),
     .sack_head_psn  (slice_sack_head_psn[119:96]),
     .sack_bitmap    (slice_sack_bitmap[79:64]),
-    .sack_credit    (1'b0),
+    .sack_credit    (slice_sack_credit[4]),
     .ring_in_valid  (ring_valid[4]),
     .ring_in_write  (ring_write[4]),
     .ring_in_ack    (ring_ack[4]),
@@ -453,7 +453,7 @@ module rob_top (
     .sack_flow      (slice_sack_flow[53:45]),
     .sack_head_psn  (slice_sack_head_psn[143:120]),
     .sack_bitmap    (slice_sack_bitmap[95:80]),
-    .sack_credit    (1'b0),
+    .sack_credit    (slice_sack_credit[5]),
     .ring_in_valid  (ring_valid[5]),
     .ring_in_write  (ring_write[5]),
     .ring_in_ack    (ring_ack[5]),
@@ -502,7 +502,7 @@ module rob_top (
     .sack_flow      (slice_sack_flow[62:54]),
     .sack_head_psn  (slice_sack_head_psn[167:144]),
     .sack_bitmap    (slice_sack_bitmap[111:96]),
-    .sack_credit    (1'b0),
+    .sack_credit    (slice_sack_credit[6]),
     .ring_in_valid  (ring_valid[6]),
     .ring_in_write  (ring_write[6]),
     .ring_in_ack    (ring_ack[6]),
@@ -551,7 +551,7 @@ module rob_top (
     .sack_flow      (slice_sack_flow[71:63]),
     .sack_head_psn  (slice_sack_head_psn[191:168]),
     .sack_bitmap    (slice_sack_bitmap[127:112]),
-    .sack_credit    (1'b0),
+    .sack_credit    (slice_sack_credit[7]),
     .ring_in_valid  (ring_valid[7]),
     .ring_in_write  (ring_write[7]),
     .ring_in_ack    (ring_ack[7]),
@@ -741,8 +741,286 @@ module rob_top (
     .bursts_outstanding (bursts_outstanding)
   );
 
+  // SACK MERGE
+  // Rev B only. The streams are merged like the spill records, in two halves
+  // and a root, and arrival records go first at every level, so tick records
+  // fill the free cycles.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [31:0] cnt_sack_records;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  generate
+    if (SACK_EXPORT) begin : g_sack
+      // Slice records are {bitmap, head, local flow}, and bitmap[0] is set
+      // for a tick record.
+      localparam TICK_BIT = 33;
+
+      wire [1:0]  half_valid;
+      wire [97:0] half_data;
+      wire [3:0]  half_index;
+      wire [1:0]  half_ready;
+
+      genvar h;
+      genvar k;
+      genvar e;
+      for (h = 0; h < 2; h = h + 1) begin : g_half
+        wire [3:0]   head_valid;
+        wire [195:0] head_data;
+        wire [3:0]   holds_arrival;
+        wire [3:0]   pop;
+
+        // Slice buffers of 6 entries, one for each SACK credit. Each counts
+        // its arrival records, so the merge can rank a slice whose arrival
+        // records wait behind a tick record.
+        for (k = 0; k < 4; k = k + 1) begin : g_buffer
+          localparam SLICE = 4 * h + k;
+
+          wire [48:0] in_record = {slice_sack_bitmap[16*SLICE +: 16], slice_sack_head_psn[24*SLICE +: 24],
+                                   slice_sack_flow[9*SLICE +: 9]};
+          wire        in_valid  = slice_sack_valid[SLICE];
+
+          reg  [2:0]   write_pointer;
+          reg  [2:0]   read_pointer;
+          reg  [2:0]   count;
+          reg  [2:0]   arrivals;
+          reg          credit;
+          wire [293:0] entries;
+
+          for (e = 0; e < 6; e = e + 1) begin : g_entry
+            wire        entry_clk;
+            reg  [48:0] data;
+
+            rob_clock_gate u_gate (
+              .clk       (clk),
+              .enable    (in_valid && write_pointer == e),
+              .scan_en   (scan_en),
+              .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+              data <= in_record;
+            end
+
+            assign entries[49*e +: 49] = data;
+          end
+
+          reg [48:0] head_record;
+
+          always @(*) begin
+            case (read_pointer)
+              3'd0:    head_record = entries[0 +: 49];
+              3'd1:    head_record = entries[49 +: 49];
+              3'd2:    head_record = entries[98 +: 49];
+              3'd3:    head_record = entries[147 +: 49];
+              3'd4:    head_record = entries[196 +: 49];
+              default: head_record = entries[245 +: 49];
+            endcase
+          end
+
+          wire        in_arrival  = in_valid && !in_record[TICK_BIT];
+          wire        out_arrival = pop[k] && !head_record[TICK_BIT];
+
+          always @(posedge clk) begin
+            if (!top_rst_n) begin
+              write_pointer <= 3'd0;
+              read_pointer  <= 3'd0;
+              count         <= 3'd0;
+              arrivals      <= 3'd0;
+              credit        <= 1'b0;
+            end else begin
+              if (in_valid) begin
+                write_pointer <= (write_pointer == 3'd5) ? 3'd0 : write_pointer + 3'd1;
+              end
+              if (pop[k]) begin
+                read_pointer <= (read_pointer == 3'd5) ? 3'd0 : read_pointer + 3'd1;
+              end
+              count    <= count + {2'd0, in_valid} - {2'd0, pop[k]};
+              arrivals <= arrivals + {2'd0, in_arrival} - {2'd0, out_arrival};
+              credit   <= pop[k];
+            end
+          end
+
+          assign head_valid[k]           = (count != 3'd0);
+          assign head_data[49*k +: 49]   = head_record;
+          assign holds_arrival[k]        = (arrivals != 3'd0);
+          assign slice_sack_credit[SLICE] = credit;
+        end
+
+        // Round robin among the slices whose buffer holds an arrival record
+        // while there is one, else among all.
+        wire [3:0] candidates = (holds_arrival != 4'd0) ? holds_arrival : head_valid;
+
+        reg  [1:0] last;
+        wire [1:0] after1 = last + 2'd1;
+        wire [1:0] after2 = last + 2'd2;
+        wire [1:0] after3 = last + 2'd3;
+
+        wire       found = (candidates != 4'd0);
+        wire [1:0] pick  = candidates[after1] ? after1 :
+                           candidates[after2] ? after2 :
+                           candidates[after3] ? after3 : last;
+
+        // Half output register, beside the release and spill merges
+        reg        out_valid;
+        reg [48:0] out_data;
+        reg [1:0]  out_index;
+
+        wire load  = !out_valid || half_ready[h];
+        wire grant = load && found;
+
+        assign pop = grant ? (4'b0001 << pick) : 4'b0000;
+
+        always @(posedge clk) begin
+          if (!top_rst_n) begin
+            out_valid <= 1'b0;
+            last      <= 2'd3;
+          end else if (load) begin
+            out_valid <= found;
+            if (found) begin
+              last <= pick;
+            end
+          end
+        end
+
+        always @(posedge clk) begin
+          if (grant) begin
+            out_data  <= head_data[49*pick +: 49];
+            out_index <= pick;
+          end
+        end
+
+        assign half_valid[h]         = out_valid;
+        assign half_data[49*h +: 49] = out_data;
+        assign half_index[2*h +: 2]  = out_index;
+      end
+
+      // Root at the foot of the stem, each half through an elastic stage.
+      // Root records are {bitmap, head, local flow, half, slice in the half}.
+      wire        west_valid;
+      wire        east_valid;
+      wire [51:0] west_head;
+      wire [51:0] east_head;
+      wire        west_take;
+      wire        east_take;
+
+      rob_top_skid #(.WIDTH(52)) u_sack_west (
+        .clk       (clk),
+        .rst_n     (top_rst_n),
+        .in_valid  (half_valid[0]),
+        .in_data   ({half_data[48:0], 1'b0, half_index[1:0]}),
+        .in_ready  (half_ready[0]),
+        .out_valid (west_valid),
+        .out_data  (west_head),
+        .out_take  (west_take)
+      );
+
+      rob_top_skid #(.WIDTH(52)) u_sack_east (
+        .clk       (clk),
+        .rst_n     (top_rst_n),
+        .in_valid  (half_valid[1]),
+        .in_data   ({half_data[97:49], 1'b1, half_index[3:2]}),
+        .in_ready  (half_ready[1]),
+        .out_valid (east_valid),
+        .out_data  (east_head),
+        .out_take  (east_take)
+      );
+
+      // The root prefers a stage that holds an arrival record, or takes one
+      // in, and the halves alternate when both rank alike. The stages'
+      // counts of arrival records are kept here.
+      reg  [1:0] west_arrivals;
+      reg  [1:0] east_arrivals;
+      reg        last_east;
+      wire       port_ready;
+
+      wire west_in_arrival  = half_valid[0] && half_ready[0] && !half_data[TICK_BIT];
+      wire east_in_arrival  = half_valid[1] && half_ready[1] && !half_data[49+TICK_BIT];
+      wire west_out_arrival = west_take && !west_head[TICK_BIT+3];
+      wire east_out_arrival = east_take && !east_head[TICK_BIT+3];
+
+      wire west_rank = (west_arrivals != 2'd0) || west_in_arrival;
+      wire east_rank = (east_arrivals != 2'd0) || east_in_arrival;
+
+      wire pick_east = east_valid && (!west_valid || (east_rank && !west_rank) ||
+                                      ((east_rank == west_rank) && !last_east));
+      wire take      = port_ready && (west_valid || east_valid);
+
+      assign west_take = take && !pick_east;
+      assign east_take = take && pick_east;
+
+      always @(posedge clk) begin
+        if (!top_rst_n) begin
+          west_arrivals <= 2'd0;
+          east_arrivals <= 2'd0;
+          last_east     <= 1'b1;
+        end else begin
+          west_arrivals <= west_arrivals + {1'b0, west_in_arrival} - {1'b0, west_out_arrival};
+          east_arrivals <= east_arrivals + {1'b0, east_in_arrival} - {1'b0, east_out_arrival};
+          if (take) begin
+            last_east <= pick_east;
+          end
+        end
+      end
+
+      // Port stage at the north pins. The flow leaves as {local flow, slice
+      // index} and bitmap[0] as 0.
+      wire [50:0] west_record = {west_head[51:37], west_head[35:0]};
+      wire [50:0] east_record = {east_head[51:37], east_head[35:0]};
+      wire        port_valid;
+      wire [50:0] port_data;
+
+      rob_top_port_stage #(
+        .WIDTH         (51),
+        .CONTROL_WIDTH (1)
+      ) u_sack_port (
+        .clk       (clk),
+        .rst_n     (top_rst_n),
+        .up_valid  (west_valid || east_valid),
+        .up_data   (pick_east ? east_record : west_record),
+        .up_ready  (port_ready),
+        .out_valid (port_valid),
+        .out_data  (port_data),
+        .out_ready (sack_ready && core_port_n)
+      );
+
+      assign sack_valid    = port_valid && core_port_n;
+      assign sack_flow     = port_data[11:0];
+      assign sack_head_psn = port_data[35:12];
+      assign sack_bitmap   = {port_data[50:36], 1'b0};
+
+      // Records moved on the port
+      reg        moved;
+      reg [31:0] records_total;
+
+      always @(posedge clk) begin
+        if (!top_rst_n) begin
+          moved         <= 1'b0;
+          records_total <= 32'd0;
+        end else begin
+          moved <= port_valid && sack_ready && core_port_n;
+          if (moved) begin
+            records_total <= records_total + 32'd1;
+          end
+        end
+      end
+
+      assign cnt_sack_records = records_total;
+    end else begin : g_sack_tie_off
+      assign sack_valid        = 1'b0;
+      assign sack_flow         = 12'd0;
+      assign sack_head_psn     = 24'd0;
+      assign sack_bitmap       = 16'd0;
+      assign slice_sack_credit = 8'd0;
+      assign cnt_sack_records  = 32'd0;
+    end
+  endgenerate
+
   // RING HEAD
-  rob_ring_node_top u_ring_node (
+  // Rev B widens the node's release counter input by the SACK record count,
+  // because an added port, even tied off, changed rev A's synthesised netlist.
+  rob_ring_node_top #(
+    .SACK_EXPORT (SACK_EXPORT)
+  ) u_ring_node (
     .clk                (clk),
     .rst_n              (top_rst_n),
     .ring_clk           (ring_clk),
@@ -769,7 +1047,7 @@ module rob_top (
     .cnt_records        (cnt_records),
     .cnt_bursts         (cnt_bursts),
     .cnt_write_errors   (cnt_write_errors),
-    .cnt_releases       (cnt_releases),
+    .cnt_releases       ({{SACK_EXPORT{cnt_sack_records}}, cnt_releases}),
     .bursts_outstanding (bursts_outstanding)
   );
 
