@@ -949,20 +949,28 @@ register leaf's buffer fed one level above that leaf, so the SRAMs are not
 clocked after their registers. The clock gates are sinks of the main tree,
 and each gated net gets its own small tree.
 
-Clock wires should be estimated on M5, where the trees are routed (M4 and
-above), and not at the platform's mean of 51 ohm/um. The flow reads its wire
-script only as ``LAYER_PARASITICS_FILE``, so the slice's runs so far kept the
-platform's value, and the top takes the M5 estimate from its tree on (see
-the run records). Sign-off reads extracted parasitics either way.
+Clock wires are estimated on M5, where the trees are routed (M4 and above),
+and not at the platform's mean of 51 ohm/um. The flow reads its wire script
+only as ``LAYER_PARASITICS_FILE``, which both levels set from slice run 20
+and top run 23 on (see the run records). Sign-off reads extracted parasitics
+either way.
 
 The top builds its ``clk`` tree on its own registers and clock gates. The
 slices' ``clk`` pins are taken off the net before the tree and fed from a
 binary trunk along the spine (root at the foot of the stem, one branch to the
 middle of each half, one to the middle of each pair of slices, a tap under
 each slice's pin), so all eight see the same buffers and nearly the same
-wires. Delay stages at the root of the top's tree bring the slices' registers
-(pin plus the midpoint of the slice's own tree) onto the mean arrival of the
-top's registers, balanced on the mean of SS and FF. Each slice's
+wires. The top's registers and clock gates are split by position into a
+west, a centre and an east group, each on a root buffer of its own, and the
+builder makes one tree below each root. After the tree the west and east
+roots are fed from the trunk's half branches and the centre root (the stem's
+logic, within 100 um of the stem) from the trunk's root. A path between a
+slice and the top logic below it then shares the trunk down to its half,
+which earns 18 to 30 ps of clock reconvergence credit where a common tree
+root earned none. Delay stages ahead of each group root and each slice tap
+bring every group's mean and every slice's registers (pin plus the midpoint
+of the slice's own tree) to the latest of them, balanced on the mean of SS
+and FF. Each slice's
 ``ring_clk`` pin has a tap in the spine under its channel, and one driver in
 the middle of the spine feeds the eight taps. The top's chain segments are
 stitched again leaf by leaf as in the slice.
@@ -976,7 +984,11 @@ Timing repair after the tree reads the SDC again with the built tree, so the
 port budgets count from the mean clock arrival at the registers. Repair
 keeps 20 ps of setup and 15 ps of hold margin at SS and FF. The hold margin
 covers the few ps by which flat timing reads hold inside a slice worse than
-the slice alone.
+the slice alone. At the top, design and setup repair run again on the global
+routes. Hold repair on global routes, and on extracted wires after routing,
+took minutes a buffer in this OpenROAD, so the top's hold rests on the tree
+step, and the routed database is only timed on extracted wires before the
+final stage (see the pending list).
 
 Floorplan
 ---------

@@ -25,16 +25,23 @@ rob_slice_list = $(or $(SLICE_FILE_LIST),rtl/files_slice.f)
 rob_top_list = $(or $(TOP_FILE_LIST),rtl/files_top.f)
 flow_rtl = $($(1)_list) $(shell sed -e 's/\#.*//' -e '/^[+-]/d' $(FLOW_ROOT)/$($(1)_list) $($(1)_list) 2>/dev/null)
 
+# The stages after synthesis are keyed on the synthesised netlist without its
+# source attributes, which carry the checkout's path and the RTL's line
+# numbers, so that an RTL edit that leaves the netlist alone reruns nothing.
+netlist_key = $(call flow_dir,$(1))/stamps/netlist.sha
 synth_inputs = $(call flow_common,$(1)) $(call flow_rtl,$(1)) $($(1)_blocks)
 rob_top_blocks = $(addprefix $(or $(SLICE_VIEWS),build/flow/rob_slice$(VARIANT_SUFFIX)/views)/,rob_slice.lef rob_slice_slow.lib rob_slice_fast.lib)
 floorplan_inputs = $(call flow_common,$(1)) flow/$(1)/floorplan.mk flow/scripts/floorplan_util.tcl flow/scripts/scan_swap.tcl \
-  $($(1)_floorplan_scripts) $(call flow_results,$(1))/1_2_yosys.v
+  $($(1)_floorplan_scripts) $(call netlist_key,$(1))
 place_inputs = $(call flow_common,$(1)) flow/$(1)/place.mk flow/scripts/floorplan_util.tcl \
   flow/scripts/scan_stitch.tcl flow/scripts/place_connect.tcl $($(1)_place_scripts) $(call flow_dir,$(1))/stamps/floorplan.sha
 cts_inputs = $(call flow_common,$(1)) flow/$(1)/cts.mk $($(1)_cts_scripts) $(call flow_dir,$(1))/stamps/place.sha
 route_inputs = $(call flow_common,$(1)) flow/$(1)/route.mk $($(1)_route_scripts) $(call flow_dir,$(1))/stamps/cts.sha
 names_inputs = $(call flow_common,$(1)) flow/scripts/port_net_names.tcl $(call flow_dir,$(1))/stamps/route.sha
-final_inputs = $(call flow_common,$(1)) $($(1)_final_blocks) $(call flow_dir,$(1))/stamps/names.sha
+eco_inputs = $(call flow_common,$(1)) flow/scripts/route_timing.tcl $(call flow_dir,$(1))/stamps/names.sha
+final_inputs = $(call flow_common,$(1)) $($(1)_final_blocks) $(call flow_dir,$(1))/stamps/$($(1)_before_final).sha
+rob_slice_before_final = names
+rob_top_before_final = eco
 rob_top_final_blocks = $(or $(SLICE_GDS),build/flow/rob_slice$(VARIANT_SUFFIX)/results/asap7/rob_slice/base/6_final.gds)
 rob_slice_cts_scripts = flow/scripts/cts_detach_macros.tcl flow/scripts/cts_repair.tcl flow/scripts/floorplan_util.tcl \
   flow/scripts/scan_stitch.tcl
@@ -43,6 +50,7 @@ rob_top_cts_scripts = flow/scripts/top_cts_prepare.tcl flow/scripts/top_cts_repa
 rob_slice_floorplan_scripts = flow/scripts/slice_macros.tcl flow/scripts/slice_pins.tcl \
   flow/scripts/slice_io.tcl flow/scripts/slice_pdn.tcl
 rob_slice_place_scripts = flow/scripts/slice_pins.tcl
+rob_top_route_scripts = flow/scripts/top_grt_repair.tcl flow/scripts/top_legalise.tcl
 rob_top_place_scripts = flow/scripts/top_pins.tcl flow/scripts/top_scan_stitch.tcl flow/scripts/top_legalise.tcl
 rob_top_floorplan_scripts = flow/scripts/top_macros.tcl flow/scripts/top_pins.tcl \
   flow/scripts/top_io.tcl flow/scripts/top_pdn.tcl flow/scripts/top_pdn_centre.tcl
@@ -53,6 +61,7 @@ place_output = 3_place.odb
 cts_output = 4_cts.odb
 route_output = 5_route.odb
 names_output = 5_route.odb
+eco_output = 5_route.odb
 final_output = 6_final.gds
 synth_steps = do-yosys-canonicalize do-yosys do-1_synth
 floorplan_steps = do-floorplan
@@ -60,6 +69,7 @@ place_steps = do-place
 cts_steps = do-cts
 route_steps = do-route
 names_steps = run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/port_net_names.tcl RUN_LOG_NAME_STEM=5_4_port_net_names
+eco_steps = run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_timing.tcl RUN_LOG_NAME_STEM=5_5_route_timing
 final_steps = do-finish do-gds
 
 # ONE STAGE
@@ -81,6 +91,12 @@ stage_hash := $(shell cd $(FLOW_ROOT) && { sha256sum $(stage_inputs); echo '$(st
 stage_old := $(shell cat $(stage_stamp) 2>/dev/null)
 stage_result := $(call flow_results,$(LEVEL))/$($(FLOW_STAGE)_output)
 
+# The hash that a stage would be stamped with, for a stamp whose key changed
+# form while its inputs did not.
+.PHONY: flow-stage-hash
+flow-stage-hash:
+	@echo $(stage_hash)
+
 .PHONY: flow-stage
 flow-stage:
 ifneq ($(stage_missing),)
@@ -97,9 +113,13 @@ endif
 endif
 
 # STAGES
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-names flow-final
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-names flow-eco flow-final
 flow-synth:
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk ROB_VARIANT=$(ROB_VARIANT) flow-stage FLOW_STAGE=synth LEVEL=$(LEVEL)
+	sed -e 's/(\* src = "[^"]*" \*)//g' $(call flow_results,$(LEVEL))/1_2_yosys.v | sha256sum | cut -c1-64 \
+	  > $(call netlist_key,$(LEVEL)).new
+	cmp -s $(call netlist_key,$(LEVEL)).new $(call netlist_key,$(LEVEL)) || mv $(call netlist_key,$(LEVEL)).new $(call netlist_key,$(LEVEL))
+	rm -f $(call netlist_key,$(LEVEL)).new
 	@grep -E "Number of cells|Chip area" $(call flow_reports,$(LEVEL))/asap7/$(LEVEL)/base/synth_stat.txt | tail -2
 
 flow-floorplan: flow-synth
@@ -120,7 +140,14 @@ flow-route: flow-cts
 flow-names: flow-route
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk ROB_VARIANT=$(ROB_VARIANT) flow-stage FLOW_STAGE=names LEVEL=$(LEVEL)
 
-flow-final: flow-names
+# The top's routed database is timed on extracted wires before the final
+# stage (the ECO stage's place; it repairs nothing yet).
+flow-eco: flow-names
+ifeq ($(LEVEL),rob_top)
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk ROB_VARIANT=$(ROB_VARIANT) flow-stage FLOW_STAGE=eco LEVEL=$(LEVEL)
+endif
+
+flow-final: flow-eco
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk ROB_VARIANT=$(ROB_VARIANT) flow-stage FLOW_STAGE=final LEVEL=$(LEVEL)
 
 # REPORTS AND CHECKS
