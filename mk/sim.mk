@@ -3,11 +3,13 @@
 #   make sim-build                 build the bench once
 #   make sim-run TEST=workload     one run by name, with its own plusargs
 #   make sim-all                   every run of the sign-off bench in turn
+#   make sim-all VARIANT=b         the same for rev B (SACK_EXPORT 1), with its own runs
 #   make sim-run TEST=random SIM_ARGS=+seed=7 +trace_flow=517
 
 SIM_MK := $(lastword $(MAKEFILE_LIST))
 SIM_ROOT := $(abspath $(dir $(SIM_MK))/..)
-SIM_BUILD ?= $(SIM_ROOT)/build/sim
+VARIANT ?= a
+SIM_BUILD ?= $(SIM_ROOT)/build/sim$(if $(filter b,$(VARIANT)),-b)
 SIM_THREADS ?= 2
 SIM_PERIOD_NS ?= 1.1
 
@@ -15,11 +17,14 @@ sim_rtl = $(shell cat $(SIM_ROOT)/rtl/files_top.f) rtl/macros/fakeram_256x64.v r
   tb/models/icg_model.v
 sim_bench = tb/rob_model.sv tb/rob_bench_pkg.sv tb/rob_tb.sv
 sim_include = tb/rob_tb_tests.svh
+sim_defines = $(if $(filter b,$(VARIANT)),+define+ROB_SACK_EXPORT=1)
 
 # RUNS
-# name: plusargs; the same list stands in the bench entry of the design description
-sim_runs = workload latency reorder timeout backpressure ecc core_reset ring_reset reset_config reset_snapshot \
+# name: plusargs; the same lists stand in the bench entries of the design descriptions
+sim_runs_a = workload latency reorder timeout backpressure ecc core_reset ring_reset reset_config reset_snapshot \
   spill_ring random
+sim_runs_b = $(sim_runs_a) sack_backpressure sack_tick_full sack_sustained
+sim_runs = $(sim_runs_$(VARIANT))
 sim_args_workload = +test=workload
 sim_args_latency = +test=latency
 sim_args_reorder = +test=reorder
@@ -32,6 +37,9 @@ sim_args_reset_config = +test=reset_config +verilator+rand+reset+2
 sim_args_reset_snapshot = +test=reset_snapshot +verilator+rand+reset+2
 sim_args_spill_ring = +test=spill_ring
 sim_args_random = +test=random +seed=11
+sim_args_sack_backpressure = +test=sack_backpressure +seed=7
+sim_args_sack_tick_full = +test=sack_tick_full
+sim_args_sack_sustained = +test=workload +tick_cycles=6144
 
 SIM_BIN = $(SIM_BUILD)/obj/bench
 
@@ -43,7 +51,7 @@ $(SIM_BIN): $(addprefix $(SIM_ROOT)/,$(sim_rtl) $(sim_bench) $(sim_include))
 	mkdir -p $(SIM_BUILD)
 	cd $(SIM_ROOT) && verilator --binary --timing -j $(SIM_THREADS) --x-initial unique --x-assign unique \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD --timescale 1ns/1ps \
-	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -Itb --top-module rob_tb \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -Itb $(sim_defines) --top-module rob_tb \
 	  --Mdir $(SIM_BUILD)/obj -o bench $(sim_rtl) $(sim_bench) > $(SIM_BUILD)/build.log 2>&1 \
 	  || (tail -20 $(SIM_BUILD)/build.log; exit 1)
 
@@ -56,5 +64,5 @@ sim-run: $(SIM_BIN)
 
 sim-all: $(SIM_BIN)
 	@failed=0; for run in $(sim_runs); do \
-	  echo "== $$run"; $(MAKE) --no-print-directory -f $(SIM_MK) sim-run TEST=$$run || failed=1; \
+	  echo "== $$run"; $(MAKE) --no-print-directory -f $(SIM_MK) VARIANT=$(VARIANT) sim-run TEST=$$run || failed=1; \
 	done; exit $$failed

@@ -19,6 +19,8 @@ package rob_bench_pkg;
   localparam int ECC_CORRECTED = 'h1A;
   localparam int ECC_FATAL = 'h1B;
   localparam int FREE_SEGMENTS = 'h1C;
+  localparam int SACK_DROPPED = 'h1D;
+  localparam int SACK_MERGED = 'h1E;
   localparam int SPILL_BASE_LO = 'h01;
   localparam int SPILL_BASE_HI = 'h02;
   localparam int SPILL_SIZE_LOG2 = 'h03;
@@ -32,6 +34,7 @@ package rob_bench_pkg;
   localparam int BURSTS = 'h12;
   localparam int WRITE_ERRORS = 'h13;
   localparam int TOP_RELEASES = 'h14;
+  localparam int SACK_RECORDS = 'h15;
 
   typedef struct {
     bit gap;
@@ -56,6 +59,12 @@ package rob_bench_pkg;
     bit [31:0] data;
   } ring_result_t;
 
+  typedef struct {
+    longint cycle;
+    int flow;
+    bit [39:0] state;    // head and bitmap
+  } sack_entry_t;
+
   // Module tasks are inlined at every call by the simulator, so the steps that the runs share are
   // class methods, which are compiled once.
   class rob_bench;
@@ -75,6 +84,7 @@ package rob_bench_pkg;
     int flow_spills[int];         // key: flow * 8 + reason
     longint spill_cycle[int];     // first record seen, same key
     bit [23:0] last_release_psn[int];
+    longint last_release_order[int];
     longint last_output_cycle = 0;
     arrival_t arrival_queue[$];
     logic [127:0] memory[longint];
@@ -92,6 +102,18 @@ package rob_bench_pkg;
     int ring_lost = 0;
     bit rev_b = 0;
     int quiet_cycles = 200;
+
+    // SACK port, counted since the last core reset
+    longint sack_records = 0;
+    longint sack_slice_records[8];
+    longint sack_last_move = 0;
+    bit sack_force = 0;           // sack_ready held high by the bench itself
+    bit sack_settle = 1;          // drain waits for the SACK port and checks that held states left
+    bit sack_logging = 0;
+    sack_entry_t sack_log[$];
+    bit sack_clean = 1;           // sack_ready has been high at every edge since the core reset
+    longint sack_dropped[8];      // last counter values read
+    longint sack_merged[8];
 
     function int spills_of(int flow, int reason);
       int key = flow * 8 + reason;
@@ -273,15 +295,48 @@ package rob_bench_pkg;
         end
       end
       model.settle();
+      if (rev_b && sack_settle && model.sack_unsettled() > 0) begin
+        bit quiet;
+        sack_quiet(quiet, 300);
+        if (quiet) model.sack_settled();
+      end
+    endtask
+
+    // With sack_ready high, waits until no record has moved for a while.
+    task sack_quiet(output bit quiet, input int limit);
+      int waited = 0;
+      quiet = 1;
+      if (!rev_b) return;
+      sack_force = 1;
+      cycles(2);
+      while (cycle - sack_last_move < 48 && waited < limit) begin
+        cycles(8);
+        waited += 8;
+      end
+      quiet = cycle - sack_last_move >= 48;
+      sack_force = 0;
     endtask
 
     task check_counters(bit slices_only = 0);
       int tags[9];
       bit [31:0] value;
       bit dropped;
+      longint records_before;
+      longint records_after;
+      longint slice_records[8];
+      if (rev_b) begin
+        bit quiet;
+        sack_quiet(quiet, 600);
+        sack_force = 1;
+      end
+      records_before = sack_records;
+      slice_records = sack_slice_records;
       for (int hop = 0; hop < 9; hop++) ring_issue(1, hop, hop == 0 ? TOP_SNAPSHOT : SLICE_SNAPSHOT, 1, tags[hop]);
       for (int hop = 0; hop < 9; hop++) ring_collect(tags[hop], value, dropped);
       for (int hop = 0; hop < 9; hop++) wait_status_clear(hop, 2);
+      records_after = sack_records;
+      sack_force = 0;
+      if (rev_b) check_sack_counters(slice_records, records_before, records_after, slices_only);
       for (int s = 0; s < 8; s++) begin
         longint expected[13];
         int rtag[13];
@@ -324,6 +379,42 @@ package rob_bench_pkg;
       end
     endtask
 
+    // The rules between holds, records and the slice counters (interface specification, SACK records, O3).
+    task check_sack_counters(longint slice_records[8], longint records_before, longint records_after, bit slices_only);
+      bit [31:0] value;
+      for (int s = 0; s < 8; s++) begin
+        longint low;
+        longint high;
+        longint records = slice_records[s];
+        model.sack_holds(s, low, high);
+        ring_read(s + 1, SACK_DROPPED, value);
+        sack_dropped[s] = value;
+        ring_read(s + 1, SACK_MERGED, value);
+        sack_merged[s] = value;
+        if (sack_dropped[s] > high)
+          fail($sformatf("slice %0d SACK_DROPPED reads %0d, more than its %0d holds", s, sack_dropped[s], high));
+        if (records + sack_dropped[s] < low)
+          fail($sformatf("slice %0d: %0d holds, but %0d SACK records and SACK_DROPPED %0d", s, low, records, sack_dropped[s]));
+        if (!model.ticks_possible[s]) begin
+          if (sack_merged[s] != 0)
+            fail($sformatf("slice %0d SACK_MERGED reads %0d with no tick since the core reset", s, sack_merged[s]));
+          if (records > high)
+            fail($sformatf("slice %0d: %0d SACK records with no tick since the core reset, from %0d holds", s, records, high));
+          if (sack_dropped[s] == 0 && records != low && low == high)
+            fail($sformatf("slice %0d: %0d SACK records of %0d holds, none dropped and no tick since the core reset",
+                           s, records, low));
+        end
+        if (sack_clean && sack_dropped[s] != 0)
+          fail($sformatf("slice %0d SACK_DROPPED reads %0d, with sack_ready high since the core reset", s, sack_dropped[s]));
+      end
+      if (!slices_only) begin
+        ring_read(0, SACK_RECORDS, value);
+        if (value < records_before[31:0] || value > records_after[31:0])
+          fail($sformatf("SACK_RECORDS reads %0d, %0d to %0d records moved at the snapshot", value, records_before,
+                         records_after));
+      end
+    endtask
+
     task read_pool_sizes();
       bit [31:0] value;
       slices_write(SLICE_SNAPSHOT, 1);
@@ -338,20 +429,21 @@ package rob_bench_pkg;
     task check_ids();
       bit [31:0] value;
       ring_read(0, ID, value);
-      if (value != 'h5242_0200 && value != 'h5242_0201) fail($sformatf("top ID reads %08h", value));
-      rev_b = value[0];
+      if (value != ('h5242_0200 | rev_b)) fail($sformatf("top ID reads %08h, rev %s built", value, rev_b ? "B" : "A"));
       for (int s = 0; s < 8; s++) begin
         ring_read(s + 1, ID, value);
         if (value != ('h5242_0100 | rev_b)) fail($sformatf("slice %0d ID reads %08h", s, value));
       end
       // no register there, and no node at hop 9: ack low, data unchanged
       begin
-        int tags[2];
+        int tags[4];
         bit dropped;
         ring_issue(0, 1, 'h0A, 32'h1234_5678, tags[0]);
         ring_issue(1, 9, ID, 32'h0BAD_F00D, tags[1]);
-        ring_collect(tags[0], value, dropped);
-        ring_collect(tags[1], value, dropped);
+        // the SACK counters answer in rev B only
+        ring_issue(0, 1, SACK_MERGED, 32'h0000_5A5A, tags[2]);
+        ring_issue(0, 0, SACK_RECORDS, 32'h0000_A5A5, tags[3]);
+        for (int i = 0; i < 4; i++) ring_collect(tags[i], value, dropped);
       end
     endtask
 

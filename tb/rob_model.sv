@@ -31,6 +31,8 @@ package rob_model_pkg;
   localparam longint RELEASE_LATE = 300;    // without back-pressure a release leaves well within this
   localparam int PENDING_FREE_MAX = 24;  // detached segments that may still wait for their reads
   localparam longint CONFIG_GRACE = 2000;
+  localparam int SACK_TICK_MIN = 16 * 8 * SEGMENTS;   // lowest TICK_CYCLES of rev B
+  localparam longint SACK_SLACK = 2000;
 
   // RANDOM NUMBERS
   class random_source;
@@ -66,6 +68,7 @@ package rob_model_pkg;
     bit [1:0] inject;
     int group;           // spills of one eviction leave in PSN order
     longint born;
+    longint order;       // place in the flow's sequence of heads, releases only
   } expect_t;
 
   typedef struct {
@@ -91,7 +94,11 @@ package rob_model_pkg;
     bit stuck;
     slot_t slots[16];
     longint age;
+    longint attached_at;
     int evictions;
+    longint head_moves;
+    int holds_low;       // held arrivals since the core reset, over the states merged into this one
+    int holds_high;
     expect_t releases[$];
     expect_t spills[$];
 
@@ -104,10 +111,24 @@ package rob_model_pkg;
       other.stuck = stuck;
       other.slots = slots;
       other.age = age;
+      other.attached_at = attached_at;
       other.evictions = evictions;
+      other.head_moves = head_moves;
+      other.holds_low = holds_low;
+      other.holds_high = holds_high;
       other.releases = releases;
       other.spills = spills;
       return other;
+    endfunction
+
+    // SACK view: the head and bit i set when PSN head + i is held
+    function bit [39:0] shown();
+      bit [15:0] map = 0;
+      for (int i = 1; i < 16; i++) begin
+        bit [23:0] psn = head + i;
+        map[i] = slots[psn[3:0]].valid;
+      end
+      return {head, map};
     endfunction
 
     function bit same(flow_state other);
@@ -142,10 +163,28 @@ package rob_model_pkg;
     endfunction
   endclass
 
+  // One step of a flow that left it with a segment: every state it may show.
+  class sack_step;
+    longint made;
+    longint ended;       // the flow left these states, 0 while they stand
+    bit [39:0] shown[$];
+
+    function bit has(bit [39:0] state);
+      foreach (shown[i])
+        if (shown[i] == state) return 1;
+      return 0;
+    endfunction
+  endclass
+
   class flow_entry;
     flow_state alternatives[$];
     bit any_segment;
     bit all_segment;
+    sack_step steps[$];  // steps[0] is the one the last record matched
+    bit matched;         // a record has matched steps[0]
+    longint record_cycle;
+    bit last_hold;       // the last step held the arrival in every state
+    bit stale;           // the audit has failed the flow since its last record
   endclass
 
   // SCOREBOARD
@@ -175,6 +214,14 @@ package rob_model_pkg;
     int group_next = 0;
     bit held_flag;
     int trace_flow = -1;
+
+    // SACK
+    bit sack_on = 0;
+    longint reset_cycle = 0;
+    bit ticks_possible[8];      // a tick may have happened since the core reset
+    bit timer_changed[8];
+    bit held_all;
+    longint sack_audits = 0;    // flows that an audit has judged
 
     // counts since the last core reset
     longint arrivals[8];
@@ -209,6 +256,8 @@ package rob_model_pkg;
 
     // CONFIGURATION SEEN BY THE CORE
     function void set_timer(int slice, int ticks, int timeout, int water, int wait_cycles);
+      // a new period may tick at once, wherever the count stands
+      if (ticks != tick_cycles[slice] && ticks != 0) timer_changed[slice] = 1;
       old_tick_cycles[slice] = tick_cycles[slice];
       old_timeout_ticks[slice] = timeout_ticks[slice];
       old_low_water[slice] = low_water[slice];
@@ -301,8 +350,9 @@ package rob_model_pkg;
     endfunction
 
     // EVENTS OF ONE FLOW
-    function void add_release(flow_state state, slot_t data);
+    function void add_release(flow_state state, slot_t data, int index = 0);
       expect_t item;
+      item.order = state.head_moves * 32 + index;
       item.psn = data.psn;
       item.handle = data.handle;
       item.length = data.length;
@@ -346,8 +396,10 @@ package rob_model_pkg;
           held = 1;
         end
       end
-      if (held) state.head = last + 1;
-      else if (state.stuck) begin
+      if (held) begin
+        state.head = last + 1;
+        state.head_moves++;
+      end else if (state.stuck) begin
         state.init = 0;
         state.restart = 1;
       end
@@ -380,9 +432,11 @@ package rob_model_pkg;
 
     function void release_run(flow_state state, slot_t carried, int slice);
       bit [23:0] next = carried.psn + 1;
-      add_release(state, carried);
+      int index = 0;
+      state.head_moves++;
+      add_release(state, carried, index++);
       while (state.slots[next[3:0]].valid && state.slots[next[3:0]].psn == next) begin
-        add_release(state, state.slots[next[3:0]]);
+        add_release(state, state.slots[next[3:0]], index++);
         state.slots[next[3:0]].valid = 0;
         next++;
       end
@@ -396,6 +450,8 @@ package rob_model_pkg;
     function void hold(flow_state state, slot_t data, int slice);
       data.inject = inject_mode[slice];
       state.slots[data.psn[3:0]] = data;
+      state.holds_low++;
+      state.holds_high++;
       held_flag = 1;
     endfunction
 
@@ -436,6 +492,7 @@ package rob_model_pkg;
             next.segment = 1;
             next.stuck = 0;
             next.age = cycle;
+            next.attached_at = cycle;
             hold(next, data, slice);
             out.push_back(next);
           end
@@ -449,6 +506,7 @@ package rob_model_pkg;
             stuck.segment = 1;
             stuck.stuck = 1;
             stuck.age = cycle;
+            stuck.attached_at = cycle;
             out.push_back(stuck);
           end
           if (dry != 0) out.push_back(next);
@@ -466,6 +524,8 @@ package rob_model_pkg;
         bit twin = 0;
         foreach (kept[j])
           if (kept[j].same(states[i])) begin
+            if (states[i].holds_low < kept[j].holds_low) kept[j].holds_low = states[i].holds_low;
+            if (states[i].holds_high > kept[j].holds_high) kept[j].holds_high = states[i].holds_high;
             twin = 1;
             break;
           end
@@ -494,12 +554,18 @@ package rob_model_pkg;
       foreach (found.alternatives[i])
         eviction_variants(found.alternatives[i], slice, prior);
       held_flag = 0;
-      foreach (prior[i])
+      held_all = 1;
+      foreach (prior[i]) begin
+        int first = after.size();
         classify(prior[i], slice, data, after);
+        for (int k = first; k < after.size(); k++)
+          if (after[k].holds_high == prior[i].holds_high) held_all = 0;
+      end
       if (held_flag) inject_mode[slice] = 0;
       prune(flow, after);
       found.alternatives = after;
       refresh(flow);
+      sack_note(flow, held_all);
       if (flow == trace_flow) trace(flow, $sformatf("arrival PSN %0d", psn));
     endfunction
 
@@ -525,11 +591,13 @@ package rob_model_pkg;
         end
         if (state.segment) detach(state, slice);
         state.head = psn;
+        state.head_moves++;
         state.init = 1;
         state.restart = 0;
       end
       prune(flow, found.alternatives);
       refresh(flow);
+      sack_note(flow, 0);
     endfunction
 
     // ECC_INJECT COMMAND
@@ -540,6 +608,12 @@ package rob_model_pkg;
     // TIME PASSES
     function void tick();
       int flows[$];
+      for (int s = 0; s < 8; s++)
+        if (!ticks_possible[s]) begin
+          bit old_running = cycle < grace_until[s] && old_tick_cycles[s] != 0;
+          if (tick_cycles[s] != 0 && (timer_changed[s] || cycle - reset_cycle >= tick_cycles[s] - 64)) ticks_possible[s] = 1;
+          if (old_running && (timer_changed[s] || cycle - reset_cycle >= old_tick_cycles[s] - 64)) ticks_possible[s] = 1;
+        end
       foreach (active[flow]) flows.push_back(flow);
       foreach (forked[flow])
         if (!active.exists(flow)) flows.push_back(flow);
@@ -560,6 +634,7 @@ package rob_model_pkg;
           prune(flow, after);
           found.alternatives = after;
           refresh(flow);
+          sack_note(flow, 0);
           if (flow == trace_flow) trace(flow, "time");
         end
       end
@@ -575,6 +650,7 @@ package rob_model_pkg;
       prune(flow, after);
       found.alternatives = after;
       refresh(flow);
+      sack_note(flow, 0);
       return 1;
     endfunction
 
@@ -637,16 +713,19 @@ package rob_model_pkg;
       return map;
     endfunction
 
+    // order is the release's place in the flow's sequence of heads, -1 when no state expects it
     function void release_seen(int flow, bit [23:0] psn, bit [19:0] handle, bit [11:0] length, bit error,
-                               bit retry = 0);
+                               output longint order, input bit retry = 0);
       flow_entry found = entry(flow);
       flow_state kept[$];
       expect_t matched;
       int slice = flow & 7;
+      order = -1;
       foreach (found.alternatives[i]) begin
         flow_state state = found.alternatives[i];
         if (state.releases.size() > 0 && release_matches(state.releases[0], psn, handle, length, error)) begin
           matched = state.releases.pop_front();
+          if (order < 0 || matched.order < order) order = matched.order;
           kept.push_back(state);
         end
       end
@@ -659,7 +738,7 @@ package rob_model_pkg;
         return;
       end
       if (!retry && expand(flow)) begin
-        release_seen(flow, psn, handle, length, error, 1);
+        release_seen(flow, psn, handle, length, error, order, 1);
         return;
       end
       if (ghost_take(1, flow, psn, handle, length, 0, error)) return;
@@ -702,6 +781,150 @@ package rob_model_pkg;
       fail($sformatf("spill flow %0d PSN %0d handle %0h length %0d reason %0d error %0d not expected%s (%s)",
                      flow, psn, handle, length, reason, error, order ? ", out of PSN order" : "",
                      expected_text(found.alternatives[0])));
+    endfunction
+
+    // SACK RECORDS
+    // Each event of a flow adds a step with the states that it may show, when one of them has a segment.
+    // A record must show a state of a step at or after the one that the flow's last record showed.
+    function void sack_note(int flow, bit held);
+      flow_entry found;
+      sack_step step;
+      bit same;
+      if (!sack_on) return;
+      found = entries[flow];
+      found.last_hold = held;
+      step = new;
+      step.made = cycle;
+      foreach (found.alternatives[i])
+        if (found.alternatives[i].segment && !step.has(found.alternatives[i].shown()))
+          step.shown.push_back(found.alternatives[i].shown());
+      if (step.shown.size() == 0) begin
+        if (found.steps.size() > 0 && found.steps[$].ended == 0) found.steps[$].ended = cycle;
+        return;
+      end
+      same = found.steps.size() > 0 && found.steps[$].ended == 0 && found.steps[$].shown.size() == step.shown.size();
+      if (same)
+        foreach (step.shown[i])
+          if (!found.steps[$].has(step.shown[i])) same = 0;
+      if (same) return;
+      if (found.steps.size() > 0 && found.steps[$].ended == 0) found.steps[$].ended = cycle;
+      found.steps.push_back(step);
+    endfunction
+
+    function string shown_text(bit [39:0] state);
+      return $sformatf("head %0d bitmap %04h", state[39:16], state[15:0]);
+    endfunction
+
+    function void sack_seen(int flow, bit [23:0] head, bit [15:0] bitmap);
+      flow_entry found;
+      bit [39:0] state = {head, bitmap};
+      int index = -1;
+      if (!entries.exists(flow)) begin
+        fail($sformatf("SACK record of flow %0d (%s), which has had no arrival since the core reset", flow,
+                       shown_text(state)));
+        return;
+      end
+      found = entries[flow];
+      foreach (found.steps[i])
+        if (found.steps[i].has(state)) begin
+          index = i;
+          break;
+        end
+      if (index < 0) begin
+        string now = "no segment now";
+        if (found.steps.size() > 0 && found.steps[$].ended == 0) now = shown_text(found.steps[$].shown[0]);
+        fail($sformatf("SACK record of flow %0d (%s) shows no state of the flow since its last record (%0d steps, %s)",
+                       flow, shown_text(state), found.steps.size(), now));
+        return;
+      end
+      for (int i = 0; i < index; i++) void'(found.steps.pop_front());
+      found.matched = 1;
+      found.stale = 0;
+      found.record_cycle = cycle;
+    endfunction
+
+    // The last record of an attached flow that has stood for a window must be at most that old and show a
+    // state that the flow still had inside the window.
+    function void sack_audit(longint ready_since);
+      int stale = 0;
+      foreach (active[flow]) begin
+        flow_entry found = entries[flow];
+        int slice = flow & 7;
+        longint window = 2 * longint'(tick_cycles[slice]) + SACK_SLACK;
+        longint since = cycle - window;
+        bit all = 1;
+        longint attached = 0;
+        if (tick_cycles[slice] < SACK_TICK_MIN || config_cycle[slice] > since || grace_until[slice] > since) continue;
+        if (reset_cycle > since || ready_since > since) continue;
+        foreach (found.alternatives[i]) begin
+          all &= found.alternatives[i].segment;
+          if (found.alternatives[i].attached_at > attached) attached = found.alternatives[i].attached_at;
+        end
+        if (!all || attached > since || found.stale) continue;
+        sack_audits++;
+        if (!found.matched || found.record_cycle < since || (found.steps[0].ended != 0 && found.steps[0].ended < since)) begin
+          if (++stale <= 4)
+            fail($sformatf("flow %0d has held a segment since cycle %0d and has no SACK record of a state that it had in the last %0d cycles (last record at %0d)",
+                           flow, attached, window, found.matched ? found.record_cycle : 0));
+          found.stale = 1;
+        end
+      end
+    endfunction
+
+    // Attached flows whose last step was a hold, and which sack_settled judges
+    function int sack_unsettled();
+      int count = 0;
+      foreach (active[flow]) begin
+        flow_entry found = entries[flow];
+        bit all = 1;
+        foreach (found.alternatives[i]) all &= found.alternatives[i].segment;
+        if (all && found.last_hold && found.steps.size() > 0 && found.steps[$].ended == 0) count++;
+      end
+      return count;
+    endfunction
+
+    // Attached flows whose last step was a hold must have a record of that state once the port is quiet.
+    function void sack_settled();
+      int missing = 0;
+      foreach (active[flow]) begin
+        flow_entry found = entries[flow];
+        bit all = 1;
+        foreach (found.alternatives[i]) all &= found.alternatives[i].segment;
+        if (!all || !found.last_hold || found.steps.size() == 0 || found.steps[$].ended != 0) continue;
+        if (!found.matched || found.steps.size() > 1) begin
+          if (++missing <= 4)
+            fail($sformatf("flow %0d: its state after its last hold (%s) has not left on the SACK port", flow,
+                           shown_text(found.steps[$].shown[0])));
+          found.last_hold = 0;
+        end
+      end
+    endfunction
+
+    // steps of the flow after the one that its last record showed, -1 with no step; state is the latest
+    function int sack_pending(int flow, output bit [39:0] state);
+      flow_entry found;
+      state = 0;
+      if (!entries.exists(flow)) return -1;
+      found = entries[flow];
+      if (found.steps.size() == 0) return -1;
+      state = found.steps[$].shown[0];
+      return found.steps.size() - (found.matched ? 1 : 0);
+    endfunction
+
+    function void sack_holds(int slice, output longint low, output longint high);
+      low = 0;
+      high = 0;
+      foreach (entries[flow])
+        if ((flow & 7) == slice) begin
+          int flow_low = entries[flow].alternatives[0].holds_low;
+          int flow_high = entries[flow].alternatives[0].holds_high;
+          foreach (entries[flow].alternatives[i]) begin
+            if (entries[flow].alternatives[i].holds_low < flow_low) flow_low = entries[flow].alternatives[i].holds_low;
+            if (entries[flow].alternatives[i].holds_high > flow_high) flow_high = entries[flow].alternatives[i].holds_high;
+          end
+          low += flow_low;
+          high += flow_high;
+        end
     endfunction
 
     // QUIET POINTS
@@ -771,7 +994,10 @@ package rob_model_pkg;
       entries.delete();
       active.delete();
       forked.delete();
+      reset_cycle = cycle;
       for (int s = 0; s < 8; s++) begin
+        ticks_possible[s] = 0;
+        timer_changed[s] = 0;
         attached_min[s] = 0;
         attached_max[s] = 0;
         detaches[s] = 0;
@@ -786,6 +1012,15 @@ package rob_model_pkg;
 
     function void forget_ghosts();
       ghosts.delete();
+    endfunction
+
+    // Once a core reset has ended nothing from before it can leave on the release link. Spill records
+    // written before the reset may still be read from host memory.
+    function void forget_release_ghosts();
+      ghost_t kept[$];
+      foreach (ghosts[i])
+        if (!ghosts[i].is_release) kept.push_back(ghosts[i]);
+      ghosts = kept;
     endfunction
   endclass
 

@@ -11,6 +11,12 @@ module rob_tb;
   localparam real RING_PERIOD_NS = 4.0;
   localparam real RESET_NS = 48.0;
 
+  // The same files build both revisions, and ROB_SACK_EXPORT 1 selects rev B in the RTL and here.
+`ifndef ROB_SACK_EXPORT
+`define ROB_SACK_EXPORT 0
+`endif
+  localparam bit REV_B = `ROB_SACK_EXPORT;
+
 
   // DUT PORTS
   logic clk = 0;
@@ -35,6 +41,7 @@ module rob_tb;
   wire rel_error;
 
   wire sack_valid;
+  logic sack_ready = 1;
   wire [11:0] sack_flow;
   wire [23:0] sack_head_psn;
   wire [15:0] sack_bitmap;
@@ -88,7 +95,7 @@ module rob_tb;
     .rel_length(rel_length),
     .rel_error(rel_error),
     .sack_valid(sack_valid),
-    .sack_ready(1'b1),
+    .sack_ready(sack_ready),
     .sack_flow(sack_flow),
     .sack_head_psn(sack_head_psn),
     .sack_bitmap(sack_bitmap),
@@ -144,9 +151,12 @@ module rob_tb;
   always @(negedge rst_n) begin
     model.core_reset();
     core_reset_counts();
+    bench.sack_clean = 1;
     bench.spill_allowed = 0;
     spill_block_cycle = cycle + 16;
   end
+
+  always @(posedge rst_n) model.forget_release_ghosts();
 
   // Edges counted at the clock avoid a race with a reset that changes on the same edge.
   int core_reset_edges = 0;
@@ -183,6 +193,11 @@ module rob_tb;
     bench.write_errors = 0;
     bench.producer_expected = 0;
     bench.last_release_psn.delete();
+    bench.last_release_order.delete();
+    bench.sack_records = 0;
+    for (int s = 0; s < 8; s++) bench.sack_slice_records[s] = 0;
+    sack_waiting = 0;
+    sack_owed_since = 0;
     arrival_cycle.delete();
   endfunction
 
@@ -208,6 +223,7 @@ module rob_tb;
   int stream_age[$];
   int stream_depth = 16;
   int stream_max_age = 12;
+  bit stream_reorder = 0;
 
 
   function automatic void stream_refill();
@@ -220,6 +236,7 @@ module rob_tb;
   endfunction
 
   // Pick the oldest entry once it reaches the age limit, so a PSN is never more than 15 behind its flow.
+  // Without stream_reorder a flow's own PSNs leave in order.
   function automatic arrival_t stream_pick();
     int index = 0;
     arrival_t item;
@@ -228,7 +245,7 @@ module rob_tb;
       if (stream_age[i] > stream_age[index]) index = i;
     if (stream_age[index] < stream_max_age) index = rng.below(stream_window.size());
     for (int i = 0; i < index; i++)
-      if (stream_window[i].flow == stream_window[index].flow) index = i;
+      if (!stream_reorder && stream_window[i].flow == stream_window[index].flow) index = i;
     item = stream_window[index];
     stream_window.delete(index);
     stream_age.delete(index);
@@ -249,6 +266,7 @@ module rob_tb;
     if (arr_valid && arr_ready) begin
       if (rst_n && bench.arrival_queue.size() > 0) begin
         model.arrive(arr_flow, arr_psn, arr_handle, arr_length);
+        if (REV_B && sack_owed_check && model.held_all && sack_owed_since == 0) sack_owed_since = cycle;
         if (latency_probe) arrival_cycle[{arr_flow, arr_psn}] = cycle;
         if (accept_log) accept_edge[{arr_flow, arr_psn}] = cycle - core_rise_cycle + 1;
       end
@@ -300,16 +318,19 @@ module rob_tb;
   always @(posedge clk) begin
     if (rel_valid && rel_ready && judge) begin
       automatic int flow = rel_flow;
-      model.release_seen(flow, rel_psn, rel_handle, rel_length, rel_error);
+      automatic longint order;
+      model.release_seen(flow, rel_psn, rel_handle, rel_length, rel_error, order);
       if (rst_n) bench.top_releases++;
       bench.flow_releases[flow] = bench.releases_of(flow) + 1;
       bench.last_output_cycle = cycle;
-      if (rst_n && bench.last_release_psn.exists(flow)) begin
-        automatic bit [23:0] step = rel_psn - bench.last_release_psn[flow];
-        if (!rel_error && (step == 0 || step[23]))
-          fail($sformatf("flow %0d released PSN %0d after PSN %0d", flow, rel_psn, bench.last_release_psn[flow]));
+      // Order follows the model's sequence of heads, since two releases can lie 2^23 or more apart.
+      if (rst_n && order >= 0 && bench.last_release_order.exists(flow) && order <= bench.last_release_order[flow])
+        fail($sformatf("flow %0d released PSN %0d after PSN %0d, which does not come before it in the flow's sequence of heads",
+                       flow, rel_psn, bench.last_release_psn[flow]));
+      if (order >= 0) begin
+        bench.last_release_order[flow] = order;
+        bench.last_release_psn[flow] = rel_psn;
       end
-      if (!rel_error) bench.last_release_psn[flow] = rel_psn;
       if (latency_probe && arrival_cycle.exists({rel_flow, rel_psn})) begin
         automatic longint latency = cycle - arrival_cycle[{rel_flow, rel_psn}];
         arrival_cycle.delete({rel_flow, rel_psn});
@@ -335,6 +356,88 @@ module rob_tb;
     if (rel_stall_left > 0) rel_stall_left--;
     else if (rel_stall_percent > 0 && rng.below(1000) < rel_stall_percent) rel_stall_left = 20 + rng.below(200);
     rel_ready <= !rel_hold && rel_stall_left == 0 && (rel_ready_percent >= 100 || rng.below(100) < rel_ready_percent);
+  end
+
+  // SACK SINK
+  int sack_ready_percent = 100;
+  int sack_every = 0;            // sack_ready high in one cycle of every sack_every
+  bit sack_hold = 0;             // sack_ready held low by the test
+  longint sack_phase = 0;
+  random_source sack_rng;
+  bit sack_waiting = 0;
+  logic [51:0] sack_held;
+  logic [54:0] sack_mid;
+  realtime sack_mid_time = 0;
+  realtime core_reset_time = 0;
+  longint sack_ready_since = 0;  // sack_ready high at every edge since
+  longint sack_owed_since = 0;   // a held arrival whose record is not offered yet
+  bit sack_owed_check = 0;
+  localparam int SACK_OFFER_CYCLES = 40;
+
+  always @(rst_n) core_reset_time = $realtime;
+
+  // H5: the gate on sack_valid is combinational from the reset pin.
+  always @(negedge rst_n) begin
+    #(0.01);
+    if (REV_B && judge && sack_valid) fail("sack_valid still high after rst_n fell");
+  end
+
+  // sack_ready changes between edges, so an output that it reaches without a flop changes before the next edge.
+  always @(negedge clk) begin
+    sack_mid = {sack_valid, sack_flow, sack_head_psn, sack_bitmap, arr_ready, rel_valid};
+    sack_mid_time = $realtime;
+    sack_phase++;
+    if (bench != null && bench.sack_force) sack_ready <= 1;
+    else if (sack_hold) sack_ready <= 0;
+    else if (sack_every > 0) sack_ready <= sack_phase % sack_every == 0;
+    else sack_ready <= sack_ready_percent >= 100 || sack_rng.below(100) < sack_ready_percent;
+  end
+
+  function automatic void sack_moved(logic [51:0] record);
+    automatic int flow = record[51:40];
+    if (record[0]) fail($sformatf("SACK record of flow %0d has sack_bitmap[0] set", flow));
+    if (flow == model.trace_flow) note($sformatf("SACK record of flow %0d: %s", flow, model.shown_text(record[39:0])));
+    model.sack_seen(flow, record[39:16], record[15:0]);
+    bench.sack_records++;
+    bench.sack_slice_records[flow & 7]++;
+    bench.sack_last_move = cycle;
+    if (bench.sack_logging) begin
+      sack_entry_t entry;
+      entry.cycle = cycle;
+      entry.flow = flow;
+      entry.state = record[39:0];
+      bench.sack_log.push_back(entry);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (REV_B && judge) begin
+      automatic logic [51:0] record = {sack_flow, sack_head_psn, sack_bitmap};
+      if (!rst_n) begin
+        if (sack_valid) fail("sack_valid high during a core reset");
+        sack_waiting = 0;
+        sack_owed_since = 0;
+      end else if (!in_core_reset()) begin
+        if (sack_waiting) begin
+          if (!sack_valid) fail("sack_valid fell before its record moved");
+          else if (record != sack_held) fail("SACK record changed before it moved");
+        end
+        if (sack_mid_time > core_reset_time && {sack_valid, record, arr_ready, rel_valid} != sack_mid)
+          fail("SACK or handshake outputs changed between clock edges, after sack_ready changed");
+        if (sack_valid && sack_ready) sack_moved(record);
+        if (sack_valid) sack_owed_since = 0;
+        else if (sack_owed_since != 0 && cycle - sack_owed_since > SACK_OFFER_CYCLES) begin
+          fail($sformatf("no SACK record offered %0d cycles after the hold at cycle %0d, with sack_ready %0d",
+                         cycle - sack_owed_since, sack_owed_since, sack_ready));
+          sack_owed_since = 0;
+        end
+        sack_waiting = sack_valid && !sack_ready;
+        sack_held = record;
+      end
+      if (!sack_ready || !rst_n) sack_ready_since = cycle;
+      if (!sack_ready && !in_core_reset()) bench.sack_clean = 0;
+      if (rst_n && cycle % 256 == 0) model.sack_audit(sack_ready_since);
+    end
   end
 
   // AXI4 SLAVE AND HOST MEMORY
@@ -511,8 +614,8 @@ module rob_tb;
   bit ring_trace = 0;
 
   function automatic bit register_exists(int hop, int address);
-    if (hop == 0) return address <= 'h08 || (address >= 'h10 && address <= 'h14);
-    if (hop <= 8) return address <= 'h09 || (address >= 'h10 && address <= 'h1C);
+    if (hop == 0) return address <= 'h08 || (address >= 'h10 && address <= (REV_B ? 'h15 : 'h14));
+    if (hop <= 8) return address <= 'h09 || (address >= 'h10 && address <= (REV_B ? 'h1E : 'h1C));
     return 0;
   endfunction
 
@@ -687,20 +790,75 @@ module rob_tb;
   // TESTS
   `include "rob_tb_tests.svh"
 
+  function automatic void new_scoreboard();
+    int trace_flow = model == null ? -1 : model.trace_flow;
+    model = new;
+    model.sack_on = REV_B;
+    model.trace_flow = trace_flow;
+    bench = new;
+    bench.model = model;
+    bench.rng = rng;
+    bench.rev_b = REV_B;
+  endfunction
+
+  // Settings of the module that a test may leave changed, back to their start values for the next test of a list.
+  task automatic bench_defaults();
+    latency_probe = 0;
+    latency_worst = 0;
+    latency_count = 0;
+    measuring = 0;
+    window_cycles = 0;
+    window_offered = 0;
+    window_accepted = 0;
+    window_released = 0;
+    stream_on = 0;
+    stream_reorder = 0;
+    stream_flows.delete();
+    stream_next_psn.delete();
+    stream_window.delete();
+    stream_age.delete();
+    accept_log = 0;
+    accept_edge.delete();
+    rel_ready_percent = 100;
+    rel_hold = 0;
+    rel_stall_percent = 0;
+    awready_percent = 100;
+    wready_percent = 100;
+    b_delay_max = 2;
+    b_error_percent = 0;
+    spill_order.delete();
+    spill_order_log = 0;
+    first_low_water_flow = -1;
+    filler_psn.delete();
+    sweep_flow = 0;
+    sack_ready_percent = 100;
+    sack_every = 0;
+    sack_hold = 0;
+    sack_owed_check = 0;
+    new_scoreboard();
+  endtask
+
   initial begin
     longint limit_ns = 0;
+    string tests[$];
+    int start = 0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("limit_ns=%d", limit_ns));
     rng = new(seed);
-    model = new;
-    bench = new;
-    bench.model = model;
-    bench.rng = rng;
+    sack_rng = new(seed + 1000);
+    new_scoreboard();
     void'($value$plusargs("trace_flow=%d", model.trace_flow));
     ring_trace = $test$plusargs("ring_trace");
     ring_phase_ns = (rng.below(4000)) / 1000.0;
-    if (limit_ns == 0) limit_ns = 400_000;
+
+    // A comma-separated list runs its tests one after another, each from its own reset.
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    if (limit_ns == 0) limit_ns = 400_000 * tests.size();
     fork
       begin
         #(limit_ns * 1.0);
@@ -709,7 +867,13 @@ module rob_tb;
         $finish;
       end
     join_none
-    run_test(test_name);
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        if (model.unsettled() != 0) bench.drain();
+        bench_defaults();
+      end
+      run_test(tests[i]);
+    end
     bench.finish_run();
   end
 

@@ -42,11 +42,32 @@
   endtask
 
   // WORKLOAD
+  // With +tick_cycles the wheel runs at that period, which at 6,144 is the lowest that rev B allows. The
+  // stream then reorders within each flow, and six flows of every slice keep a segment open behind a lost
+  // PSN for the whole run, so every tick has segments to report. After the stream the run adds one flow at
+  // 15 holds in 16 arrivals and the light-load latency probes at the same period.
   task automatic test_workload();
     int window = 16000;
+    int ticks = 0;
+    int open_flows[$];
+    bit sustained = $value$plusargs("tick_cycles=%d", ticks);
     void'($value$plusargs("cycles=%d", window));
     start_run();
-    start_stream(64, 16, 12);
+    if (sustained) begin
+      bench.configure_slices(ticks, 15, 4, 16);
+      stream_reorder = 1;
+      for (int k = 0; k < 6; k++)
+        for (int s = 0; s < 8; s++) begin
+          int flow = bench.flow_of(s, 480 + k);
+          open_flows.push_back(flow);
+          stream_next_psn[flow] = 0;
+          bench.send(flow, 0);
+          for (int psn = 2; psn < 2 + (k + s) % 14; psn++) bench.send(flow, psn);
+          bench.send(flow, 20);
+        end
+      bench.wait_sent();
+    end
+    start_stream(64, sustained ? 32 : 16, sustained ? 40 : 12);
     bench.cycles(400);
     measuring = 1;
     bench.cycles(window);
@@ -56,17 +77,72 @@
     $display("FIGURE release_pct %0.3f", 100.0 * window_released / window_cycles);
     note($sformatf("workload window %0d cycles, %0d offered, %0d accepted, %0d released", window_cycles,
                    window_offered, window_accepted, window_released));
+    if (sustained) begin
+      bench.wait_sent();
+      holds_fifteen_in_sixteen(bench.flow_of(5, 77), 4000);
+      bench.drain();
+      latency_probes(48);
+      $display("FIGURE inorder_latency_cycles %0d", latency_worst);
+      foreach (open_flows[i]) bench.send(open_flows[i], 1);
+    end
     bench.drain();
     bench.check_counters();
+    if (sustained && bench.rev_b) begin
+      longint low;
+      longint high;
+      longint holds = 0;
+      for (int s = 0; s < 8; s++) begin
+        model.sack_holds(s, low, high);
+        holds += low;
+      end
+      note($sformatf("sustained workload: %0d holds, %0d SACK records, %0d audits of a standing segment", holds,
+                     bench.sack_records, model.sack_audits));
+      for (int s = 0; s < 8; s++)
+        if (bench.sack_merged[s] != 0)
+          fail($sformatf("slice %0d SACK_MERGED reads %0d after the sustained workload with sack_ready high", s,
+                         bench.sack_merged[s]));
+    end
+  endtask
+
+  // One flow alone sends 15 holds and then the in-order PSN, an arrival every cycle. Its slice makes 15 SACK
+  // records in every 16 cycles, and none may be dropped with sack_ready high.
+  task automatic holds_fifteen_in_sixteen(int flow, int arrivals);
+    bit [23:0] base = rng.next();
+    bench.send(flow, base);
+    bench.wait_sent();
+    base++;
+    window_cycles = 0;
+    window_offered = 0;
+    window_accepted = 0;
+    window_released = 0;
+    measuring = 1;
+    for (int i = 0; i < arrivals / 16; i++) begin
+      for (int k = 1; k < 16; k++) bench.send(flow, base + k);
+      bench.send(flow, base);
+      base += 16;
+    end
+    bench.wait_sent();
+    measuring = 0;
+    note($sformatf("15 holds in 16: %0d cycles, %0d offered, %0d accepted", window_cycles, window_offered,
+                   window_accepted));
+    if (window_accepted != arrivals / 16 * 16) fail("15 holds in 16: arrivals lost");
+    if (window_accepted < 0.95 * window_cycles)
+      fail($sformatf("15 holds in 16: %0d arrivals took %0d cycles", window_accepted, window_cycles));
   endtask
 
   // LATENCY
-  task automatic test_latency();
-    start_run();
+  task automatic latency_probes(int count);
     latency_probe = 1;
-    for (int i = 0; i < 48; i++) begin
-      int flow = bench.flow_of(i % 8, 100 + i);
-      bit [23:0] psn = rng.next();
+    latency_worst = 0;
+    latency_count = 0;
+    for (int i = 0; i < count; i++) begin
+      int local_flow = 100 + i;
+      int flow;
+      bit [23:0] psn;
+      // clear of the flows that a stream used
+      while (stream_next_psn.exists(bench.flow_of(i % 8, local_flow))) local_flow += 48;
+      flow = bench.flow_of(i % 8, local_flow);
+      psn = rng.next();
       bench.send(flow, psn);
       bench.wait_sent();
       bench.cycles(20);
@@ -75,7 +151,13 @@
       bench.cycles(20);
     end
     bench.drain();
-    if (latency_count != 96) fail($sformatf("%0d of 96 latency probes released", latency_count));
+    latency_probe = 0;
+    if (latency_count != 2 * count) fail($sformatf("%0d of %0d latency probes released", latency_count, 2 * count));
+  endtask
+
+  task automatic test_latency();
+    start_run();
+    latency_probes(48);
     $display("FIGURE inorder_latency_cycles %0d", latency_worst);
     bench.check_counters();
   endtask
@@ -541,6 +623,7 @@
     bench.expect_count("stuck segment: beyond spills", bench.spills_of(flow, BEYOND_WINDOW), 1);
     bench.expect_count("stuck segment: releases after restart", bench.releases_of(flow), 3);
     bench.expect_count("stuck segment: stale after restart", bench.spills_of(flow, STALE), 2);
+    restart_far(bench.flow_of(6, 7));
 
     // low water evicts the oldest segment
     begin
@@ -582,10 +665,85 @@
       bench.check_counters();
     end
 
+    low_water_restart(0);
     stuck_every_segment();
     for (int slice = 0; slice < 8; slice++) restart_meets_timeout(slice);
     expiry_every_segment();
     bench.check_counters();
+  endtask
+
+  // The pool falls below LOW_WATER and the oldest segment is picked. Its eviction waits behind a stream of
+  // arrivals (EVICT_WAIT 255), and meanwhile an in-order arrival restarts the segment's age without emptying
+  // it. A low-water eviction in flight is not cancelled by an age restart, so that segment is still the one
+  // evicted.
+  bit filler_on = 0;
+
+  task automatic low_water_restart(int slice);
+    int size = model.pool_size[slice];
+    int water = 8;
+    int oldest = bench.flow_of(slice, 150);
+    int others = 0;
+    bench.configure_slices(64, 15, 0, 255);
+    bench.send(oldest, 0);
+    bench.send(oldest, 2);
+    bench.send(oldest, 3);
+    bench.send(oldest, 5);
+    bench.wait_sent();
+    bench.cycles(150);
+    for (int i = 1; i <= size - water; i++) begin
+      bench.send(bench.flow_of(slice, 150 + i), 0);
+      bench.send(bench.flow_of(slice, 150 + i), 2);
+    end
+    bench.wait_sent();
+    first_low_water_flow = -1;
+    filler_on = 1;
+    fork
+      for (int i = 0; filler_on; i++) begin
+        int filler = bench.flow_of(slice, 20 + i % 8);
+        if (!filler_psn.exists(filler)) filler_psn[filler] = 0;
+        bench.send(filler, filler_psn[filler]++);
+        while (bench.arrival_queue.size() > 2) @(posedge clk);
+      end
+    join_none
+    bench.cycles(20);
+    model.set_timer(slice, 64, 15, water, 255);
+    bench.ring_write(slice + 1, LOW_WATER_REG, water);
+    bench.wait_status_clear(slice + 1, 1);
+    model.config_done(slice);
+    bench.cycles(40);
+    bench.send(oldest, 1);
+    bench.cycles(400);
+    filler_on = 0;
+    bench.wait_sent();
+    bench.cycles(200);
+    if (first_low_water_flow != oldest)
+      fail($sformatf("low water with an age restart: flow %0d evicted first, the picked segment is flow %0d",
+                     first_low_water_flow, oldest));
+    bench.expect_count("low water with an age restart: spills of the picked flow", bench.spills_of(oldest, LOW_WATER), 1);
+    bench.configure_slices(0, 4, 0, 16);
+    for (int i = 1; i <= size - water; i++) bench.send(bench.flow_of(slice, 150 + i), 1);
+    bench.drain();
+    for (int i = 1; i <= size - water; i++) others += bench.spills_of(bench.flow_of(slice, 150 + i), LOW_WATER);
+    bench.expect_count("low water with an age restart: spills of the younger flows", others, 0);
+    bench.configure_slices(16, 1, 0, 16);
+    bench.drain();
+  endtask
+
+  // After an empty stuck segment is evicted, an arrival at offset 2^23 - 1 restarts the flow, so the head moves
+  // by 2^23 and the two releases on either side of it lie 2^23 apart. A hold after it gives a SACK record whose
+  // head is 2^23 + 1 beyond the stuck segment's tick records. The wheel must run (TICK_CYCLES 32, TIMEOUT_TICKS 1).
+  task automatic restart_far(int flow);
+    bench.send(flow, 0);
+    bench.send(flow, 100);
+    bench.wait_sent();
+    bench.cycles(250);
+    bench.send(flow, 24'h80_0000);
+    bench.idle(6);
+    bench.send(flow, 24'h80_0002);
+    bench.send(flow, 24'h80_0001);
+    bench.drain();
+    bench.expect_count("restart at offset 2^23 - 1: releases", bench.releases_of(flow), 4);
+    bench.expect_count("restart at offset 2^23 - 1: beyond spills", bench.spills_of(flow, BEYOND_WINDOW), 1);
   endtask
 
   // Every segment of every slice is held twice with TIMEOUT_TICKS 15, its expiry bucket in one half of
@@ -755,6 +913,7 @@
     wready_percent = 50;
     b_delay_max = 60;
     b_error_percent = 10;
+    sack_ready_percent = 70;
     start_stream(48, 16, 12);
     for (int i = 0; i < 6000; i++) begin
       @(posedge clk);
@@ -764,6 +923,7 @@
     bench.wait_sent();
     rel_ready_percent = 100;
     rel_stall_percent = 0;
+    sack_ready_percent = 100;
     bench.drain();
     awready_percent = 100;
     wready_percent = 100;
@@ -987,7 +1147,8 @@
     start_run();
     bench.enable_spill_ring(64'h0000_0000_0001_0000, 8, 32);
 
-    // mid-traffic, ring reads carry on during the reset
+    // mid-traffic, ring reads carry on during the reset, and sack_ready changes throughout
+    sack_ready_percent = 50;
     start_stream(48, 16, 12);
     for (int i = 0; i < 800; i++) begin
       @(posedge clk);
@@ -1012,6 +1173,7 @@
       if (rng.below(100) < 4) send_late_copy();
     end
     stop_stream();
+    sack_ready_percent = 100;
     spills_wait_for_enable(300);
     bench.check_counters();
 
@@ -1040,7 +1202,62 @@
     bench.expect_count("arrival offered in the first cycle after reset: releases", bench.releases_of(bench.flow_of(3, 330)), 1);
     bench.check_counters();
 
+    reset_with_full_buffers();
+
     tick_phase_after_reset();
+  endtask
+
+  // A core reset while the release link and the SACK port are held off, so the top's release buffers and its
+  // SACK buffers and stages are full. Nothing from before the reset may leave after it, and every credit is
+  // back: each slice then releases at full rate and, in rev B, keeps 14 SACK records across a stall.
+  task automatic reset_with_full_buffers();
+    longint dropped[2][8];
+    longint merged[2][8];
+    rel_hold = 1;
+    sack_hold = 1;
+    for (int k = 0; k < 10; k++)
+      for (int s = 0; s < 8; s++) begin
+        int flow = bench.flow_of(s, 340 + k);
+        bench.send(flow, 0);
+        if (k >= 8)
+          for (int psn = 2; psn < 12; psn++) bench.send(flow, psn);
+      end
+    bench.wait_sent();
+    bench.cycles(100);
+    core_reset(RESET_NS);
+    rel_hold = 0;
+    sack_hold = 0;
+    bench.wait_ready(600);
+    spills_wait_for_enable(350);
+    for (int s = 0; s < 8; s++) begin
+      int flow = bench.flow_of(s, 360);
+      for (int psn = 0; psn < 40; psn++) bench.send(flow, psn);
+    end
+    bench.drain();
+    for (int s = 0; s < 8; s++)
+      bench.expect_count("releases after a reset with full buffers", bench.releases_of(bench.flow_of(s, 360)), 40);
+    if (bench.rev_b) begin
+      for (int k = 0; k < 2; k++)
+        for (int s = 0; s < 8; s++) bench.send(bench.flow_of(s, 361 + k), 0);
+      bench.wait_sent();
+      sack_counters(dropped[0], merged[0]);
+      sack_hold = 1;
+      for (int psn = 2; psn <= 15; psn++)
+        for (int k = 0; k < 2; k++)
+          for (int s = 0; s < 8; s++) bench.send(bench.flow_of(s, 361 + k), psn);
+      bench.wait_sent();
+      bench.cycles(100);
+      sack_counters(dropped[1], merged[1]);
+      sack_hold = 0;
+      for (int s = 0; s < 8; s++)
+        if (28 - (dropped[1][s] - dropped[0][s]) < 14)
+          fail($sformatf("slice %0d after a reset with full buffers: %0d of 28 held arrivals kept their record across a stall, at least 14 expected",
+                         s, 28 - (dropped[1][s] - dropped[0][s])));
+      for (int k = 0; k < 2; k++)
+        for (int s = 0; s < 8; s++) bench.send(bench.flow_of(s, 361 + k), 1);
+      bench.drain();
+    end
+    bench.check_counters();
   endtask
 
   // The wheel counts core cycles from the first one after a core reset. Probes are held one a cycle
@@ -1132,6 +1349,7 @@
         bench.send(injected[s], 1);
       end
     bench.drain();
+    sack_ready_percent = 80;
     start_stream(48, 16, 12);
     bench.cycles(300);
     bench.slices_write(SLICE_SNAPSHOT, 1);
@@ -1159,6 +1377,7 @@
     check_ring_defaults();
     check_enable_cleared();
     stop_stream();
+    sack_ready_percent = 100;
     spills_wait_for_enable(340);
     for (int s = 0; s < 8; s++)
       if (s % 2 == 0) bench.send(cleared[s], 5004);
@@ -1453,6 +1672,7 @@
     bench.configure_slices(ticks_choice[rng.below(4)], 2 + rng.below(2), rng.below(3) * 2, 4 + rng.below(40));
     bench.enable_spill_ring(64'h0000_0000_0004_0000, 4 + rng.below(4), 4 + rng.below(40));
     rel_ready_percent = 80 + rng.below(21);
+    sack_ready_percent = 60 + sack_rng.below(41);
     awready_percent = 50 + rng.below(51);
     wready_percent = 50 + rng.below(51);
     b_delay_max = rng.below(40);
@@ -1502,10 +1722,483 @@
     bench.wait_sent();
     rel_ready_percent = 100;
     rel_stall_percent = 0;
+    sack_ready_percent = 100;
     awready_percent = 100;
     wready_percent = 100;
     bench.cycles(400);
     bench.drain();
+    bench.check_counters();
+  endtask
+
+  // SACK HELPERS
+  task automatic sack_counters(output longint dropped[8], output longint merged[8]);
+    int tags[16];
+    bit [31:0] value;
+    bit lost;
+    bench.slices_write(SLICE_SNAPSHOT, 1);
+    for (int s = 0; s < 8; s++) bench.wait_status_clear(s + 1, 2);
+    for (int s = 0; s < 8; s++) begin
+      bench.ring_issue(0, s + 1, SACK_DROPPED, 0, tags[2 * s]);
+      bench.ring_issue(0, s + 1, SACK_MERGED, 0, tags[2 * s + 1]);
+    end
+    for (int s = 0; s < 8; s++) begin
+      bench.ring_collect(tags[2 * s], value, lost);
+      dropped[s] = value;
+      bench.ring_collect(tags[2 * s + 1], value, lost);
+      merged[s] = value;
+    end
+  endtask
+
+  // records of one flow logged in a window of cycles, and the state that the last one showed
+  function automatic int sack_logged(int flow, longint from, longint to, output bit [39:0] last);
+    int count = 0;
+    last = 0;
+    foreach (bench.sack_log[i])
+      if (bench.sack_log[i].flow == flow && bench.sack_log[i].cycle >= from && bench.sack_log[i].cycle <= to) begin
+        count++;
+        last = bench.sack_log[i].state;
+      end
+    return count;
+  endfunction
+
+  function automatic longint sack_first(int flow, longint from);
+    foreach (bench.sack_log[i])
+      if (bench.sack_log[i].flow == flow && bench.sack_log[i].cycle >= from) return bench.sack_log[i].cycle;
+    return -1;
+  endfunction
+
+  // head and bitmap of a flow that holds PSNs first to last_psn
+  function automatic bit [39:0] shown_of(bit [23:0] head, int first, int last_psn);
+    bit [15:0] map = 0;
+    for (int psn = first; psn <= last_psn; psn++) map[psn - head] = 1;
+    return {head, map};
+  endfunction
+
+  // The last record of the flow shows its state now.
+  task automatic sack_expect_current(int flow, string what);
+    bit [39:0] state;
+    int pending = model.sack_pending(flow, state);
+    if (pending != 0)
+      fail($sformatf("%s: flow %0d has %0d states since its last SACK record, now %s", what, flow, pending,
+                     model.shown_text(state)));
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target) @(posedge clk);
+  endtask
+
+  // SACK, EVERY SEGMENT AT ONE TICK
+  // Every segment of every slice is open at once. A stuck probe in each slice makes only tick records and
+  // shows when each tick is served. The holds of the other 47 flows of each slice come one a cycle across
+  // the first tick, so some allocate on the tick's own edge: those allocated up to that edge give an arrival
+  // record and a tick record, the later ones the arrival record only. At the second tick all 384 segments
+  // are open, and slice 0 takes a burst of holds while the others' marks are served.
+  task automatic test_sack_tick_full();
+    int ticks = SACK_TICK_MIN;
+    int flows[$];
+    int probes[8];
+    longint first_tick;
+    longint second_tick;
+    longint two_last = -1;
+    longint one_first = -1;
+    longint dropped[3][8];
+    longint merged[3][8];
+    int burst = 0;
+    start_run();
+    if (!bench.rev_b) begin
+      fail("sack_tick_full needs rev B");
+      return;
+    end
+    bench.configure_slices(ticks, 15, 0, 16);
+    core_reset(RESET_NS);
+    bench.wait_ready(600);
+    bench.enable_spill_ring(64'h0000_0000_0001_0000, 8, 16);
+    bench.sack_logging = 1;
+    accept_log = 1;
+    // The wheel counts from the core reset, and the bucket advances on edge TICK_CYCLES + 6 after it.
+    first_tick = core_rise_cycle + ticks + 5;
+    second_tick = first_tick + ticks;
+
+    for (int s = 0; s < 8; s++) begin
+      probes[s] = bench.flow_of(s, 40);
+      bench.send(probes[s], 0);
+      bench.send(probes[s], 100);
+    end
+    for (int k = 0; k < 95; k++)
+      for (int s = 0; s < 8; s++)
+        if (k < model.pool_size[s] - 1) begin
+          int flow = bench.flow_of(s, 41 + k);
+          flows.push_back(flow);
+          bench.send(flow, 0);
+        end
+    bench.wait_sent();
+    sack_counters(dropped[0], merged[0]);
+    wait_until(first_tick - flows.size() / 2 - 2);
+    foreach (flows[i]) bench.send(flows[i], 2);
+    bench.wait_sent();
+    wait_until(first_tick + 2500);
+    sack_counters(dropped[1], merged[1]);
+    for (int s = 0; s < 8; s++)
+      if (dropped[1][s] != dropped[0][s] || merged[1][s] != merged[0][s])
+        fail($sformatf("slice %0d: SACK_DROPPED rose by %0d and SACK_MERGED by %0d across the first tick, 0 expected", s,
+                       dropped[1][s] - dropped[0][s], merged[1][s] - merged[0][s]));
+
+    // allocation around the first tick
+    foreach (flows[i]) begin
+      bit [39:0] state;
+      int count = sack_logged(flows[i], first_tick - 600, first_tick + 2500, state);
+      longint held = accept_edge[{flows[i][11:0], 24'd2}];
+      if (count == 2 && held > two_last) two_last = held;
+      else if (count == 1 && (one_first < 0 || held < one_first)) one_first = held;
+      else if (count != 1 && count != 2)
+        fail($sformatf("flow %0d held on edge %0d has %0d SACK records around the first tick, 1 or 2 expected",
+                       flows[i], held, count));
+    end
+    note($sformatf("first tick: holds accepted up to edge %0d reported by it, from edge %0d not (tick on edge %0d)",
+                   two_last, one_first, ticks + 6));
+    if (two_last < 0 || one_first < 0) fail("the holds did not fall on both sides of the first tick");
+    else if (two_last >= one_first)
+      fail($sformatf("a segment held on edge %0d was reported by the first tick, one held on edge %0d was not",
+                     two_last, one_first));
+    else if (two_last < ticks - 6 || one_first > ticks + 10)
+      fail($sformatf("the first tick marked segments held up to edge %0d, the tick is on edge %0d", two_last, ticks + 6));
+    foreach (probes[s]) begin
+      bit [39:0] state;
+      int count = sack_logged(probes[s], first_tick - 600, first_tick + 2500, state);
+      if (count != 1) fail($sformatf("stuck probe of slice %0d has %0d records at the first tick", s, count));
+      else note($sformatf("slice %0d: first tick record of its probe at cycle %0d, %0d after the tick", s,
+                          sack_first(probes[s], first_tick - 600), sack_first(probes[s], first_tick - 600) - first_tick));
+    end
+
+    // every segment open at the second tick, a burst of holds in slice 0 during its sweep
+    wait_until(second_tick + 20);
+    for (int psn = 3; psn <= 16; psn++)
+      foreach (flows[i])
+        if (flows[i] % 8 == 0) begin
+          bench.send(flows[i], psn);
+          burst++;
+        end
+    bench.wait_sent();
+    wait_until(second_tick + 3000);
+    begin
+      int short_flows = 0;
+      int short_first = -1;
+      int fewest = 15;
+      foreach (flows[i]) begin
+        bit [39:0] state;
+        int count = sack_logged(flows[i], second_tick - 200, second_tick + 3000, state);
+        if (flows[i] % 8 != 0 && count != 1)
+          fail($sformatf("flow %0d has %0d SACK records after the second tick, 1 expected", flows[i], count));
+        if (flows[i] % 8 == 0 && (count < 14 || count > 15)) begin
+          if (short_first < 0) short_first = flows[i];
+          if (count < fewest) fewest = count;
+          short_flows++;
+        end
+        // An arrival record made after the tick clears the mark, so no record of the burst repeats the one before.
+        if (flows[i] % 8 == 0) begin
+          bit [39:0] previous = 0;
+          foreach (bench.sack_log[k])
+            if (bench.sack_log[k].flow == flows[i] && bench.sack_log[k].cycle >= second_tick) begin
+              if (bench.sack_log[k].state == previous)
+                fail($sformatf("flow %0d: a tick record at cycle %0d repeats its arrival record after the second tick",
+                               flows[i], bench.sack_log[k].cycle));
+              previous = bench.sack_log[k].state;
+            end
+        end
+        sack_expect_current(flows[i], "second tick");
+      end
+      if (short_flows > 0) begin
+        longint lost_edge = -1;
+        int lost_flow = -1;
+        int lost_psn = -1;
+        foreach (flows[i])
+          if (flows[i] % 8 == 0)
+            for (int psn = 3; psn <= 16; psn++) begin
+              bit found = 0;
+              foreach (bench.sack_log[k])
+                if (bench.sack_log[k].flow == flows[i] && bench.sack_log[k].state == shown_of(1, 2, psn)) found = 1;
+              if (!found && (lost_edge < 0 || accept_edge[{flows[i][11:0], psn[23:0]}] < lost_edge)) begin
+                lost_edge = accept_edge[{flows[i][11:0], psn[23:0]}];
+                lost_flow = flows[i];
+                lost_psn = psn;
+              end
+            end
+        fail($sformatf("%0d flows of the burst in slice 0 have fewer than their 14 arrival records after the second tick (%0d the fewest); the first state not reported follows the hold of flow %0d PSN %0d at cycle %0d",
+                       short_flows, fewest, lost_flow, lost_psn, lost_edge + core_rise_cycle - 1));
+      end
+    end
+    foreach (probes[s]) begin
+      bit [39:0] state;
+      if (sack_logged(probes[s], second_tick - 200, second_tick + 3000, state) != 1)
+        fail($sformatf("stuck probe of slice %0d: no single record after the second tick", s));
+      sack_expect_current(probes[s], "second tick");
+    end
+    note($sformatf("second tick: %0d segments open, %0d holds in slice 0 during the sweep, %0d audits of a standing segment",
+                   flows.size() + 8, burst, model.sack_audits));
+    sack_counters(dropped[2], merged[2]);
+    for (int s = 0; s < 8; s++)
+      if (dropped[2][s] != dropped[1][s] || merged[2][s] != merged[1][s])
+        fail($sformatf("slice %0d: SACK_DROPPED rose by %0d and SACK_MERGED by %0d across the second tick, 0 expected",
+                       s, dropped[2][s] - dropped[1][s], merged[2][s] - merged[1][s]));
+
+    accept_log = 0;
+    bench.sack_logging = 0;
+    foreach (probes[s]) bench.send(probes[s], 1);
+    foreach (flows[i]) bench.send(flows[i], 1);
+    bench.drain();
+    foreach (flows[i])
+      bench.expect_count($sformatf("full tick: releases of flow %0d", flows[i]), bench.releases_of(flows[i]),
+                         flows[i] % 8 == 0 ? 17 : 3);
+    bench.check_counters();
+  endtask
+
+  // SACK BACK-PRESSURE
+  // A stream with sack_ready held low for thousands of cycles, then high in 1 of 2 and 1 of 7 cycles and at
+  // random. The wheel is stopped, so records come from holds and from the marks that drops leave.
+  task automatic sack_ready_phase(string name, int cycles, int hold, int every, int percent);
+    longint records;
+    sack_hold = hold;
+    sack_every = every;
+    sack_ready_percent = percent;
+    window_cycles = 0;
+    window_offered = 0;
+    window_accepted = 0;
+    window_released = 0;
+    records = bench.sack_records;
+    measuring = 1;
+    bench.cycles(cycles);
+    measuring = 0;
+    note($sformatf("sack_ready %s: %0d cycles, arrivals %0.3f%%, releases in %0.3f%% of the cycles, %0d SACK records",
+                   name, window_cycles, 100.0 * window_accepted / window_offered, 100.0 * window_released / window_cycles,
+                   bench.sack_records - records));
+    if (100.0 * window_accepted / window_offered < 99.9 || 100.0 * window_released / window_cycles < 99.5)
+      fail($sformatf("sack_ready %s held back arrivals or releases", name));
+  endtask
+
+  // Records and counters of one slice over a stall, against the expected count of tick records.
+  task automatic sack_window_counts(int slice, longint from, longint to, int holds, int tick_records, int low_drops,
+                                    longint dropped_before, longint dropped_after, string what);
+    int records = 0;
+    longint drops = dropped_after - dropped_before;
+    foreach (bench.sack_log[i])
+      if (bench.sack_log[i].flow % 8 == slice && bench.sack_log[i].cycle >= from && bench.sack_log[i].cycle <= to)
+        records++;
+    if (records != holds - drops + tick_records)
+      fail($sformatf("%s, slice %0d: %0d records, %0d holds, %0d dropped and %0d tick records expected", what, slice,
+                     records, holds, drops, tick_records));
+    if (drops < low_drops)
+      fail($sformatf("%s, slice %0d: SACK_DROPPED rose by %0d, at least %0d expected", what, slice, drops, low_drops));
+    // the slice's queue (8) and its buffer in the top (6) hold 14 arrival records, whatever the other slices hold
+    if (holds - drops < 14)
+      fail($sformatf("%s, slice %0d: %0d of %0d held arrivals kept their record across the stall, at least 14 expected",
+                     what, slice, holds - drops, holds));
+  endtask
+
+  task automatic expect_records(int flow, longint from, longint to, int count, bit [39:0] state, string what);
+    bit [39:0] last;
+    int seen = sack_logged(flow, from, to, last);
+    if (seen != count)
+      fail($sformatf("%s: flow %0d has %0d SACK records, %0d expected", what, flow, seen, count));
+    else if (count > 0 && last != state)
+      fail($sformatf("%s: the last record of flow %0d shows %s, expected %s", what, flow, model.shown_text(last),
+                     model.shown_text(state)));
+  endtask
+
+  task automatic test_sack_backpressure();
+    int ticks = 2048;
+    int probe[8];
+    int fill[8][3];
+    int a_flow[8];
+    int b_flow[8];
+    int c_flow[8];
+    int d_flow[8];
+    longint dropped[3][8];
+    longint merged[3][8];
+    longint tick_seen;
+    longint stall;
+    longint resume;
+    longint window_end;
+    int tags[8];
+    bit [31:0] echo;
+    bit lost;
+    start_run();
+    if (!bench.rev_b) begin
+      fail("sack_backpressure needs rev B");
+      return;
+    end
+
+    // stream with the wheel stopped
+    bench.configure_slices(0, 4, 0, 16);
+    sack_owed_check = 1;
+    stream_reorder = 1;
+    start_stream(48, 32, 40);
+    bench.cycles(300);
+    sack_ready_phase("held low", 2500, 1, 0, 100);
+    sack_ready_phase("high 1 in 2", 1200, 0, 2, 100);
+    sack_ready_phase("held low again", 2000, 1, 0, 100);
+    sack_ready_phase("high 1 in 7", 1200, 0, 7, 100);
+    sack_ready_phase("random 40%", 1200, 0, 0, 40);
+    sack_ready_phase("random 85%", 1000, 0, 0, 85);
+    sack_ready_phase("high", 300, 0, 0, 100);
+    stop_stream();
+    sack_owed_check = 0;
+    bench.drain();
+    bench.check_counters();
+    for (int s = 0; s < 8; s++) begin
+      longint low;
+      longint high;
+      model.sack_holds(s, low, high);
+      note($sformatf("slice %0d after the stalls: %0d holds, %0d SACK records, SACK_DROPPED %0d", s, low,
+                     bench.sack_slice_records[s], bench.sack_dropped[s]));
+      if (bench.sack_dropped[s] == 0) fail($sformatf("slice %0d dropped no SACK record in the stalls", s));
+    end
+
+    // Directed stalls across ticks. The stuck probes show the ticks, which the core reset aligns in every slice.
+    bench.configure_slices(ticks, 15, 0, 16);
+    core_reset(RESET_NS);
+    bench.wait_ready(600);
+    bench.enable_spill_ring(64'h0000_0000_0001_0000, 8, 16);
+    bench.sack_logging = 1;
+    bench.sack_settle = 0;
+    for (int s = 0; s < 8; s++) begin
+      probe[s] = bench.flow_of(s, 30);
+      for (int i = 0; i < 3; i++) fill[s][i] = bench.flow_of(s, 31 + i);
+      a_flow[s] = bench.flow_of(s, 34);
+      b_flow[s] = bench.flow_of(s, 35);
+      c_flow[s] = bench.flow_of(s, 36);
+      d_flow[s] = bench.flow_of(s, 37);
+      bench.send(probe[s], 0);
+      bench.send(probe[s], 100);
+      for (int i = 0; i < 3; i++) bench.send(fill[s][i], 0);
+      bench.send(a_flow[s], 0);
+      bench.send(a_flow[s], 2);
+      bench.send(b_flow[s], 0);
+      bench.send(b_flow[s], 2);
+      bench.send(c_flow[s], 0);
+      bench.send(c_flow[s], 2);
+      bench.send(d_flow[s], 0);
+      bench.send(d_flow[s], 2);
+      bench.send(d_flow[s], 3);
+    end
+    bench.wait_sent();
+    tick_seen = -1;
+    while (tick_seen < 0 && cycle < core_rise_cycle + 2 * ticks) begin
+      bench.cycles(8);
+      tick_seen = sack_first(probe[0], core_rise_cycle);
+    end
+    if (tick_seen < 0) begin
+      fail("no tick record of the stuck probe in slice 0");
+      return;
+    end
+    bench.cycles(300);
+    for (int s = 0; s < 8; s++) begin
+      longint seen = sack_first(probe[s], core_rise_cycle);
+      if (seen < 0 || seen > tick_seen + 64)
+        fail($sformatf("slice %0d: its probe's first tick record at cycle %0d, slice 0's at %0d", s, seen, tick_seen));
+    end
+    // ticks k = 1, 2, ... are seen near tick_seen + (k - 1) * ticks
+    sack_counters(dropped[0], merged[0]);
+
+    // stall 1 across tick 2: queued records, a fill past the queue, drops before and after the tick, a clear
+    wait_until(tick_seen + 400);
+    stall = cycle;
+    sack_hold = 1;
+    for (int s = 0; s < 8; s++) begin
+      bench.send(c_flow[s], 3);
+      bench.send(d_flow[s], 4);
+    end
+    bench.idle(20);
+    for (int psn = 2; psn <= 15; psn++)
+      for (int i = 0; i < 3; i++)
+        for (int s = 0; s < 8; s++) bench.send(fill[s][i], psn);
+    bench.wait_sent();
+    wait_until(stall + 700);
+    for (int s = 0; s < 8; s++) begin
+      bench.send(a_flow[s], 3);
+      for (int i = 0; i < 3; i++) bench.send(fill[s][i], 16);
+    end
+    bench.wait_sent();
+    wait_until(tick_seen + ticks + 100);
+    for (int s = 0; s < 8; s++) bench.send(b_flow[s], 3);
+    bench.slices_write(CLEAR_PSN, 5000);
+    for (int s = 0; s < 8; s++) bench.wait_status_clear(s + 1, 1);
+    for (int s = 0; s < 8; s++) begin
+      model.clear(d_flow[s], 5000);
+      bench.ring_issue(1, s + 1, CLEAR_FLOW, d_flow[s] >> 3, tags[s]);
+    end
+    for (int s = 0; s < 8; s++) bench.ring_collect(tags[s], echo, lost);
+    for (int s = 0; s < 8; s++) bench.wait_status_clear(s + 1, 1);
+    if (cycle > tick_seen + ticks + 1150) fail("stall 1: the clears took too long for the tick schedule");
+    wait_until(tick_seen + ticks + 1200);
+    sack_hold = 0;
+    resume = cycle;
+    window_end = tick_seen + 2 * ticks - 150;
+    wait_until(window_end);
+    sack_counters(dropped[1], merged[1]);
+    for (int s = 0; s < 8; s++) begin
+      string what = "stall across one tick";
+      // holds: C and D before the fill, 42 fill holds, A and the fill's last three before the tick, B after it
+      sack_window_counts(s, stall, window_end, 49, 7, 5, dropped[0][s], dropped[1][s], what);
+      if (merged[1][s] - merged[0][s] != 4)
+        fail($sformatf("%s, slice %0d: SACK_MERGED rose by %0d, 4 expected (a drop then the tick on A and the fill)", what,
+                       s, merged[1][s] - merged[0][s]));
+      expect_records(probe[s], stall, window_end, 1, shown_of(1, 1, 0), {what, ", stuck probe"});
+      expect_records(a_flow[s], stall, window_end, 1, shown_of(1, 2, 3), {what, ", drop then tick"});
+      expect_records(b_flow[s], stall, window_end, 1, shown_of(1, 2, 3), {what, ", tick then drop"});
+      expect_records(c_flow[s], stall, window_end, 2, shown_of(1, 2, 3), {what, ", record queued before the tick"});
+      expect_records(d_flow[s], stall, window_end, 1, shown_of(1, 2, 4), {what, ", cleared after the tick"});
+      for (int i = 0; i < 3; i++) begin
+        bit [39:0] last;
+        if (sack_logged(fill[s][i], stall, window_end, last) == 0 || last != shown_of(1, 2, 16))
+          fail($sformatf("%s, slice %0d: the fill flow %0d does not end on its full state", what, s, fill[s][i]));
+      end
+    end
+
+    // stall 2 across ticks 4 and 5 with nothing held: the second tick merges every mark not yet served
+    wait_until(tick_seen + 2 * ticks + 500);
+    stall = cycle;
+    sack_hold = 1;
+    wait_until(tick_seen + 4 * ticks + 300);
+    sack_hold = 0;
+    window_end = tick_seen + 5 * ticks - 150;
+    wait_until(window_end);
+    sack_counters(dropped[2], merged[2]);
+    for (int s = 0; s < 8; s++) begin
+      int flows[7] = '{probe[s], a_flow[s], b_flow[s], c_flow[s], fill[s][0], fill[s][1], fill[s][2]};
+      int records = 0;
+      foreach (flows[i]) begin
+        bit [39:0] last;
+        int count = sack_logged(flows[i], stall, window_end, last);
+        records += count;
+        if (count < 1 || count > 2)
+          fail($sformatf("stall across two ticks, slice %0d: flow %0d has %0d records, 1 or 2 expected", s, flows[i], count));
+        sack_expect_current(flows[i], "stall across two ticks");
+      end
+      if (merged[2][s] - merged[1][s] + records != 14)
+        fail($sformatf("stall across two ticks, slice %0d: SACK_MERGED rose by %0d with %0d records, together 14 expected",
+                       s, merged[2][s] - merged[1][s], records));
+      if (dropped[2][s] != dropped[1][s]) fail($sformatf("stall across two ticks, slice %0d: records dropped", s));
+    end
+
+    // close the flows
+    bench.sack_logging = 0;
+    bench.sack_settle = 1;
+    for (int s = 0; s < 8; s++) begin
+      bench.send(probe[s], 1);
+      bench.send(a_flow[s], 1);
+      bench.send(b_flow[s], 1);
+      bench.send(c_flow[s], 1);
+      for (int i = 0; i < 3; i++) bench.send(fill[s][i], 1);
+    end
+    bench.drain();
+    for (int s = 0; s < 8; s++) begin
+      bench.expect_count("back-pressure: releases of a fill flow", bench.releases_of(fill[s][0]), 17);
+      bench.expect_count("back-pressure: cleared spills", bench.spills_of(d_flow[s], CLEARED), 3);
+    end
+
+    // a restart at offset 2^23 - 1 between the records of one flow
+    bench.configure_slices(32, 1, 0, 16);
+    restart_far(bench.flow_of(2, 90));
     bench.check_counters();
   endtask
 
@@ -1523,6 +2216,8 @@
       "reset_snapshot": test_reset_sweep(1);
       "spill_ring": test_spill_ring();
       "random": test_random();
+      "sack_backpressure": test_sack_backpressure();
+      "sack_tick_full": test_sack_tick_full();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
