@@ -2,16 +2,32 @@ name,figure,value
 rob_slice-a,bench_arrival_pct,100
 rob_slice-a,bench_inorder_latency_cycles,11
 rob_slice-a,bench_release_pct,100
-rob_slice-a,cell_area_um2,7661.82
+rob_slice-a,cell_area_um2,7639.66
 rob_slice-a,core_area_um2,19590.1
 rob_slice-a,die_area_um2,19896.4
 rob_slice-a,excepted_endpoints,1876
 rob_slice-a,exceptions,12
-rob_slice-a,hold_slack_ns,0.009424
+rob_slice-a,hold_slack_ns,0.002626
 rob_slice-a,max_delays_ns,11.1
 rob_slice-a,period_ns,1.1
-rob_slice-a,power_mw,68.2196
-rob_slice-a,setup_slack_ns,0.0253
+rob_slice-a,power_mw,68.2127
+rob_slice-a,setup_slack_ns,0.031662
 rob_slice-a,synth_cells,50151
 rob_slice-a,timed_endpoints,41352
-rob_slice-a,wire_length_um,296514
+rob_slice-a,wire_length_um,295905
+rob_top-a,bench_arrival_pct,100
+rob_top-a,bench_inorder_latency_cycles,11
+rob_top-a,bench_release_pct,100
+rob_top-a,cell_area_um2,6929.83
+rob_top-a,core_area_um2,200382
+rob_top-a,die_area_um2,201739
+rob_top-a,excepted_endpoints,1644
+rob_top-a,exceptions,20
+rob_top-a,hold_slack_ns,-0.025948
+rob_top-a,max_delays_ns,15.1
+rob_top-a,period_ns,1.1
+rob_top-a,power_mw,555.261
+rob_top-a,setup_slack_ns,-9.9e-05
+rob_top-a,synth_cells,34725
+rob_top-a,timed_endpoints,44386
+rob_top-a,wire_length_um,682577

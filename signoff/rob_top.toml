@@ -53,8 +53,8 @@ load_ff = 4.0
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.spill_enable", "u_ring_node.u_crossing.config_ack_core", "u_ring_node.u_crossing.config_req", "u_ring_node.u_crossing.snap_ack_core", "u_ring_node.u_crossing.snap_req"]
-reason = "request and acknowledge toggles of the configuration and snapshot handshakes, and the spill enable for the status register, each through a two-flop synchroniser"
+from = ["u_ring_node.spill_enable", "u_axi_master.bursts_outstanding", "u_ring_node.u_crossing.config_ack_core", "u_ring_node.u_crossing.config_req", "u_ring_node.u_crossing.snap_ack_core", "u_ring_node.u_crossing.snap_req"]
+reason = "request and acknowledge toggles of the configuration and snapshot handshakes, and the spill enable and the outstanding-burst flag for the status register, each from a register of its own through a two-flop synchroniser"
 
 [[crossing]]
 scheme = "reset"

@@ -10,26 +10,37 @@ and a top (`rob_top`) that steers, merges and spills along a strip.
 
 ![routed slice](runs/rob_slice_routed.png)
 
-The routed slice (run 12): four descriptor banks in two stacks at the west and
+The routed slice (run 20): four descriptor banks in two stacks at the west and
 east edges, four context tables along the north edge, M5 in blue and the M6
 straps in red.
 
+![placed top](runs/rob_top_placed.png)
+
+The placed top (run 23): the eight slices outlined, the top's cells coloured
+by unit (registers by name, other logic by connection), the arrival port in
+the stem between `u_slice3` and `u_slice4`.
+
 ![routed top](runs/rob_top_routed.png)
 
-The routed top (run 18): the eight slices in a row over the spine, crossed by
-the top's M7 straps, with the top's logic along the south edge.
+The routed top (run 23): the slices crossed by the top's M7 straps, with the
+top's logic along the south edge.
 
-**Status: rev A. Not signed off.** `rob_slice` (run 19) is routed to GDS and
-its sign-off run reads SIGNOFF PASS. `rob_top` (run 18) is routed to GDS with
-no router marker and has had a whole sign-off run in both modes. It was built
-on the views of slice run 12, and it misses setup, hold, slew, port-register
-skew and one crossing. Every miss stands in `signoff/pending`.
+**Status: rev A, not signed off; rev B started.** `rob_slice` (run 20) is
+routed to GDS and its sign-off run reads SIGNOFF PASS; its views are frozen
+for rev A. `rob_top` (run 23, on those views) is routed to GDS with no router
+marker; its sign-off run misses hold at FF by 25.9 ps, setup at SS by
+0.1 ps, slew on a few scan pins and the top's share of static IR drop (see
+`signoff/pending`). Rev B's RTL, specification, review and bench are in, and
+its first slice (run 24) is routed; nothing of rev B is signed off.
 
 ## RTL freeze
 
-The RTL of rev A is frozen at commit `cbf8049` (the last change to `rtl/`).
-Later RTL changes need a reason from a report, a review or a failing test, and
-say which. The outlines at the freeze:
+The RTL of rev A was frozen at commit `cbf8049`. Later RTL changes need a
+reason from a report, a review or a failing test, and say which: commit
+`949e81e` registers the spill root's inputs and the outstanding-burst flag
+and loads the write port's spare on every word (run 18's timing and
+crossings reports), and rev B's additions leave variant a's netlist
+unchanged. The outlines, which rev B keeps:
 
 | outline | width | height | area |
 |---|---|---|---|
@@ -39,50 +50,54 @@ say which. The outlines at the freeze:
 ## Targets and results
 
 Run numbers refer to [runs/runs.rst](runs/runs.rst). Slice figures are from
-the sign-off run on run 19, top figures from the sign-off run on run 18
-(built on slice run 12's views), both at commit `e69db9d`; bench, coverage
-and mutant figures from the same command's runs. Paths that touch the SRAMs
-rest on their typical-only views, so those timing figures are estimates.
+the sign-off run on run 20, top figures from the sign-off run on run 23 (built
+on slice run 20's views), at commit `c0e9e05` for the layouts and the commit
+that carries this table for the records; bench, coverage and mutant figures
+from the same runs. Paths that touch the SRAMs rest on their typical-only
+views, so those timing figures are estimates. Rev B has no sign-off figure
+yet.
 
-| target | specification | measured | from |
+| target | specification | measured, rev A | from |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.10 ns | slice +25.3 ps; top -104.3 ps (931 endpoints); flat -114.8 ps | runs 19 and 18, sign-off; `make flat-timing` |
-| hold at FF | 8 ps uncertainty | slice +9.4 ps; top -70.7 ps (295 endpoints); flat -65.6 ps | runs 19 and 18, sign-off; `make flat-timing` |
-| ring clock | 4.0 ns, asynchronous | slice met, crossings pass; top: one crossing unlisted | runs 19 and 18, sign-off |
+| core clock, setup at SS with 5% OCV | 1.10 ns | slice +31.7 ps; top -0.1 ps (1 endpoint) | runs 20 and 23, sign-off |
+| hold at FF | 8 ps uncertainty | slice +2.6 ps; top -25.9 ps (26 endpoints) | runs 20 and 23, sign-off |
+| ring clock | 4.0 ns, asynchronous | met at both levels; crossings pass | runs 20 and 23, sign-off |
 | arrival throughput | 99.9% | 100% | bench `workload` |
 | release throughput | 99.5% | 100% | bench `workload` |
 | in-order latency | 12 cycles | 11 cycles | bench `latency` |
-| slice utilisation, rev A | 51% | 52.78% (placed 50.82%) | run 19, `make check-utilisation` |
-| channels between slices | 10 um at most | 9.828 um | run 18, `make check-channels` |
-| routing layers | slice M6, top M7 | slice M2 to M6, top M2 to M7 | runs 19 and 18 |
-| SLVT share | 35% at most | slice 5.34%; top 2.94% | runs 19 and 18, `make check-vt` |
-| static IR drop | 1.0% slice, 1.5% top | slice 0.95%; top 1.03% (7.21 mV) | run 19, sign-off; run 18, `signoff --only ir` |
-| clock-pin slew at TT | 60 ps | slice 56.7 ps; top 212 ps (270 pins over) | runs 19 and 18, sign-off |
-| cells | 23,000 slice, 16,000 top | 50,151 slice and 34,610 top at synthesis | runs 19 and 18 |
+| slice utilisation, rev A | 51% | 52.62% | run 20, `make check-utilisation` |
+| channels between slices | 10 um at most | 9.828 um | run 23, `make check-channels` |
+| routing layers | slice M6, top M7 | slice M2 to M6, top M2 to M7 | runs 20 and 23 |
+| SLVT share | 35% at most | slice 5.36%; top 3.95% | runs 20 and 23, `make check-vt` |
+| static IR drop | 1.0% slice, 1.5% top | slice 0.95% (6.65 mV); top 1.63% (11.4 mV), with 68.2 mW a slice | runs 20 and 23, sign-off |
+| clock-pin slew at TT | 60 ps | slice 54.7 ps; top 137.9 ps (75 pins over) | runs 20 and 23, sign-off |
+| cells | 50,200 slice, 31,000 top (corrected plan) | 50,151 slice and 34,725 top at synthesis | runs 20 and 23; `make unit-cells` |
 | SRAMs | 64 | 64 (8 per slice) | |
-| slew at every pin | Liberty's 320 ps | slice 263.3 ps; top 3.67 ns (220 pins over) | runs 19 and 18, sign-off |
-| port-register skew | 55 ps (the sign-off bar) | slice 24.5 ps; top 104.2 ps | runs 19 and 18, sign-off |
-| coverage | 90% | slice 99.8% lines, 99.2% branches; top 99.8%, 99.5% | `signoff --only coverage` |
-| mutants caught | 85% / 70% | slice 86.7% / 100%; top 93.3% / 85% | `signoff --only mutants` |
+| slew at every pin | Liberty's 320 ps | slice 270.5 ps; top 410 ps (42 pins over) | runs 20 and 23, sign-off |
+| port-register skew | 55 ps (the sign-off bar) | slice 20.8 ps; top 40.0 ps | runs 20 and 23, sign-off |
+| DRC and LVS | clean | clean at both levels | runs 20 and 23, sign-off |
+| coverage | 90% | slice 99.8% lines, 99.2% branches; top 99.8%, 99.5% | sign-off |
+| mutants caught | 85% / 70% | slice 86.7% / 100%; top 90.0% / 90.0% | sign-off |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review documents; two Murphi models
-(`make model`); the full RTL of both levels; the self-checking bench with its
-twelve runs on both levels, with coverage and mutants above their bars; the
-slice from RTL to GDS with a clean sign-off run (run 19); the top routed to
-GDS with its scan chains traced and shifted through the slices
-(`make check-scan LEVEL=rob_top`) and its static drop within budget; flat
-timing across the hierarchy as a script; the project's own checks.
+Closed: the specification, interface and review documents (rev B's sections
+reviewed, five findings fixed); two Murphi models (`make model`); the RTL of
+both levels in both variants, with variant a's netlist shown unchanged by rev
+B (`make check-variant-a`); the self-checking bench with twelve runs in
+variant a and fifteen in variant b, SACK records checked against the
+reference model, coverage and mutants above their bars; the slice from RTL
+to GDS with a clean sign-off run (run 20) and frozen views; the top routed to
+GDS on them (run 23) with DRC, LVS, crossings, port-register skew and the
+project's own checks passing; rev B's first slice routed to GDS (run 24).
 
-Open, with their figures in `signoff/pending`: the top's setup and hold (its
-repair after global routing was skipped), its slew on the re-stitched scan
-nets, the spread of its port registers' clock arrivals, one crossing that
-needs an RTL change (the outstanding-burst flag into the status synchroniser),
-the top's rebuild on slice run 19's views, and rev B. Both levels synthesise
-to about twice the planned cell counts (see
-[runs/trial_synthesis.rst](runs/trial_synthesis.rst)). The known limitations
-of the design are listed in the specification.
+Open, with their figures in `signoff/pending`: the top's hold (26 endpoints
+at FF) and one setup endpoint, slew on 42 scan pins, clock-pin slew at TT
+on 75 pins, the top's share of static IR drop, flat timing, and the sign-off
+of rev B at both levels (its slice lands at 61.5% utilisation against an aim
+near 55%). The ECO stage after routing only times the routed top for now
+(see [runs/top_run23.rst](runs/top_run23.rst)). The known limitations of the
+design are listed in the specification.
 
 ## Documents
 
@@ -113,12 +128,15 @@ slice's views from its routed database, runs the sign-off of both levels and
 the project's own checks (`make checks`, `make flat-timing`,
 `make clock-ports`), and lists what failed. It takes hours and runs outside CI.
 `make handoff` collects GDS, netlist, SPEF, SDC, LEF and Liberty into
-`build/handoff`. Other targets: `make sim-all`, `make model`,
-`make flow-final LEVEL=rob_slice`, `make flow-top-power-sources` and
-`make flow-picture`.
+`build/handoff`. Other targets: `make sim-all` (`VARIANT=b` for rev B),
+`make model`, `make flow-final LEVEL=rob_slice` (`ROB_VARIANT=b` builds rev
+B in `build/flow/LEVEL-b`), `make check-variant-a`, `make unit-cells`,
+`make flow-top-power-sources`, `make flow-picture` and
+`make flow-picture-placed`.
 
-A clean clone ran `.ci/run` with an empty HOME in 31 minutes on this machine
-(commit `e69db9d`, while other runs shared the cores), against an aim of 20;
-the top's mutants take about ten of them.
+A clean clone ran `.ci/run` with an empty HOME in 26 minutes on this machine
+(commit `c0e9e05`, while a detailed route, a slice run and a sign-off run
+shared the cores), against an aim of 20; the bench, the mutants and the
+slice's placement now run side by side.
 
 `build/` holds every generated file and is not committed.
