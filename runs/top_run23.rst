@@ -153,3 +153,19 @@ rule; its cause is not traced yet. Each slice instance draws 68.2 mW in the
 analysis, slice run 20's own sign-off figure, and the feed points are those
 of the routed grid (``make flow-top-power-sources`` on run 23) in the whole
 run.
+
+Flat timing (``make flat-timing``, both netlists with the sign-off runs' SPEF
+at each corner) reads:
+
+====== ====== ============ ============ ====================================
+mode   corner setup        hold         worst inside a slice (setup / hold)
+====== ====== ============ ============ ====================================
+func   SS     -40.6 ps     -24.3 ps     -40.6 / +38.6 ps
+func   FF     +118.6 ps    -25.9 ps     +274.0 / -7.5 ps
+shift  SS     +3,875.6 ps  -10.0 ps     +4,561.8 / +38.6 ps
+shift  FF     +4,278.0 ps  -7.5 ps      +4,727.0 / -7.5 ps
+====== ====== ============ ============ ====================================
+
+The setup miss inside a slice at SS (-40.6 ps, where the slice's own sign-off
+reads +31.7 ps) and the hold inside a slice at FF (-7.5 ps against +2.6 ps)
+are not traced yet.
