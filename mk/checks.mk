@@ -66,6 +66,49 @@ check-channels-broken:
 	$(call break_copy,channels,$(CHANNELS_DB),$(CHECKS_BUILD)/rob_top/channels_broken.odb)
 	$(call expect_failure,$(CHECKS_BUILD)/rob_top/channels_broken.odb,check_channels.tcl,$(CHECKS_BUILD)/rob_top/channels_broken_check.log,^FAIL channel of .* (u_slice0 to u_slice1),a copy with slice 1 moved 2 um east)
 
+# FLOORPLAN OF REV A AND REV B
+# Die, pins and macros of each level's final database, variant a against
+# variant b. FLOORPLAN_B_rob_slice and FLOORPLAN_B_rob_top may name another
+# copy of a rev B database.
+REVISION_LEVELS = rob_slice rob_top
+checks_results_b = $(CHECKS_ROOT)/build/flow/$(1)-b/results/asap7/$(1)/base
+FLOORPLAN_A_rob_slice ?= $(call checks_results,rob_slice)/6_final.odb
+FLOORPLAN_A_rob_top ?= $(call checks_results,rob_top)/6_final.odb
+FLOORPLAN_B_rob_slice ?= $(call checks_results_b,rob_slice)/6_final.odb
+FLOORPLAN_B_rob_top ?= $(call checks_results_b,rob_top)/6_final.odb
+
+# compare_floorplans: database A, database B, log. Passes only with the PASS
+# line and a zero exit.
+define compare_floorplans
+FLOORPLAN_A=$(1) FLOORPLAN_B=$(2) $(checks_openroad) $(CHECKS_ROOT)/scripts/compare_floorplan.tcl > $(3) 2>&1; status=$$?; \
+  grep -E '^(note:|FAIL|PASS)' $(3); grep -q '^PASS floorplan A = B' $(3) && [ $$status -eq 0 ]
+endef
+
+.PHONY: check-floorplan-revisions check-floorplan-revisions-broken
+check-floorplan-revisions:
+	@mkdir -p $(CHECKS_BUILD)/revisions
+	@failed=""; \
+	$(foreach level,$(REVISION_LEVELS),echo "== $(level)"; \
+	  { $(call compare_floorplans,$(FLOORPLAN_A_$(level)),$(FLOORPLAN_B_$(level)),$(CHECKS_BUILD)/revisions/$(level).log); } \
+	    || failed="$$failed $(level)";) \
+	if [ -n "$$failed" ]; then echo "check-floorplan-revisions failed:$$failed"; exit 1; fi
+
+# A copy of rev A's slice with its first fakeram_256x64 bank moved 3 um east
+# and one signal pin moved one track must fail, naming both.
+check-floorplan-revisions-broken:
+	$(call break_copy,revisions,$(FLOORPLAN_A_rob_slice),$(CHECKS_BUILD)/revisions/rob_slice_broken.odb)
+	@log=$(CHECKS_BUILD)/revisions/rob_slice_broken.log; \
+	bank=$$(sed -n 's/^moved macro \([^ ]*\) .*/\1/p' $$log); pin=$$(sed -n 's/^shifted pin \([^ ]*\) .*/\1/p' $$log); \
+	grep -E '^(moved|shifted)' $$log; \
+	[ -n "$$bank" ] && [ -n "$$pin" ] || { echo "the broken copy names no moved bank or shifted pin, see $$log"; exit 1; }; \
+	if { $(call compare_floorplans,$(FLOORPLAN_A_rob_slice),$(CHECKS_BUILD)/revisions/rob_slice_broken.odb,$(CHECKS_BUILD)/revisions/rob_slice_broken_compare.log); }; then \
+	  echo "compare_floorplan passed a slice with a bank moved and a pin shifted"; exit 1; fi; \
+	grep -qF "FAIL macro $$bank location" $(CHECKS_BUILD)/revisions/rob_slice_broken_compare.log \
+	  || { echo "compare_floorplan missed the moved bank $$bank"; exit 1; }; \
+	grep -qF "FAIL pin $$pin:" $(CHECKS_BUILD)/revisions/rob_slice_broken_compare.log \
+	  || { echo "compare_floorplan missed the shifted pin $$pin"; exit 1; }; \
+	echo "compare_floorplan rejected the slice with $$bank moved and $$pin shifted, as it must"
+
 # NETLISTS
 # A level's final netlist, or while it does not exist, its placed database
 # written out as Verilog. The top's netlist is read with the slice's.
@@ -165,7 +208,7 @@ checks_list = check-vt/rob_slice check-vt/rob_top check-utilisation check-channe
   check-scan/rob_top check-xstate/rob_slice check-xstate/rob_top check-xstate-netlist/rob_slice \
   check-xstate-netlist/rob_top
 checks_broken_list = check-vt-broken check-utilisation-broken check-channels-broken check-scan-broken \
-  check-xstate-broken
+  check-xstate-broken check-floorplan-revisions-broken
 
 checks:
 	@failed=""; for entry in $(checks_list) $(checks_broken_list); do \

@@ -1,0 +1,97 @@
+Floorplan comparison of rev A and rev B
+=======================================
+
+Rev B must close in rev A's die outline, pins, slice outlines and macro
+placement (specification, section "Revisions"). ``scripts/compare_floorplan.tcl``
+reads two databases in one OpenROAD session, each into a database object of
+its own, and compares them item by item:
+
+========== ==================================================================
+item       compared
+========== ==================================================================
+die        the die rectangle in database units
+pins       every block pin by name, with the layer and rectangle of each of
+           its shapes (placement status is not compared)
+macros     every instance of a block master (the four ``fakeram_256x64`` and
+           four ``fakeregfile_128x64`` of a slice, the eight ``rob_slice``
+           instances of the top): master, origin, orientation and bounding box
+========== ==================================================================
+
+The script also fails on a missing or unreadable database, a block without a
+die area, pins or macros, a pin without a shape and an unplaced macro. It
+prints one ``FAIL`` line for each difference, at most 50 and then a count of
+the rest, and passes only with ``PASS floorplan A = B`` and a zero exit.
+
+::
+
+    make check-floorplan-revisions
+    make check-floorplan-revisions-broken
+
+The first compares each level's ``6_final.odb`` in ``build/flow/LEVEL``
+against the one in ``build/flow/LEVEL-b``, for ``rob_slice`` and ``rob_top``,
+and fails if either is missing. ``FLOORPLAN_B_rob_slice`` and
+``FLOORPLAN_B_rob_top`` name another rev B database. Both targets run
+OpenROAD on one thread, and a comparison takes about 5 s at either level.
+
+Run 20 against run 24
+---------------------
+
+We compared slice run 20 (rev A) with slice run 24 (rev B), on a copy of run
+24's ``6_final.odb``. As a control, run 20 against itself and top run 23
+against itself both pass (369 pins and 8 macros at the slice, 676 pins and 8
+macros at the top).
+
+======== ==================== ==================== ===========
+item     run 20               run 24               differences
+======== ==================== ==================== ===========
+die      123.228 x 161.46 um  123.228 x 161.46 um  0
+pins     369                  369                  106
+macros   8                    8                    0
+======== ==================== ==================== ===========
+
+Every one of the 106 pins is a SACK or spill pin on the south edge (M5):
+``sack_credit``, ``sack_flow`` (9), ``sack_head_psn`` (24), ``sack_valid``,
+``spill_credit``, ``spill_error``, ``spill_flow`` (9), ``spill_handle`` (20),
+``spill_length`` (12), ``spill_psn`` (24), ``spill_reason`` (3) and
+``spill_valid``. ``sack_credit`` moved 45.7 um east into the group, 103
+pins moved one track (48 nm) along the edge, 46 east and 57 west, and
+``spill_handle[10]`` and ``spill_handle[11]`` moved 12.4 um west and 2.7 um
+east::
+
+    FAIL pin sack_credit: A M5 (20736 0 20760 84), B M5 (66480 0 66504 84), dx +45.744 um, dy +0.000 um
+    FAIL pin sack_flow[0]: A M5 (66480 0 66504 84), B M5 (66528 0 66552 84), dx +0.048 um, dy +0.000 um
+    FAIL pin spill_handle[10]: A M5 (68688 0 68712 84), B M5 (56304 0 56328 84), dx -12.384 um, dy +0.000 um
+    FAIL ... and 56 more
+    FAIL floorplan A != B: 106 differences (die, 369 pins, 8 macros compared)
+
+Run 24 therefore keeps rev A's die and macro placement but not its pins, so
+it does not meet the rule. A rev B slice with rev A's pins has not been
+compared yet. The top of rev B has not been built, so the target fails on it
+as well::
+
+    == rob_top
+    FAIL floorplan B: /work/main/build/flow/rob_top-b/results/asap7/rob_top/base/6_final.odb does not exist
+    check-floorplan-revisions failed: rob_slice rob_top
+
+Broken copy
+-----------
+
+``check-floorplan-revisions-broken`` writes a copy of run 20's slice with
+its first ``fakeram_256x64`` bank moved 3 um east and its first signal pin
+moved one track (``BREAK=revisions`` of ``scripts/break_database.tcl``). The
+comparison against run 20 must fail and name both, and did::
+
+    moved macro u_back.u_banks.g_bank\[0\].u_bank.g_one_macro.u_sram.u_macro from (1592 576) to (4592 576)
+    shifted pin arr_credit on M5 by one track (48 0) to (59184 0 59208 84)
+    FAIL pin arr_credit: A M5 (59136 0 59160 84), B M5 (59184 0 59208 84), dx +0.048 um, dy +0.000 um
+    FAIL macro u_back.u_banks.g_bank\[0\].u_bank.g_one_macro.u_sram.u_macro location A (1592 576), B (4592 576), dx +3.000 um, dy +0.000 um
+    FAIL macro u_back.u_banks.g_bank\[0\].u_bank.g_one_macro.u_sram.u_macro outline A (1592 576 18312 42576), B (4592 576 21312 42576)
+    FAIL floorplan A != B: 3 differences (die, 369 pins, 8 macros compared)
+    compare_floorplan rejected the slice with u_back.u_banks.g_bank\[0\].u_bank.g_one_macro.u_sram.u_macro moved and arr_credit shifted, as it must
+
+Not compared
+------------
+
+The power grid, routing blockages, macro halos and the placement status of
+pins and macros are not compared, nor is anything inside a slice instance at
+the top, which is held by the slice's own comparison.
