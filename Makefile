@@ -53,22 +53,3 @@ signoff:
 	  $(MAKE) --no-print-directory $$check || failed="$$failed [$$check]"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed$$failed"; exit 1; fi; echo "make signoff: passed"
-
-# HAND-OFF VIEWS
-# GDS, netlist, SPEF and the mode SDCs of each level, and the slice's LEF and
-# Liberty views, collected from the routed databases into build/handoff.
-HANDOFF = build/handoff
-.PHONY: handoff
-handoff:
-	@for level in $(LEVELS); do \
-	  results=build/flow/$$level/results/asap7/$$level/base; \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  for file in 6_final.gds 6_final.v 6_final.spef; do \
-	    test -f $$results/$$file || { echo "handoff: $$results/$$file is missing"; exit 1; }; \
-	    cp $$results/$$file $(HANDOFF)/$$level/$$level.$${file#6_final.}; \
-	  done; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
-	done
-	@grep -q 6_final build/flow/rob_slice/views/source.txt || { echo "handoff: the slice views are not from the routed slice"; exit 1; }
-	cp build/flow/rob_slice/views/rob_slice.lef build/flow/rob_slice/views/rob_slice_*.lib $(HANDOFF)/rob_slice/
-	@ls $(HANDOFF)/*

@@ -2,10 +2,19 @@ Integration notes
 =================
 
 The reorder buffer is delivered as one hard macro, ``rob_top``, in two
-revisions with the same outline, pins and power pins. Rev A drives the SACK
-port low. Rev B carries SACK records on it. The ports and registers are
+revisions with the same outline, pins and power pins. It holds eight
+instances of the hardened slice ``rob_slice`` in a row along its north edge,
+with the top's own logic on a spine along the south edge. Rev A drives the
+SACK port low. Rev B carries SACK records on it. The ports and registers are
 defined in the interface specification, and the behaviour and budgets behind
 them in the specification.
+
+Figures in these notes are rev A's, from slice run 20 and top run 23. Rev B's
+runs are not made yet, so no rev B figure is given. Rev A is not signed off:
+the sign-off run of top run 23 misses hold at FF by 25.9 ps (26 endpoints),
+setup at SS by 0.1 ps (one endpoint), slew on 42 scan pins, clock-pin slew at
+TT on 75 pins and the top's share of static IR drop. Timing figures that
+involve the SRAMs rest on their typical-only models and are estimates.
 
 Instantiation
 -------------
@@ -13,35 +22,165 @@ Instantiation
 * Instantiate ``rob_top`` with no parameters. The revision is chosen by the
   delivered views, not by a setting.
 * Connect every port. A rev A integration may tie ``sack_ready`` to either
-  level. Leave the SACK outputs unconnected or route them to their future
-  consumer.
+  level (see Revisions).
 * ``scan_en`` and ``test_mode`` must be held low in functional operation.
 
-Delivered views, per revision:
+Pins and layers
+---------------
 
-============== ==============================================================
-view           contents
-============== ==============================================================
-GDS            full layout
-LEF            abstract: outline, pins, obstructions on M1 to M7, supply pins
-Liberty        one view per corner (SS 0.63 V 100 C, TT 0.70 V 25 C,
-               FF 0.77 V 0 C), each written in a session of its own
-netlist        final Verilog netlist
-SPEF           extracted parasitics
-SDC            the block's constraints in mode ``func`` and ``shift``
-============== ==============================================================
+The block is 1068.93 x 188.73 um. It routes on M1 to M7, so the chip may route
+over it on M8 and above only. Pin positions, from the LEF of top run 23:
 
-Timing figures that involve the SRAMs rest on their typical-only models and
-are estimates.
+============================= ============================================ ===== =====
+edge                          pins                                         count layer
+============================= ============================================ ===== =====
+north, within the 20 um stem  ``arr_*``, ``sack_*``                        124   M5
+at the centre
+south, near the centre        ``rel_*``, ``axi_*``, ``clk``, ``rst_n``     442   M5
+west end, in the spine band   ``ring_in_*``, ``ring_out_*``, ``ring_clk``, 108   M4
+                              ``ring_rst_n``, ``scan_en``, ``test_mode``,
+                              ``scan_in``, ``scan_out``
+============================= ============================================ ===== =====
+
+The arrival and SACK links come from the transport receive pipeline to the
+north, the release link and the AXI4 master go to the host delivery engine and
+the DMA fabric to the south. ``clk`` and ``rst_n`` sit side by side at the
+middle of the south edge.
+
+Ports and budgets
+-----------------
+
+The port delays are the specification's, as the ``func`` SDC of ``rob_top``
+sets them. Minimum delays are 0, each input is driven by a
+``BUFx2_ASAP7_75t_R`` and each output carries 4 fF. The share inside the top
+includes the clock uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 20 22
+
+   * - ports
+     - clock
+     - outside, in and out
+     - inside the top
+   * - ``arr_*``, ``sack_*`` (north)
+     - ``clk``
+     - 495 ps
+     - 605 ps
+   * - ``rel_*`` (south)
+     - ``clk``
+     - 440 ps
+     - 660 ps
+   * - ``axi_*`` (south)
+     - ``clk``
+     - 605 ps
+     - 495 ps
+   * - ``ring_in_*``, ``ring_out_*`` (west)
+     - ``ring_clk``
+     - 1.6 ns
+     - 2.4 ns
+   * - ``scan_in[3:0]``, ``scan_out[3:0]`` (west)
+     - ``clk``
+     - 550 ps
+     - 550 ps
+   * - ``scan_in[4]``, ``scan_out[4]`` (west)
+     - ``ring_clk``
+     - 2.0 ns
+     - 2.0 ns
+
+Every budget counts from the mean clock arrival at the block's registers, not
+from the clock pin (see Clocks). The scan ports only move data in shift, and in
+``func`` they keep half the period on each side so that the chain ends keep a
+hold check. ``scan_en`` and ``test_mode`` are held by case analysis, 0 in
+``func`` and 1 in ``shift``.
+
+The reset pins have no fixed relation to either clock. The assertion of
+``rst_n`` keeps a bound of 1.1 ns from the pin to every synchroniser flop, and
+that of ``ring_rst_n`` 4.0 ns, both without a hold check, so that every flop
+of a synchroniser sees the assertion in the same cycle.
+
+In mode ``shift`` both clocks run at 10 ns, every clocked port has 5 ns
+outside in each direction, and both resets keep a bound of 10 ns.
+
+Slice ports
+~~~~~~~~~~~
+
+Inside the block each slice registers every port and keeps 35% of the period,
+and the top takes the rest for the strip's wires. These are the budgets of the
+slice's own SDC, which the slice's Liberty views were written against:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 18 18
+
+   * - slice ports
+     - clock
+     - outside the slice
+     - inside the slice
+   * - ``arr_*``, ``rel_*``, ``spill_*``, ``sack_*``, the credits,
+       ``rst_n``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``clk``
+     - 715 ps
+     - 385 ps
+   * - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``, ``scan_in[4]``,
+       ``scan_out[4]``
+     - ``ring_clk``
+     - 2.6 ns
+     - 1.4 ns
 
 Clocks
 ------
 
-* ``clk``: 909 MHz (1.10 ns), pin at the middle of the south edge. Place the
-  clock source south of the block's centre.
-* ``ring_clk``: 250 MHz (4.0 ns), pin at the west end. It has no phase
-  relation to ``clk`` and needs none.
-* In scan shift both clock ports run at 100 MHz.
+============ ======= ============= ===============================================
+clock        period  pin           notes
+============ ======= ============= ===============================================
+``clk``      1.10 ns south centre  909 MHz, uncertainty 33 ps setup and 8 ps hold
+``ring_clk`` 4.0 ns  west end      250 MHz, no phase relation to ``clk``, same
+                                   uncertainty
+shift        10 ns   both          both clock ports at 100 MHz in mode ``shift``
+============ ======= ============= ===============================================
+
+Setup is timed at SS (0.63 V, 100 C) and hold at FF (0.77 V, 0 C) and TT, with
+5% derates early and late on cells and nets, and 10% on the SRAM instances.
+
+The block builds its own trees from its two clock pins, so the chip delivers
+each clock to one pin. Place the ``clk`` source south of the block's centre.
+
+Slice clock trunk
+~~~~~~~~~~~~~~~~~
+
+On ``clk`` the eight slices hang on a binary trunk along the spine: its root
+stands at the foot of the stem, one branch runs to the middle of each half and
+one to the middle of each pair of slices, and a tap sits under each slice's
+clock pin. All eight slices therefore see the same buffers and nearly the same
+wire. The top's own registers and clock gates are split by position into a
+west, a centre and an east group, each with a root buffer and a tree of its
+own. The west and east roots hang on the trunk's half branches and the centre
+root on the trunk's root, so a path between a slice and the top logic below it
+shares the trunk down to its half. Delay stages ahead of each group root and
+each slice tap bring every group and every slice's registers to the latest of
+them, balanced on the mean of SS and FF. On ``ring_clk`` one driver in the
+middle of the spine feeds a tap under each channel, one for each slice.
+
+The mean clock arrival at the registers, from the clock pin, is the point that
+the port budgets count from. The top's figures count its own registers, not
+those inside the slices. From ``make handoff`` on rev A (slice run 20, top
+run 23), mode ``func``:
+
+=============== ====== =========== ============
+level           corner ``clk``     ``ring_clk``
+=============== ====== =========== ============
+``rob_top``     SS     652.3 ps    877.4 ps
+``rob_top``     TT     487.8 ps    645.1 ps
+``rob_top``     FF     394.1 ps    512.6 ps
+``rob_slice``   SS     280.3 ps    170.8 ps
+``rob_slice``   TT     202.3 ps    121.1 ps
+``rob_slice``   FF     158.9 ps    93.3 ps
+=============== ====== =========== ============
+
+The budgets hold as given when the chip's clock reaches the registers on the
+far side of a port at the same time as the block's registers, which is about
+650 ps after ``clk`` reaches its pin at SS.
 
 Resets
 ------
@@ -52,16 +191,22 @@ Resets
 * A core reset alone clears all traffic in the block. A ring reset alone
   returns the registers to their reset values and leaves traffic running.
   Either reset clears ``SPILL_ENABLE``.
-* After ``rst_n`` rises, ``arr_ready`` stays low for about 140 ``clk``
-  cycles while the block clears its flow contexts. The arrival source only
-  has to honour ``arr_ready``.
-* After ``ring_rst_n`` rises, the ring takes words from the sixth
-  ``ring_clk`` edge on (the seventh when the release falls close to an edge).
-  A word sent earlier is dropped.
+* After ``rst_n`` rises, every slice sweeps its flow contexts for 128 cycles
+  and then returns its credits. ``arr_ready`` rises on the 138th ``clk`` edge
+  after the release (the 139th when the synchroniser's first stage resolves
+  late), and an arrival offered in the first cycle that ``arr_ready`` is high
+  is taken. The configuration is reloaded well inside the sweep, so the first
+  arrival already sees the programmed values.
+* After ``ring_rst_n`` rises, the ring takes its first word on the sixth
+  ``ring_clk`` edge after the release (the seventh when the synchroniser's
+  first stage resolves late). A word captured on the fifth edge or earlier is
+  dropped. Commands written while a node's ``STATUS[2]`` reads 1 are dropped,
+  so software waits for it to read 0 after either reset, and then writes
+  ``SPILL_ENABLE`` again.
 * The handshake outputs (``arr_ready``, ``rel_valid``, ``axi_awvalid``,
-  ``axi_wvalid``, ``axi_bready``, ``ring_out_valid``) fall as soon as their
-  reset pin falls, and the block ignores the inputs of those handshakes from
-  then on.
+  ``axi_wvalid``, ``axi_bready``, ``ring_out_valid``, and ``sack_valid`` in
+  rev B) fall as soon as their reset pin falls, and the block ignores the
+  inputs of those handshakes from then on.
 
 AXI4 reset sharing
 ~~~~~~~~~~~~~~~~~~
@@ -141,37 +286,146 @@ output.
   controls reset. Hold ``rst_n`` and ``ring_rst_n`` high while shifting.
 * ``scan_en`` opens every clock gate.
 
-Pins and layers
----------------
+Power and IR drop
+-----------------
 
-The block is about 852 x 151 um. It routes on M1 to M7, so the chip may route
-over it on M8 and above only.
-
-=========================== ============================================ =====
-edge                        pins                                         layer
-=========================== ============================================ =====
-north, within the 20 um     ``arr_*``, ``sack_*``                        M5
-stem at the centre
-south, near the centre      ``rel_*``, ``axi_*``, ``clk``                M5
-west end                    ``ring_in_*``, ``ring_out_*``, ``ring_clk``, M4
-                            ``rst_n``, ``ring_rst_n``, ``scan_en``,
-                            ``test_mode``, ``scan_in``, ``scan_out``
-=========================== ============================================ =====
-
-The arrival and SACK links come from the transport receive pipeline to the
-north, the release link and the AXI4 master go to the host delivery engine and
-the DMA fabric to the south. Port delays are the specification's: arrival and
-SACK 495 ps, release 440 ps, AXI4 605 ps both ways, ring 1.6 ns. The block's
-timing assumes a ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each
-output.
-
-Power
------
-
-* The hardened slices inside the block have their supply pins on M6, and the
-  block's own grid joins them from M7 straps.
 * The block's supply pins (``VDD``, ``VSS``) are its M7 straps. The chip grid
   must connect to them from M8 along the whole length of the strip.
-* The block uses 2.5% of the supply for static IR drop, measured from its M7
-  pins (1.0% inside the slices and 1.5% in the top). The drop of the chip's
-  grid down to those pins comes on top.
+* The slices inside the block have their supply pins on M6, and the block's
+  own grid joins them from its M7 straps.
+* The static IR drop limit of the specification, 2.5% per rail, is shared out
+  between the levels because their drops add: 1.0% inside a slice, measured
+  from its M6 pins, and 1.5% in the top, measured from the block's M7 pins.
+  At TT (0.70 V) that is 7.0 mV and 10.5 mV. The drop of the chip's grid down
+  to the block's pins comes on top.
+
+Static IR drop from the sign-off runs, with 4 mW for each ``fakeram_256x64``
+and 3 mW for each ``fakeregfile_128x64``:
+
+============= ======= ================ ==============================================
+level         share   rev A            notes
+============= ======= ================ ==============================================
+``rob_slice`` 1.0%    0.95% (6.65 mV)  run 20, 68.2 mW a slice at TT
+``rob_top``   1.5%    1.63% (11.4 mV)  run 23, on ``VDD`` at ``u_slice7``, each slice
+                                       at its run 20 figure; over its share, cause
+                                       not yet traced
+============= ======= ================ ==============================================
+
+Revisions
+---------
+
+Rev A ships with the SACK port tied off. In top run 23 each of the 53 SACK
+outputs is driven by a ``TIELOx1_ASAP7_75t_L`` cell of its own, and
+``sack_ready`` connects to nothing inside the block. The slices' own SACK
+outputs are tied low in the same way and the top reads none of them. A rev A
+integration may therefore tie ``sack_ready`` to either level, and leave the
+SACK outputs unconnected or route them to their future consumer. The SDCs
+still carry the SACK port budgets, which time nothing in rev A.
+
+Rev B, the final RTL drop, adds the SACK source in each slice and the SACK
+merge in the top. It keeps rev A's die outline, pins, power pins, slice
+outlines and macro placement, so the same floorplan serves both.
+
+================================ =============================== ====================================
+item                             rev A                           rev B
+================================ =============================== ====================================
+SACK port                        outputs low, ``sack_ready``     records as the interface
+                                 not used                        specification gives them under
+                                                                 "SACK records"
+``sack_ready``                   either level                    driven by the consumer; low never
+                                                                 holds back arrivals, releases or
+                                                                 spills
+``ID``, slice and top node       ``0x52420100``, ``0x52420200``  ``0x52420101``, ``0x52420201``
+SACK counters                    none: slice 0x1D and 0x1E and   ``SACK_DROPPED``, ``SACK_MERGED``,
+                                 top 0x15 return ``ack`` low     ``SACK_RECORDS``
+``TICK_CYCLES``                  any value                       at least 6,144 (16 x 8 x 48
+                                                                 segments); reset value 8,192
+outline, pins, macro placement   as built in rev A               the same
+hand-off views                   slice run 20, top run 23        not made yet
+================================ =============================== ====================================
+
+Hand-off views
+--------------
+
+``make handoff`` writes both levels of each revision into
+``build/handoff/REV/LEVEL`` (``REVISIONS=a`` for rev A alone) from their
+final databases:
+
+============== ========================================= =========================================
+view           ``rob_top``                               ``rob_slice``
+============== ========================================= =========================================
+GDS            full layout, the slices' layout merged    full layout; the SRAM cells are empty,
+                                                         since the kit has no layout for them
+netlist        final Verilog, slices as instances of     final Verilog
+               ``rob_slice``
+LEF            written by ``write_abstract_lef`` from    the slice's abstract, as the top was built
+               the final database: outline, 674 signal   on it: pins, obstructions on M1 to M6,
+               pins, ``VDD`` and ``VSS`` on M7,          supply pins on M6
+               obstructions on M1 to M7
+Liberty        none                                      SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V
+                                                         0 C, each written in a session of its own
+SPEF           one, serving SS, TT and FF                one, serving SS, TT and FF
+SDC            ``func`` and ``shift``, one file a mode   the same
+               and corner (SS, TT, FF)
+============== ========================================= =========================================
+
+Each revision's folder also holds ``MANIFEST.rst``: the SHA-256 of every file,
+the key of each level's final flow stage, whether the stage keys match the
+checkout's inputs, and the commit of the checkout and whether its tree was
+clean.
+
+ASAP7 has one extraction rule set (the platform's ``rcx_patterns.rules``,
+with one density model), and the flow estimates wires before routing from
+``flow/scripts/set_rc.tcl``. Each level's SPEF is therefore written once and
+serves SS, TT and FF. The target fails if the rules carry more than one model.
+
+The SDCs are written by OpenROAD's ``write_sdc`` in a session that reads the
+level's final database, the corner's Liberty, the SPEF and the mode SDC with
+the clock tree built and propagated clocks, as sign-off reads them. They
+source no file, and their port delays are plain numbers. Each delay counts
+from the clock at a reference register (``-reference_pin``), the register
+nearest the mean clock arrival at that corner, so each corner has a file of
+its own, and a mode's files differ only in those pins. Use these files rather
+than the project's mode SDCs in a timer: the mode SDCs source the sign-off
+tool's helper, which in OpenSTA alone counts the macros' clock pins as
+registers and picks other reference registers. On top run 23 at SS, one
+OpenSTA session with the ``func`` mode SDC read +4.82 ps of hold, where
+OpenROAD's reading of it and the hand-off SDC give +5.26 ps.
+
+``make handoff`` reads every written SDC back in OpenSTA on the delivered
+netlist, Liberty and SPEF, and fails unless the worst setup and hold equal
+those of the mode SDC in the writing session to 0.01 ps. It also fails when a
+written SDC has a ``source`` line or calls ``at_mean_arrival``, and when a
+level's final results, final stamp or the slice's views are missing or older
+than the results they rest on, naming what is missing. In every run it shows
+each check failing once on a bad input: the text check on the project's
+``func`` SDC of the slice, the input check on a checkout without flow results,
+and the read-back on copies of the slice's ``func`` SS SDC with ``clk`` at
+1000 ps and without its propagated clocks.
+
+Worst slack with the hand-off SDCs, read back in OpenSTA on the flow's SPEF
+(``make handoff REVISIONS=a``, slice run 20 and top run 23). Both figures
+equal those of the mode SDCs at every mode and corner. The sign-off command,
+which extracts its own parasitics, read +31.7 and +2.6 ps on the slice and
+-0.1 and -25.9 ps on the top.
+
+============= ======= ====== =========== ===========
+level         mode    corner setup       hold
+============= ======= ====== =========== ===========
+``rob_slice`` func    SS     +31.66 ps   +3.81 ps
+``rob_slice`` func    TT     +129.41 ps  +5.44 ps
+``rob_slice`` func    FF     +179.60 ps  +2.63 ps
+``rob_slice`` shift   SS     +4096.70 ps +22.64 ps
+``rob_slice`` shift   TT     +4349.49 ps +17.24 ps
+``rob_slice`` shift   FF     +4468.69 ps +10.37 ps
+``rob_top``   func    SS     -0.10 ps    +5.26 ps
+``rob_top``   func    TT     +84.58 ps   -2.86 ps
+``rob_top``   func    FF     +124.40 ps  -25.95 ps
+``rob_top``   shift   SS     +3855.88 ps +7.81 ps
+``rob_top``   shift   TT     +4161.42 ps +6.55 ps
+``rob_top``   shift   FF     +4327.95 ps -8.80 ps
+============= ======= ====== =========== ===========
+
+Rev B has no hand-off views yet. Its runs are not made, and the target fails
+for rev B, naming the level that is missing, until both of its levels are
+built.
