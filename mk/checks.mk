@@ -229,11 +229,15 @@ checks-broken:
 # flow does, and with only the unit modules kept, so that the stat report
 # counts each unit on its own. The top reads the slice's views like its flow,
 # and a file list given on the command line stands in for the checkout's.
+# Variant b (ROB_VARIANT=b) builds in LEVEL-b with SACK_EXPORT set by the
+# flow's configuration, and its top reads variant b's slice views.
 SIZE_BUILD ?= $(CHECKS_ROOT)/build/size
-size_work = $(SIZE_BUILD)/$(1)/$(2)
+SIZE_VARIANT = $(or $(ROB_VARIANT),a)
+size_suffix = $(if $(filter b,$(SIZE_VARIANT)),-b)
+size_work = $(SIZE_BUILD)/$(1)$(size_suffix)/$(2)
 size_report = $(call size_work,$(1),$(2))/reports/asap7/$(1)/base/synth_stat.txt
-size_units = python3 $(CHECKS_ROOT)/scripts/unit_cells.py
-size_overrides = $(foreach v,SLICE_FILE_LIST TOP_FILE_LIST SLICE_VIEWS,$(if $($(v)),$(v)=$($(v))))
+size_units = python3 $(CHECKS_ROOT)/scripts/unit_cells.py$(if $(size_suffix), --variant b)
+size_overrides = $(foreach v,SLICE_FILE_LIST TOP_FILE_LIST SLICE_VIEWS,$(if $($(v)),$(v)=$($(v))))$(if $(size_suffix), ROB_VARIANT=b)
 
 define size_synth
 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CHECKS_ROOT)/flow/$(1)/config.mk \
@@ -244,7 +248,7 @@ endef
 
 define size_level
 rm -rf $(call size_work,$(1),flat) $(call size_work,$(1),units)
-mkdir -p $(SIZE_BUILD)/$(1)
+mkdir -p $(SIZE_BUILD)/$(1)$(size_suffix)
 $(call size_synth,$(1),flat)
 $(call size_synth,$(1),units,SYNTH_CANONICALIZE_TCL=$(CHECKS_ROOT)/scripts/unit_hierarchy.tcl \
   UNIT_MODULES="$$($(size_units) $(1) --modules)" UNIT_RENAME="$$($(size_units) $(1) --renames)")
@@ -255,25 +259,34 @@ endef
 
 .PHONY: unit-cells unit-cells-broken
 unit-cells:
+	@case "$(SIZE_VARIANT)" in a|b) ;; *) echo "unit-cells: no variant $(SIZE_VARIANT), only a and b"; exit 1;; esac
 	@yosys -V
 	$(call size_level,rob_slice)
 	$(call size_level,rob_top)
 
 # A missing report, a report with a line in another format and a flat report
-# must each fail.
+# must each fail. In variant b, so must a copy whose ring node reads
+# SACK_EXPORT 0, as a run that missed ROB_VARIANT would leave it.
+size_broken = $(SIZE_BUILD)/broken$(size_suffix)
+
 unit-cells-broken:
 	@test -f $(call size_report,rob_slice,units) || { echo "no unit report of rob_slice, run make unit-cells"; exit 1; }
-	mkdir -p $(SIZE_BUILD)/broken
+	mkdir -p $(size_broken)
 	sed '0,/^ *\([0-9][0-9]*\) .* cells$$/s//   Number of cells: \1/' $(call size_report,rob_slice,units) \
-	  > $(SIZE_BUILD)/broken/other_format.txt
-	@for case in missing:$(SIZE_BUILD)/broken/missing.txt:"cannot read" \
-	    other_format:$(SIZE_BUILD)/broken/other_format.txt:"unparsed line" \
-	    flat:$(call size_report,rob_slice,flat):"not hierarchical"; do \
+	  > $(size_broken)/other_format.txt
+ifeq ($(size_suffix),-b)
+	sed 's/\(SACK_EXPORT=s32.[01]*\)1/\10/g' $(call size_report,rob_slice,units) > $(size_broken)/variant_a.txt
+	grep -q "SACK_EXPORT=s32.0*0 ===" $(size_broken)/variant_a.txt || { echo "no ring node renamed in $(size_broken)/variant_a.txt"; exit 1; }
+endif
+	@for case in missing:$(size_broken)/missing.txt:"cannot read" \
+	    other_format:$(size_broken)/other_format.txt:"unparsed line" \
+	    flat:$(call size_report,rob_slice,flat):"not hierarchical" \
+	    $(if $(size_suffix),variant_a:$(size_broken)/variant_a.txt:"is of variant a") ; do \
 	  name=$${case%%:*}; rest=$${case#*:}; report=$${rest%%:*}; expected=$${rest#*:}; \
-	  if $(size_units) rob_slice $$report > $(SIZE_BUILD)/broken/$$name.log 2>&1; then \
+	  if $(size_units) rob_slice $$report > $(size_broken)/$$name.log 2>&1; then \
 	    echo "unit_cells passed the $$name report"; exit 1; fi; \
-	  cat $(SIZE_BUILD)/broken/$$name.log; \
-	  grep -q "$$expected" $(SIZE_BUILD)/broken/$$name.log \
+	  cat $(size_broken)/$$name.log; \
+	  grep -q "$$expected" $(size_broken)/$$name.log \
 	    || { echo "unit_cells failed the $$name report, but not for that fault"; exit 1; }; \
 	done
 	@echo "unit_cells rejected every broken report, as it must"

@@ -36,7 +36,8 @@ unit is merged into it and the flow's settings apply as they are. The release
 and spill merges, and the two output stages of the slice, are each one module
 with two parameter sets, so the script renames them by instance first.
 
-``make unit-cells`` runs all four syntheses in ``build/size`` and prints the
+``make unit-cells`` runs all four syntheses in ``build/size`` (variant b with
+``ROB_VARIANT=b``, see Rev B) and prints the
 tables below (here for the RTL of commit 949e81e) with
 ``scripts/unit_cells.py``, which reads the unit run's stat report, counts every module into its unit and checks the sum against the
 report's total and the flat run. ``make unit-cells-broken`` feeds it a missing
@@ -216,5 +217,263 @@ results), the read counts (8 bits for 135 reads), the 32-bit counters and the
 register or range. The pool's 48 segments are the smallest count that the
 requirements allow.
 
-The RTL was not changed. Rev B was not synthesised, since its RTL was not yet
-in a commit.
+The RTL was not changed. Rev B is in the next section.
+
+Rev B
+-----
+
+Rev B is variant b of both levels, in which ``SACK_EXPORT`` is 1. We ran
+``make unit-cells ROB_VARIANT=b`` on the RTL of commit e1a1273, with one
+thread, in 5 minutes. It runs the same four syntheses in
+``build/size/rob_slice-b`` and ``build/size/rob_top-b``, passes
+``ROB_VARIANT=b`` to the flow, whose configuration sets the parameter, and
+gives the top the views of variant b's slice (run 24), as the top's flow
+does. The flat slice count is that of run 24's synthesis:
+
+========= ========== ========== ======== =========================
+level     flat       units      gap      size bar
+========= ========== ========== ======== =========================
+rob_slice 57,163     61,696     +7.9%    69,000 (82.8%)
+rob_top   43,896     45,647     +4.0%    48,000 (91.5%)
+========= ========== ========== ======== =========================
+
+``unit_cells.py --variant b`` reads the variant that a report was
+synthesised from in the ring node's module name, which carries
+``SACK_EXPORT``, and fails on a report of the other variant. In variant b,
+``make unit-cells-broken ROB_VARIANT=b`` adds a copy of the slice's report
+with the ring node set back to 0::
+
+    FAIL unit_cells rob_slice: the report is of variant a, not b
+    unit_cells rejected every broken report, as it must
+
+The rev A column below is variant a of the same commit, from
+``make unit-cells`` into a scratch folder, so that each difference comes
+from ``SACK_EXPORT`` alone. Its flat counts are those above (50,159 and
+34,733) and the top's units are unchanged, but the slice's units read 54,311
+rather than 53,670. Rev B gave the pool a bitmap output and the timer a tick
+output, which variant a leaves open. A kept module still drives its
+outputs, so the pool gained 384 inverters and the timer 257 cells, in the
+unit run only.
+
+The SACK source and the SACK merge are generate blocks in the level's own
+module, not modules, so they count into the level's own unit, as do the
+instances in them. ``scripts/unit_hierarchy.tcl`` cannot give them units of
+their own, since its renames take a plain instance name and these are named
+``g_sack.u_sack_queue`` and alike. Keeping their module types (job queue,
+lowest-set picker, skid and port stages) would split rev A's units as well.
+We split them by function in a scratch run instead (below). The plan gives
+rev B's additions as one figure a level, 4,400 a slice and 1,900 at the top
+(Specification, Revisions), and the planned column puts it against the
+level's own unit. Units that rev B leaves alone keep rev A's plan.
+
+rob_slice, rev B
+~~~~~~~~~~~~~~~~
+
+================================ ====== ====== ====== ======= ==================================================
+unit                             rev A  rev B  change planned reason
+================================ ====== ====== ====== ======= ==================================================
+slice wiring, SACK source        60     6,948  +6,888 4,460   head copies and tick scan, arrival queue, output
+                                                              register, counters (split below)
+input FIFO                       2,968  2,968  0      2,970
+command queue, S1 select         895    899    +4     900     same RTL, mapping
+context table, S2, S3            1,778  1,778  0      1,780
+classify, S4 loop                2,418  2,472  +54    2,420   same RTL, mapping
+segment pool                     8,027  8,027  0      7,640   bitmap output in both variants
+timer wheel, low water           3,894  3,778  -116   3,640   same RTL, mapping
+front-end counters               1,089  1,089  0      1,090
+back-end counters                1,897  1,849  -48    1,900   same RTL, mapping
+job order, detach queue          2,296  2,296  0      2,300
+release engine                   2,564  2,564  0      2,560
+spill engine                     2,981  2,981  0      2,980
+bank scheduler, descriptor banks 16,232 16,232 0      16,230
+release output                   1,096  1,096  0      1,100
+spill output                     1,066  1,066  0      1,070
+ring node, crossings             5,050  5,653  +603   5,050   counters: ``SACK_DROPPED`` and ``SACK_MERGED``
+                                                              add 64 snapshot bits, held in both clocks (128
+                                                              flops), and their read
+-------------------------------- ------ ------ ------ ------- --------------------------------------------------
+units                            54,311 61,696 +7,385 58,090
+flat                             50,159 57,163 +7,004 54,600
+================================ ====== ====== ====== ======= ==================================================
+
+The modules marked "same RTL, mapping" are unchanged. ABC maps them
+differently in the two runs, within 2% of their area, and their changes sum
+to -106.
+
+rob_top, rev B
+~~~~~~~~~~~~~~
+
+========================= ====== ====== ====== ======= =================================================
+unit                      rev A  rev B  change planned reason
+========================= ====== ====== ====== ======= =================================================
+top wiring, SACK merge    74     9,296  +9,222 1,970   slice buffers, two half merges, root, port, counter
+                                                       (split below)
+reset synchronisers       74     74     0      70
+arrival port, credits     588    588    0      590
+release merge, two halves 12,082 12,082 0      9,440
+release root, port        2,956  2,956  0      2,960
+spill merge, two halves   7,632  7,632  0      7,630
+spill root, record store  4,936  4,933  -3     4,940   same RTL, mapping
+AXI4 master, W port       4,259  4,259  0      4,260
+ring head, crossings      3,294  3,535  +241   3,290   counter: ``SACK_RECORDS`` adds 32 snapshot bits,
+                                                       held in both clocks (64 flops), and its read
+ring return               292    292    0      290
+------------------------- ------ ------ ------ ------- -------------------------------------------------
+units                     36,187 45,647 +9,460 35,440
+flat                      34,733 43,896 +9,163 32,900
+========================= ====== ====== ====== ======= =================================================
+
+SACK cells by function
+~~~~~~~~~~~~~~~~~~~~~~
+
+For this split we synthesised variant b once more in a scratch folder with a
+copy of ``scripts/unit_hierarchy.tcl`` that, after marking the units, cuts the
+SACK block of the level's module into modules by source line (Yosys
+``submod``) and keeps them like units. The flops agree with the unit run
+within one. Each cut adds boundary cells, so the parts add up to 7,897 cells
+in the slice against 6,888 in the unit run, and to 9,736 in the top against
+9,222. The parts therefore read about 15% high in the slice and 6% at the
+top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 8 10 14
+
+   * - function
+     - what it holds
+     - flops
+     - cells
+     - area (um2)
+   * - slice: tick scan
+     - 48 head copies of 24 bits with a clock gate each, 48 marks, two
+       48-way round-robin picks, the one-hot read of the marked segment's
+       owner, head and bitmap (49 bits) and its bitmap rotation
+     - 1,200
+     - 5,517
+     - 827
+   * - slice: arrival records and queue
+     - bitmap rotation, push or drop, the 8-entry queue of 48 bits
+     - 395
+     - 1,400
+     - 205
+   * - slice: record assembly
+     - output register (49 bits) and its select, the credit counter, the
+       round-robin pointer
+     - 60
+     - 241
+     - 36
+   * - slice: counters
+     - ``SACK_DROPPED``, ``SACK_MERGED`` and the sum of merged marks
+     - 71
+     - 739
+     - 89
+   * - top: slice buffers
+     - 8 buffers of 6 entries of 49 bits, pointers, arrival counts, credits
+     - 2,456
+     - 7,047
+     - 1,149
+   * - top: merge
+     - two half merges with output registers, two root stages of 2 x 52
+       bits, the port stage of 2 x 51 bits
+     - 428
+     - 2,519
+     - 333
+   * - top: counter
+     - ``SACK_RECORDS``
+     - 33
+     - 170
+     - 22
+
+A finer cut of the tick scan gave 2,503 cells for the head copies (1,152
+flops and as many inverters, since ``DFFHQNx1`` has only ``QN`` and the cut
+stops ABC from folding the inversion into the read), 1,912 for the read of the
+marked segment, 478 for the marks and 560 for the two picks.
+
+Rev B depths
+~~~~~~~~~~~~
+
+Every queue, buffer, counter and register that rev B adds was checked for a
+derivation, as for rev A. Two depths are larger than their derivation
+gives. The cells saved were measured by the flat synthesis of a copy of
+commit e1a1273's RTL outside the repository, with only that depth changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 30 26 20
+
+   * - storage
+     - depth
+     - derivation
+     - needed
+     - cells it would save
+   * - top SACK buffer of each slice, and the slice's SACK credits
+     - 6
+     - Specification, SACK merge: a loop of 4 cycles, 5 with the slice's
+       register on ``sack_credit``, "so 6 credits".
+     - 5. Counted edge by edge in the RTL, a credit spent in cycle 0 loads
+       the output register at edge 1, is written into the top's buffer at
+       edge 2, popped in cycle 2, registered at edge 3 and at the slice at
+       edge 4, so the counter has it back in cycle 4 when another load meets
+       it, and in cycle 5 otherwise. With 5 credits the counter holds 1 from
+       cycle 4 on and one slice loads every cycle. The buffer never holds
+       more entries than there are credits. Not simulated.
+     - 8 entries of 49 bits and 8 clock gates over the strip (392 flops):
+       43,809 cells flat against 43,896 (87) and 124 um2 less area. ABC
+       mapped the rest of that copy with 633 more inverters, so the count
+       moved far less than the flops.
+   * - SACK queue of the slice
+     - 8
+     - Specification, Queue depth and tick period: a backlog worked off by
+       all eight slices together leaves 2 records in each queue, and 8
+       entries are "room for four such backlogs".
+     - 2 for one backlog (3 with 5 credits, so 4 for the queue's power of
+       two). Nothing bounds how many backlogs overlap, which would need the
+       rate of back-end stalls. A record that finds the queue full is not
+       lost, since it marks its segment and leaves later as a tick record.
+     - 6 entries of 48 bits and 6 clock gates a slice at depth 2: 56,142
+       cells flat against 57,163 (1,021), 161 um2 of synthesised cell area,
+       about 1.3 points of the slice's utilisation. Depth 4 was not
+       measured, and the bench's sustained run was not run at either
+       depth.
+
+The other registers are as wide as their range: the head copies hold the
+record's 24-bit head PSN, queue entries are flow, head and bitmap bits 15
+to 1 (48 bits), buffer entries add the tick bit (49), credits and counts
+are 3 bits for 0 to 6, and the counters are as wide as their 32-bit ring
+registers. The sum of merged marks is declared 7 bits and synthesises to 6,
+since it never exceeds 48, and each root stage drops its constant half bit
+(51 flops of 52).
+
+Against the plan
+~~~~~~~~~~~~~~~~
+
+The slice synthesises to 57,163 cells against the planned 54,600 (+2,563,
++4.7%). Rev A met its plan (50,159 against 50,200), so the whole gap is in
+rev B's additions, 7,004 cells against 4,400. The plan had the flops right
+(about 1,800, built 1,853 with the ring node's 128), but not the logic around
+them. Each new flop brings 2.8 cells of logic where the plan allowed about
+1.4: the 49-bit read of the marked segment over 48 segments, the set and
+clear terms of 48 marks, two 48-way picks, the queue's read and the counters'
+adders. The synthesised cell area grows by 16.1% (6,764 to 7,851 um2) where
+the plan had 12%.
+
+The top synthesises to 43,896 cells against 32,900 (+10,996). Of that, 3,733
+was there in rev A, whose release buffers hold 8 entries where the plan
+counts 6 (see Depths). Rev B adds 9,163 against the planned 1,900. The
+specification already puts the SACK buffers' 2,352 flops nearer 3,000 cells,
+but in the cut above the buffers take about 7,000 with their 6-way reads,
+write enables and arrival counts, and the merges and stages about 2,500
+more.
+
+Run 24 places the slice at 61.51%, 9,018 um2 of cells over 14,662 um2 of
+core less macros and halos. Near 55% is 8,064 um2, 954 um2 (10.6%) less.
+Run 24 grew by 14.9% from synthesis to its final database, so 55% needs
+about 7,020 um2 synthesised, 831 um2 below rev B and 256 um2 above rev A.
+At the SACK cells' mean of 0.155 um2, that leaves room for about 1,650 SACK
+cells, a slice of about 51,800 cells against 57,163. Rev A already sits at
+52.62% rather than 51%, so only 2.4 of the 4 points were left for rev B,
+and the planned 54,600 was itself expected near 57% (Specification,
+Revisions). The SACK queue at depth 2 would give back about 1.3 points. The
+head copies, about 400 um2 in the cut above, are the largest single item.
+
+The RTL was not changed.

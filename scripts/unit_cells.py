@@ -40,6 +40,27 @@ UNITS = {
     ],
 }
 
+# REV B
+# Variant b sets SACK_EXPORT, which adds the SACK source to the slice and
+# the SACK merge to the top. Both stand in generate blocks of the level's own
+# module, so they count into its unit, and the ring nodes gain the SACK
+# counters. The plan gives rev B's additions as one figure a level (4,400 a
+# slice, 1,900 at the top), put here against the level's own unit.
+REV_B = {
+    "rob_slice": {
+        "rob_slice": ("slice wiring, SACK source", 60 + 4400, "48 x 24-bit head copies, tick read, 8 x 48-bit queue"),
+        "rob_ring_node_slice": ("ring node, crossings", 5050, "455-bit snapshot in both clocks"),
+    },
+    "rob_top": {
+        "rob_top": ("top wiring, SACK merge", 70 + 1900, "8 x 6 x 49-bit buffers, two halves, root, port"),
+        "rob_ring_node_top": ("ring head, crossings", 3290, "configuration and counters in both clocks"),
+    },
+}
+
+# The ring node's module name carries SACK_EXPORT, which tells the variant
+# that a report was synthesised from.
+RING_NODES = {"rob_slice": "rob_ring_node_slice", "rob_top": "rob_ring_node_top"}
+
 # Units built from one module with different parameters, named after the
 # instance that holds them (parent/instance=unit).
 RENAMES = {
@@ -67,6 +88,26 @@ SECTION_TOTALS = {"wires", "wire bits", "public wires", "public wire bits", "por
 
 class ReportError(Exception):
     pass
+
+
+def level_units(level, variant):
+    if variant == "a":
+        return UNITS[level]
+    changes = REV_B[level]
+    return [(module, *changes[module]) if module in changes else (module, label, planned, reason)
+            for module, label, planned, reason in UNITS[level]]
+
+
+def report_variant(level, modules):
+    names = [name for name in modules if module_base(name) == RING_NODES[level]]
+    if len(names) != 1:
+        raise ReportError(f"the report holds {len(names)} modules {RING_NODES[level]}, so its variant is unknown")
+    if names[0] == RING_NODES[level]:
+        return "a"
+    match = re.search(r"\\SACK_EXPORT=s32'([01]+)(?:\\|$)", names[0])
+    if not match:
+        raise ReportError(f"cannot read SACK_EXPORT from module {names[0]}, so the report's variant is unknown")
+    return "b" if int(match.group(1), 2) else "a"
 
 
 def module_base(name):
@@ -200,8 +241,7 @@ def classify(types):
     return split
 
 
-def unit_table(level, modules, top):
-    units = UNITS[level]
+def unit_table(level, units, modules, top):
     unit_modules = {module for module, _, _, _ in units}
     if module_base(top) != level:
         raise ReportError(f"the report's top is {top}, not {level}")
@@ -264,6 +304,7 @@ def main():
     parser = argparse.ArgumentParser(description="Cells of each unit of a level, from a synthesis "
                                      "stat report in which the units kept their hierarchy.")
     parser.add_argument("level", choices=sorted(UNITS))
+    parser.add_argument("--variant", choices=("a", "b"), default="a", help="variant a (rev A) or b (rev B)")
     parser.add_argument("report", nargs="?", help="stat report of the synthesis that kept the units")
     parser.add_argument("--flat", help="stat report of the level's flat synthesis, to compare totals")
     parser.add_argument("--modules", action="store_true", help="print the unit modules and exit")
@@ -271,7 +312,8 @@ def main():
     arguments = parser.parse_args()
 
     if arguments.modules:
-        print(" ".join(module for module, _, _, _ in UNITS[arguments.level] if module != arguments.level))
+        print(" ".join(module for module, _, _, _ in level_units(arguments.level, arguments.variant)
+                       if module != arguments.level))
         return 0
     if arguments.renames:
         print(" ".join(RENAMES[arguments.level]))
@@ -281,7 +323,10 @@ def main():
 
     try:
         modules, top, hierarchy_cells = read_report(arguments.report)
-        rows = unit_table(arguments.level, modules, top)
+        variant = report_variant(arguments.level, modules)
+        if variant != arguments.variant:
+            raise ReportError(f"the report is of variant {variant}, not {arguments.variant}")
+        rows = unit_table(arguments.level, level_units(arguments.level, arguments.variant), modules, top)
         table, total = rst_table(rows, hierarchy_cells)
         print(table)
         if arguments.flat:
