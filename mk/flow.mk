@@ -80,7 +80,7 @@ cts_steps = do-cts
 route_steps = do-route
 names_steps = run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/port_net_names.tcl RUN_LOG_NAME_STEM=5_4_port_net_names
 # The routed ECO times TT as well, for the clock-pin slew and hold there.
-eco_steps = run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco ECO_ROUNDS=3 \
+eco_steps = run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_5_route_eco ECO_ROUNDS=2 \
   CORNERS='slow fast typical' 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(call PORT_DRIVER_LIB,TT) $$(SLICE_VIEWS)/rob_slice_typical.lib'
 final_steps = do-finish do-gds
 

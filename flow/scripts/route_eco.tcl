@@ -455,39 +455,38 @@ if {$phase in {analyse report}} {
     under their targets."
 
   # HOLD AND SETUP
-  # A round that changes clock nets leaves hold and setup to the next one,
-  # since the clock arrivals move.
+  # Hold and setup are mended in the same round as the clock nets, with
+  # margin, since a round costs a detailed route. The clock nets move
+  # arrivals by a few ps, and the next round takes what is left.
   set hold {}
   set split {}
-  if {![llength $clock_nets]} {
-    dict for {pin slack} $hold_ends {
-      set sta_pin [get_pins -quiet $pin]
-      if {![llength $sta_pin]} continue
-      set setup_slack [get_property $sta_pin slack_max]
-      set count [expr {int(ceil(($hold_target - $slack) / $hold_step))}]
-      if {[string is double -strict $setup_slack] && $setup_slack < 3.0 * $count * $hold_step} {
-        utl::warn FLW 990 "ECO: hold at $pin left, setup slack $setup_slack ps is too small for $count buffers."
-        continue
-      }
-      lappend hold $pin $count
+  dict for {pin slack} $hold_ends {
+    set sta_pin [get_pins -quiet $pin]
+    if {![llength $sta_pin]} continue
+    set setup_slack [get_property $sta_pin slack_max]
+    set count [expr {int(ceil(($hold_target - $slack) / $hold_step))}]
+    if {[string is double -strict $setup_slack] && $setup_slack < 3.0 * $count * $hold_step} {
+      utl::warn FLW 990 "ECO: hold at $pin left, setup slack $setup_slack ps is too small for $count buffers."
+      continue
     }
-    dict for {pin slack} $setup_ends {
-      set path [find_timing_paths -corner slow -path_delay max -to [get_pins -quiet $pin] -endpoint_path_count 1]
-      set widest ""
-      set widest_fanout 0
-      foreach point [get_property $path points] {
-        set path_pin [get_property $point pin]
-        if {[get_property $path_pin direction] ne "output"} continue
-        set net [get_nets -quiet -of_objects $path_pin]
-        set fanout [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-        if {$fanout > $widest_fanout} {
-          set widest [get_full_name $net]
-          set widest_fanout $fanout
-        }
+    lappend hold $pin $count
+  }
+  dict for {pin slack} $setup_ends {
+    set path [find_timing_paths -corner slow -path_delay max -to [get_pins -quiet $pin] -endpoint_path_count 1]
+    set widest ""
+    set widest_fanout 0
+    foreach point [get_property $path points] {
+      set path_pin [get_property $point pin]
+      if {[get_property $path_pin direction] ne "output"} continue
+      set net [get_nets -quiet -of_objects $path_pin]
+      set fanout [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      if {$fanout > $widest_fanout} {
+        set widest [get_full_name $net]
+        set widest_fanout $fanout
       }
-      if {$widest_fanout >= 16} {
-        dict set split $widest 1
-      }
+    }
+    if {$widest_fanout >= 16} {
+      dict set split $widest 1
     }
   }
   set empty [expr {![llength $clock_nets] && ![llength $data_nets] && ![llength $slice_inputs] &&
