@@ -472,7 +472,9 @@ if {$phase in {analyse report}} {
     lappend hold $pin $count
   }
   dict for {pin slack} $setup_ends {
-    set path [find_timing_paths -corner slow -path_delay max -to [get_pins -quiet $pin] -endpoint_path_count 1]
+    set paths [find_timing_paths -corner slow -path_delay max -to [get_pins $pin] -group_path_count 1 \
+      -endpoint_path_count 1]
+    set path [lindex [lsort -real -index 1 [lmap candidate $paths {list $candidate [get_property $candidate slack]}]] 0 0]
     set widest ""
     set widest_fanout 0
     foreach point [get_property $path points] {
