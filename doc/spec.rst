@@ -987,8 +987,46 @@ covers the few ps by which flat timing reads hold inside a slice worse than
 the slice alone. At the top, design and setup repair run again on the global
 routes. Hold repair on global routes, and on extracted wires after routing,
 took minutes a buffer in this OpenROAD, so the top's hold rests on the tree
-step, and the routed database is only timed on extracted wires before the
-final stage (see the pending list).
+step until the routed ECO below.
+
+Routed ECO
+----------
+
+The routed top goes through an ECO stage of its own before the final stage
+(``route_eco.tcl``). Each round is two OpenROAD sessions. The first extracts
+the routed database and times it at SS, TT and FF, each corner with its own
+reading of the SPEF and the SDC read again on the new wires, as sign-off
+does, and writes what is left. The second edits a database that was never
+extracted (extraction drops the router's patches), holds every other cell in
+place while it legalises the new ones, and routes the changed nets with the
+incremental global router and the detailed router. Two rounds are run. The
+edits and their targets:
+
+=============================== ============================ ==========================================
+finding                         target                       edit
+=============================== ============================ ==========================================
+clock-pin slew at TT            52 ps (limit 60)             driver copied per 40 um cluster of sinks,
+                                                             or a BUFx16f for a single sink
+slew at SS                      290 ps (limit 320)           BUFx6f at the driver
+slice input slew at SS          150 ps                       BUFx4f under the pin
+hold at FF and TT               +6 ps                        chain of BUFx2 at the endpoint, if setup
+                                                             has three times the added delay
+setup at SS                     +4 ps                        the widest net on the path split by
+                                                             copies of its driver
+=============================== ============================ ==========================================
+
+The slice's Liberty view gives each input check as a single value, taken
+with the slice's own port driver on a short wire, so at the top a slow edge
+at a slice input was timed too kindly: ``u_slice0/arr_psn[7]`` read +127 ps
+at the top and -40.6 ps in flat timing on run 23, with an edge of 900 ps at
+the pin. Neither the flow's repair nor sign-off limits the slew at a block's
+pins, since the view has no limit there, so the ECO holds it to 150 ps at SS.
+
+The same stage draws two M7 straps a net over the middle of each slice where
+the floorplan's centre straps had to stand off it (``top_centre_straps.tcl``).
+The drop analysis feeds a slice's current into its M6 pins at their middle,
+and the stand-off left up to 2.2 um of M6 in the way (run 23: 1.63% on VDD
+at the middle of ``u_slice7``).
 
 Floorplan
 ---------
