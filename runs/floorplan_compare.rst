@@ -73,6 +73,17 @@ as well::
     FAIL floorplan B: /work/main/build/flow/rob_top-b/results/asap7/rob_top/base/6_final.odb does not exist
     check-floorplan-revisions failed: rob_slice rob_top
 
+Rev B slice on rev A's pins
+---------------------------
+
+Run 25 places every signal pin from the list written from run 20's final
+database (``make flow-rev-a-pins``). ``make check-floorplan-revisions`` on
+run 20 against run 25 passes at the slice and still fails at the top, whose
+rev B run has not been made::
+
+    PASS floorplan A = B: die, 369 pins, 8 macros identical
+    FAIL floorplan B: .../build/flow/rob_top-b/results/asap7/rob_top/base/6_final.odb does not exist
+
 Broken copy
 -----------
 
