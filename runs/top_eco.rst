@@ -1,0 +1,82 @@
+Top routed ECO, run 26
+======================
+
+Run 23's sign-off misses hold, one setup endpoint, slew, clock-pin slew and
+the top's drop, and flat timing misses setup inside ``u_slice0``. We traced
+each class on run 23's routed database with its extracted wires before
+writing the ECO stage (``flow/scripts/route_eco.tcl``, specification, Routed
+ECO). Run 26 is that stage on run 23's routed database.
+
+Causes on run 23
+----------------
+
+The flow's own extraction of run 23 reads the same slews as sign-off, pin
+for pin, and the same hold (-25.9 ps at FF, -2.9 ps at TT) once the SDC is
+read again after the SPEF, since the port delays count from the registers'
+mean arrival when the SDC is read.
+
+* Clock-pin slew at TT: nineteen clock nets. Eleven are leaf nets of the
+  builder (BUFx8, 18 to 24 sinks spread over 80 to 130 um), one a repair
+  buffer (``wire12019``, BUFx16f) that drives seven credit and pointer
+  registers of the east merge buffers over 120 um from its west end, which
+  gives the worst pin (137.9 ps at ``u_release_east.g_buffer[3].u_buffer.
+  credit``). The other eight are the ``ring_clk`` taps: each BUFx6f sits in
+  the spine and drives 91 um of wire up a channel without rows to the
+  slice's pin (93 to 147 ps at the pin).
+* Hold at FF: sixteen scan-in pins of ``u_spill_west.g_buffer[3]``'s entries
+  (-18.5 to -25.9 ps), launched from AXI and spill registers of the centre
+  group, plus a few single endpoints.
+* Slew: 42 pins over 320 ps at SS on nets with a weak driver (an ``SDFHx1``
+  output or a small buffer) and 100 to 220 um of wire.
+* Setup: ``axi_wready`` reaches the write port's 290 load enables through one
+  BUFx6f with 74 loads (157 ps on the next gate).
+* Flat timing: the worst path (-40.6 ps) enters ``u_slice0`` at
+  ``arr_psn[7]`` with a 900 ps edge. The slice's view gives the input check
+  as a single value taken with a fast edge, so the top read +127 ps on the
+  same path. 583 slice inputs see more than 150 ps at SS, and neither the
+  flow's repair nor sign-off limits the slew at a block's pins.
+* Drop: the analysis feeds each slice's current into its M6 pins at their
+  middle. The floorplan's centre straps had to stand off the middle by up to
+  2.2 um to clear the slice's clock pin, and the worst drop sits exactly at
+  the middle of ``u_slice7`` (VDD) and ``u_slice4`` (VSS). On a scratch copy
+  of run 23 with two M7 straps a net drawn at the middle where the nearest
+  strap of the net stood more than 0.5 um off (nine pairs, 58 to 60 vias
+  each, stopped 1 um short of the edge clock pins), and feed points taken
+  again from that grid, ``signoff --only ir`` read 0.75% on VDD and 1.17% on
+  VSS, against 1.63% and 1.53%.
+
+Attempts
+--------
+
+==== ================================================ ===============================================
+try  what                                             outcome
+==== ================================================ ===============================================
+1    one session: extract, time, edit, route          the router started from 220,188 markers at 10%
+                                                      of its first pass and 546,086 at 20%: extraction
+                                                      drops the router's patches, so every patch was
+                                                      missing. Stopped.
+2    the same, with the tree's dont_touch cells       stopped on ODB-0368 when the ``ring_clk`` tap
+                                                      was resized; edits now lift and restore the flag
+3    analysis and routing in sessions of their own    stopped on STA-2201 in the setup step, which
+                                                      looked up the endpoint's path without a group
+                                                      count and got two; the worst is taken now
+4    as 3, fixed (run 26)                             see below
+==== ================================================ ===============================================
+
+A scratch test on run 23 with twelve sinks moved to a copy of a leaf buffer
+and one tap moved showed that the incremental global router takes such
+edits (11 s) and that the detailed router keeps the existing wires, at 176
+markers at 10% of its first pass.
+
+Run 26
+------
+
+Round 1 found 19 clock nets over 52 ps at TT, 163 nets over 290 ps at SS,
+583 slice inputs over 150 ps at SS, 47 hold endpoints under +6 ps at FF or
+TT and two setup endpoints under +4 ps. It drew the nine middle strap pairs,
+mended all 19 clock nets (copies of leaf drivers per 40 um cluster, BUFx16f
+on the taps), buffered the 163 nets and the 583 slice inputs, and put 87
+BUFx2 on the 47 hold endpoints. The setup net of ``axi_wready`` was not
+split, since its 74 loads lie within one 40 um cluster. Legalisation moved
+no new cell more than 6.7 um. The detailed router, at seven threads, read
+18,890 markers after its first pass and 1,977 after its second.

@@ -25,13 +25,15 @@ the stem between `u_slice3` and `u_slice4`.
 The routed top (run 23): the slices crossed by the top's M7 straps, with the
 top's logic along the south edge.
 
-**Status: rev A, not signed off; rev B started.** `rob_slice` (run 20) is
-routed to GDS and its sign-off run reads SIGNOFF PASS; its views are frozen
-for rev A. `rob_top` (run 23, on those views) is routed to GDS with no router
-marker; its sign-off run misses hold at FF by 25.9 ps, setup at SS by
-0.1 ps, slew on a few scan pins and the top's share of static IR drop (see
-`signoff/pending`). Rev B's RTL, specification, review and bench are in, and
-its first slice (run 24) is routed; nothing of rev B is signed off.
+**Status: not signed off at the top.** Rev A's slice (run 20) and rev B's
+slice (run 25, on rev A's pins and floorplan) are routed to GDS and their
+sign-off runs read SIGNOFF PASS. Rev A's top (run 23, on slice run 20's
+views) is routed to GDS with no router marker; its sign-off run misses hold
+at FF by 25.9 ps, setup at SS by 0.1 ps, slew on 42 pins, clock-pin slew at
+TT on 75 pins and the top's share of static IR drop (see `signoff/pending`).
+A routed ECO stage for those misses is in the flow (specification, Routed
+ECO); its first run on run 23 had not finished at this commit (see
+[runs/top_eco.rst](runs/top_eco.rst)). Rev B's top has not been built.
 
 ## RTL freeze
 
@@ -49,35 +51,38 @@ unchanged. The outlines, which rev B keeps:
 
 ## Targets and results
 
-Run numbers refer to [runs/runs.rst](runs/runs.rst). Slice figures are from
-the sign-off run on run 20, top figures from the sign-off run on run 23 (built
-on slice run 20's views), at commit `c0e9e05` for the layouts and the commit
-that carries this table for the records; bench, coverage and mutant figures
-from the same runs. Paths that touch the SRAMs rest on their typical-only
-views, so those timing figures are estimates. Rev B has no sign-off figure
-yet.
+Run numbers refer to [runs/runs.rst](runs/runs.rst). Rev A's slice figures
+are from the sign-off run on run 20 and its top figures from the sign-off run
+on run 23 (built on slice run 20's views), at commit `c0e9e05` for those
+layouts. Rev B's slice figures are from the sign-off run on run 25, at commit
+`cf6e053` for its layout. Rev B's top has not been built, so its column is
+empty at the top. Bench, coverage and mutant figures are from the same
+sign-off runs. Paths that touch the SRAMs rest on their typical-only views,
+so those timing figures are estimates.
 
-| target | specification | measured, rev A | from |
-|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.10 ns | slice +31.7 ps; top -0.1 ps (1 endpoint) | runs 20 and 23, sign-off |
-| hold at FF | 8 ps uncertainty | slice +2.6 ps; top -25.9 ps (26 endpoints) | runs 20 and 23, sign-off |
-| ring clock | 4.0 ns, asynchronous | met at both levels; crossings pass | runs 20 and 23, sign-off |
-| arrival throughput | 99.9% | 100% | bench `workload` |
-| release throughput | 99.5% | 100% | bench `workload` |
-| in-order latency | 12 cycles | 11 cycles | bench `latency` |
-| slice utilisation, rev A | 51% | 52.62% | run 20, `make check-utilisation` |
-| channels between slices | 10 um at most | 9.828 um | run 23, `make check-channels` |
-| routing layers | slice M6, top M7 | slice M2 to M6, top M2 to M7 | runs 20 and 23 |
-| SLVT share | 35% at most | slice 5.36%; top 3.95% | runs 20 and 23, `make check-vt` |
-| static IR drop | 1.0% slice, 1.5% top | slice 0.95% (6.65 mV); top 1.63% (11.4 mV), with 68.2 mW a slice | runs 20 and 23, sign-off |
-| clock-pin slew at TT | 60 ps | slice 54.7 ps; top 137.9 ps (75 pins over) | runs 20 and 23, sign-off |
-| cells | 50,200 slice, 31,000 top (corrected plan) | 50,151 slice and 34,725 top at synthesis | runs 20 and 23; `make unit-cells` |
-| SRAMs | 64 | 64 (8 per slice) | |
-| slew at every pin | Liberty's 320 ps | slice 270.5 ps; top 410 ps (42 pins over) | runs 20 and 23, sign-off |
-| port-register skew | 55 ps (the sign-off bar) | slice 20.8 ps; top 40.0 ps | runs 20 and 23, sign-off |
-| DRC and LVS | clean | clean at both levels | runs 20 and 23, sign-off |
-| coverage | 90% | slice 99.8% lines, 99.2% branches; top 99.8%, 99.5% | sign-off |
-| mutants caught | 85% / 70% | slice 86.7% / 100%; top 90.0% / 90.0% | sign-off |
+| target | specification | rev A | rev B | from |
+|---|---|---|---|---|
+| core clock, setup at SS with 5% OCV | 1.10 ns | slice +31.7 ps; top -0.1 ps (1 endpoint) | slice +14.3 ps; top not built | runs 20, 23, 25, sign-off |
+| hold, worst corner | 8 ps uncertainty | slice +2.6 ps; top -25.9 ps (26 endpoints, FF) | slice +6.3 ps | runs 20, 23, 25, sign-off |
+| ring clock | 4.0 ns, asynchronous | met at both levels; crossings pass | slice met, crossings pass | runs 20, 23, 25, sign-off |
+| arrival throughput | 99.9% | 100% | 100% | bench `workload` |
+| release throughput | 99.5% | 100% | 100% | bench `workload` |
+| in-order latency | 12 cycles | 11 cycles | 11 cycles | bench `latency` |
+| slice utilisation | 51% (A), near 55% (B) | 52.62% | 61.55% | runs 20 and 25, `make check-utilisation` |
+| floorplan of rev B | rev A's outline, pins, macros | | slice identical; top not built | run 25, `make check-floorplan-revisions` |
+| channels between slices | 10 um at most | 9.828 um | | run 23, `make check-channels` |
+| routing layers | slice M6, top M7 | slice M2 to M6, top M2 to M7 | slice M2 to M6 | runs 20, 23, 25 |
+| SLVT share | 35% at most | slice 5.36%; top 3.95% | | runs 20 and 23, `make check-vt` |
+| static IR drop | 1.0% slice, 1.5% top | slice 0.95% (6.65 mV); top 1.63% (11.4 mV), with 68.2 mW a slice | slice 0.95% (6.65 mV) | runs 20, 23, 25, sign-off |
+| clock-pin slew at TT | 60 ps | slice 54.7 ps; top 137.9 ps (75 pins over) | slice 42.3 ps | runs 20, 23, 25, sign-off |
+| cells at synthesis | 50,200 / 31,000 (A), 54,600 / 32,900 (B) | 50,151 slice, 34,725 top | 57,155 slice, 43,896 top | `make unit-cells` |
+| SRAMs | 64 | 64 (8 per slice) | 8 per slice | |
+| slew at every pin | Liberty's 320 ps | slice 270.5 ps; top 410 ps (42 pins over) | slice passes | runs 20, 23, 25, sign-off |
+| port-register skew | 55 ps (the sign-off bar) | slice 20.8 ps; top 40.0 ps | slice 12.7 ps | runs 20, 23, 25, sign-off |
+| power | | 68.2 mW a slice, 555 mW the top | 68.9 mW a slice | runs 20, 23, 25, sign-off |
+| DRC and LVS | clean | clean at both levels | slice clean | runs 20, 23, 25, sign-off |
+| coverage | 90% | slice 99.8% lines, 99.2% branches; top 99.8%, 99.5% | slice 99.8%, 99.3% | sign-off |
+| mutants caught | 85% / 70% | slice 86.7% / 100%; top 90.0% / 90.0% | slice 86.7% / 100% | sign-off |
 
 ## What is closed and what is open
 
@@ -86,18 +91,21 @@ reviewed, five findings fixed); two Murphi models (`make model`); the RTL of
 both levels in both variants, with variant a's netlist shown unchanged by rev
 B (`make check-variant-a`); the self-checking bench with twelve runs in
 variant a and fifteen in variant b, SACK records checked against the
-reference model, coverage and mutants above their bars; the slice from RTL
-to GDS with a clean sign-off run (run 20) and frozen views; the top routed to
-GDS on them (run 23) with DRC, LVS, crossings, port-register skew and the
-project's own checks passing; rev B's first slice routed to GDS (run 24).
+reference model, coverage and mutants above their bars; rev A's slice from
+RTL to GDS with a clean sign-off run (run 20) and frozen views; rev B's slice
+on rev A's pins and floorplan with a clean sign-off run (run 25) and its
+views; the floorplan comparison of the revisions (`make
+check-floorplan-revisions`, the slice identical); the hand-off target
+(`make handoff`, rev A written); rev A's top routed to GDS (run 23) with DRC,
+LVS, crossings, port-register skew and the project's own checks passing.
 
-Open, with their figures in `signoff/pending`: the top's hold (26 endpoints
-at FF) and one setup endpoint, slew on 42 scan pins, clock-pin slew at TT
-on 75 pins, the top's share of static IR drop, flat timing, and the sign-off
-of rev B at both levels (its slice lands at 61.5% utilisation against an aim
-near 55%). The ECO stage after routing only times the routed top for now
-(see [runs/top_run23.rst](runs/top_run23.rst)). The known limitations of the
-design are listed in the specification.
+Open, with their figures in `signoff/pending`: rev A's top (hold, one setup
+endpoint, slew, clock-pin slew at TT, the top's share of static IR drop,
+flat timing), for which the routed ECO stage has not finished a run; rev B's
+top, not built, and with it rev B's flat timing and the top's floorplan
+comparison; rev B's slice utilisation (61.55% against an aim near 55%); the
+release 1.0. The known limitations of the design are listed in the
+specification.
 
 ## Documents
 
@@ -127,16 +135,17 @@ a deliberately broken copy.
 slice's views from its routed database, runs the sign-off of both levels and
 the project's own checks (`make checks`, `make flat-timing`,
 `make clock-ports`), and lists what failed. It takes hours and runs outside CI.
-`make handoff` collects GDS, netlist, SPEF, SDC, LEF and Liberty into
-`build/handoff`. Other targets: `make sim-all` (`VARIANT=b` for rev B),
+`make handoff` writes GDS, netlist, LEF, SPEF, standalone SDCs and the
+slice's Liberty of each revision into `build/handoff/REV/LEVEL`, with a
+manifest (`REVISIONS=a` for rev A alone). Other targets: `make sim-all` (`VARIANT=b` for rev B),
 `make model`, `make flow-final LEVEL=rob_slice` (`ROB_VARIANT=b` builds rev
 B in `build/flow/LEVEL-b`), `make check-variant-a`, `make unit-cells`,
 `make flow-top-power-sources`, `make flow-picture` and
 `make flow-picture-placed`.
 
-A clean clone ran `.ci/run` with an empty HOME in 26 minutes on this machine
-(commit `c0e9e05`, while a detailed route, a slice run and a sign-off run
-shared the cores), against an aim of 20; the bench, the mutants and the
-slice's placement now run side by side.
+A clean clone ran `.ci/run` with an empty HOME in 22 minutes on eight cores
+of this machine (commit `e61a20b`, while the top's ECO run shared the
+machine), against an aim of 20; the bench, the mutants and the slice's
+placement run side by side.
 
 `build/` holds every generated file and is not committed.
