@@ -66,13 +66,32 @@ if {$phase eq "drive"} {
     set ::env(ECO_INPUT) $input
     exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::eco_script >@ stdout 2>@ stderr
   }
+  # A round whose database was written from the same input by the same
+  # script is kept, so a stopped stage resumes at the round it was in.
+  proc round_key {input} {
+    return [file_hash $::env(RESULTS_DIR)/$input][file_hash $::eco_script]
+  }
   set input 5_4_names.odb
   for {set round 1} {$round <= $rounds} {incr round} {
-    session analyse $round $input
+    set key [round_key $input]
+    set key_file $results/5_eco_$round.key
+    set done [expr {[file exists $key_file] && [file exists $results/5_eco_$round.odb] &&
+      [string trim [exec cat $key_file]] eq $key}]
+    if {!$done} {
+      file delete -force $key_file
+      session analyse $round $input
+    }
     source $results/5_eco_$round.tcl
     # The first round always runs, since it draws the slices' middle straps.
     if {$round > 1 && $eco_empty} break
-    session apply $round $input
+    if {!$done} {
+      session apply $round $input
+      set key_out [open $key_file w]
+      puts $key_out $key
+      close $key_out
+    } else {
+      utl::info FLW 997 "ECO round $round: kept from an earlier run of the stage."
+    }
     set input 5_eco_$round.odb
   }
   session report final $input
@@ -628,7 +647,30 @@ foreach name [dict keys $::eco_nets] {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc_$round.rpt {*}$route_args
+# The router can stop on a pin that has lost its access point (DRT-1231),
+# also on a net that was not edited. That net's wires go too, and the router
+# runs again.
+set route_log $::env(REPORTS_DIR)/5_eco_route_$round.log
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc_$round.rpt {*}$route_args} message]
+  utl::teeFileEnd
+  if {!$failed} break
+  set line ""
+  catch {set line [exec grep -m1 -o {DRT-1231\] Pin [^ ]* does not have access point} $route_log]}
+  if {$attempt >= 10 || ![regexp {Pin (\S+) does not have access point} $line -> pin_name]} {
+    error $message
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "ECO: no net on $pin_name after DRT-1231"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::warn FLW 998 "ECO round $round: routing again after DRT-1231 on $pin_name, without the wires of [$net getName]."
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 set added [expr {[llength [$block getInsts]] - [dict size $before]}]
