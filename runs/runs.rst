@@ -37,7 +37,7 @@ run  level          stage        WNS (ps)  TNS (ps) hold overflow DRC   area    
 23   rob_top        GDS, signoff -0.1      -0.1     -26  0        0     4,679 hold buffers    `Top runs 21 to 23`_
 24   rob_slice-b    GDS          --        --       --   0        0     61.51%, 57,163 cells  `Rev B slice, run 25`_
 25   rob_slice-b    GDS, signoff +14.3     0        +6.3 0        0     61.55%, 57,155 cells  `Rev B slice, run 25`_
-26   rob_top        routed ECO   --        --       --   --       1,977 run 23 plus ECO cells  `Top routed ECO`_
+26   rob_top        routed ECO   --        --       --   --       stop  DRT-1231; try 5 runs  `Top routed ECO`_
 ==== ============== ============ ========= ======== ==== ======== ===== ===================== =========================
 
 Run 20 is the current slice and signs off (SIGNOFF PASS); its views are

@@ -5,7 +5,7 @@ Run 23's sign-off misses hold, one setup endpoint, slew, clock-pin slew and
 the top's drop, and flat timing misses setup inside ``u_slice0``. We traced
 each class on run 23's routed database with its extracted wires before
 writing the ECO stage (``flow/scripts/route_eco.tcl``, specification, Routed
-ECO). Run 26 is that stage on run 23's routed database.
+ECO). Run 26 is that stage on run 23's routed database, after four attempts.
 
 Causes on run 23
 ----------------
@@ -60,7 +60,14 @@ try  what                                             outcome
 3    analysis and routing in sessions of their own    stopped on STA-2201 in the setup step, which
                                                       looked up the endpoint's path without a group
                                                       count and got two; the worst is taken now
-4    as 3, fixed (run 26)                             see below
+4    as 3, fixed                                      round 1 below; the router stopped at the start
+                                                      of its third pass on DRT-1231 (no access point
+                                                      on ``u_spill_west.g_buffer[0].u_buffer.g_entry
+                                                      [0].data[52]``'s scan-in pin, a net the round
+                                                      did not edit)
+5    as 4, routing again without the wires of the     run 26, started with 13 threads; finished rounds
+     net named by DRT-1231, and each finished round   are kept when the stage runs again
+     kept by a key of its input and the script
 ==== ================================================ ===============================================
 
 A scratch test on run 23 with twelve sinks moved to a copy of a leaf buffer
@@ -68,10 +75,10 @@ and one tap moved showed that the incremental global router takes such
 edits (11 s) and that the detailed router keeps the existing wires, at 176
 markers at 10% of its first pass.
 
-Run 26
-------
+Round 1
+-------
 
-Round 1 found 19 clock nets over 52 ps at TT, 163 nets over 290 ps at SS,
+Attempt 4's round 1 found 19 clock nets over 52 ps at TT, 163 nets over 290 ps at SS,
 583 slice inputs over 150 ps at SS, 47 hold endpoints under +6 ps at FF or
 TT and two setup endpoints under +4 ps. It drew the nine middle strap pairs,
 mended all 19 clock nets (copies of leaf drivers per 40 um cluster, BUFx16f
@@ -79,4 +86,9 @@ on the taps), buffered the 163 nets and the 583 slice inputs, and put 87
 BUFx2 on the 47 hold endpoints. The setup net of ``axi_wready`` was not
 split, since its 74 loads lie within one 40 um cluster. Legalisation moved
 no new cell more than 6.7 um. The detailed router, at seven threads, read
-18,890 markers after its first pass and 1,977 after its second.
+18,890 markers after its first pass and 1,977 after its second, and
+then stopped on DRT-1231.
+
+Run 26 (attempt 5) repeats round 1 from the same findings. It had not
+finished at the commit that carries this record, so the top's figures are
+still run 23's.
