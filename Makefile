@@ -12,7 +12,7 @@ help:
 	@echo "make sim-all    the bench's twelve runs under Verilator"
 	@echo "make model      Murphi models of the ordering protocol"
 	@echo "make flow-place LEVEL=rob_slice    synthesis, floorplan and placement of one level"
-	@echo "make signoff    both levels to GDS, the sign-off of each and the project's own checks"
+	@echo "make signoff    both revisions to GDS, the sign-off of all four, flat timing and the project's own checks"
 
 # CI
 # The bench, the mutants and the slice's placement run side by side, each
@@ -37,19 +37,29 @@ ci-early: flow-top-synth
 ci-check: check-floorplan-broken
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the slice's views from its routed
-# database, then the sign-off of each level and the project's own checks. A
-# failure stops nothing that comes after it, so one run shows every miss; the
-# target fails at the end if anything failed.
+# Both revisions, each level from a clean checkout to GDS, the slice's views
+# from its routed database, then the sign-off of the four configurations,
+# flat timing of each revision, the floorplan comparison, the project's own
+# checks and the hand-off views. A failure stops nothing that comes after
+# it, so one run shows every miss; the target fails at the end if anything
+# failed. The port-register clock check and the project's checks read rev A.
 signoff:
 	@failed=""; \
-	for step in "flow-final LEVEL=rob_slice" "flow-abstract LEVEL=rob_slice" "flow-final LEVEL=rob_top"; do \
-	  $(MAKE) --no-print-directory -f mk/flow.mk $$step || { failed="$$failed [$$step]"; break; }; \
+	for variant in a b; do \
+	  for step in "flow-final LEVEL=rob_slice" "flow-abstract LEVEL=rob_slice" "flow-final LEVEL=rob_top"; do \
+	    $(MAKE) --no-print-directory -f mk/flow.mk $$step ROB_VARIANT=$$variant \
+	      || { failed="$$failed [$$step ROB_VARIANT=$$variant]"; break; }; \
+	  done; \
+	  for level in rob_slice rob_top; do \
+	    signoff run signoff/$$level.toml -D variant=$$variant -j $(SIGNOFF_THREADS) \
+	      || failed="$$failed [signoff $$level-$$variant]"; \
+	  done; \
+	  timing_build=build/timing; [ $$variant = a ] || timing_build=build/timing-$$variant; \
+	  $(MAKE) --no-print-directory flat-timing FLAT_VARIANT=$$variant TIMING_BUILD=$(CURDIR)/$$timing_build \
+	    || failed="$$failed [flat-timing $$variant]"; \
 	done; \
-	signoff run signoff/rob_slice.toml -j $(SIGNOFF_THREADS) || failed="$$failed [signoff rob_slice]"; \
-	signoff run signoff/rob_top.toml -j $(SIGNOFF_THREADS) || failed="$$failed [signoff rob_top]"; \
-	for check in checks flat-timing "clock-ports LEVEL=rob_slice" "clock-ports LEVEL=rob_top" \
-	    flat-timing-broken clock-ports-broken; do \
+	for check in checks check-floorplan-revisions "clock-ports LEVEL=rob_slice" "clock-ports LEVEL=rob_top" \
+	    flat-timing-broken clock-ports-broken handoff; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed [$$check]"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed$$failed"; exit 1; fi; echo "make signoff: passed"

@@ -131,10 +131,11 @@ slice flow through placement with its CI checks, the early sign-off of the
 placed slice and of the top's synthesised netlist, and the floorplan check on
 a deliberately broken copy.
 
-`make signoff` builds both levels from a clean checkout to GDS, writes the
-slice's views from its routed database, runs the sign-off of both levels and
-the project's own checks (`make checks`, `make flat-timing`,
-`make clock-ports`), and lists what failed. It takes hours and runs outside CI.
+`make signoff` builds both levels of both revisions from a clean checkout to
+GDS, writes each slice's views from its routed database, runs the sign-off of
+the four configurations, flat timing of each revision, the floorplan
+comparison, the project's own checks (`make checks`, `make clock-ports`) and
+the hand-off, and lists what failed. It takes many hours and runs outside CI.
 `make handoff` writes GDS, netlist, LEF, SPEF, standalone SDCs and the
 slice's Liberty of each revision into `build/handoff/REV/LEVEL`, with a
 manifest (`REVISIONS=a` for rev A alone). Other targets: `make sim-all` (`VARIANT=b` for rev B),
