@@ -34,6 +34,9 @@ set hold_buffer BUFx2_ASAP7_75t_L
 set hold_step 10.0
 set slew_buffer BUFx6f_ASAP7_75t_L
 set cluster_span 40.0
+# A wide net on a setup path can lie within one span (run 26: the 74 loads
+# of axi_wready's last buffer), so it is also split by count.
+set setup_cluster_sinks 20
 
 # The slice's Liberty view gives its input checks as single values, taken
 # with the slice's own port driver (a BUFx2 on a short wire), so a slow edge
@@ -218,15 +221,16 @@ proc move_iterm {iterm net} {
   touch $net
 }
 
-# Sinks of a net in clusters along x, each no wider than the span.
-proc clusters {sinks span} {
+# Sinks of a net in clusters along x, each no wider than the span and, if
+# given, with no more than a number of sinks.
+proc clusters {sinks span {most 0}} {
   set sorted [lsort -real -index 1 [lmap sink $sinks {list $sink {*}[iterm_xy $sink]}]]
   set groups {}
   set group {}
   set start {}
   foreach entry $sorted {
     set x [lindex $entry 1]
-    if {$start ne "" && $x - $start > [dbu $span]} {
+    if {$start ne "" && ($x - $start > [dbu $span] || ($most > 0 && [llength $group] >= $most))} {
       lappend groups $group
       set group {}
       set start {}
@@ -257,7 +261,7 @@ proc centroid {iterms} {
 # The driver keeps the cluster nearest to it, and each other cluster gets a
 # copy of the driver at its centroid, fed from the driver's own inputs, so
 # the stage count stays the same.
-proc split_net {net span tag} {
+proc split_net {net span tag {most 0}} {
   set driver [driver_iterm $net]
   if {$driver eq "NULL"} {
     return 0
@@ -268,7 +272,7 @@ proc split_net {net span tag} {
     return 0
   }
   set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set groups [clusters $sinks $span]
+  set groups [clusters $sinks $span $most]
   if {[llength $groups] < 2} {
     return 0
   }
@@ -596,7 +600,7 @@ foreach {pin count} $eco_hold {
 utl::info FLW 991 "ECO round $round: $buffers hold buffers on [expr {[llength $eco_hold] / 2}] endpoints."
 set added 0
 foreach name $eco_setup_nets {
-  incr added [split_net [$block findNet $name] $cluster_span setup]
+  incr added [split_net [$block findNet $name] $cluster_span setup $setup_cluster_sinks]
 }
 utl::info FLW 992 "ECO round $round: [llength $eco_setup_nets] wide nets on setup paths split into $added more."
 global_connect
