@@ -1012,7 +1012,8 @@ slice input slew at SS          150 ps                       BUFx4f under the pi
 hold at FF and TT               +6 ps                        chain of BUFx2 at the endpoint, if setup
                                                              has three times the added delay
 setup at SS                     +4 ps                        the widest net on the path split by
-                                                             copies of its driver
+                                                             copies of its driver, per 40 um or
+                                                             20 sinks
 =============================== ============================ ==========================================
 
 The slice's Liberty view gives each input check as a single value, taken

@@ -89,6 +89,16 @@ no new cell more than 6.7 um. The detailed router, at seven threads, read
 18,890 markers after its first pass and 1,977 after its second, and
 then stopped on DRT-1231.
 
-Run 26 (attempt 5) repeats round 1 from the same findings. It had not
-finished at the commit that carries this record, so the top's figures are
-still run 23's.
+Run 26 (attempt 5, thirteen threads) repeated round 1 from the same
+findings: 18,890 markers after the router's first pass, as before, and
+DRT-1231 on the same pin at the start of its third pass. The stage then
+took the wires off that pin's net (``_05040_``) and started the router
+again, whose first pass read 4,188 markers at 10%. It was still routing at
+the commit that carries this record, and the stop of the session ends it,
+so the top's figures are still run 23's. A round that finishes is kept for
+the next run of the stage, under a key of its input database and the
+script.
+
+After run 26 started, the setup edit was changed to split a wide net by
+count (20 sinks) as well as by span, since the 74 loads of the net behind
+``axi_wready`` lie within one 40 um cluster and round 1 left it whole.
