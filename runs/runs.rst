@@ -37,7 +37,7 @@ run  level          stage        WNS (ps)  TNS (ps) hold overflow DRC   area    
 23   rob_top        GDS, signoff -0.1      -0.1     -26  0        0     4,679 hold buffers    `Top runs 21 to 23`_
 24   rob_slice-b    GDS          --        --       --   0        0     61.51%, 57,163 cells  `Rev B slice, run 25`_
 25   rob_slice-b    GDS, signoff +14.3     0        +6.3 0        0     61.55%, 57,155 cells  `Rev B slice, run 25`_
-26   rob_top        routed ECO   --        --       --   --       stop  DRT-1231; try 5 runs  `Top routed ECO`_
+26   rob_top        routed ECO   --        --       --   --       stop  DRT-1231, then halted `Top routed ECO`_
 27   rob_top-b      clock tree   +23.1     0        met  --       --    5,556 hold buffers    this table
 ==== ============== ============ ========= ======== ==== ======== ===== ===================== =========================
 

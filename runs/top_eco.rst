@@ -93,9 +93,9 @@ Run 26 (attempt 5, thirteen threads) repeated round 1 from the same
 findings: 18,890 markers after the router's first pass, as before, and
 DRT-1231 on the same pin at the start of its third pass. The stage then
 took the wires off that pin's net (``_05040_``) and started the router
-again, whose first pass read 4,188 markers at 10%. It was still routing at
-the commit that carries this record, and the stop of the session ends it,
-so the top's figures are still run 23's. A round that finishes is kept for
+again, whose first pass read 4,188 markers at 10%. We stopped it there to
+free the cores for the last checks of the session, so whether the second
+start converges is not known, and the top's figures are still run 23's. A round that finishes is kept for
 the next run of the stage, under a key of its input database and the
 script.
 

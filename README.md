@@ -32,7 +32,7 @@ views) is routed to GDS with no router marker; its sign-off run misses hold
 at FF by 25.9 ps, setup at SS by 0.1 ps, slew on 42 pins, clock-pin slew at
 TT on 75 pins and the top's share of static IR drop (see `signoff/pending`).
 A routed ECO stage for those misses is in the flow (specification, Routed
-ECO); its first run on run 23 had not finished at this commit (see
+ECO); its first run on run 23 was stopped unfinished (see
 [runs/top_eco.rst](runs/top_eco.rst)). Rev B's top has not been built.
 
 ## RTL freeze
