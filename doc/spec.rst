@@ -1113,8 +1113,10 @@ Spine track count
 M7 is vertical, so every top net that runs along the strip stays in the spine
 on the horizontal layers. We count M4 and M6 only and keep the count at or
 below 70% of their tracks, which leaves the rest for the supply's via stacks,
-pin access and detours. The spine's supply uses M1 and M2 rails with vertical
-M5 and M7 straps, so no horizontal strap takes M4 or M6 tracks. The track
+pin access and detours. The spine's supply uses M1 and M2 rails, vertical M5
+and M7 straps and M6 straps along the strip (0.288 um a net, a pair every
+5.4 um, about 12% of M6); each M5 strap reaches the rails through a via
+stack whose M4 pad takes an M4 track at every rail of its net. The track
 pitches are those of the platform's track definition: M4 0.048 um and M6
 0.064 um, both horizontal.
 
@@ -1198,6 +1200,23 @@ cut). We set the spine at 25 um. The top's planned 31,000 to 32,900 cells
 (about 4,800 um2 at synthesis in rev A, 5,300 um2 as built) take about a fifth
 of the spine and stem area (23,800 um2), so the top is limited by its wiring,
 not by its cells.
+
+Rev B's strip
+~~~~~~~~~~~~~
+
+The count above takes the streams between units. On rev B's first placed top
+(run 27) a vertical line through the spine at slice 2's pins is crossed by
+936 nets, against 665 in rev A (run 23), since the units' own nets cross it
+too, and the global route did not converge there. The overflow stood in the
+gcell columns of M5 strap pairs, where the stacks take M4 tracks at every
+rail. Rev B's top therefore has a strip grid of its own: the M5 straps of
+VDD and VSS alternate 5.4 um apart, each net every 10.8 um, so that a column
+loses the M4 tracks of one net's rails and the strip has half the stacks; the
+strip's logic draws about 9 mW (rev A), so the rails carry little current.
+It is placed at a density of 0.65, and its global route takes a layer
+adjustment of 0.22 where the platform gives 0.25. The trials that led there
+are in the run records (Rev B top: the strip's global route). Rev A's top
+keeps its grid and settings, since its databases were built on them.
 
 Budgets
 -------

@@ -12,7 +12,7 @@ flow_dir = $(FLOW_BUILD)/$(1)$(VARIANT_SUFFIX)
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(call flow_dir,$(1)) ROB_VARIANT=$(ROB_VARIANT) \
-  NUM_CORES=$(FLOW_THREADS) $(FLOW_OVERRIDES) $(VARIANT_SETTINGS)
+  NUM_CORES=$(FLOW_THREADS) $(FLOW_OVERRIDES) $(VARIANT_SETTINGS) $(call level_settings,$(1))
 
 # Variant b keeps rev A's pins at both levels: its floorplan and placement
 # place every pin from the list written from rev A's final database, in place
@@ -21,6 +21,18 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 VARIANT_SETTINGS = $(if $(filter b,$(ROB_VARIANT)),POST_MACRO_PLACE_TCL=$(FLOW_ROOT)/flow/scripts/pins_rev_a.tcl \
   PRE_IO_PLACEMENT_TCL=$(FLOW_ROOT)/flow/scripts/pins_rev_a.tcl)
 variant_pin_inputs = $(if $(filter b,$(ROB_VARIANT)),flow/scripts/pins_rev_a.tcl flow/$(1)/pins_rev_a.tcl)
+
+# Rev B's top carries the SACK merge in the same strip as rev A's logic, and
+# its global route overflowed on M4 and M6 where the strip's M5 straps drop
+# onto every rail (run 27). It gets a strip grid, a placement density and a
+# global-route layer adjustment of its own (specification, Rev B's strip).
+# These settings are part of each later stage's key, and variant a's keys do
+# not change.
+rob_top_b_settings = PDN_TCL=$(FLOW_ROOT)/flow/scripts/top_pdn_b.tcl \
+  FASTROUTE_TCL=$(FLOW_ROOT)/flow/scripts/top_fastroute_b.tcl PLACE_DENSITY=0.65
+rob_top_b_inputs = flow/scripts/top_pdn_b.tcl flow/scripts/top_fastroute_b.tcl
+level_settings = $(if $(filter b,$(ROB_VARIANT)),$($(1)_b_settings))
+level_inputs = $(if $(filter b,$(ROB_VARIANT)),$($(1)_b_inputs))
 flow_results = $(call flow_dir,$(1))/results/asap7/$(1)/base
 flow_reports = $(call flow_dir,$(1))/reports
 
@@ -41,7 +53,7 @@ netlist_key = $(call flow_dir,$(1))/stamps/netlist.sha
 synth_inputs = $(call flow_common,$(1)) $(call flow_rtl,$(1)) $($(1)_blocks)
 rob_top_blocks = $(addprefix $(or $(SLICE_VIEWS),build/flow/rob_slice$(VARIANT_SUFFIX)/views)/,rob_slice.lef rob_slice_slow.lib rob_slice_fast.lib)
 floorplan_inputs = $(call flow_common,$(1)) flow/$(1)/floorplan.mk flow/scripts/floorplan_util.tcl flow/scripts/scan_swap.tcl \
-  $($(1)_floorplan_scripts) $(call variant_pin_inputs,$(1)) $(call netlist_key,$(1))
+  $($(1)_floorplan_scripts) $(call variant_pin_inputs,$(1)) $(call level_inputs,$(1)) $(call netlist_key,$(1))
 place_inputs = $(call flow_common,$(1)) flow/$(1)/place.mk flow/scripts/floorplan_util.tcl \
   flow/scripts/scan_stitch.tcl flow/scripts/place_connect.tcl $($(1)_place_scripts) $(call flow_dir,$(1))/stamps/floorplan.sha
 cts_inputs = $(call flow_common,$(1)) flow/$(1)/cts.mk $($(1)_cts_scripts) $(call flow_dir,$(1))/stamps/place.sha
@@ -99,6 +111,11 @@ stage_missing := $(filter-out $(wildcard $(addprefix $(FLOW_ROOT)/,$(filter-out 
 # the command line counts only for synthesis.
 stage_settings := $(if $(filter synth,$(FLOW_STAGE)),$(FLOW_OVERRIDES),$(filter-out SLICE_FILE_LIST=% TOP_FILE_LIST=%,$(FLOW_OVERRIDES))) \
   $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
+ifneq ($(FLOW_STAGE),synth)
+ifneq ($(call level_settings,$(LEVEL)),)
+stage_settings += $(call level_settings,$(LEVEL))
+endif
+endif
 stage_hash := $(shell cd $(FLOW_ROOT) && { sha256sum $(stage_inputs); echo '$(stage_settings)'; } 2>/dev/null | sha256sum | cut -c1-64)
 stage_old := $(shell cat $(stage_stamp) 2>/dev/null)
 stage_result := $(call flow_results,$(LEVEL))/$($(FLOW_STAGE)_output)
