@@ -1,5 +1,5 @@
-Top routed ECO, run 26
-======================
+Top routed ECO, runs 26 and 28
+==============================
 
 Run 23's sign-off misses hold, one setup endpoint, slew, clock-pin slew and
 the top's drop, and flat timing misses setup inside ``u_slice0``. We traced
@@ -102,3 +102,39 @@ script.
 After run 26 started, the setup edit was changed to split a wide net by
 count (20 sinks) as well as by span, since the 74 loads of the net behind
 ``axi_wready`` lie within one 40 um cluster and round 1 left it whole.
+
+Run 28
+------
+
+Run 28 ran the stage again from run 23's routed database with eight
+threads, the split by count in the script. Round 1 found the same: 19 clock
+nets, 163 slow nets, 583 slice inputs, 47 hold endpoints (87 buffers) and two
+setup endpoints, and this time split the net behind ``axi_wready`` into three
+more. It made 855 new or resized cells, each on a row in the row's
+orientation. The detailed router then:
+
+===== ============================================================ ==========================
+start markers after its first, second and third pass               end
+===== ============================================================ ==========================
+1     18,862, 2,012                                                DRT-1231 on the scan-in
+                                                                   pin of ``u_spill_west.
+                                                                   g_buffer[0].u_buffer.
+                                                                   g_entry[0].data[52]``
+2     20,876                                                       DRT-1231 on the scan-in
+                                                                   pin of ``u_release_east.
+                                                                   g_buffer[2].u_buffer.
+                                                                   g_entry[7].data[26]``
+3     22,838, 5,989, 5,720                                         DRT-0206 on ``ring_clk``
+                                                                   in its fourth pass: the
+                                                                   input pin of the root
+                                                                   buffer ``wire12025`` left
+                                                                   unconnected
+===== ============================================================ ==========================
+
+The third start did not converge either: 1,134 M1 spacing markers, about
+2,790 M2 spacing markers and 445 V5 cut-spacing markers stayed the same from
+pass to pass, against 23, 522 and 185 after the first pass of run 23's own
+routing, whose whole count fell to 166 by its fourth pass. Markers on M1, which the router does
+not route, come from the cells' own shapes or their pin access, so the router
+cannot remove them. The stage failed after 3 h 48 min, and the top's figures
+are still run 23's.

@@ -31,9 +31,14 @@ sign-off runs read SIGNOFF PASS. Rev A's top (run 23, on slice run 20's
 views) is routed to GDS with no router marker; its sign-off run misses hold
 at FF by 25.9 ps, setup at SS by 0.1 ps, slew on 42 pins, clock-pin slew at
 TT on 75 pins and the top's share of static IR drop (see `signoff/pending`).
-A routed ECO stage for those misses is in the flow (specification, Routed
-ECO); its first run on run 23 was stopped unfinished (see
-[runs/top_eco.rst](runs/top_eco.rst)). Rev B's top has not been built.
+The routed ECO stage for those misses (specification, Routed ECO) has not
+finished a run: run 28's detailed router stopped on DRT-0206 after two
+restarts on DRT-1231, with about 4,400 markers on M1, M2 and V5 that did not
+fall from pass to pass (see [runs/top_eco.rst](runs/top_eco.rst)). Rev B's
+top routes globally with no overflow on a strip grid of its own (run 29),
+but misses hold by 109 ps at FF on the global routes at the ring clock's
+slice branch, and has not been detail-routed (see
+[runs/top_b_strip.rst](runs/top_b_strip.rst)).
 
 ## RTL freeze
 
@@ -55,21 +60,21 @@ Run numbers refer to [runs/runs.rst](runs/runs.rst). Rev A's slice figures
 are from the sign-off run on run 20 and its top figures from the sign-off run
 on run 23 (built on slice run 20's views), at commit `c0e9e05` for those
 layouts. Rev B's slice figures are from the sign-off run on run 25, at commit
-`cf6e053` for its layout. Rev B's top has not been built, so its column is
-empty at the top. Bench, coverage and mutant figures are from the same
+`cf6e053` for its layout. Rev B's top has been routed globally only (run 29)
+and has no sign-off run, so its column is empty at the top. Bench, coverage and mutant figures are from the same
 sign-off runs. Paths that touch the SRAMs rest on their typical-only views,
 so those timing figures are estimates.
 
 | target | specification | rev A | rev B | from |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.10 ns | slice +31.7 ps; top -0.1 ps (1 endpoint) | slice +14.3 ps; top not built | runs 20, 23, 25, sign-off |
+| core clock, setup at SS with 5% OCV | 1.10 ns | slice +31.7 ps; top -0.1 ps (1 endpoint) | slice +14.3 ps; top not signed off | runs 20, 23, 25, sign-off |
 | hold, worst corner | 8 ps uncertainty | slice +2.6 ps; top -25.9 ps (26 endpoints, FF) | slice +6.3 ps | runs 20, 23, 25, sign-off |
 | ring clock | 4.0 ns, asynchronous | met at both levels; crossings pass | slice met, crossings pass | runs 20, 23, 25, sign-off |
 | arrival throughput | 99.9% | 100% | 100% | bench `workload` |
 | release throughput | 99.5% | 100% | 100% | bench `workload` |
 | in-order latency | 12 cycles | 11 cycles | 11 cycles | bench `latency` |
 | slice utilisation | 51% (A), near 55% (B) | 52.62% | 61.55% | runs 20 and 25, `make check-utilisation` |
-| floorplan of rev B | rev A's outline, pins, macros | | slice identical; top not built | run 25, `make check-floorplan-revisions` |
+| floorplan of rev B | rev A's outline, pins, macros | | slice identical; top not compared | run 25, `make check-floorplan-revisions` |
 | channels between slices | 10 um at most | 9.828 um | | run 23, `make check-channels` |
 | routing layers | slice M6, top M7 | slice M2 to M6, top M2 to M7 | slice M2 to M6 | runs 20, 23, 25 |
 | SLVT share | 35% at most | slice 5.36%; top 3.95% | | runs 20 and 23, `make check-vt` |
@@ -101,10 +106,11 @@ LVS, crossings, port-register skew and the project's own checks passing.
 
 Open, with their figures in `signoff/pending`: rev A's top (hold, one setup
 endpoint, slew, clock-pin slew at TT, the top's share of static IR drop,
-flat timing), for which the routed ECO stage has not finished a run; rev B's
-top, not built, and with it rev B's flat timing and the top's floorplan
-comparison; rev B's slice utilisation (61.55% against an aim near 55%); the
-release 1.0. The known limitations of the design are listed in the
+flat timing), for which the routed ECO stage has not finished a run (runs 26
+and 28); rev B's top (run 29 routed globally, hold -109 ps at FF on the
+ring clock there, not detail-routed), and with it rev B's flat timing and
+the top's floorplan comparison; rev B's slice utilisation (61.55% against an
+aim near 55%); the release 1.0. The known limitations of the design are listed in the
 specification.
 
 ## Documents
