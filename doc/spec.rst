@@ -1029,6 +1029,14 @@ The drop analysis feeds a slice's current into its M6 pins at their middle,
 and the stand-off left up to 2.2 um of M6 in the way (run 23: 1.63% on VDD
 at the middle of ``u_slice7``).
 
+On this top the detailed router has not converged after the edits of round
+1 (runs 26 and 28): it recomputes pin access on the routed database, and
+markers against the cells' pins and rails stay from pass to pass (run
+records, Top routed ECO). The edits are therefore to move ahead of detailed
+routing, on the global-route parasitics, with one detailed route of the
+whole top after them; until then the stage stays in the flow as written and
+the top is not signed off.
+
 Floorplan
 ---------
 

@@ -134,7 +134,32 @@ start markers after its first, second and third pass               end
 The third start did not converge either: 1,134 M1 spacing markers, about
 2,790 M2 spacing markers and 445 V5 cut-spacing markers stayed the same from
 pass to pass, against 23, 522 and 185 after the first pass of run 23's own
-routing, whose whole count fell to 166 by its fourth pass. Markers on M1, which the router does
-not route, come from the cells' own shapes or their pin access, so the router
-cannot remove them. The stage failed after 3 h 48 min, and the top's figures
-are still run 23's.
+routing, whose whole count fell to 166 by its fourth pass. The stage failed after 3 h 48 min, and the top's figures are still run
+23's.
+
+Why the router does not converge
+--------------------------------
+
+We ran round 1's edits again on a scratch copy, wrote the database before
+routing, and let the router make two passes with a marker report (2,012
+markers). Every one of the 855 new or resized cells stands on a row in the
+row's orientation. The markers are mostly not at the new cells: of the 1,129
+on M2, 80 name a net of the slice-input buffers and 46 another new net, and
+none of the 378 on M1 names a new cell's net. A typical M1 marker lies
+between the VDD rail and the net ``delaynet_24_ring_clk``, between two delay
+buffers of the ring clock, a net that is not among the round's findings; its
+wire changed from the routed database's (34 wire operations, 38 after the
+passes), so the router had torn it up and routed it again. We read this as
+follows, without a test that isolates it: the router computes its pin access
+afresh in each session, on the routed database, so a net that it tears up
+near the edits is reconnected through access points that the first route did
+not use, some against a rail, and the same change can leave a pin with no
+access point inside a window (DRT-1231) or unvisited (DRT-0206). Such
+markers lie against the cells' pins and the rails, which the router does not
+move, so they stay from pass to pass.
+
+A routed ECO of this size on this top therefore does not converge with this
+router. The next attempt moves the same edits ahead of detailed routing:
+the analysis on the global-route parasitics after the flow's repair, the
+edits, and then one detailed route of the whole top, which took 3 h 8 min
+at eight threads in run 23.
