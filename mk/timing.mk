@@ -24,12 +24,34 @@ flat_netlist = $(TIMING_ROOT)/build/signoff/$(1)-$(FLAT_VARIANT)/layout/final.v
 flat_spef = $(TIMING_ROOT)/build/signoff/$(1)-$(FLAT_VARIANT)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 endif
 
+# THE TOP'S CONSTRAINTS
+# Each run reads the top's SDC for its mode and corner as write_sdc writes it
+# from the top's final database (flow/scripts/write_handoff.tcl, as the
+# hand-off does): plain numbers, each port delay counting from the reference
+# register that the top's own timing picks, so the flat run keeps the port
+# budgets that the top signs off and hands off. The mode SDC read in the
+# flat session took its mean over the slices' registers and the SRAMs' clock
+# pins too, 18 to 22 ps earlier at SS on rev A (runs/top_eco.rst, run 35).
+flat_variant_suffix = $(if $(filter b,$(FLAT_VARIANT)),-b)
+flat_top_results = $(TIMING_ROOT)/build/flow/rob_top$(flat_variant_suffix)/results/asap7/rob_top/base
+flat_top_libs = $(shell MAKEFLAGS= make --no-print-directory -s -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TIMING_ROOT)/flow/rob_top/config.mk WORK_HOME=$(TIMING_BUILD)/orfs ROB_VARIANT=$(FLAT_VARIANT) \
+  print-$(1)_LIB_FILES | sed -e 's/^$(1)_LIB_FILES://')
+flat_sdc = $(TIMING_BUILD)/sdc/rob_top_$(1)_$(if $(filter slow,$(2)),SS,FF).sdc
+# Mode, corner
+flat_sdc_write = mkdir -p $(TIMING_BUILD)/sdc && \
+  HANDOFF_LIBS='$(call flat_top_libs,$(if $(filter slow,$(2)),SLOW,FAST))' \
+  HANDOFF_DB=$(flat_top_results)/6_final.odb HANDOFF_SPEF=$(flat_top_results)/6_final.spef \
+  HANDOFF_MODE_SDC=$(TIMING_ROOT)/constraints/rob_top_$(1).sdc HANDOFF_SDC=$(call flat_sdc,$(1),$(2)) \
+  openroad -exit -no_init -no_splash -threads $(TIMING_THREADS) $(TIMING_ROOT)/flow/scripts/write_handoff.tcl \
+  > $(TIMING_BUILD)/sdc_$(1)_$(2).log 2>&1 || { echo "flat timing: no SDC written, see $(TIMING_BUILD)/sdc_$(1)_$(2).log"; false; }
+
 # One run: mode, corner, slice SPEF, name of the run
 flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) \
   FLAT_LIBS='$(call timing_libs,$(if $(filter slow,$(2)),SLOW,FAST))' \
   FLAT_SLICE_NETLIST=$(call flat_netlist,rob_slice) FLAT_TOP_NETLIST=$(call flat_netlist,rob_top) \
   FLAT_SLICE_SPEF=$(3) FLAT_TOP_SPEF=$(call flat_spef,rob_top,$(2)) \
-  FLAT_SDC=$(TIMING_ROOT)/constraints/rob_top_$(1).sdc FLAT_REPORT=$(TIMING_BUILD)/$(4).rpt \
+  FLAT_SDC=$(call flat_sdc,$(1),$(2)) FLAT_REPORT=$(TIMING_BUILD)/$(4).rpt \
   sta -no_splash -no_init -threads $(TIMING_THREADS) -exit $(TIMING_ROOT)/scripts/flat_timing.tcl \
   > $(TIMING_BUILD)/$(4).log 2>&1
 
@@ -39,6 +61,8 @@ flat-timing:
 	@status=0; \
 	$(foreach mode,func shift,$(foreach corner,slow fast, \
 	  echo "flat timing $(mode) $(corner)"; \
+	  rm -f $(call flat_sdc,$(mode),$(corner)); \
+	  { $(call flat_sdc_write,$(mode),$(corner)); } || status=1; \
 	  $(call flat_run,$(mode),$(corner),$(call flat_spef,rob_slice,$(corner)),flat_$(mode)_$(corner)) || status=1; \
 	  grep -E '^(FLAT|FAIL)|^Error' $(TIMING_BUILD)/flat_$(mode)_$(corner).log || status=1;)) \
 	exit $$status
@@ -47,6 +71,8 @@ flat-timing:
 # not there, and one that lost every tenth net.
 flat-timing-broken:
 	@mkdir -p $(TIMING_BUILD)
+	@rm -f $(call flat_sdc,func,slow)
+	@$(call flat_sdc_write,func,slow)
 	@if $(call flat_run,func,slow,$(TIMING_BUILD)/no_such.spef,flat_broken_missing); then \
 	  echo "flat timing passed without the slice SPEF"; exit 1; fi
 	@grep -E '^Error' $(TIMING_BUILD)/flat_broken_missing.log
