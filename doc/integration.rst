@@ -9,11 +9,11 @@ SACK port low. Rev B carries SACK records on it. The ports and registers are
 defined in the interface specification, and the behaviour and budgets behind
 them in the specification.
 
-Figures in these notes are rev A's, from slice run 20 and top run 23. Rev B's
-runs are not made yet, so no rev B figure is given. Rev A is not signed off:
-the sign-off run of top run 23 misses hold at FF by 25.9 ps (26 endpoints),
-setup at SS by 0.1 ps (one endpoint), slew on 42 scan pins, clock-pin slew at
-TT on 75 pins and the top's share of static IR drop. Timing figures that
+Figures in these notes are rev A's, from slice run 20 and top run 35. Rev B's
+top is not detail-routed yet, so no rev B figure is given. Rev A is not signed
+off: the sign-off run of top run 35 misses hold at FF by 14.7 ps (16
+endpoints) and slew on 7 pins, and meets setup, clock-pin slew, port-register
+skew and the top's share of static IR drop. Timing figures that
 involve the SRAMs rest on their typical-only models and are estimates.
 
 Instantiation
@@ -29,7 +29,7 @@ Pins and layers
 ---------------
 
 The block is 1068.93 x 188.73 um. It routes on M1 to M7, so the chip may route
-over it on M8 and above only. Pin positions, from the LEF of top run 23:
+over it on M8 and above only. Pin positions, from the LEF of top run 35:
 
 ============================= ============================================ ===== =====
 edge                          pins                                         count layer
@@ -165,14 +165,14 @@ middle of the spine feeds a tap under each channel, one for each slice.
 The mean clock arrival at the registers, from the clock pin, is the point that
 the port budgets count from. The top's figures count its own registers, not
 those inside the slices. From ``make handoff`` on rev A (slice run 20, top
-run 23), mode ``func``:
+run 35), mode ``func``:
 
 =============== ====== =========== ============
 level           corner ``clk``     ``ring_clk``
 =============== ====== =========== ============
-``rob_top``     SS     652.3 ps    877.4 ps
-``rob_top``     TT     487.8 ps    645.1 ps
-``rob_top``     FF     394.1 ps    512.6 ps
+``rob_top``     SS     652.2 ps    878.9 ps
+``rob_top``     TT     487.0 ps    646.2 ps
+``rob_top``     FF     393.0 ps    513.5 ps
 ``rob_slice``   SS     280.3 ps    170.8 ps
 ``rob_slice``   TT     202.3 ps    121.1 ps
 ``rob_slice``   FF     158.9 ps    93.3 ps
@@ -306,15 +306,14 @@ and 3 mW for each ``fakeregfile_128x64``:
 level         share   rev A            notes
 ============= ======= ================ ==============================================
 ``rob_slice`` 1.0%    0.95% (6.65 mV)  run 20, 68.2 mW a slice at TT
-``rob_top``   1.5%    1.63% (11.4 mV)  run 23, on ``VDD`` at ``u_slice7``, each slice
-                                       at its run 20 figure; over its share, cause
-                                       not yet traced
+``rob_top``   1.5%    0.75% (5.28 mV)  run 35, on ``VDD``; 1.17% (8.22 mV) on ``VSS``;
+                                       each slice at its run 20 figure (68.21 mW)
 ============= ======= ================ ==============================================
 
 Revisions
 ---------
 
-Rev A ships with the SACK port tied off. In top run 23 each of the 53 SACK
+Rev A ships with the SACK port tied off. In top run 35 each of the 53 SACK
 outputs is driven by a ``TIELOx1_ASAP7_75t_L`` cell of its own, and
 ``sack_ready`` connects to nothing inside the block. The slices' own SACK
 outputs are tied low in the same way and the top reads none of them. A rev A
@@ -341,7 +340,7 @@ SACK counters                    none: slice 0x1D and 0x1E and   ``SACK_DROPPED`
 ``TICK_CYCLES``                  any value                       at least 6,144 (16 x 8 x 48
                                                                  segments); reset value 8,192
 outline, pins, macro placement   as built in rev A               the same
-hand-off views                   slice run 20, top run 23        not made yet
+hand-off views                   slice run 20, top run 35        not made yet
 ================================ =============================== ====================================
 
 Hand-off views
@@ -404,10 +403,10 @@ and the read-back on copies of the slice's ``func`` SS SDC with ``clk`` at
 1000 ps and without its propagated clocks.
 
 Worst slack with the hand-off SDCs, read back in OpenSTA on the flow's SPEF
-(``make handoff REVISIONS=a``, slice run 20 and top run 23). Both figures
+(``make handoff REVISIONS=a``, slice run 20 and top run 35). Both figures
 equal those of the mode SDCs at every mode and corner. The sign-off command,
 which extracts its own parasitics, read +31.7 and +2.6 ps on the slice and
--0.1 and -25.9 ps on the top.
++17.9 and -14.7 ps on the top.
 
 ============= ======= ====== =========== ===========
 level         mode    corner setup       hold
@@ -418,12 +417,12 @@ level         mode    corner setup       hold
 ``rob_slice`` shift   SS     +4096.70 ps +22.64 ps
 ``rob_slice`` shift   TT     +4349.49 ps +17.24 ps
 ``rob_slice`` shift   FF     +4468.69 ps +10.37 ps
-``rob_top``   func    SS     -0.10 ps    +5.26 ps
-``rob_top``   func    TT     +84.58 ps   -2.86 ps
-``rob_top``   func    FF     +124.40 ps  -25.95 ps
-``rob_top``   shift   SS     +3855.88 ps +7.81 ps
-``rob_top``   shift   TT     +4161.42 ps +6.55 ps
-``rob_top``   shift   FF     +4327.95 ps -8.80 ps
+``rob_top``   func    SS     +17.88 ps   +16.64 ps
+``rob_top``   func    TT     +100.58 ps  +9.80 ps
+``rob_top``   func    FF     +138.59 ps  -14.72 ps
+``rob_top``   shift   SS     +3849.61 ps +17.12 ps
+``rob_top``   shift   TT     +4155.46 ps +10.71 ps
+``rob_top``   shift   FF     +4326.77 ps +2.48 ps
 ============= ======= ====== =========== ===========
 
 Rev B has no hand-off views yet. Its runs are not made, and the target fails

@@ -1020,7 +1020,13 @@ setup at SS                     +25 ps                       the widest net on t
 The targets keep a margin for the step from global routes to extracted
 wires: on run 23 setup fell by 21.7 ps from one to the other, and 42 pins
 that the repair on the global routes had left under 290 ps came out over
-320 ps. Hold rose by about 6 ps.
+320 ps. Hold rose by about 6 ps. On run 35 the step was larger on hold
+between clock groups: the worst hold at FF went from +9.7 ps on the global
+routes to -14.7 ps on the extracted wires, on paths launched in the centre
+group and captured in the west group, whose clock skew at FF grew from
+53.6 to 75.6 ps (the centre group's leaf wires came out faster than the
+estimate and the trunk's west half slower). The +10 ps target does not
+cover that step, which stays open (run records, Top ECO).
 
 The slice's Liberty view gives each input check as a single value, taken
 with the slice's own port driver on a short wire, so at the top a slow edge
@@ -1053,7 +1059,10 @@ The same rounds first ran on the routed database (runs 26 and 28), each
 followed by the incremental detailed router. On this top that router did not
 converge after round 1: it recomputes pin access on the routed database, and
 markers against the cells' pins and rails stayed from pass to pass (run
-records, Top ECO). The routed stage now extracts and times the routed
+records, Top ECO). A smaller ECO of repeaters and hold buffers (97 cells)
+on run 35's routed database showed the same: 371 M1 and 968 M2 spacing
+markers that stayed between passes, then DRT-1231 on the same scan-in pin
+as before (run 36). The routed stage now extracts and times the routed
 top and makes no rounds (``ECO_ROUNDS=0``); its report is the flow's own
 reading of the routed top before the final stage.
 
@@ -1819,10 +1828,17 @@ field                  meaning
 ``cross_hold_ps``      worst hold slack of a path through a slice pin
 ====================== ==========================================================
 
-Note that the port budgets of the top's SDC count here from the mean clock
-arrival over every register of the strip, the slices' registers included,
-while the top's own sign-off counts only the top's registers. Port paths can
-therefore read a few ps apart between the two.
+The port budgets are those that the top signs off and hands off. Each run
+first writes the top's SDC for its mode and corner with OpenROAD's
+``write_sdc`` from the top's final database (the hand-off's script), whose
+port delays are plain numbers that count from the top's own reference
+register, and times the strip against that file. The mode SDC read in the
+flat session would count the mean clock arrival over every register of the
+strip, the slices' registers and the SRAMs' clock pins included: on run 35
+that reference stood 18 ps (``clk``) and 22 ps (``ring_clk``) earlier at SS
+than the top's own, and the flat run read -4.9 ps of hold on
+``ring_in_data[24]`` into ``u_ring_node.base[48]``, a path wholly in the top
+that its sign-off reads at +17.1 ps.
 
 ``make flat-timing-broken`` shows that a broken input fails. It runs the
 ``func`` mode at the slow corner twice, once with a slice SPEF that does not

@@ -77,3 +77,20 @@ on M2 do not scale between the corners as the cells do). The detailed route
 read 73,374 markers after its first pass, against 38,115 in rev A's run 30,
 and was stopped in its second pass, with rev A's, when the tap nets' guides
 changed (run record Top ECO).
+
+Detailed route with the tap nets on M7, run 37
+----------------------------------------------
+
+Run 37 is rev B's route stage again, with run 34's rounds kept under their
+keys and the tap nets guided on M7 as in rev A (run record Top ECO). The
+report on the global routes read setup +26.4 ps at SS, hold +9.7 ps at FF
+and +10.7 ps at TT, two clock nets over 48 ps at TT and no net over 260 ps
+at SS. The detailed route, at seven threads beside rev A's, read 73,042,
+24,729, 20,915 and 9,067 markers after its first four passes in 3 h 45 min
+(rev A's run 35: 37,644, 8,224, 6,158 and 816). After the first pass its
+wires were 871,020 um long with 850,581 vias, against 689,909 um and
+611,556 in rev A, and 10,647 of its markers were M2 shorts and 13,947 M2
+end-of-line keep-outs. It was stopped in its fifth pass to free the cores
+for rev A's sign-off, so rev B's top has no detailed route. The 6,152 ECO
+hold buffers and the longer wires of rev B's strip are the first suspects
+for the slower descent; no run has yet separated the two.

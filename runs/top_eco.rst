@@ -1,5 +1,5 @@
-Top ECO, runs 26, 28 and 30
-===========================
+Top ECO, runs 26, 28, 30, 35 and 36
+===================================
 
 Run 23's sign-off misses hold, one setup endpoint, slew, clock-pin slew and
 the top's drop, and flat timing misses setup inside ``u_slice0``. We traced
@@ -239,3 +239,74 @@ and stopped in their detailed routes when the wide rule was added: rev A's
 after its first pass, with 37,631 markers (run 33: 38,115), 20 of them on
 M7, and rev B's at 70% of its first pass. Their rounds are kept under their
 keys, since the findings do not depend on the tap nets' guides.
+
+Detailed route with the tap nets on M7, run 35
+----------------------------------------------
+
+Run 35 is rev A's route stage with run 30's three rounds kept under their
+keys and the report session drawing the tap nets' guides on M7 with the
+2W/2S rule on M7. The report on the global routes read setup +27.3 ps at
+SS, hold +9.7 ps at FF and +14.9 ps at TT, no clock net over 48 ps at TT and
+no net over 260 ps at SS. The detailed route (eight threads, 2 h 51 min)
+read after each pass 37,644, 8,224, 6,158, 816, 283, 194, 148, 142, 127,
+84, 26, 26, 3, 3 and 0 markers, none on M7 (run 33: 50 after its
+fourteenth pass). The 26 left after the tenth pass lay in one cluster of
+``slice_arr_*`` nets at (524, 25.5) in the stem's foot and two at the south
+edge, and were gone by the fifteenth.
+
+The stage's report on the extracted wires (flow rules) read setup +19.4 ps
+at SS, hold -14.7 ps at FF and +9.8 ps at TT, one clock net over 52 ps at
+TT, 34 nets over 290 ps at SS and 98 slice inputs over 150 ps at SS. The
+sign-off run on it (slice run 20's views; figures in the pending list and
+the README) met setup (+17.9 ps at SS), clock-pin slew at TT and
+port-register skew, and missed hold at FF by 14.7 ps on 16 endpoints and
+slew on 7 pins (worst 359 ps at ``eco1_input_549/A``). That first sign-off
+run read the slices' power as zero, since the slice's own sign-off run had
+been overwritten by a timing-only run in the same folder; its drop and
+power figures are not used, and the slice was signed off again (SIGNOFF
+PASS) before the run that the records quote.
+
+The seven slow pins sit at the far end of long wires behind the flow's
+repair buffers (``wire17090``, a BUFx8, drives 184 um to
+``eco1_input_549``; ``place10827``, a BUFx3, 173 um; ``place10169``, a
+BUFx5, 165 um), or behind a flop output that also drives a far load
+(``u_spill_east.g_buffer[3].u_buffer.g_entry[1].data[58]``). A buffer at
+the driver would keep those wires whole.
+
+The 16 hold misses are scan-in and data pins of ``u_spill_west.g_buffer[3]``
+launched from ``u_axi_master`` in the centre group and captured in the west
+group. On the worst (``response_error`` into ``g_entry[3].data[21]``'s
+scan-in) the capture clock stood 53.6 ps after the launch clock at FF on
+the global routes and 75.6 ps after it on the extracted wires: the centre
+group's leaf wires came out 9 ps faster than the global routes' estimate
+and the trunk's west half 9 ps slower, so the hold buffers that the rounds
+had sized on the global routes fell 24 ps short. The rounds' FF hold target
+of +10 ps therefore does not cover the step to extracted wires on paths
+between groups.
+
+ECO on the routed database, run 36
+----------------------------------
+
+Run 36 tried to mend those misses on run 35's routed database with a stage
+of its own (``routed_eco.tcl``, commit ``4c2af65``): in rounds, an analysis
+session on extracted wires, then an edit session that placed a repeater
+halfway between each slow net's driver and its far sinks (on the nearest
+row of 10 um or more) and a chain of BUFx2 at each hold endpoint under
++6 ps at FF or TT, legalised only the new cells and ran the incremental
+global router and the detailed router. Round 1 found 34 nets over 290 ps
+and 49 hold endpoints, and placed 34 repeaters and 63 hold buffers (97
+cells, legalised at most 7.5 um away; a first start stopped on DPL-0036,
+since the nearest row to two repeaters was the 1.7 um sliver between
+``u_slice7`` and the east edge). The detailed router read 3,137 markers
+after its first pass and 1,407 after its second, 371 M1 and 968 M2 spacing
+markers the same in both, and stopped on DRT-1231 at the start of its third
+pass on the scan-in pin of ``u_spill_west.g_buffer[0].u_buffer.g_entry[0]
+.data[52]``, the same pin as in runs 26 and 28, a net that the round did
+not edit. With about a ninth of run 28's cells the router shows the same
+signature, which agrees with the reading above: each session computes pin
+access afresh on the routed database. The stage was taken out of the flow
+again, and the routed stage only extracts and reports.
+
+The next attempt keeps the edits on the global routes and widens their FF
+hold target on paths between clock groups by the measured step, and gives
+long nets a repeater halfway along in the rounds, as run 36 did.

@@ -22,26 +22,24 @@ the stem between `u_slice3` and `u_slice4`.
 
 ![routed top](runs/rob_top_routed.png)
 
-The routed top (run 23): the slices crossed by the top's M7 straps, with the
+The routed top (run 35): the slices crossed by the top's M7 straps, with the
 top's logic along the south edge.
 
 **Status: not signed off at the top.** Rev A's slice (run 20) and rev B's
 slice (run 25, on rev A's pins and floorplan) are routed to GDS and their
-sign-off runs read SIGNOFF PASS. Rev A's top (run 23, on slice run 20's
-views) is routed to GDS with no router marker; its sign-off run misses hold
-at FF by 25.9 ps, setup at SS by 0.1 ps, slew on 42 pins, clock-pin slew at
-TT on 75 pins and the top's share of static IR drop (see `signoff/pending`).
-The ECO for those misses did not converge on the routed database (runs 26
-and 28) and now runs on the global routes ahead of one detailed route
-(specification, ECO on the global routes): on run 23's global routes it
-reached setup +27.3 ps at SS and hold +9.7 ps at FF (run 30), but that
-detailed route was stopped in its fifteenth pass with 50 markers, most of
-them on the wide M4 and M5 wires given to the slices' `ring_clk` tap nets,
-which now run on M7 (see [runs/top_eco.rst](runs/top_eco.rst)).
-Rev B's top has its ring registers on a tap of the slices' tap net and its
-clk groups balanced again on the global routes (runs 31, 32 and 34: setup
-+26.4 ps, hold +9.7 ps at FF on the global routes after the ECO rounds) and
-has not been detail-routed (see [runs/top_b_clock.rst](runs/top_b_clock.rst)).
+sign-off runs read SIGNOFF PASS. Rev A's top (run 35, on slice run 20's
+views) is routed to GDS with no router marker, after the ECO rounds on the
+global routes (specification, ECO on the global routes) and with the slices'
+`ring_clk` tap nets on M7. Its sign-off run meets setup (+17.9 ps at SS),
+clock-pin slew at TT, port-register skew, the top's share of static IR drop
+(0.75% on VDD, 1.17% on VSS, with 68.21 mW a slice), DRC and LVS, and misses
+hold at FF by 14.7 ps on 16 endpoints and slew on 7 pins (worst 359 ps); flat
+timing misses only the same hold (see `signoff/pending`). An ECO on the
+routed database stopped in the detailed router, as before (run 36, see
+[runs/top_eco.rst](runs/top_eco.rst)). Rev B's top has been routed globally
+with setup and hold met there (run 34); its detailed route came down more
+slowly than rev A's and was stopped (run 37, see
+[runs/top_b_clock.rst](runs/top_b_clock.rst)).
 
 ## RTL freeze
 
@@ -60,35 +58,37 @@ unchanged. The outlines, which rev B keeps:
 ## Targets and results
 
 Run numbers refer to [runs/runs.rst](runs/runs.rst). Rev A's slice figures
-are from the sign-off run on run 20 and its top figures from the sign-off run
-on run 23 (built on slice run 20's views), at commit `c0e9e05` for those
-layouts. Rev B's slice figures are from the sign-off run on run 25, at commit
-`cf6e053` for its layout. Rev B's top has been routed globally only (run 29)
+are from the sign-off run on run 20 (at commit `c0e9e05` for its layout) and
+its top figures from the sign-off run on run 35 (built on slice run 20's
+views, at commit `7859429` for its layout). That run read SIGNOFF FAIL:
+open on hold and slew, and failed on the pending rows of clock-pin slew and
+drop, whose checks passed and whose rows are now removed. Rev B's slice figures are from the sign-off run on run 25, at commit
+`cf6e053` for its layout. Rev B's top has been routed globally only (run 34)
 and has no sign-off run, so its column is empty at the top. Bench, coverage and mutant figures are from the same
 sign-off runs. Paths that touch the SRAMs rest on their typical-only views,
 so those timing figures are estimates.
 
 | target | specification | rev A | rev B | from |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.10 ns | slice +31.7 ps; top -0.1 ps (1 endpoint) | slice +14.3 ps; top not signed off | runs 20, 23, 25, sign-off |
-| hold, worst corner | 8 ps uncertainty | slice +2.6 ps; top -25.9 ps (26 endpoints, FF) | slice +6.3 ps | runs 20, 23, 25, sign-off |
-| ring clock | 4.0 ns, asynchronous | met at both levels; crossings pass | slice met, crossings pass | runs 20, 23, 25, sign-off |
+| core clock, setup at SS with 5% OCV | 1.10 ns | slice +31.7 ps; top +17.9 ps | slice +14.3 ps; top not signed off | runs 20, 35, 25, sign-off |
+| hold, worst corner | 8 ps uncertainty | slice +2.6 ps; top -14.7 ps (16 endpoints, FF) | slice +6.3 ps | runs 20, 35, 25, sign-off |
+| ring clock | 4.0 ns, asynchronous | met at both levels; crossings pass | slice met, crossings pass | runs 20, 35, 25, sign-off |
 | arrival throughput | 99.9% | 100% | 100% | bench `workload` |
 | release throughput | 99.5% | 100% | 100% | bench `workload` |
 | in-order latency | 12 cycles | 11 cycles | 11 cycles | bench `latency` |
 | slice utilisation | 51% (A), near 55% (B) | 52.62% | 61.55% | runs 20 and 25, `make check-utilisation` |
 | floorplan of rev B | rev A's outline, pins, macros | | slice identical; top not compared | run 25, `make check-floorplan-revisions` |
-| channels between slices | 10 um at most | 9.828 um | | run 23, `make check-channels` |
-| routing layers | slice M6, top M7 | slice M2 to M6, top M2 to M7 | slice M2 to M6 | runs 20, 23, 25 |
-| SLVT share | 35% at most | slice 5.36%; top 3.95% | | runs 20 and 23, `make check-vt` |
-| static IR drop | 1.0% slice, 1.5% top | slice 0.95% (6.65 mV); top 1.63% (11.4 mV), with 68.2 mW a slice | slice 0.95% (6.65 mV) | runs 20, 23, 25, sign-off |
-| clock-pin slew at TT | 60 ps | slice 54.7 ps; top 137.9 ps (75 pins over) | slice 42.3 ps | runs 20, 23, 25, sign-off |
+| channels between slices | 10 um at most | 9.828 um | | run 35, `make check-channels` |
+| routing layers | slice M6, top M7 | slice M2 to M6, top M2 to M7 | slice M2 to M6 | runs 20, 35, 25 |
+| SLVT share | 35% at most | slice 5.36%; top 3.82% | | runs 20 and 35, `make check-vt` |
+| static IR drop | 1.0% slice, 1.5% top | slice 0.95% (6.65 mV); top 0.75% on VDD (5.28 mV), 1.17% on VSS (8.22 mV), with 68.21 mW a slice | slice 0.95% (6.65 mV) | runs 20, 35, 25, sign-off |
+| clock-pin slew at TT | 60 ps | slice 54.7 ps; top passes (one clock net over 52 ps by the flow's extraction) | slice 42.3 ps | runs 20, 35, 25, sign-off |
 | cells at synthesis | 50,200 / 31,000 (A), 54,600 / 32,900 (B) | 50,151 slice, 34,725 top | 57,155 slice, 43,896 top | `make unit-cells` |
 | SRAMs | 64 | 64 (8 per slice) | 8 per slice | |
-| slew at every pin | Liberty's 320 ps | slice 270.5 ps; top 410 ps (42 pins over) | slice passes | runs 20, 23, 25, sign-off |
-| port-register skew | 55 ps (the sign-off bar) | slice 20.8 ps; top 40.0 ps | slice 12.7 ps | runs 20, 23, 25, sign-off |
-| power | | 68.2 mW a slice, 555 mW the top | 68.9 mW a slice | runs 20, 23, 25, sign-off |
-| DRC and LVS | clean | clean at both levels | slice clean | runs 20, 23, 25, sign-off |
+| slew at every pin | Liberty's 320 ps | slice 270.5 ps; top 359 ps (7 pins over) | slice passes | runs 20, 35, 25, sign-off |
+| port-register skew | 55 ps (the sign-off bar) | slice 20.8 ps; top 38.4 ps at FF (`make clock-ports`) | slice 12.7 ps | runs 20, 35, 25, sign-off |
+| power | | 68.2 mW a slice, 556 mW the top | 68.9 mW a slice | runs 20, 35, 25, sign-off |
+| DRC and LVS | clean | clean at both levels | slice clean | runs 20, 35, 25, sign-off |
 | coverage | 90% | slice 99.8% lines, 99.2% branches; top 99.8%, 99.5% | slice 99.8%, 99.3% | sign-off |
 | mutants caught | 85% / 70% | slice 86.7% / 100%; top 90.0% / 90.0% | slice 86.7% / 100% | sign-off |
 
@@ -104,17 +104,17 @@ RTL to GDS with a clean sign-off run (run 20) and frozen views; rev B's slice
 on rev A's pins and floorplan with a clean sign-off run (run 25) and its
 views; the floorplan comparison of the revisions (`make
 check-floorplan-revisions`, the slice identical); the hand-off target
-(`make handoff`, rev A written); rev A's top routed to GDS (run 23) with DRC,
-LVS, crossings, port-register skew and the project's own checks passing.
+(`make handoff`, rev A written from slice run 20 and top run 35); rev A's top routed to GDS (run 35) with
+setup, clock-pin slew, port-register skew, the top's drop, DRC, LVS,
+crossings and the project's own checks passing.
 
-Open, with their figures in `signoff/pending`: rev A's top (hold, one setup
-endpoint, slew, clock-pin slew at TT, the top's share of static IR drop,
-flat timing, all run 23's), whose ECO on the global routes (run 30) has not
-been detail-routed to the end (run 33 stopped with 50 markers); rev B's top
-(runs 31 to 34, met on the global routes after the ECO rounds, not
-detail-routed), and with it rev B's flat timing and the top's floorplan
-comparison; rev B's slice utilisation (61.55% against an
-aim near 55%); the release 1.0. The known limitations of the design are listed in the
+Open, with their figures in `signoff/pending`: rev A's top (hold at FF on
+16 endpoints between the centre and west clock groups, slew on 7 pins at the
+ends of long wires, and with the hold the flat timing at FF, all run 35's);
+rev B's top (run 34 met on the global routes after the ECO rounds; its
+detailed route, run 37, was stopped), and with it rev B's flat timing and the
+top's floorplan comparison; rev B's slice utilisation (61.55% against an aim
+near 55%); the release 1.0. The known limitations of the design are listed in the
 specification.
 
 ## Documents
