@@ -154,8 +154,8 @@ B in `build/flow/LEVEL-b`), `make check-variant-a`, `make unit-cells`,
 `make flow-top-power-sources`, `make flow-picture` and
 `make flow-picture-placed`.
 
-A clean clone ran `.ci/run` with an empty HOME in 18 min 46 s on this
-machine (commit `47e7170`, with no other run), against an aim of 20; the
+A clean clone ran `.ci/run` with an empty HOME in 18 min 21 s on this
+machine (commit `ef5d5dc`, with no other run), against an aim of 20; the
 bench, the mutants and the slice's placement run side by side.
 
 `build/` holds every generated file and is not committed.
