@@ -75,9 +75,11 @@ route_inputs = $(call flow_common,$(1)) flow/$(1)/route.mk $($(1)_route_scripts)
 names_inputs = $(call flow_common,$(1)) flow/scripts/port_net_names.tcl $(call flow_dir,$(1))/stamps/route.sha
 eco_inputs = $(call flow_common,$(1)) flow/scripts/routed_eco.tcl flow/scripts/route_eco.tcl flow/scripts/top_clock_taps.tcl flow/scripts/top_centre_straps.tcl flow/scripts/floorplan_util.tcl \
   $(call flow_dir,$(1))/stamps/names.sha
+repair_inputs = $(call flow_common,$(1)) flow/scripts/route_repair.tcl flow/scripts/top_clock_taps.tcl flow/scripts/route_eco.tcl \
+  $(call flow_dir,$(1))/stamps/eco.sha
 final_inputs = $(call flow_common,$(1)) $($(1)_final_blocks) $(call flow_dir,$(1))/stamps/$($(1)_before_final).sha
 rob_slice_before_final = names
-rob_top_before_final = eco
+rob_top_before_final = repair
 rob_top_final_blocks = $(or $(SLICE_GDS),build/flow/rob_slice$(VARIANT_SUFFIX)/results/asap7/rob_slice/base/6_final.gds)
 rob_slice_cts_scripts = flow/scripts/cts_detach_macros.tcl flow/scripts/cts_repair.tcl flow/scripts/floorplan_util.tcl \
   flow/scripts/scan_stitch.tcl
@@ -101,6 +103,7 @@ grt_output = 5_1_grt.odb
 route_output = 5_route.odb
 names_output = 5_route.odb
 eco_output = 5_route.odb
+repair_output = 5_route.odb
 final_output = 6_final.gds
 synth_steps = do-yosys-canonicalize do-yosys do-1_synth
 floorplan_steps = do-floorplan
@@ -124,6 +127,12 @@ names_steps = run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/port_net_names.tcl RUN_LO
 eco_steps = run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/routed_eco.tcl RUN_LOG_NAME_STEM=5_5_routed_eco ECO_ROUNDS=1 \
   $(eco_corners) && $(call orfs,$(LEVEL)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_eco.tcl \
   RUN_LOG_NAME_STEM=5_5_route_eco ECO_ROUNDS=0 $(eco_corners)
+# A marker that the routed ECO's detailed route left is mended on its own
+# net (route_repair.tcl), and the repaired database is then extracted, timed
+# and reported as the routed ECO's was.
+repair_steps = run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_6_route_repair \
+  && if test -f $(call flow_results,$(LEVEL))/5_route.repaired; then $(call orfs,$(LEVEL)) run \
+  RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_6_route_eco ECO_ROUNDS=0 $(eco_corners); fi
 final_steps = do-finish do-gds
 
 # ONE STAGE
@@ -172,7 +181,7 @@ endif
 endif
 
 # STAGES
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-names flow-eco flow-final
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-names flow-eco flow-repair flow-final
 flow-synth:
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk ROB_VARIANT=$(ROB_VARIANT) flow-stage FLOW_STAGE=synth LEVEL=$(LEVEL)
 	sed -e 's/(\* src = "[^"]*" \*)//g' $(call flow_results,$(LEVEL))/1_2_yosys.v | sha256sum | cut -c1-64 \
@@ -204,14 +213,20 @@ flow-route: flow-grt
 flow-names: flow-route
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk ROB_VARIANT=$(ROB_VARIANT) flow-stage FLOW_STAGE=names LEVEL=$(LEVEL)
 
-# The top's routed database is timed on extracted wires before the final
-# stage (the ECO stage's place; it repairs nothing yet).
+# The top's last hold and slew misses are mended on the routed database
+# (routed_eco.tcl), and a marker that its route leaves on its own net
+# (route_repair.tcl).
 flow-eco: flow-names
 ifeq ($(LEVEL),rob_top)
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk ROB_VARIANT=$(ROB_VARIANT) flow-stage FLOW_STAGE=eco LEVEL=$(LEVEL)
 endif
 
-flow-final: flow-eco
+flow-repair: flow-eco
+ifeq ($(LEVEL),rob_top)
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk ROB_VARIANT=$(ROB_VARIANT) flow-stage FLOW_STAGE=repair LEVEL=$(LEVEL)
+endif
+
+flow-final: flow-repair
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk ROB_VARIANT=$(ROB_VARIANT) flow-stage FLOW_STAGE=final LEVEL=$(LEVEL)
 
 # REPORTS AND CHECKS

@@ -81,6 +81,7 @@ if {$phase eq "drive"} {
     return [list $failed $log $result]
   }
   set input 5_route_routed.odb
+  set last_drc ""
   for {set round 1} {$round <= $rounds} {incr round} {
     set key [file_hash $results/$input][file_hash $eco_script][file_hash $helper_script]
     set key_file $results/5_reco_$round.key
@@ -107,8 +108,16 @@ if {$phase eq "drive"} {
       utl::info FLW 977 "Routed ECO round $round: kept from an earlier run of the stage."
     }
     set input 5_reco_$round.odb
+    set last_drc $::env(REPORTS_DIR)/5_reco_drc_$round.rpt
   }
   file copy -force $results/$input $stage_db
+  # The detailed router's markers on the written database, for the route
+  # repair stage: none when no round edited the database.
+  if {$last_drc ne ""} {
+    file copy -force $last_drc $results/5_route.drc
+  } else {
+    close [open $results/5_route.drc w]
+  }
   set out [open $marker w]
   puts $out [file_hash $stage_db]
   close $out
@@ -350,17 +359,17 @@ detailed_route -output_drc $drc_file {*}$route_args
 # the 13 nets with a guide within 2 um of the marker: each try took about an
 # hour and ended on the identical marker at the identical place (a third,
 # with the 15 nets within 5 um, was stopped in its first pass), so routing
-# that column again from the same guides does not mend it. A database with
-# markers is therefore written as it is, for a repair of its own, and the
-# stage fails.
+# that column again from the same guides does not mend it. The database is
+# therefore written with its markers, and the next stage (route_repair.tcl)
+# draws the named nets' guides anew, routes them and fails on any marker
+# that is left.
 proc drc_markers {path} {
   return [llength [regexp -all -inline {violation type} [exec cat $path]]]
 }
 set markers [drc_markers $drc_file]
 if {$markers > 0} {
-  # Kept for a look at the markers and for a repair of its own.
-  orfs_write_db $::env(RESULTS_DIR)/5_reco_${round}_markers.odb
-  utl::error FLW 972 "Routed ECO round $round: the detailed router left $markers markers (5_reco_${round}_markers.odb)."
+  utl::warn FLW 972 "Routed ECO round $round: the detailed router left $markers markers ([file tail $drc_file]),\
+    for the route repair stage."
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
