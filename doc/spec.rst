@@ -1073,14 +1073,25 @@ ps at FF or TT, legalises only the new cells, takes the wires off every
 signal and clock net and routes the whole top again from its guides. The
 incremental global router keeps the guides of the nets that the round did
 not edit, so the detailed router starts from the same guides as the route
-stage's, the ``ring_clk`` tap nets' M7 guides among them. A database on
-which the router leaves markers after its last pass is kept for a repair of
-its own and the stage fails: runs 40 and 41 ended on one M2 spacing marker
-beside ``u_slice4``, and in run 41 routing the named net, and then every net
-with a guide within 2 um of the marker, again in the same session ended on
-the identical marker each time. The stage then extracts and times the result
-and reports it (``route_eco.tcl`` with no rounds), as the flow's own reading
-of the routed top before the final stage.
+stage's, the ``ring_clk`` tap nets' M7 guides among them. The stage then
+extracts and times the result and reports it (``route_eco.tcl`` with no
+rounds), as the flow's own reading of the routed top.
+
+A marker that the router leaves after its last pass is mended in a stage of
+its own (``route_repair.tcl``), between the routed ECO and the final stage.
+Runs 40 and 41 ended on one M2 spacing marker between ``u_slice4`` and the
+net from a buffer in the strip to the slice's west-edge input
+``ring_rst_n``, whose guides ran up the last M3 gcell column beside the
+slice's edge; in run 41 routing that net, and then every net with a guide
+within 2 um of the marker, again from the same guides ended on the identical
+marker each time. The repair takes a net in a marker that runs from a driver
+to one slice pin off that column: its guides are drawn as the ``ring_clk``
+tap nets' are, on M4 along the driver's gcell row to a gcell column free of
+M7 straps and at least a gcell clear of every slice at both corners, on M7
+up that column and on M4 into the pin. Only that net loses its wires; the
+detailed router routes it again, and the stage fails on a marker of any
+other kind or on any marker left, keeping the database. A repaired database
+is extracted, timed and reported again as the routed ECO's was.
 
 Floorplan
 ---------

@@ -328,3 +328,39 @@ pass (51 min) and 20,535 after its second (62 min), against run 37's
 buffers instead of 6,152 took about an eighth off the first pass's
 markers, so the density of rev B's east strip remains the cause of the
 slow descent.
+
+Cell area in the east strip, runs 43 and 35
+-------------------------------------------
+
+``flow/scripts/cell_area_bins.tcl`` summed the placed cells' area (fillers,
+tap cells and decaps left out) in 10 x 10 um bins on run 43's database after
+the route stage's ECO rounds (before its detailed route) and on rev A's run
+35 routed database. Registers keep their unit's name; the unnamed logic and
+the flow's buffers are counted together. Per cent of the bin's area:
+
+================ ========================================= ===========================================
+bin (x, y in um) run 43, rev B                             run 35, rev A
+================ ========================================= ===========================================
+840-850, 10-20   57 (release 27, logic 16, hold 7, SACK 6) 45 (release 28, logic 13, hold 4)
+850-860, 10-20   74 (release 42, logic 19, hold 12)        53 (release 34, logic 15, hold 4)
+860-870, 10-20   84 (release 46, logic 20, hold 18)        51 (release 32, logic 15, hold 4)
+870-880, 10-20   82 (release 43, logic 21, hold 18)        48 (release 30, logic 14, hold 4)
+880-890, 10-20   49 (release 24, logic 13, hold 10)        10 (logic 5, spill 5, hold 1)
+850-880, 0-10    2, 10 and 7                               0, 0 and 0
+730-740, 10-20   76 (SACK 43, logic 21, spill 7, hold 5)   64 (logic 25, release 20, spill 14, hold 5)
+================ ========================================= ===========================================
+
+These are run 39's two marker windows (x 850 to 890 and x 730 to 750). At
+x 850 to 880 rev B carries about 40% more of the east release buffer's
+registers in the band under the slices than rev A, and three to four times
+the hold buffers, while the band along the south edge below them stays
+empty in both revisions: the release buffer's registers are drawn north to
+the slices' release pins and west to the release port at the die's centre,
+and nothing pulls logic south there. The cell area at 74 to 84% of the
+band leaves the detailed router little room for pin access on M1 and M2.
+Spreading the east strip's cells into the empty band below, and the east
+group's within-group spread of 122 ps at FF that sets the hold buffers
+there, are the next changes to rev B's top; neither has been tried. The
+strip trials spread the whole strip and lost on the global route (Rev B
+top: the strip's global route, trials p1 and p2), so a change has to stay
+local to these windows.
