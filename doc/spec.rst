@@ -1088,10 +1088,14 @@ marker each time. The repair takes a net in a marker that runs from a driver
 to one slice pin off that column: its guides are drawn as the ``ring_clk``
 tap nets' are, on M4 along the driver's gcell row to a gcell column free of
 M7 straps and at least a gcell clear of every slice at both corners, on M7
-up that column and on M4 into the pin. Only that net loses its wires; the
-detailed router routes it again, and the stage fails on a marker of any
-other kind or on any marker left, keeping the database. A repaired database
-is extracted, timed and reported again as the routed ECO's was.
+up that column and on M4 into the pin; a marker of any other kind fails the
+stage. Then every signal and clock net loses its wires and the whole top is
+routed again from its guides, as in the routed ECO: with the other nets'
+wires kept, a new session's detailed router stopped on DRT-1231 (a pin with
+no access point) on a register pin that nothing had touched (run 44), as in
+runs 36 and 38, while routing from the guides alone never met it. Any marker
+left fails the stage, keeping the database. A repaired database is
+extracted, timed and reported again as the routed ECO's was.
 
 Floorplan
 ---------

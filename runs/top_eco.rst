@@ -1,5 +1,5 @@
-Top ECO, runs 26, 28, 30, 35, 36, 38, 40 and 41
-===============================================
+Top ECO, runs 26, 28, 30, 35, 36, 38, 40, 41 and 44
+===================================================
 
 Run 23's sign-off misses hold, one setup endpoint, slew, clock-pin slew and
 the top's drop, and flat timing misses setup inside ``u_slice0``. Each class
@@ -415,3 +415,36 @@ same way is the next repair, and it has not been written or run. The stage
 now fails on a leftover marker at once and keeps its database
 (``5_reco_1_markers.odb``) for that repair, instead of trying the column
 again.
+
+Run 44
+------
+
+Run 44 is the ECO stage again (commit ``d0ca579``, eight threads, beside
+rev B's six-thread detailed route of run 45), which now writes its database
+with the markers that its route leaves and lists them (``5_route.drc``),
+and the new route repair stage after it (``flow/scripts/route_repair.tcl``,
+specification, Routed ECO). The round read and made the same as in runs 40
+and 41 (setup +19.4 ps at SS, hold -14.7 ps at FF and +9.8 ps at TT; 41
+repeaters and 143 hold buffers on 118 endpoints), and the detailed route of
+all 45,215 signal and clock nets repeated runs 40 and 41 pass for pass
+(37,539, 7,807, 6,137 and on) down to the same single marker, kept to its
+52nd pass, in 3 h 4 min. The stage's report session then read, on the
+flow's extraction of that database: setup +11.2 ps at SS, hold +7.4 ps at
+FF and +10.7 ps at TT, one clock net over 52 ps at TT and 4 nets over 290
+ps at SS.
+
+The route repair drew ``eco1_input_377_net``'s guides on M4 along the
+buffer's gcell row (y = 24.51 to 25.08 um, below the slices), on M7 up the
+gcell column at x = 541.50 to 542.07 um, 2.8 um west of ``u_slice4``'s
+edge and free of M7 straps, and on M4 along the pin's row into
+``ring_rst_n``. Its first version took off the wires of that net alone and
+ran the detailed router in a new session (eight threads): after pin access
+the router stopped 14.5 minutes into its first pass on DRT-1231, a pin with
+no access point, at ``u_release_west.g_buffer[0].u_buffer.g_entry[4].data[38]``
+(the D pin of a register in the west strip, on a net that nothing had
+touched), as the incremental routes on the routed database of runs 36 and
+38 had stopped. The stage now takes the wires off every signal and clock
+net after drawing the new guides and routes the whole top again from its
+guides, as the routed ECO does, whose routes from the guides alone never
+met DRT-1231; that run is at twelve threads, since rev B's detailed route
+was stopped (run 45).

@@ -16,10 +16,17 @@
 # its gcell row to a gcell column that no M7 strap crosses and whose corner
 # gcells are clear of every slice by at least a gcell, on M7 along that
 # column, and on M4 along the pin's row into the pin, with the via stacks at
-# the corners. Its wires are taken off and the detailed router routes it
-# again; every other net keeps its wires. A marker on any other kind of net,
-# or any marker left after the route, fails the stage, and the database is
-# kept for a look (5_route_repair_markers.odb).
+# the corners. A marker on any other kind of net fails the stage.
+#
+# Then every signal and clock net loses its wires and the whole top is
+# routed again from its guides, as in the routed ECO. Routing only the
+# repaired net, with every other net's wires kept, stopped 14.5 minutes into
+# the first pass on DRT-1231 (a pin with no access point) at
+# u_release_west.g_buffer[0].u_buffer.g_entry[4].data[38]/D, a pin that
+# nothing had touched (run 44), as the incremental routes on the routed
+# database of runs 36 and 38 had stopped; the routed ECO, which routes from
+# the guides alone, never met it. Any marker left after the route fails the
+# stage, and the database is kept for a look (5_route_repair_markers.odb).
 #
 # The stage writes 5_route.odb in place. Its input, the routed ECO's
 # database, is kept as 5_route_eco.odb, and the written database's hash as
@@ -45,7 +52,7 @@ proc write_marker {path hash} {
 }
 
 if {![file exists $stage_db]} {
-  utl::error FLW 960 "Route repair: no routed database $stage_db."
+  utl::error FLW 951 "Route repair: no routed database $stage_db."
 }
 if {![file exists $marker] || ![file exists $kept_db] ||
     [string trim [exec cat $marker]] ne [file_hash $stage_db]} {
@@ -57,7 +64,7 @@ if {![file exists $marker] || ![file exists $kept_db] ||
 # the objects, then "bbox = (x0, y0) - (x1, y1) on Layer L". Any other line
 # is an error.
 if {![file exists $drc_list]} {
-  utl::error FLW 961 "Route repair: the routed ECO's marker list $drc_list is missing."
+  utl::error FLW 952 "Route repair: the routed ECO's marker list $drc_list is missing."
 }
 set markers {}
 set entry {}
@@ -75,17 +82,17 @@ foreach line [split [exec cat $drc_list] \n] {
     lappend markers $entry
     set entry {}
   } else {
-    utl::error FLW 962 "Route repair: unparsed line in $drc_list: $line"
+    utl::error FLW 953 "Route repair: unparsed line in $drc_list: $line"
   }
 }
 if {[llength $entry]} {
-  utl::error FLW 962 "Route repair: $drc_list ends inside a marker."
+  utl::error FLW 953 "Route repair: $drc_list ends inside a marker."
 }
 if {![llength $markers]} {
   file delete -force $repaired_flag
   file copy -force $kept_db $stage_db
   write_marker $marker [file_hash $stage_db]
-  utl::info FLW 963 "Route repair: the routed ECO left no marker, nothing to repair."
+  utl::info FLW 954 "Route repair: the routed ECO left no marker, nothing to repair."
   exit
 }
 
@@ -146,7 +153,7 @@ foreach entry $markers {
     }
   }
   if {!$found} {
-    utl::error FLW 964 "Route repair: no net from a driver to a slice pin in the marker\
+    utl::error FLW 955 "Route repair: no net from a driver to a slice pin in the marker\
       [dict get $entry type] at [dict get $entry bbox] on [dict get $entry layer] ([dict get $entry srcs])."
   }
 }
@@ -210,7 +217,7 @@ proc repair_column {xs ys straps blocks column row0 row1} {
       }
     }
   }
-  utl::error FLW 965 "Route repair: no gcell column free of M7 straps and slices near column $column."
+  utl::error FLW 956 "Route repair: no gcell column free of M7 straps and slices near column $column."
 }
 
 remove_fillers
@@ -223,9 +230,6 @@ dict for {name chosen} $nets {
   set cx [gcell_index $xs $px]
   set cy [gcell_index $ys $py]
   set mx [repair_column $xs $ys $straps $blocks $cx $ty $cy]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
   $net clearGuides
   foreach {lower upper} {M1 M2 M2 M3 M3 M4} {
     guide_box $net $metal($lower) $metal($upper) $xs $ys $tx $ty $tx $ty [expr {$lower eq "M1"}]
@@ -238,11 +242,20 @@ dict for {name chosen} $nets {
   }
   guide_box $net $metal(M7) $metal(M7) $xs $ys $mx [expr {min($ty, $cy)}] $mx [expr {max($ty, $cy)}] 0
   guide_box $net $metal(M4) $metal(M4) $xs $ys [expr {min($mx, $cx)}] $cy [expr {max($mx, $cx)}] $cy 1
-  utl::info FLW 967 "Route repair: $name ([[$driver getInst] getName] to [[$sink getInst] getName]/[[$sink getMTerm] getName])\
+  utl::info FLW 957 "Route repair: $name ([[$driver getInst] getName] to [[$sink getInst] getName]/[[$sink getMTerm] getName])\
     drawn on M4 and M7, column x [format %.2f [expr {[lindex $xs $mx] / 1000.0}]] um."
 }
 
 # ROUTING
+set torn 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr torn
+  }
+}
+utl::info FLW 949 "Route repair: wires of $torn nets taken off, to be routed again from their guides."
 # The flow's detailed-router settings (detail_route.tcl), as in the routed ECO.
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -257,12 +270,12 @@ set drc_file $::env(REPORTS_DIR)/5_route_repair_drc.rpt
 file delete -force $drc_file
 detailed_route -output_drc $drc_file {*}$route_args
 if {![file exists $drc_file]} {
-  utl::error FLW 968 "Route repair: the detailed router wrote no report $drc_file."
+  utl::error FLW 937 "Route repair: the detailed router wrote no report $drc_file."
 }
 set left [llength [regexp -all -inline {violation type} [exec cat $drc_file]]]
 if {$left > 0} {
   orfs_write_db $results/5_route_repair_markers.odb
-  utl::error FLW 969 "Route repair: the detailed router left $left markers ([file tail $drc_file],\
+  utl::error FLW 938 "Route repair: the detailed router left $left markers ([file tail $drc_file],\
     database 5_route_repair_markers.odb)."
 }
 filler_placement $::env(FILL_CELLS)
@@ -274,4 +287,4 @@ write_marker $results/5_route.reco $hash
 set out [open $repaired_flag w]
 puts $out [dict keys $nets]
 close $out
-utl::info FLW 959 "Route repair: [dict size $nets] nets routed again, no marker left."
+utl::info FLW 950 "Route repair: [dict size $nets] nets given new guides, the top routed again with no marker left."

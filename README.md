@@ -40,7 +40,12 @@ detailed router stopped on DRT-1231 on untouched scan-in pins (runs 36 and
 38), and two that routed the whole top again after their 184 new cells came
 down to a single M2 spacing marker beside `u_slice4` and kept it (runs 40
 and 41; in run 41 routing the net and its neighbours again left the
-identical marker, see [runs/top_eco.rst](runs/top_eco.rst)). The cause of
+identical marker, see [runs/top_eco.rst](runs/top_eco.rst)). Run 44
+repeated that route, wrote the database with its marker (hold +7.4 ps at FF
+on the flow's extraction) and a new route repair stage drew the net's guides
+on M4 and M7 away from the slice's edge; routing that net alone stopped on
+DRT-1231 at an untouched pin, so the stage routes the whole top again from
+its guides, which had not finished at this commit. The cause of
 the hold miss is the clock: the centre group stands 16.8 ps ahead of the
 west group at SS and 33.2 ps at FF on the global routes (`make -f
 mk/flow.mk flow-clock-groups`). Rev B's top now draws the clock trunk's
@@ -122,9 +127,11 @@ crossings and the project's own checks passing.
 Open, with their figures in `signoff/pending`: rev A's top (hold at FF on
 16 endpoints between the centre and west clock groups, slew on 7 pins at the
 ends of long wires, and with the hold the flat timing at FF, all run 35's;
-the routed ECOs of runs 40 and 41 ended on one router marker); rev B's top
-(run 43 met hold on the global routes after the ECO rounds, setup missed on
-one endpoint; no detailed route has finished), and with it rev B's flat
+the routed ECOs of runs 40, 41 and 44 ended on one router marker, whose
+repair by new guides had not finished at this commit); rev B's top (run 43
+met hold on the global routes after the ECO rounds, setup missed on one
+endpoint; no detailed route has finished, the east strip's cell area of 74
+to 84% under the slices being the cause of the slow descent), and with it rev B's flat
 timing and the top's floorplan comparison; rev B's slice utilisation (61.55% against an aim
 near 55%); the release 1.0. The known limitations of the design are listed in the
 specification.
