@@ -304,6 +304,12 @@ flow-clock-groups:
 	  GROUPS_DB=$(CLOCK_GROUPS_DB) GROUPS_REPORT=$(call flow_dir,rob_top)/clock_groups.rpt $(eco_corners)
 	cat $(call flow_dir,rob_top)/clock_groups.rpt
 
+# The registers of one clk group by clock path, with their arrival at FF.
+.PHONY: flow-group-paths
+flow-group-paths:
+	$(call orfs,rob_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_group_paths.tcl RUN_LOG_NAME_STEM=group_paths \
+	  GROUPS_DB=$(CLOCK_GROUPS_DB) GROUP_ROOT=$(GROUP_ROOT) $(eco_corners)
+
 # Feed points of the top's drop analysis, from the routed top
 .PHONY: flow-top-power-sources
 flow-top-power-sources:

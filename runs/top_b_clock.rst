@@ -364,3 +364,44 @@ there, are the next changes to rev B's top; neither has been tried. The
 strip trials spread the whole strip and lost on the global route (Rev B
 top: the strip's global route, trials p1 and p2), so a change has to stay
 local to these windows.
+
+The east group by clock path, runs 45 and 35
+---------------------------------------------
+
+``make -f mk/flow.mk flow-group-paths GROUP_ROOT=clk_top_east_root``
+(``flow/scripts/report_group_paths.tcl``) sorts the registers below the
+east group's root by unit, by the clock gates and by the tree builder's
+delay buffers (``delaybuf_*``) on their clock path, with their clk arrival
+at FF on the global routes, read on rev B's run 45 grt database (the same
+as run 43's) and on rev A's run 35 grt database. Units with fewer than 100
+registers in a class are left out of the table.
+
+============== ===== ========= ================================ ================================
+unit           gates delaybufs run 45, rev B: regs, mean (min   run 35, rev A: regs, mean (min
+                               to max) ps                       to max) ps
+============== ===== ========= ================================ ================================
+release east   0     6         115, 425.3 (398.4 to 517.2)      115, 433.8 (396.9 to 465.6)
+release east   1     1         132, 409.1 (399.4 to 418.1)      132, 411.8 (409.6 to 414.1)
+release east   1     2         1,056, 423.3 (407.3 to 439.8)    462, 409.3 (398.5 to 417.6)
+release east   1     3         858, 450.7 (444.9 to 460.8)      1,320, 419.4 (412.1 to 429.1)
+release east   1     4         66, 461.2 (460.3 to 462.8)       198, 434.4 (431.7 to 437.3)
+spill east     0     6         105, 429.1 (396.5 to 517.7)      90, 427.5 (397.0 to 446.9)
+spill east     1     0 to 4    1,104, 430.4 to 452.0 by class   828, 405.5 to 432.6 by class
+SACK           0     6         100, 432.9 (395.1 to 509.6)      --
+SACK           1     2 to 4    1,176, 434.7 to 457.5 by class   --
+other          0     6         142, 410.3 (400.6 to 416.3)      141, 428.8 (416.8 to 437.8)
+============== ===== ========= ================================ ================================
+
+The builder balances each gated entry's branch (the entry's clock gate and
+two buffer levels below it) against the ungated registers with delay
+buffers in the group's upper tree, shared by the clusters below them: six
+on the ungated registers' path, none to four on the gated ones'. The
+classes step by about 15 to 30 ps a delay buffer. In rev B the SACK merge's
+1,276 registers join the east group (4,854 registers against 3,286), and
+the gated classes with three and four delay buffers stand 30 ps later than
+rev A's (450.7 and 461.2 against 419.4 and 434.4 ps), later than the
+slices' pins at FF (433.1 to 438.9 ps on the same database). The entries
+capture data that the slices launch, so their hold paths from the slices
+need the hold buffers that crowd the east strip. A balance of the gated
+branches at the tree step, towards the slices' arrival, is the change that
+these figures point to; it has not been written or run.

@@ -171,7 +171,7 @@ manifest (`REVISIONS=a` for rev A alone). Other targets: `make sim-all` (`VARIAN
 `make model`, `make flow-final LEVEL=rob_slice` (`ROB_VARIANT=b` builds rev
 B in `build/flow/LEVEL-b`), `make check-variant-a`, `make unit-cells`,
 `make flow-top-power-sources`, `make flow-picture`,
-`make flow-picture-placed` and `make -f mk/flow.mk flow-clock-groups`.
+`make flow-picture-placed`, `make -f mk/flow.mk flow-clock-groups` and `make -f mk/flow.mk flow-group-paths GROUP_ROOT=...`.
 
 A clean clone ran `.ci/run` with an empty HOME in 18 min 52 s on this
 machine (commit `3795838`, beside a six-thread detailed route), against an
