@@ -372,8 +372,9 @@ The east group by clock path, runs 45 and 35
 (``flow/scripts/report_group_paths.tcl``) sorts the registers below the
 east group's root by unit, by the clock gates and by the tree builder's
 delay buffers (``delaybuf_*``) on their clock path, with their clk arrival
-at FF on the global routes, read on rev B's run 45 grt database (the same
-as run 43's) and on rev A's run 35 grt database. Units with fewer than 100
+at FF on the global routes, read on the global-route database that the
+route stage's ECO rounds leave (``5_1_grt.odb``) of rev B's run 45 (the
+same as run 43's) and of rev A's run 35. Units with fewer than 100
 registers in a class are left out of the table.
 
 ============== ===== ========= ================================ ================================
