@@ -406,3 +406,20 @@ capture data that the slices launch, so their hold paths from the slices
 need the hold buffers that crowd the east strip. A balance of the gated
 branches at the tree step, towards the slices' arrival, is the change that
 these figures point to; it has not been written or run.
+
+A trial on a copy took the eight delay buffers off whose registers all
+stood at 452 to 465 ps at FF (``delaybuf_7``, ``_8``, ``_9``, ``_10`` and
+``_15`` to ``_18``, above 1,156 registers of the release, spill and SACK
+entries) from run 45's tree-step database, by moving each buffer's sinks
+onto its input net, and ran the grt step on it (three threads, its own
+folder). The balance rounds came out as before (15.6 ps of spread after
+them), but with the sign-off SDC on the global routes before the ECO rounds
+the copy had 1,102 hold endpoints under +10 ps at FF (worst -39.4 ps)
+against run 45's 741 (worst -15.7 ps), and setup -67.3 ps at SS against
+-27.0 ps: the entries also launch into the buffers' output registers, which
+kept their clock, and the largest late class (the release entries behind
+three delay buffers, 924 registers at 453.9 ps) lies below buffers shared
+with earlier classes, which the trial did not touch. Taking the builder's
+delay buffers off by hand is therefore not the change; the gated branches
+need a balance that moves whole entries together with the registers they
+feed, or a tree built with the entries' latency in view.

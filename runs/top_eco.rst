@@ -447,4 +447,8 @@ touched), as the incremental routes on the routed database of runs 36 and
 net after drawing the new guides and routes the whole top again from its
 guides, as the routed ECO does, whose routes from the guides alone never
 met DRT-1231; that run is at twelve threads, since rev B's detailed route
-was stopped (run 45).
+was stopped (run 45). Its first pass read 37,499 markers in 28.5 minutes
+(the ECO's route: 37,539 in 30.6 minutes at eight threads), so the new
+guides change the route from its first pass on. It had not finished at
+this commit; a stop ends it, and the stage then runs again from the ECO's
+database, which its stamp keeps.
