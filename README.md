@@ -54,8 +54,12 @@ groups on them (run 43): the eleven means lie within 18.5 ps at SS and 20.8
 ps at FF, and the ECO rounds met hold on the global routes with 1,035 hold
 buffers, against 6,152 in run 34, and missed setup on one endpoint by 18.9
 ps. Its detailed route read 63,897 and 20,535 markers after its first two
-passes (73,042 and 24,729 in run 37) and was stopped (see
-[runs/top_b_clock.rst](runs/top_b_clock.rst)).
+passes (73,042 and 24,729 in run 37), and run 45 repeated it; both were
+stopped. The markers gather where the cells take 74 to 84% of the east
+strip under the slices (48 to 53% in rev A), with 12 to 18% in hold
+buffers, and the east group's gated entries, behind three and four of the
+tree builder's delay buffers, stand up to 30 ps later than rev A's and
+than the slices (see [runs/top_b_clock.rst](runs/top_b_clock.rst)).
 
 ## RTL freeze
 
@@ -173,9 +177,10 @@ B in `build/flow/LEVEL-b`), `make check-variant-a`, `make unit-cells`,
 `make flow-top-power-sources`, `make flow-picture`,
 `make flow-picture-placed`, `make -f mk/flow.mk flow-clock-groups` and `make -f mk/flow.mk flow-group-paths GROUP_ROOT=...`.
 
-A clean clone ran `.ci/run` with an empty HOME in 18 min 52 s on this
-machine (commit `3795838`, beside a six-thread detailed route), against an
-aim of 20; the
+A clean clone ran `.ci/run` with an empty HOME in 21 min 10 s on this
+machine (commit `375455d`, at the lowest priority beside a twelve-thread
+detailed route; 22 min 28 s for `e86a10d` beside an eight-thread one),
+against an aim of 20; the
 bench, the mutants and the slice's placement run side by side.
 
 `build/` holds every generated file and is not committed.
