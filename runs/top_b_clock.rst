@@ -423,3 +423,9 @@ with earlier classes, which the trial did not touch. Taking the builder's
 delay buffers off by hand is therefore not the change; the gated branches
 need a balance that moves whole entries together with the registers they
 feed, or a tree built with the entries' latency in view.
+
+The builder's latency balance (``Balancing latency for clock clk``, 53 delay
+buffers in run 45's tree step) did not change with
+``clock_tree_synthesis -delay_buffer_derate 0`` on a copy of run 45's
+placed database: the same 53 delay buffers were inserted, so that option
+does not reach these buffers, and the trial was stopped after the tree.
