@@ -449,6 +449,7 @@ guides, as the routed ECO does, whose routes from the guides alone never
 met DRT-1231; that run is at twelve threads, since rev B's detailed route
 was stopped (run 45). Its first pass read 37,499 markers in 28.5 minutes
 (the ECO's route: 37,539 in 30.6 minutes at eight threads), so the new
-guides change the route from its first pass on. It had not finished at
+guides change the route from its first pass on; its next two passes read
+7,953 and 6,036 (the ECO's: 7,807 and 6,137). It had not finished at
 this commit; a stop ends it, and the stage then runs again from the ECO's
 database, which its stamp keeps.

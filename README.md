@@ -177,8 +177,8 @@ B in `build/flow/LEVEL-b`), `make check-variant-a`, `make unit-cells`,
 `make flow-top-power-sources`, `make flow-picture`,
 `make flow-picture-placed`, `make -f mk/flow.mk flow-clock-groups` and `make -f mk/flow.mk flow-group-paths GROUP_ROOT=...`.
 
-A clean clone ran `.ci/run` with an empty HOME in 21 min 10 s on this
-machine (commit `375455d`, at the lowest priority beside a twelve-thread
+A clean clone ran `.ci/run` with an empty HOME in 21 min 18 s on this
+machine (commit `b092405`, at the lowest priority beside a twelve-thread
 detailed route; 22 min 28 s for `e86a10d` beside an eight-thread one),
 against an aim of 20; the
 bench, the mutants and the slice's placement run side by side.
