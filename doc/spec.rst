@@ -1314,6 +1314,24 @@ not mislead the next. A group's mean takes every register below its root,
 matched to the timer by the database's names (run 42 found that a match by
 the timer's names had left out every register of a bus or an array).
 
+Under slices 5 and 6 the east release and spill buffers and the SACK
+merge's east half share the spine. The global placer packed them into its
+upper two thirds, next to the slices' pins, at the placement density, and
+left the band along the south edge below almost empty; with the hold and
+slice-input buffers of the later stages the upper band reached 74 to 84% of
+its area, and the detailed route's markers stayed there (run 39). After the
+flow's global placement, rev B's top therefore spreads the cells between x
+695 and 895 um over the spine's height, column by column (5 um wide): each
+column's cells keep their order from south to north and are moved so that
+its cell area lies evenly between the core's lower edge and the slices'
+halos, the cells nearest the slices' pins staying nearest them; the
+spreading falls off to none over 45 um on each side, and the legaliser then
+places the cells on rows (``top_band_b.tcl``). Two other forms were run
+first (run 47): a partial placement blockage over the upper band before the
+whole global placement spread the east as intended but moved the west strip
+too, and the global route did not converge there; the placer run again with
+the rest of the top held diverged.
+
 Budgets
 -------
 

@@ -31,12 +31,17 @@ variant_pin_inputs = $(if $(filter b,$(ROB_VARIANT)),flow/scripts/pins_rev_a.tcl
 # Its top ring_clk registers hang on a tap of the slices' tap net (run 29's
 # hold into u_slice0, top_cts_prepare_b.tcl), and the clk groups and slices
 # are balanced again on the global routes (run 31, top_grt_repair_b.tcl).
+# After the global placement, the cells under slices 5 and 6, where the east
+# buffers and the SACK merge crowded the detailed route (run 39), are spread
+# over the spine's height (top_band_b.tcl).
 rob_top_b_settings = PDN_TCL=$(FLOW_ROOT)/flow/scripts/top_pdn_b.tcl \
   FASTROUTE_TCL=$(FLOW_ROOT)/flow/scripts/top_fastroute_b.tcl PLACE_DENSITY=0.65 \
+  POST_GLOBAL_PLACE_TCL=$(FLOW_ROOT)/flow/scripts/top_band_b.tcl \
   PRE_CTS_TCL=$(FLOW_ROOT)/flow/scripts/top_cts_prepare_b.tcl \
   POST_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/scripts/top_grt_repair_b.tcl
 # Each stage is keyed on the content of the files that it reads.
 rob_top_b_floorplan_inputs = flow/scripts/top_pdn_b.tcl flow/scripts/top_fastroute_b.tcl
+rob_top_b_place_inputs = flow/scripts/top_band_b.tcl
 rob_top_b_cts_inputs = flow/scripts/top_cts_prepare_b.tcl
 rob_top_b_grt_inputs = flow/scripts/top_grt_repair_b.tcl
 level_settings = $(if $(filter b,$(ROB_VARIANT)),$($(1)_b_settings))
@@ -63,7 +68,8 @@ rob_top_blocks = $(addprefix $(or $(SLICE_VIEWS),build/flow/rob_slice$(VARIANT_S
 floorplan_inputs = $(call flow_common,$(1)) flow/$(1)/floorplan.mk flow/scripts/floorplan_util.tcl flow/scripts/scan_swap.tcl \
   $($(1)_floorplan_scripts) $(call variant_pin_inputs,$(1)) $(call level_inputs,$(1),floorplan) $(call netlist_key,$(1))
 place_inputs = $(call flow_common,$(1)) flow/$(1)/place.mk flow/scripts/floorplan_util.tcl \
-  flow/scripts/scan_stitch.tcl flow/scripts/place_connect.tcl $($(1)_place_scripts) $(call flow_dir,$(1))/stamps/floorplan.sha
+  flow/scripts/scan_stitch.tcl flow/scripts/place_connect.tcl $($(1)_place_scripts) $(call level_inputs,$(1),place) \
+  $(call flow_dir,$(1))/stamps/floorplan.sha
 cts_inputs = $(call flow_common,$(1)) flow/$(1)/cts.mk $($(1)_cts_scripts) $(call level_inputs,$(1),cts) \
   $(call flow_dir,$(1))/stamps/place.sha
 # The top's route stage is split: the global route with the flow's repair

@@ -57,6 +57,9 @@ run  level          stage        WNS (ps)  TNS (ps) hold overflow DRC   area    
 43   rob_top-b      GRT ECO      -18.9     -19      +9.8 0        stop  1,035 hold buffers    `Rev B clocks`_
 44   rob_top        routed ECO   +11.2     0        +7.4 0        1     repair routed again   `Top routed ECO`_
 45   rob_top-b      detail route --        --       --   0        stop  20,535 left, pass 2   `Rev B clocks`_
+46   rob_top        route repair --        --       --   0        run   whole top from guides `Top routed ECO`_
+47   rob_top-b      global route --        --       --   13       stop  band blockage, west   `Rev B clocks`_
+48   rob_top-b      GRT ECO      -14.7     -15      +10  0        run   east strip spread     `Rev B clocks`_
 ==== ============== ============ ========= ======== ==== ======== ===== ===================== =========================
 
 Run 20 is the current slice and signs off (SIGNOFF PASS); its views are

@@ -429,3 +429,86 @@ buffers in run 45's tree step) did not change with
 ``clock_tree_synthesis -delay_buffer_derate 0`` on a copy of run 45's
 placed database: the same 53 delay buffers were inserted, so that option
 does not reach these buffers, and the trial was stopped after the tree.
+
+The east strip spread over the spine's height, runs 47 and 48
+-------------------------------------------------------------
+
+Runs 47 and 48 are rev B's top again from its floorplan, with a placement
+step of rev B's own for the east strip (specification, Rev B's strip;
+``flow/scripts/top_band_b.tcl``), since the cell area under slices 5 and 6
+above was the cause that the records point to. Cell area per cent of a 10 x
+10 um bin, by ``cell_area_bins.tcl``, and nets crossing a vertical line by
+their pins' span (a scratch OpenROAD script on each database).
+
+Run 47 put a partial placement blockage over the upper band (x 695 to 895
+um, y 10.26 to 24.92 um, 70% of its sites left to the cells) before the
+whole global placement and took it off after it. On its placed database the
+window's bins read at most 52% (run 43's placed database: up to 67% at x
+700 to 760 and 62% at x 860, y 10 to 20), and the band along the south edge
+took 27 to 52% under slice 6 (run 43: 1 to 8%). But the global placement is
+one optimisation over the whole top, and the west strip moved too: on the
+tree step's database 929 nets crossed x = 368 um, against 835 on run 48's
+(below), whose global placement runs as run 43's. The global route did not
+converge: after 247 extra iterations, with the non-default rule taken off
+eight clock nets, its congestion reports still held about 13 gcells with an
+overflow of one, all horizontal, in the gcell column x = 367.65 to 368.22
+um, which holds a VSS M5 strap of the strip grid (367.98 to 368.10 um)
+whose via stacks take an M4 track at every rail (Rev B top: the strip's
+global route). It was stopped about an hour into the global route.
+
+Two forms that leave the west strip where it is then ended in the place
+stage: the placer's incremental mode after the flow's global placement,
+with the blockage in place, skipped the design (GPL-0156, every cell
+placed); and the placer from the placed cells (``-skip_initial_place``)
+with every cell outside x 650 to 940 um held diverged after 2,240
+iterations (GPL-0305).
+
+Run 48 keeps the flow's global placement as it is and then spreads the
+cells between x 695 and 895 um over the spine's height, in 5 um columns,
+each column's cells kept in their order from south to north and moved so
+that its cell area lies evenly between the core's lower edge and the
+slices' halos, falling off to no move over 45 um on each side; the
+legaliser then puts the cells on rows. The step moved 11,502 cells by 4.11
+um on average. The flow's global placement itself runs as in run 43, with
+the same inputs, and 835 nets cross x = 368 um on the tree step's database
+(run 47: 929).
+Cell area in per cent of the bin:
+
+================ ============================ ============================ ============================
+bin (x, y in um) run 43, after the ECO rounds run 48, placed                run 48, after the ECO rounds
+================ ============================ ============================ ============================
+700-710, 10-20   74                           53                           59
+710-720, 10-20   78                           55                           64
+730-740, 10-20   76                           48                           54
+850-860, 10-20   74                           37                           45
+860-870, 10-20   84                           40                           54
+870-880, 10-20   82                           36                           45
+850-880, 0-10    2, 10 and 7                  35, 39 and 33                40, 44 and 42
+================ ============================ ============================ ============================
+
+The tree step's repair put in 6,165 hold buffers (run 47: 7,134). The
+global route converged after 11 extra iterations with no overflow
+(972,532 um of wire); the balance rounds added 20, 7, 2 and 9 delay buffers
+(spread 53.5, 28.1, 11.8 and 19.3 ps before each round, 18.4 ps after the
+last; run 43: 15.7 ps), and after the flow's repair the flow read setup
++20.84 ps at SS and hold -41.87 ps at FF on the global routes (run 43:
++20.62 and -27.99 ps). The route stage's ECO rounds, with the sign-off SDC
+on the global routes:
+
+===== ================================================ ==========================
+round edits                                            after the repair
+===== ================================================ ==========================
+1     32 clock nets, 526 slice-input buffers, 1,350     setup -16.5, hold -12.8
+      hold buffers on 834 endpoints, 7 wide setup nets  (FF), -3.3 ps (TT)
+      split
+2     11 clock nets, 4 slice inputs, 107 hold buffers   -28.7, +6.0, +15.3 ps
+      on 89 endpoints
+3     1 slice input, 4 hold buffers                     -14.7, +10.0, +16.2 ps
+===== ================================================ ==========================
+
+That is 1,461 hold buffers in the rounds (run 43: 1,035), from 834 hold
+endpoints under +10 ps (run 43: 729): the cells that moved south lengthened
+some paths from the slices' pins but not the hold that the east group's
+late gated entries call for. Setup misses on the same single endpoint,
+``g_sack.g_half[1].out_data[44]`` at -14.7 ps (run 43: -18.9 ps), the next
+at +4.4 ps.
