@@ -9,11 +9,12 @@ SACK port low. Rev B carries SACK records on it. The ports and registers are
 defined in the interface specification, and the behaviour and budgets behind
 them in the specification.
 
-Figures in these notes are rev A's, from slice run 20 and top run 35. Rev B's
-top is not detail-routed yet, so no rev B figure is given. Rev A is not signed
-off: the sign-off run of top run 35 misses hold at FF by 14.7 ps (16
-endpoints) and slew on 7 pins, and meets setup, clock-pin slew, port-register
-skew and the top's share of static IR drop. Timing figures that
+Figures in these notes are rev A's, from slice run 20 and top run 35, unless
+they name another run. Rev B's top is not detail-routed yet, so no rev B
+figure is given. Rev A's top signs off from run 46, the routed ECO of run 35
+with its route repaired (SIGNOFF PASS: setup +10.0 ps at SS, hold +6.6 ps);
+the hand-off views have not yet been written again from it, and its flat
+timing had not been run when these notes were last changed. Timing figures that
 involve the SRAMs rest on their typical-only models and are estimates.
 
 Instantiation

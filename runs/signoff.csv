@@ -34,16 +34,16 @@ rob_slice-b,wire_length_um,367423
 rob_top-a,bench_arrival_pct,100
 rob_top-a,bench_inorder_latency_cycles,11
 rob_top-a,bench_release_pct,100
-rob_top-a,cell_area_um2,7115.29
+rob_top-a,cell_area_um2,7131.69
 rob_top-a,core_area_um2,200382
 rob_top-a,die_area_um2,201739
 rob_top-a,excepted_endpoints,1644
 rob_top-a,exceptions,20
-rob_top-a,hold_slack_ns,-0.014722
+rob_top-a,hold_slack_ns,0.006562
 rob_top-a,max_delays_ns,15.1
 rob_top-a,period_ns,1.1
 rob_top-a,power_mw,556.041
-rob_top-a,setup_slack_ns,0.01788
+rob_top-a,setup_slack_ns,0.009955
 rob_top-a,synth_cells,34725
 rob_top-a,timed_endpoints,44386
-rob_top-a,wire_length_um,689770
+rob_top-a,wire_length_um,690004

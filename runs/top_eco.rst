@@ -453,3 +453,27 @@ guides change the route from its first pass on; its next two passes read
 7,953 and 6,036 (the ECO's: 7,807 and 6,137). It had not finished at
 this commit; a stop ends it, and the stage then runs again from the ECO's
 database, which its stamp keeps.
+
+Run 46
+------
+
+Run 46 is the route repair stage again (commit ``af5d889``, eight threads,
+beside rev B's grt and route stages of runs 47 and 48 at seven), from run
+44's ECO database, which the ECO stage's stamp kept. It drew the same
+guides for ``eco1_input_377_net`` (column x = 541.50 um), took the wires
+off 45,399 signal and clock nets and routed the whole top again from its
+guides. The detailed router read 37,499, 7,953, 6,036, 815, 349 and 287
+markers after its first six passes, as the interrupted run after run 44
+had for its first three, and then came down more slowly than the ECO's
+route: 41 markers after its 12th to 15th passes, each of which took 14 to
+18 minutes, 14 after the 16th, 3 after the 21st, and none after its 28th,
+in 4 h 16 min (690,004 um of wire, 601,436 vias). The stage then wrote
+``5_route.odb``, and its report session read, on the flow's extraction:
+setup +10.0 ps at SS, hold +7.2 ps at FF and +10.7 ps at TT, one clock net
+over 52 ps at TT and 4 nets over 290 ps at SS. The final stage wrote the
+GDS from it, and the sign-off command's slack and electrical checks, run
+alone on it (``--only slack,electrical`` with an output folder of its own),
+found nothing failing under the pending rows ``rob_top:slack`` and
+``rob_top:electrical``, which were then removed. The whole sign-off run
+then read SIGNOFF PASS for ``rob_top-a``: setup +10.0 ps, hold +6.6 ps, its
+figures in ``signoff.csv``.

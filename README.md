@@ -25,41 +25,26 @@ the stem between `u_slice3` and `u_slice4`.
 The routed top (run 35): the slices crossed by the top's M7 straps, with the
 top's logic along the south edge.
 
-**Status: not signed off at the top.** Rev A's slice (run 20) and rev B's
-slice (run 25, on rev A's pins and floorplan) are routed to GDS and their
-sign-off runs read SIGNOFF PASS. Rev A's top (run 35, on slice run 20's
-views) is routed to GDS with no router marker, after the ECO rounds on the
-global routes (specification, ECO on the global routes) and with the slices'
-`ring_clk` tap nets on M7. Its sign-off run meets setup (+17.9 ps at SS),
-clock-pin slew at TT, port-register skew, the top's share of static IR drop
-(0.75% on VDD, 1.17% on VSS, with 68.21 mW a slice), DRC and LVS, and misses
-hold at FF by 14.7 ps on 16 endpoints and slew on 7 pins (worst 359 ps); flat
-timing misses only the same hold (see `signoff/pending`). Four ECOs on the
-routed database did not leave a routed database: two with the incremental
-detailed router stopped on DRT-1231 on untouched scan-in pins (runs 36 and
-38), and two that routed the whole top again after their 184 new cells came
-down to a single M2 spacing marker beside `u_slice4` and kept it (runs 40
-and 41; in run 41 routing the net and its neighbours again left the
-identical marker, see [runs/top_eco.rst](runs/top_eco.rst)). Run 44
-repeated that route, wrote the database with its marker (hold +7.4 ps at FF
-on the flow's extraction) and a new route repair stage drew the net's guides
-on M4 and M7 away from the slice's edge; routing that net alone stopped on
-DRT-1231 at an untouched pin, so the stage routes the whole top again from
-its guides, which had not finished at this commit. The cause of
-the hold miss is the clock: the centre group stands 16.8 ps ahead of the
-west group at SS and 33.2 ps at FF on the global routes (`make -f
-mk/flow.mk flow-clock-groups`). Rev B's top now draws the clock trunk's
-guides on M5 and M6 after the first global route and balances the clock
-groups on them (run 43): the eleven means lie within 18.5 ps at SS and 20.8
-ps at FF, and the ECO rounds met hold on the global routes with 1,035 hold
-buffers, against 6,152 in run 34, and missed setup on one endpoint by 18.9
-ps. Its detailed route read 63,897 and 20,535 markers after its first two
-passes (73,042 and 24,729 in run 37), and run 45 repeated it; both were
-stopped. The markers gather where the cells take 74 to 84% of the east
-strip under the slices (48 to 53% in rev A), with 12 to 18% in hold
-buffers, and the east group's gated entries, behind three and four of the
-tree builder's delay buffers, stand up to 30 ps later than rev A's and
-than the slices (see [runs/top_b_clock.rst](runs/top_b_clock.rst)).
+**Status: rev A signed off at both levels; rev B signed off at the slice
+only.** Rev A's slice (run 20) and rev B's slice (run 25, on rev A's pins
+and floorplan) are routed to GDS and their sign-off runs read SIGNOFF PASS.
+Rev A's top (run 46, on slice run 20's views) reads SIGNOFF PASS: setup
++10.0 ps at SS and hold +6.6 ps, with every other check passing (see
+[runs/signoff.csv](runs/signoff.csv)). It is the routed ECO of run 44 (one
+round of hold buffers and repeaters on run 35's routed database, whose
+route had ended on one M2 marker beside `u_slice4`), mended by the route
+repair stage: the marker's net given new guides on M4 and M7 away from the
+slice's edge, and the whole top routed again from its guides, down to no
+marker after 28 passes (see [runs/top_eco.rst](runs/top_eco.rst)). Flat
+timing of run 46 had not been run at this commit, so the pending list keeps
+run 35's flat figures. Rev B's top (run 48) now spreads the east strip's
+cells over the spine's height after the global placement, which takes the
+cell area of the two windows where run 39's markers stayed from 74 to 84%
+down to 45 to 54%; its global route converged, the ECO rounds met hold on
+the global routes and missed setup on one endpoint by 14.7 ps, and its
+detailed route read 55,686 and 13,472 markers after its first two passes
+(run 43: 63,897 and 20,535) before it was stopped with the session (see
+[runs/top_b_clock.rst](runs/top_b_clock.rst)).
 
 ## RTL freeze
 
@@ -79,20 +64,19 @@ unchanged. The outlines, which rev B keeps:
 
 Run numbers refer to [runs/runs.rst](runs/runs.rst). Rev A's slice figures
 are from the sign-off run on run 20 (at commit `c0e9e05` for its layout) and
-its top figures from the sign-off run on run 35 (built on slice run 20's
-views, at commit `7859429` for its layout). That run read SIGNOFF FAIL:
-open on hold and slew, and failed on the pending rows of clock-pin slew and
-drop, whose checks passed and whose rows are now removed. Rev B's slice figures are from the sign-off run on run 25, at commit
-`cf6e053` for its layout. Rev B's top has been routed globally only (run 43)
+its top figures from the sign-off run on run 46 (built on slice run 20's
+views, at commit `af5d889` for its layout), which read SIGNOFF PASS; where
+a figure of the top is run 35's, the row says so. Rev B's slice figures are from the sign-off run on run 25, at commit
+`cf6e053` for its layout. Rev B's top has been routed globally only (run 48)
 and has no sign-off run, so its column is empty at the top. Bench, coverage and mutant figures are from the same
 sign-off runs. Paths that touch the SRAMs rest on their typical-only views,
 so those timing figures are estimates.
 
 | target | specification | rev A | rev B | from |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.10 ns | slice +31.7 ps; top +17.9 ps | slice +14.3 ps; top not signed off | runs 20, 35, 25, sign-off |
-| hold, worst corner | 8 ps uncertainty | slice +2.6 ps; top -14.7 ps (16 endpoints, FF) | slice +6.3 ps | runs 20, 35, 25, sign-off |
-| ring clock | 4.0 ns, asynchronous | met at both levels; crossings pass | slice met, crossings pass | runs 20, 35, 25, sign-off |
+| core clock, setup at SS with 5% OCV | 1.10 ns | slice +31.7 ps; top +10.0 ps | slice +14.3 ps; top not signed off | runs 20, 46, 25, sign-off |
+| hold, worst corner | 8 ps uncertainty | slice +2.6 ps; top +6.6 ps | slice +6.3 ps | runs 20, 46, 25, sign-off |
+| ring clock | 4.0 ns, asynchronous | met at both levels; crossings pass | slice met, crossings pass | runs 20, 46, 25, sign-off |
 | arrival throughput | 99.9% | 100% | 100% | bench `workload` |
 | release throughput | 99.5% | 100% | 100% | bench `workload` |
 | in-order latency | 12 cycles | 11 cycles | 11 cycles | bench `latency` |
@@ -101,14 +85,14 @@ so those timing figures are estimates.
 | channels between slices | 10 um at most | 9.828 um | | run 35, `make check-channels` |
 | routing layers | slice M6, top M7 | slice M2 to M6, top M2 to M7 | slice M2 to M6 | runs 20, 35, 25 |
 | SLVT share | 35% at most | slice 5.36%; top 3.82% | | runs 20 and 35, `make check-vt` |
-| static IR drop | 1.0% slice, 1.5% top | slice 0.95% (6.65 mV); top 0.75% on VDD (5.28 mV), 1.17% on VSS (8.22 mV), with 68.21 mW a slice | slice 0.95% (6.65 mV) | runs 20, 35, 25, sign-off |
-| clock-pin slew at TT | 60 ps | slice 54.7 ps; top passes (one clock net over 52 ps by the flow's extraction) | slice 42.3 ps | runs 20, 35, 25, sign-off |
+| static IR drop | 1.0% slice, 1.5% top | slice 0.95% (6.65 mV); top 0.75% on VDD (5.28 mV), 1.17% on VSS (8.22 mV), with 68.21 mW a slice | slice 0.95% (6.65 mV) | runs 20, 46, 25, sign-off |
+| clock-pin slew at TT | 60 ps | slice 54.7 ps; top passes (one clock net over 52 ps by the flow's extraction) | slice 42.3 ps | runs 20, 46, 25, sign-off |
 | cells at synthesis | 50,200 / 31,000 (A), 54,600 / 32,900 (B) | 50,151 slice, 34,725 top | 57,155 slice, 43,896 top | `make unit-cells` |
 | SRAMs | 64 | 64 (8 per slice) | 8 per slice | |
-| slew at every pin | Liberty's 320 ps | slice 270.5 ps; top 359 ps (7 pins over) | slice passes | runs 20, 35, 25, sign-off |
-| port-register skew | 55 ps (the sign-off bar) | slice 20.8 ps; top 38.4 ps at FF (`make clock-ports`) | slice 12.7 ps | runs 20, 35, 25, sign-off |
-| power | | 68.2 mW a slice, 556 mW the top | 68.9 mW a slice | runs 20, 35, 25, sign-off |
-| DRC and LVS | clean | clean at both levels | slice clean | runs 20, 35, 25, sign-off |
+| slew at every pin | Liberty's 320 ps | slice 270.5 ps; top passes (4 nets over 290 ps by the flow's extraction) | slice passes | runs 20, 46, 25, sign-off |
+| port-register skew | 55 ps (the sign-off bar) | slice 20.8 ps; top passes (run 46), 38.4 ps at FF on run 35 (`make clock-ports`) | slice 12.7 ps | runs 20, 46, 35, 25, sign-off |
+| power | | 68.2 mW a slice, 556 mW the top | 68.9 mW a slice | runs 20, 46, 25, sign-off |
+| DRC and LVS | clean | clean at both levels | slice clean | runs 20, 46, 25, sign-off |
 | coverage | 90% | slice 99.8% lines, 99.2% branches; top 99.8%, 99.5% | slice 99.8%, 99.3% | sign-off |
 | mutants caught | 85% / 70% | slice 86.7% / 100%; top 90.0% / 90.0% | slice 86.7% / 100% | sign-off |
 
@@ -124,20 +108,15 @@ RTL to GDS with a clean sign-off run (run 20) and frozen views; rev B's slice
 on rev A's pins and floorplan with a clean sign-off run (run 25) and its
 views; the floorplan comparison of the revisions (`make
 check-floorplan-revisions`, the slice identical); the hand-off target
-(`make handoff`, rev A written from slice run 20 and top run 35); rev A's top routed to GDS (run 35) with
-setup, clock-pin slew, port-register skew, the top's drop, DRC, LVS,
-crossings and the project's own checks passing.
+(`make handoff`, rev A written from slice run 20 and top run 35); rev A's top routed to GDS with a clean sign-off run (run 46).
 
-Open, with their figures in `signoff/pending`: rev A's top (hold at FF on
-16 endpoints between the centre and west clock groups, slew on 7 pins at the
-ends of long wires, and with the hold the flat timing at FF, all run 35's;
-the routed ECOs of runs 40, 41 and 44 ended on one router marker, whose
-repair by new guides had not finished at this commit); rev B's top (run 43
-met hold on the global routes after the ECO rounds, setup missed on one
-endpoint; no detailed route has finished, the east strip's cell area of 74
-to 84% under the slices being the cause of the slow descent), and with it rev B's flat
-timing and the top's floorplan comparison; rev B's slice utilisation (61.55% against an aim
-near 55%); the release 1.0. The known limitations of the design are listed in the
+Open, with their figures in `signoff/pending`: rev A's flat timing on run
+46 (not run at this commit; run 35's flat timing missed only the hold that
+run 46 closes); rev B's top (run 48 met hold on the global routes after the
+ECO rounds, setup missed on one endpoint; its detailed route was stopped
+after two passes), and with it rev B's flat timing and the top's floorplan
+comparison; rev B's slice utilisation (61.55% against an aim near 55%);
+the release 1.0. The known limitations of the design are listed in the
 specification.
 
 ## Documents
@@ -177,10 +156,10 @@ B in `build/flow/LEVEL-b`), `make check-variant-a`, `make unit-cells`,
 `make flow-top-power-sources`, `make flow-picture`,
 `make flow-picture-placed`, `make -f mk/flow.mk flow-clock-groups` and `make -f mk/flow.mk flow-group-paths GROUP_ROOT=...`.
 
-A clean clone ran `.ci/run` with an empty HOME in 21 min 18 s on this
-machine (commit `b092405`, at the lowest priority beside a twelve-thread
-detailed route; 22 min 28 s for `e86a10d` beside an eight-thread one),
-against an aim of 20; the
-bench, the mutants and the slice's placement run side by side.
+A clean clone ran `.ci/run` with an empty HOME in 19 min 23 s on this
+machine (commit `f35223c`, at the lowest priority beside rev A's sign-off
+run at eight threads; 21 min 18 s for `b092405` beside a twelve-thread
+detailed route), against an aim of 20; the bench, the mutants and the
+slice's placement run side by side.
 
 `build/` holds every generated file and is not committed.
