@@ -13,8 +13,8 @@ Figures in these notes are rev A's, from slice run 20 and top run 35, unless
 they name another run. Rev B's top is not detail-routed yet, so no rev B
 figure is given. Rev A's top signs off from run 46, the routed ECO of run 35
 with its route repaired (SIGNOFF PASS: setup +10.0 ps at SS, hold +6.6 ps);
-the hand-off views have not yet been written again from it, and its flat
-timing had not been run when these notes were last changed. Timing figures that
+its flat timing with slice run 20 passes in both modes at SS and FF, and
+the hand-off views have not yet been written again from it. Timing figures that
 involve the SRAMs rest on their typical-only models and are estimates.
 
 Instantiation

@@ -476,4 +476,8 @@ alone on it (``--only slack,electrical`` with an output folder of its own),
 found nothing failing under the pending rows ``rob_top:slack`` and
 ``rob_top:electrical``, which were then removed. The whole sign-off run
 then read SIGNOFF PASS for ``rob_top-a``: setup +10.0 ps, hold +6.6 ps, its
-figures in ``signoff.csv``.
+figures in ``signoff.csv``. Flat timing with slice run 20 (``make
+flat-timing``) passed: func at SS setup +10.0 ps and hold +2.8 ps, func at
+FF hold +4.5 ps, shift at SS hold +16.7 ps and at FF +6.6 ps; ``make
+clock-ports`` passed with the port registers of ``clk`` within 24.9 ps of the
+clock's mean arrival at SS and 39.4 ps at FF.

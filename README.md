@@ -36,8 +36,9 @@ route had ended on one M2 marker beside `u_slice4`), mended by the route
 repair stage: the marker's net given new guides on M4 and M7 away from the
 slice's edge, and the whole top routed again from its guides, down to no
 marker after 28 passes (see [runs/top_eco.rst](runs/top_eco.rst)). Flat
-timing of run 46 had not been run at this commit, so the pending list keeps
-run 35's flat figures. Rev B's top (run 48) now spreads the east strip's
+timing of run 46 with slice run 20 (`make flat-timing`) passes in func and
+shift at SS and FF (worst hold +2.8 ps, func at SS), and `make clock-ports`
+passes (39.4 ps at FF against 55 ps). Rev B's top (run 48) now spreads the east strip's
 cells over the spine's height after the global placement, which takes the
 cell area of the two windows where run 39's markers stayed from 74 to 84%
 down to 45 to 54%; its global route converged, the ECO rounds met hold on
@@ -90,7 +91,7 @@ so those timing figures are estimates.
 | cells at synthesis | 50,200 / 31,000 (A), 54,600 / 32,900 (B) | 50,151 slice, 34,725 top | 57,155 slice, 43,896 top | `make unit-cells` |
 | SRAMs | 64 | 64 (8 per slice) | 8 per slice | |
 | slew at every pin | Liberty's 320 ps | slice 270.5 ps; top passes (4 nets over 290 ps by the flow's extraction) | slice passes | runs 20, 46, 25, sign-off |
-| port-register skew | 55 ps (the sign-off bar) | slice 20.8 ps; top passes (run 46), 38.4 ps at FF on run 35 (`make clock-ports`) | slice 12.7 ps | runs 20, 46, 35, 25, sign-off |
+| port-register skew | 55 ps (the sign-off bar) | slice 20.8 ps; top 39.4 ps at FF (`make clock-ports`) | slice 12.7 ps | runs 20, 46, 25, sign-off |
 | power | | 68.2 mW a slice, 556 mW the top | 68.9 mW a slice | runs 20, 46, 25, sign-off |
 | DRC and LVS | clean | clean at both levels | slice clean | runs 20, 46, 25, sign-off |
 | coverage | 90% | slice 99.8% lines, 99.2% branches; top 99.8%, 99.5% | slice 99.8%, 99.3% | sign-off |
@@ -108,11 +109,10 @@ RTL to GDS with a clean sign-off run (run 20) and frozen views; rev B's slice
 on rev A's pins and floorplan with a clean sign-off run (run 25) and its
 views; the floorplan comparison of the revisions (`make
 check-floorplan-revisions`, the slice identical); the hand-off target
-(`make handoff`, rev A written from slice run 20 and top run 35); rev A's top routed to GDS with a clean sign-off run (run 46).
+(`make handoff`, rev A written from slice run 20 and top run 35); rev A's top routed to GDS with a clean sign-off run (run 46), flat timing
+and the port-register clock check passing on it.
 
-Open, with their figures in `signoff/pending`: rev A's flat timing on run
-46 (not run at this commit; run 35's flat timing missed only the hold that
-run 46 closes); rev B's top (run 48 met hold on the global routes after the
+Open, with their figures in `signoff/pending`: rev B's top (run 48 met hold on the global routes after the
 ECO rounds, setup missed on one endpoint; its detailed route was stopped
 after two passes), and with it rev B's flat timing and the top's floorplan
 comparison; rev B's slice utilisation (61.55% against an aim near 55%);
