@@ -156,10 +156,10 @@ B in `build/flow/LEVEL-b`), `make check-variant-a`, `make unit-cells`,
 `make flow-top-power-sources`, `make flow-picture`,
 `make flow-picture-placed`, `make -f mk/flow.mk flow-clock-groups` and `make -f mk/flow.mk flow-group-paths GROUP_ROOT=...`.
 
-A clean clone ran `.ci/run` with an empty HOME in 19 min 23 s on this
-machine (commit `f35223c`, at the lowest priority beside rev A's sign-off
-run at eight threads; 21 min 18 s for `b092405` beside a twelve-thread
-detailed route), against an aim of 20; the bench, the mutants and the
+A clean clone ran `.ci/run` with an empty HOME in 18 min 48 s on this
+machine (commit `77863ec`, at the lowest priority beside rev A's flat
+timing; 19 min 23 s for `f35223c` beside rev A's eight-thread sign-off
+run), against an aim of 20; the bench, the mutants and the
 slice's placement run side by side.
 
 `build/` holds every generated file and is not committed.
