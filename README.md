@@ -22,7 +22,7 @@ the stem between `u_slice3` and `u_slice4`.
 
 ![routed top](runs/rob_top_routed.png)
 
-The routed top (run 35): the slices crossed by the top's M7 straps, with the
+The routed top (run 46): the slices crossed by the top's M7 straps, with the
 top's logic along the south edge.
 
 **Status: rev A signed off at both levels; rev B signed off at the slice
