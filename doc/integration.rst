@@ -14,7 +14,7 @@ they name another run. Rev B's top is not detail-routed yet, so no rev B
 figure is given. Rev A's top signs off from run 46, the routed ECO of run 35
 with its route repaired (SIGNOFF PASS: setup +10.0 ps at SS, hold +6.6 ps);
 its flat timing with slice run 20 passes in both modes at SS and FF, and
-the hand-off views have not yet been written again from it. Timing figures that
+rev A's hand-off views are written from it (``make handoff``). Timing figures that
 involve the SRAMs rest on their typical-only models and are estimates.
 
 Instantiation
@@ -341,7 +341,7 @@ SACK counters                    none: slice 0x1D and 0x1E and   ``SACK_DROPPED`
 ``TICK_CYCLES``                  any value                       at least 6,144 (16 x 8 x 48
                                                                  segments); reset value 8,192
 outline, pins, macro placement   as built in rev A               the same
-hand-off views                   slice run 20, top run 35        not made yet
+hand-off views                   slice run 20, top run 46        not made yet
 ================================ =============================== ====================================
 
 Hand-off views

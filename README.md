@@ -109,7 +109,7 @@ RTL to GDS with a clean sign-off run (run 20) and frozen views; rev B's slice
 on rev A's pins and floorplan with a clean sign-off run (run 25) and its
 views; the floorplan comparison of the revisions (`make
 check-floorplan-revisions`, the slice identical); the hand-off target
-(`make handoff`, rev A written from slice run 20 and top run 35); rev A's top routed to GDS with a clean sign-off run (run 46), flat timing
+(`make handoff`, rev A written from slice run 20 and top run 46); rev A's top routed to GDS with a clean sign-off run (run 46), flat timing
 and the port-register clock check passing on it.
 
 Open, with their figures in `signoff/pending`: rev B's top (run 48 met hold on the global routes after the
