@@ -12,7 +12,7 @@ help:
 	@echo "make sim-all    the bench's twelve runs under Verilator"
 	@echo "make model      Murphi models of the ordering protocol"
 	@echo "make flow-place LEVEL=rob_slice    synthesis, floorplan and placement of one level"
-	@echo "make signoff    both revisions to GDS, the sign-off of all four, flat timing and the project's own checks"
+	@echo "make signoff    both revisions to GDS, the sign-off of all four, flat timing and the project's own checks (REVISIONS=a for one)"
 
 # CI
 # The bench, the mutants and the slice's placement run side by side, each
@@ -43,9 +43,13 @@ ci-check: check-floorplan-broken
 # checks and the hand-off views. A failure stops nothing that comes after
 # it, so one run shows every miss; the target fails at the end if anything
 # failed. The port-register clock check and the project's checks read rev A.
+# REVISIONS=a (or b) runs one revision's part and its hand-off; the floorplan
+# comparison needs both, so it runs only when both are named.
+signoff_checks = checks $(if $(and $(filter a,$(REVISIONS)),$(filter b,$(REVISIONS))),check-floorplan-revisions) \
+  "clock-ports LEVEL=rob_slice" "clock-ports LEVEL=rob_top" flat-timing-broken clock-ports-broken handoff
 signoff:
 	@failed=""; \
-	for variant in a b; do \
+	for variant in $(REVISIONS); do \
 	  for step in "flow-final LEVEL=rob_slice" "flow-abstract LEVEL=rob_slice" "flow-final LEVEL=rob_top"; do \
 	    $(MAKE) --no-print-directory -f mk/flow.mk $$step ROB_VARIANT=$$variant \
 	      || { failed="$$failed [$$step ROB_VARIANT=$$variant]"; break; }; \
@@ -58,8 +62,7 @@ signoff:
 	  $(MAKE) --no-print-directory flat-timing FLAT_VARIANT=$$variant TIMING_BUILD=$(CURDIR)/$$timing_build \
 	    || failed="$$failed [flat-timing $$variant]"; \
 	done; \
-	for check in checks check-floorplan-revisions "clock-ports LEVEL=rob_slice" "clock-ports LEVEL=rob_top" \
-	    flat-timing-broken clock-ports-broken handoff; do \
+	for check in $(signoff_checks); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed [$$check]"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed$$failed"; exit 1; fi; echo "make signoff: passed"

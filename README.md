@@ -148,6 +148,8 @@ GDS, writes each slice's views from its routed database, runs the sign-off of
 the four configurations, flat timing of each revision, the floorplan
 comparison, the project's own checks (`make checks`, `make clock-ports`) and
 the hand-off, and lists what failed. It takes many hours and runs outside CI.
+`make signoff REVISIONS=a` runs rev A's part alone (without the floorplan
+comparison, which needs both revisions).
 `make handoff` writes GDS, netlist, LEF, SPEF, standalone SDCs and the
 slice's Liberty of each revision into `build/handoff/REV/LEVEL`, with a
 manifest (`REVISIONS=a` for rev A alone). Other targets: `make sim-all` (`VARIANT=b` for rev B),
