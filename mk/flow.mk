@@ -161,7 +161,11 @@ ifneq ($(call level_settings,$(LEVEL)),)
 stage_settings += $(call level_settings,$(LEVEL))
 endif
 endif
-stage_hash := $(shell cd $(FLOW_ROOT) && { sha256sum $(stage_inputs); echo '$(stage_settings)'; } 2>/dev/null | sha256sum | cut -c1-64)
+# The hash names each input by its path under the checkout, and the settings
+# with the checkout's path taken out, so that a checkout laid anew elsewhere
+# keeps every stage whose inputs' content is unchanged.
+stage_hash := $(shell cd $(FLOW_ROOT) && { sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(stage_inputs)); \
+  echo '$(subst $(FLOW_ROOT)/,,$(stage_settings))'; } 2>/dev/null | sha256sum | cut -c1-64)
 stage_old := $(shell cat $(stage_stamp) 2>/dev/null)
 stage_result := $(call flow_results,$(LEVEL))/$($(FLOW_STAGE)_output)
 
