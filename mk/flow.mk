@@ -194,6 +194,10 @@ endif
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-names flow-eco flow-repair flow-final
 flow-synth:
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/mk/flow.mk ROB_VARIANT=$(ROB_VARIANT) flow-stage FLOW_STAGE=synth LEVEL=$(LEVEL)
+	@# The netlist's source attributes name the RTL by its path under the
+	@# checkout: sign-off's rtl check pairs registers with the RTL by them, and
+	@# failed on a netlist built in another checkout (510 registers unpaired).
+	sed -i -e 's#$(FLOW_ROOT)/##g' $(call flow_results,$(LEVEL))/1_2_yosys.v
 	sed -e 's/(\* src = "[^"]*" \*)//g' $(call flow_results,$(LEVEL))/1_2_yosys.v | sha256sum | cut -c1-64 \
 	  > $(call netlist_key,$(LEVEL)).new
 	cmp -s $(call netlist_key,$(LEVEL)).new $(call netlist_key,$(LEVEL)) || mv $(call netlist_key,$(LEVEL)).new $(call netlist_key,$(LEVEL))
