@@ -66,13 +66,19 @@ dict for {level stages} $::env(HANDOFF_STAGES) {
   }
 }
 
-# The top is built on the slice's views and merges its GDS, so its final
-# stage must be stamped after both were written.
-set slice $root/build/flow/rob_slice$suffix
-set top_final $root/build/flow/rob_top$suffix/stamps/final.sha
-foreach file [list $slice/views/rob_slice_slow.lib $slice/results/asap7/rob_slice/base/6_final.gds] {
-  if {[file isfile $top_final] && [file isfile $file] && [file mtime $top_final] < [file mtime $file]} {
-    lappend missing "rob_top$suffix: the final stage was stamped before $file was written"
+# The top is built on the slice's views (keyed at its synthesis) and merges
+# the slice's GDS (keyed at its final stage), so both stages' keys must
+# equal their stamps: the top then stands on the views and GDS as they are
+# now. The keys are of content, so views written again unchanged (as make
+# signoff does) keep the top.
+foreach stage {synth final} {
+  set stamp $root/build/flow/rob_top$suffix/stamps/$stage.sha
+  if {![file isfile $stamp]} continue
+  if {[catch {exec env MAKEFLAGS= make --no-print-directory -s -C $root -f mk/flow.mk flow-stage-hash \
+      FLOW_STAGE=$stage LEVEL=rob_top ROB_VARIANT=$revision} key]} {
+    lappend missing "rob_top$suffix: the $stage stage's key could not be computed ($key)"
+  } elseif {[string trim $key] ne [read_file $stamp]} {
+    lappend missing "rob_top$suffix: the $stage stage's key is not its stamp, so the top does not stand on the slice's present views and GDS"
   }
 }
 
