@@ -509,6 +509,71 @@ round edits                                            after the repair
 That is 1,461 hold buffers in the rounds (run 43: 1,035), from 834 hold
 endpoints under +10 ps (run 43: 729): the cells that moved south lengthened
 some paths from the slices' pins but not the hold that the east group's
-late gated entries call for. Setup misses on the same single endpoint,
-``g_sack.g_half[1].out_data[44]`` at -14.7 ps (run 43: -18.9 ps), the next
-at +4.4 ps.
+late gated entries call for. Setup misses on three endpoints:
+``g_sack.g_half[1].out_data[44]`` at -14.7 ps (run 43: -18.9 ps), and
+``g_sack.u_sack_west.entry0[44]`` and ``entry0[26]`` at -0.95 and -0.52 ps
+(the route stage's report ``5_1_grt_eco.rpt``).
+
+Rev B top: run 49, the detailed route at twelve threads
+-------------------------------------------------------
+
+Run 49 is run 48's route stage again, at twelve threads in place of seven:
+the three ECO rounds were kept under their keys, and the detailed route
+read the same 55,686 and 13,472 markers after its first two passes as run
+48 (pass 0 took 26 minutes, against 42). The markers after each pass:
+
+====== ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+pass   0       1       2       3       4       5       6       7       8       9       10      11      12
+====== ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+run 49 55,686  13,472  10,868  1,786   1,092   910     772     696     651     611     522     422     307
+====== ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+Passes 13 to 17 read 284, 271, 267, 202 and 923 (the router's schedule
+rips up wider areas from pass 17 on). At about 12 minutes a pass it could
+not reach no marker in the session, and it was stopped in pass 18, 5 h 11
+min after the stage started, so rev B's top has no routed database.
+
+From the fifth pass on, the markers gather in one window under
+``u_slice1``: after pass 5, 614 of 910 lie in x 200 to 220 um, y 20 to
+30 um, and after pass 10, 431 of 522 lie in x 200 to 210 um, y 20 to
+25 um, just below the slice's halo (M2 185, M4 169, M3 104 of the 522;
+end-of-line keep-out, shorts and spacing), on the select nets of
+``u_release_west``'s entry multiplexers (fanouts of 8 to 20 OA211 and
+NAND2 gates), the entry clock leaves of ``u_spill_west`` and a few of
+``slice_rel_data``. The east strip's windows of run 39 hold 2 of them.
+
+The cells in that window, on the ECO rounds' database (``5_geco_final.odb``),
+against rev A's routed top (run 46's ``5_route.odb``):
+
+=========================== ============================ ============================
+window (x, y in um)         rev A, run 46                rev B, run 48's rounds
+=========================== ============================ ============================
+195-210, 15-25: cell area   67%, 169 hold buffers        87%, 408 hold buffers
+200-210, 20-25: cell area                                78%, 272 cells, 111 hold buffers
+195-225, 15-25: hold        316 buffers: 99 on data      727 buffers: 476 on data
+buffers by the pin they     inputs, 193 on scan inputs   inputs, 266 on scan inputs
+serve                       of ``u_release_west``        of ``u_release_west``
+=========================== ============================ ============================
+
+So rev B puts about five times rev A's hold buffers on the data inputs of
+``u_release_west``'s entries from the slices, and they stand where those
+entries are, under the slice's pins. The clk arrivals at FF on the global
+routes (``make -f mk/flow.mk flow-group-paths GROUP_ROOT=clk_top_west_root``
+and ``flow-clock-groups``, on each revision's ``5_1_grt.odb``) show why:
+
+================================= ================================= =================================
+``u_release_west`` registers      rev A (run 23's global route)     rev B (run 48)
+================================= ================================= =================================
+slices' clk pins, mean            395.5 ps (``u_slice1``)           438.9 ps (``u_slice1``)
+one entry gate, no delay buffer   66 at 403.8 ps                    none
+one gate, one delay buffer        462 at 397.3 ps (391 to 403)      1,848 at 441.6 ps (423 to 464)
+one gate, two delay buffers       1,056 at 408.3 ps (393 to 427)    none
+one gate, three delay buffers     528 at 407.4 ps (405 to 412)      264 at 479.2 ps (475 to 484)
+================================= ================================= =================================
+
+Rev A's entries stand 2 to 13 ps after the slices' clock pins on average;
+rev B's 264 entries behind three of the tree builder's delay buffers
+stand 40 ps after them, and the 1,848 behind one spread up to 25 ps after
+them, so their paths from the slices' release outputs need the hold
+buffers above. This is the next cause to take out, at the tree step (the
+delay buffers of those entry branches), ahead of another detailed route.

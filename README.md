@@ -26,7 +26,10 @@ The routed top (run 46): the slices crossed by the top's M7 straps, with the
 top's logic along the south edge.
 
 **Status: rev A signed off at both levels; rev B signed off at the slice
-only.** Rev A's slice (run 20) and rev B's slice (run 25, on rev A's pins
+only.** One `make signoff REVISIONS=a` from a clean checkout of commit
+`d562c9d` (a fresh clone with the build folder of runs 20 and 46, every
+stage kept) read SIGNOFF PASS for `rob_slice-a` and `rob_top-a`, flat timing, make checks and both clock-port checks passing; its last step, the hand-off, failed on the project's own input check, which compared file dates (mended in `91b10b7`, after which `make handoff REVISIONS=a` was run again on its own).
+Rev A's slice (run 20) and rev B's slice (run 25, on rev A's pins
 and floorplan) are routed to GDS and their sign-off runs read SIGNOFF PASS.
 Rev A's top (run 46, on slice run 20's views) reads SIGNOFF PASS: setup
 +10.0 ps at SS and hold +6.6 ps, with every other check passing (see
@@ -38,13 +41,14 @@ slice's edge, and the whole top routed again from its guides, down to no
 marker after 28 passes (see [runs/top_eco.rst](runs/top_eco.rst)). Flat
 timing of run 46 with slice run 20 (`make flat-timing`) passes in func and
 shift at SS and FF (worst hold +2.8 ps, func at SS), and `make clock-ports`
-passes (39.4 ps at FF against 55 ps). Rev B's top (run 48) now spreads the east strip's
-cells over the spine's height after the global placement, which takes the
-cell area of the two windows where run 39's markers stayed from 74 to 84%
-down to 45 to 54%; its global route converged, the ECO rounds met hold on
-the global routes and missed setup on one endpoint by 14.7 ps, and its
-detailed route read 55,686 and 13,472 markers after its first two passes
-(run 43: 63,897 and 20,535) before it was stopped with the session (see
+passes (39.4 ps at FF against 55 ps). Rev B's top has no routed database:
+its detailed route at twelve threads (run 49, on run 48's placement, tree
+and ECO rounds, which missed setup on three endpoints by up to 14.7 ps on
+the global routes) came down to 202 markers after its sixteenth pass and was stopped with
+the session. Most of its last markers lie in one window under `u_slice1`,
+where rev B puts about five times rev A's hold buffers on the data inputs
+of `u_release_west`'s entries, whose clock stands up to 40 ps after the
+slices' clock pins at FF behind the tree builder's delay buffers (see
 [runs/top_b_clock.rst](runs/top_b_clock.rst)).
 
 ## RTL freeze
@@ -66,10 +70,12 @@ unchanged. The outlines, which rev B keeps:
 Run numbers refer to [runs/runs.rst](runs/runs.rst). Rev A's slice figures
 are from the sign-off run on run 20 (at commit `c0e9e05` for its layout) and
 its top figures from the sign-off run on run 46 (built on slice run 20's
-views, at commit `af5d889` for its layout), which read SIGNOFF PASS; where
-a figure of the top is run 35's, the row says so. Rev B's slice figures are from the sign-off run on run 25, at commit
-`cf6e053` for its layout. Rev B's top has been routed globally only (run 48)
-and has no sign-off run, so its column is empty at the top. Bench, coverage and mutant figures are from the same
+views, at commit `af5d889` for its layout), which read SIGNOFF PASS and are
+recorded in `runs/signoff.csv`; `make signoff REVISIONS=a` from a clean
+checkout of commit `d562c9d` read SIGNOFF PASS for both again on the same
+databases. Where a figure of the top is run 35's, the row says so. Rev B's slice figures are from the sign-off run on run 25, at commit
+`cf6e053` for its layout. Rev B's top has no routed database (runs 48 and
+49) and no sign-off run, so its column is empty at the top. Bench, coverage and mutant figures are from the same
 sign-off runs. Paths that touch the SRAMs rest on their typical-only views,
 so those timing figures are estimates.
 
@@ -110,12 +116,13 @@ on rev A's pins and floorplan with a clean sign-off run (run 25) and its
 views; the floorplan comparison of the revisions (`make
 check-floorplan-revisions`, the slice identical); the hand-off target
 (`make handoff`, rev A written from slice run 20 and top run 46); rev A's top routed to GDS with a clean sign-off run (run 46), flat timing
-and the port-register clock check passing on it.
+and the port-register clock check passing on it; rev A's part of `make
+signoff` from a clean checkout (`d562c9d`).
 
-Open, with their figures in `signoff/pending`: rev B's top (run 48 met hold on the global routes after the
-ECO rounds, setup missed on one endpoint; its detailed route was stopped
-after two passes), and with it rev B's flat timing and the top's floorplan
-comparison; rev B's slice utilisation (61.55% against an aim near 55%);
+Open, with their figures in `signoff/pending`: rev B's top (run 48 met hold
+on the global routes after the ECO rounds and missed setup on three
+endpoints; run 49's detailed route came down to 202 markers after its sixteenth pass and was stopped), and with it
+rev B's flat timing and the top's floorplan comparison; rev B's slice utilisation (61.55% against an aim near 55%);
 the release 1.0. The known limitations of the design are listed in the
 specification.
 
@@ -158,10 +165,10 @@ B in `build/flow/LEVEL-b`), `make check-variant-a`, `make unit-cells`,
 `make flow-top-power-sources`, `make flow-picture`,
 `make flow-picture-placed`, `make -f mk/flow.mk flow-clock-groups` and `make -f mk/flow.mk flow-group-paths GROUP_ROOT=...`.
 
-A clean clone ran `.ci/run` with an empty HOME in 18 min 48 s on this
-machine (commit `77863ec`, at the lowest priority beside rev A's flat
-timing; 19 min 23 s for `f35223c` beside rev A's eight-thread sign-off
-run), against an aim of 20; the bench, the mutants and the
-slice's placement run side by side.
+A clean clone ran `.ci/run` with an empty HOME in 22 min 33 s on this
+machine (commit `d562c9d`, at the lowest priority beside a twelve-thread
+detailed route and a three-thread sign-off run; 18 min 48 s for `77863ec`
+beside rev A's flat timing), against an aim of 20; the bench, the mutants
+and the slice's placement run side by side.
 
 `build/` holds every generated file and is not committed.
