@@ -205,8 +205,8 @@ step, the hand-off, failed on the project's input check, which required the
 top's final stamp to be newer than the slice's views by file date, while
 ``make signoff`` writes the views again (unchanged); the check now compares
 the top's synthesis and final keys with their stamps (``91b10b7``, seen
-failing on a stamp set wrong), and ``make handoff REVISIONS=a`` was run
-again on its own.
+failing on a stamp set wrong), and ``make handoff REVISIONS=a`` at that
+commit, in the same clone, then passed (11 min 46 s).
 Two faults of the checkout were found on the way and mended first: the
 stages' keys named their inputs by absolute path, so the first clone ran
 rev A's slice floorplan again (stopped, its floorplan shown to be

@@ -28,7 +28,7 @@ top's logic along the south edge.
 **Status: rev A signed off at both levels; rev B signed off at the slice
 only.** One `make signoff REVISIONS=a` from a clean checkout of commit
 `d562c9d` (a fresh clone with the build folder of runs 20 and 46, every
-stage kept) read SIGNOFF PASS for `rob_slice-a` and `rob_top-a`, flat timing, make checks and both clock-port checks passing; its last step, the hand-off, failed on the project's own input check, which compared file dates (mended in `91b10b7`, after which `make handoff REVISIONS=a` was run again on its own).
+stage kept) read SIGNOFF PASS for `rob_slice-a` and `rob_top-a`, flat timing, make checks and both clock-port checks passing; its last step, the hand-off, failed on the project's own input check, which compared file dates (mended in `91b10b7`, after which `make handoff REVISIONS=a` in the same checkout passed, in 11 min 46 s).
 Rev A's slice (run 20) and rev B's slice (run 25, on rev A's pins
 and floorplan) are routed to GDS and their sign-off runs read SIGNOFF PASS.
 Rev A's top (run 46, on slice run 20's views) reads SIGNOFF PASS: setup
