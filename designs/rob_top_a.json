@@ -85,7 +85,7 @@
    "+test=backpressure +seed=3",
    "+test=ecc",
    "+test=core_reset +seed=5",
-   "+test=ring_reset +seed=6",
+   "+test=ring_reset,ring_reset_word +seed=6",
    "+test=reset_config +verilator+rand+reset+2",
    "+test=reset_snapshot +verilator+rand+reset+2",
    "+test=spill_ring",

@@ -88,7 +88,7 @@
    "+test=timeout,ecc",
    "+test=backpressure +seed=3",
    "+test=core_reset +seed=5",
-   "+test=ring_reset +seed=6",
+   "+test=ring_reset,ring_reset_word +seed=6",
    "+test=reset_config,reset_snapshot +verilator+rand+reset+2",
    "+test=random +seed=11",
    "+test=sack_backpressure +seed=7",

@@ -88,7 +88,12 @@ two protocol models (``make model``). A row marked pending has no run yet.
        alone move the count by half. The planned size is held by choosing
        ``SEGMENTS`` at trial synthesis and by the slice's 51% utilisation,
        which the project's own script measures.
-     - pending: trial synthesis count against 23,000 and 16,000
+     - trial synthesis of the slice, runs 1 to 3: 50,093 cells at 48
+       segments against 23,000. The top's first synthesis (runs 13 and 18)
+       gave 34,610 against 16,000. Both are about twice the estimate (run
+       records Trial synthesis and Cells by unit). Slice utilisation by
+       ``make check-utilisation`` is 52.62% in run 20 and 61.55% in rev B's
+       run 25
    * - R8
      - Every net along the strip stays in the spine, since M7 runs across it.
        At the cut beside the stem rev B needs about 482 nets against about
@@ -98,8 +103,12 @@ two protocol models (``make model``). A row marked pending has no run yet.
        from a written count of rev B's nets at 70% of the M4 and M6 tracks.
        The busiest cut (between slices 2 and 3) carries 626 nets, so the spine
        is 25 um (637 usable tracks).
-     - track count in the specification (Floorplan); pending: global-route
-       overflow at the top
+     - track count in the specification (Floorplan). The top's global route
+       has no overflow in rev A (runs 23 and 46). Rev B's first (run 27) did
+       not converge at the strip's M5 strap columns, where the placed top
+       crosses about 1.5 times the counted nets, and rev B routes with no
+       overflow on its own strip grid and layer adjustment (runs 29, 48 and
+       50)
    * - R9
      - In rev B up to 15 of 16 arrivals are out of order, each with a SACK
        record, and a tick adds 512 records. With ``TICK_CYCLES`` at 1,024 the
@@ -107,7 +116,9 @@ two protocol models (``make model``). A row marked pending has no run yet.
      - minor
      - Arrival records go first and tick records use the free cycles.
        ``TICK_CYCLES`` is at least 8,192 at 64 segments.
-     - pending: rev B workload at that bound keeps the arrival goal
+     - bench workload at ``TICK_CYCLES`` 6,144, the lowest that rev B
+       allows, which fails below 99.9% of arrivals accepted or releases in
+       99.5% of the cycles
    * - R10
      - An out-of-order arrival that finds the pool empty at S4 had no rule,
        and could wait for a free that itself needs S4.
@@ -178,7 +189,10 @@ two protocol models (``make model``). A row marked pending has no run yet.
      - The top's sign-off takes each slice's power from that slice's own
        sign-off run, which is the tool's default for a hardened block. The
        slice's power table gives its SRAM powers.
-     - pending: top IR run
+     - sign-off of rev A's top on run 46: 0.75% on VDD and 1.17% on VSS
+       against the top's 1.5%, each slice at 68.21 mW from the sign-off of
+       slice run 20. Not run on rev B's top, whose final stage and sign-off
+       have not run (run 50)
    * - B1
      - The plan bypasses S4 and the three results behind it, four in all. As
        built, the table takes a write one edge after the S4 result register,
@@ -211,11 +225,13 @@ two protocol models (``make model``). A row marked pending has no run yet.
        the write buffers fill and arrivals of every flow of the slice are held
        back, although none of their writes touches the stalled slots.
      - minor
-     - None. The rule is safe and simple, and a stopped spill ring backs
-       spills up into the arrival link in any case. Waiting only for older
-       reads of the same bank would narrow the stall. Listed in the
-       specification under Known limitations.
-     - bench spill_ring (a full ring holds spills until the consumer moves)
+     - A write waits for the older reads only when a release read of its own
+       slot is still queued, and never for a spill read, since a segment
+       spill detaches its segment and the segment is not written again
+       before it is freed (specification, Job order).
+     - bench spill_ring (a full ring holds spills until the consumer moves),
+       bench reorder (fails with the slot search forced off), pipeline model
+       three visits
    * - B4
      - A ring controller that sends its first word on the fifth ``ring_clk``
        edge after ``ring_rst_n`` rises loses it, because the synchroniser (two
@@ -236,8 +252,9 @@ two protocol models (``make model``). A row marked pending has no run yet.
      - 6 SACK credits and 6-entry buffers per slice in the top (784 more
        flops, no new spine nets). One slice alone can send one record a
        cycle.
-     - pending, being written: bench sustained SACK run at the lowest
-       ``TICK_CYCLES``, one flow at 15 holds in 16 (no drop)
+     - bench workload at ``TICK_CYCLES`` 6,144, which after its sustained
+       stream sends one flow of slice 5 at 15 holds in 16 for 4,000 arrivals
+       and fails on any ``SACK_DROPPED`` with ``sack_ready`` high
    * - RB2
      - At a tick every slice fills its top buffer with tick records, and the
        merges ranked a buffer by its head, so a burst of holds in one slice
@@ -248,8 +265,10 @@ two protocol models (``make model``). A row marked pending has no run yet.
      - A slice sends a tick record only while it holds all its SACK credits,
        so at most one stands ahead of its arrival records. The merges and the
        root rank a buffer or stage by whether it holds any arrival record.
-     - pending, being written: bench all-segments tick run with a burst of
-       holds during the sweep (no drop)
+     - bench sack_tick_full (all 384 segments open at the second tick, 14
+       holds on each of slice 0's 47 flows during the sweep), which fails on
+       any rise of ``SACK_DROPPED`` or ``SACK_MERGED`` and on a missing
+       arrival record
    * - RB3
      - ``SACK_MERGED`` was defined three ways: once per tick, once per marked
        segment with drops included, and not at all for a drop followed by a
@@ -258,8 +277,10 @@ two protocol models (``make model``). A row marked pending has no run yet.
      - Each tick adds the number of segments that it marks whose mark is
        already set, whichever event set it. The interface table splits
        drop then tick from tick then drop.
-     - pending, being written: bench SACK back-pressure run (counter values
-       against the model)
+     - bench sack_backpressure (``SACK_MERGED`` after a drop then a tick, a
+       tick then a drop and a stall across two ticks, against the counts
+       that each case expects, and ``SACK_DROPPED`` against the holds that
+       the reference model counts)
    * - RB4
      - A flow restarted at offset 2^23 - 1 after an empty stuck segment was
        evicted gives two records whose heads differ by 2^23 + 1 modulo 2^24, so
@@ -269,8 +290,10 @@ two protocol models (``make model``). A row marked pending has no run yet.
      - The modulo clause is removed. Record heads, and the order of
        releases, are checked against the reference model's own sequence of
        heads for the flow.
-     - pending, being written: record check of every bench SACK run, with
-       that restart in the SACK back-pressure run
+     - every SACK record and release of the rev B bench runs, against the
+       reference model's sequence of heads. The restart at offset 2^23 - 1
+       after an empty stuck segment's eviction runs in bench timeout and
+       bench sack_backpressure
    * - RB5
      - A segment attached on the tick's own edge could be read as marked or
        not, so one design reports the flow and another leaves it unreported
@@ -280,5 +303,9 @@ two protocol models (``make model``). A row marked pending has no run yet.
        attached on that edge is marked and one detached on it is not. A hold
        that allocates on that edge gives its arrival record and then a tick
        record.
-     - pending, being written: bench all-segments tick run (allocation on
-       the tick's edge)
+     - bench sack_tick_full sends holds one a cycle across the first tick,
+       so one allocates on its edge, and checks that they split at one edge
+       into holds with an arrival and a tick record and holds with the
+       arrival record alone. Not checked: on which side of the split the
+       hold on the tick's own edge falls, since the split may lie anywhere
+       in 16 arrival edges around the tick

@@ -46,7 +46,8 @@ arr_length      in  12
 ended its 128-cycle context sweep and returned its credits, which is about 138
 ``clk`` edges after ``rst_n`` rises. Outside reset it is low only when
 the slice that the descriptor at the arrival port register is steered to has no
-input credit left.
+input credit left. ``arr_valid`` may fall, and the descriptor change, in a
+cycle without a transfer.
 
 Release link (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,8 +145,9 @@ passes it on with ``hop`` decremented modulo 16. A word therefore returns with
 it was sent. The word passes the top node,
 then slices 0 to 7 from west to east, and returns from slice 7 to the west end
 along the spine. A word that addresses no implemented register returns with
-``ack`` low and its data unchanged. Words inside the ring during a ring reset
-are dropped. After ``ring_rst_n`` rises, the ring takes words from the sixth
+``ack`` low and its data unchanged. Words inside the ring during a ring reset,
+and words offered while ``ring_rst_n`` is low, are dropped. After
+``ring_rst_n`` rises, the ring takes words from the sixth
 ``ring_clk`` edge on, once the reset synchroniser and the reset pipeline to the
 nodes have released. A word offered earlier is dropped.
 
@@ -269,7 +271,9 @@ record is written while it is full. A burst never crosses a 256-byte boundary, s
 never wraps the ring. The packer starts a burst when 16 records wait, or
 ``FLUSH_CYCLES`` cycles after a record reached an empty packer. A burst that
 leaves records behind does not restart that count, and 0 starts a burst at
-once.
+once. With the spill ring enabled and not full and ``axi_awready`` high, the
+AW handshake of a lone record that an arrival spills at once (reasons 0 to 3)
+comes ``FLUSH_CYCLES`` + 14 cycles after that arrival's handshake.
 
 SACK records
 ------------
@@ -385,7 +389,8 @@ addr   name            type reset   description
                                     the next descriptor written to a slot, 0
                                     cancels an injection not yet used
 0x08   SNAPSHOT        CMD          copy every counter into its register
-0x09   STATUS          RO           [0] configuration transfer busy, [1] snapshot
+0x09   STATUS          RO           [0] configuration transfer busy (a CLEAR_PSN
+                                    or SNAPSHOT write starts none), [1] snapshot
                                     busy, [2] core end held: during either reset
                                     and a few cycles after it
 0x10   ARRIVALS        RO   0       descriptors accepted

@@ -165,7 +165,9 @@ kept head is still spilled as stale.
 clear of a flow without a segment writes the context and issues no job. The
 command is used when a flow index is given to a new connection. The slice
 queues up to 4 clears from the ring node, and a clear that arrives while four
-wait is dropped.
+wait is dropped. An arrival accepted ``EVICT_WAIT`` + 2 cycles or more after
+the slice's ``STATUS[0]`` has read 0 sees the cleared context, unless an
+older clear still waits in the slice.
 
 Commands at S1
 ~~~~~~~~~~~~~~
@@ -217,7 +219,8 @@ depends on it is written in terms of it.
    * - timer wheel
      - 16 buckets, tick counter, expiry and low-water selection
    * - release engine
-     - a queue of 8 release jobs and the current one, one descriptor per cycle
+     - a queue of 16 release jobs and the current one, one descriptor per
+       cycle
    * - spill engine
      - a queue of 8 spill jobs and the current one, one record per cycle
    * - detach queue
@@ -353,8 +356,15 @@ The back end answers with ``job_accept_ok`` (registered) and
 
 The ordering rules are:
 
-* A slot write waits in its bank's write buffer until every release or spill
-  read that belongs to an older job has issued.
+* A slot write waits in its bank's write buffer while a release read of the
+  same slot, from an older job, has not issued. Such a read exists when a flow
+  keeps its segment and a new PSN lands in the slot of the PSN 16 below it,
+  which is released but not yet read. The write then waits until every
+  release read of older jobs has issued, which covers that read.
+* A slot write never waits for a spill read. Spill reads come only from
+  spill_segment jobs, each of which detaches its segment, and a detached
+  segment is written again only after it has been freed, which follows its
+  reads (last rule).
 * Reads never wait for writes. A read takes its data from the youngest
   buffered write of the same word that is older than the read's job, if there
   is one. The read still takes its bank for the cycle, and the SRAM is read
@@ -371,12 +381,17 @@ reason. A spill_segment job with an empty mask emits nothing and only
 detaches. A spill_one job emits the descriptor that it carries, with no read.
 
 The rules are kept as read counts. Each engine issues its reads in job order
-and counts them. A write or a detach records, when it arrives, how many reads
-each engine had queued before it, and it may leave once both engines' issued
-counts have reached those marks. An issued count moves by at most one a cycle,
-so one equality check for each mark, kept in a sticky flag, finds that
-moment. A queue holds at most 15 reads for each of its 9 jobs (8 waiting and
-the current one), 135 in all, so the counts are 8 bits wide.
+and counts them. A detach records, when it arrives, how many reads each engine
+had queued before it, and it may leave once both engines' issued counts have
+reached those marks. A write records the release count alone. When it
+arrives, the release engine searches its waiting jobs and its current one for
+a run still to be read that covers the write's slot in the write's segment. A
+write without such a read may leave at once, and it is older than every read
+of its slot that issues while it waits, so it can serve them by forwarding. An
+issued count moves by at most one a cycle, so one equality check for each
+mark, kept in a sticky flag, finds that moment. The release queue holds at
+most 15 reads for each of its 17 jobs (16 waiting and the current one), 255 in
+all, and the spill queue 135, so the counts are 8 bits wide.
 
 These rules replace a busy bit per slot. A single busy bit fails when a slot
 is visited three times before its first release read issues (held, released,
@@ -396,13 +411,46 @@ for one queue at worst.
 ================ ========= ==================================================
 queue            entries   arrivals are held back when
 ================ ========= ==================================================
-release jobs     8 + 1     more than 4 jobs wait
+release jobs     16 + 1    more than 12 jobs wait
 spill jobs       8 + 1     more than 4 jobs wait
 detached         16        more than 12 segments wait
 write buffer     8 a bank  more than 4 writes wait in any bank
 ================ ========= ==================================================
 
 The "+ 1" is the job that the engine is working on.
+
+The release queue is sized for reordered traffic at full load. The release
+link, and the release engine of a slice that takes every arrival, carry one
+descriptor a cycle, the arrival rate itself. A held PSN makes no release in
+its cycle, and the PSN that completes its run makes ``n + 1``, so a cycle in
+which there is nothing to release is lost for good, and so is every cycle in
+which arrivals are held back. Between those two limits the release backlog
+plus the held descriptors stay constant, and the backlog must take up the
+swing of the held count.
+
+For the workload of Throughput (PSNs within a window of 4, each unsent PSN
+of the window equally likely), a flow holds 1.19 descriptors on average with
+a standard deviation of 1.00, and a release job carries 2.3 descriptors. With
+each PSN at most one place out of order (a window of 2), a flow holds 0.33
+with a standard deviation of 0.47, and a job carries 1.5. We give the backlog
+six standard deviations of the held count:
+
+* One slice with 16 flows at a window of 2, a slice alone at full rate: 6 x
+  0.47 x 4 = 11.3 descriptors, 7.5 jobs. The queue takes 12 waiting jobs
+  before it holds arrivals back, 18 descriptors, 1.6 times that. With 8
+  entries it would take 4 jobs, 6 descriptors.
+* 256 flows at a window of 4, sharing the release link: 6 x 1.00 x 16 = 96
+  descriptors. The top's release buffers, served longest first, take 64 (see
+  Release merge), and the release queues 12 jobs of 2.3 descriptors in each
+  slice, 220 in all, about three times the swing together.
+
+A write that waited for every older read would wait behind the whole backlog,
+up to 12 jobs of 2.3 reads, and the write buffers would hold arrivals back
+first. A write waits only for an older read of its own slot (see Job order).
+With PSNs at most 3 places out of order that needs the head of a flow to move
+13 PSNs past a release read that has not issued, so a buffer holds little more
+than the writes that lost their bank to a read, and 8 entries with the margin
+of 4 are kept.
 
 Bank scheduler
 ~~~~~~~~~~~~~~
@@ -416,9 +464,11 @@ order:
 #. a spill read
 #. a write at the head of its buffer that the job rule lets go
 
-A write buffer leaves in FIFO order. The first rule drains a buffer that holds
+A write buffer leaves in FIFO order, although most writes may leave as soon as
+they arrive, because two buffered writes of one slot (PSNs 16 apart) must
+reach the SRAM in job order. The first rule drains a buffer that holds
 arrivals back, and otherwise reads go first, because a waiting read can hold
-back younger writes but a waiting write never holds back a read.
+back a younger write but a waiting write never holds back a read.
 
 Each held descriptor costs one write and one read of its bank, and a carried
 descriptor costs none. At one arrival per cycle the four banks together see at
@@ -537,8 +587,8 @@ Top units
      - a buffered bus down the stem and along the spine: the 65 descriptor bits
        with the local flow, one valid for each slice, and the credit returns
    * - release merge
-     - one fair merge in each half (8-entry buffer per slice, round robin),
-       then the root at the centre and the release port register
+     - one merge in each half (8-entry buffer per slice, fullest first), then
+       the root at the centre and the release port register
    * - spill merge and packer
      - one fair merge in each half (4-entry buffer per slice), then the root
        and a 16-record store at the centre
@@ -578,17 +628,35 @@ fits.
 Release merge
 ~~~~~~~~~~~~~
 
-Each half merges its four slices round robin from per-slice buffers of 8
-entries. The buffer depth equals the slice's release credits, because a credit
-goes back only when its entry is popped. A credit taken at S5 is free again 6
+Each half merges its four slices from per-slice buffers of 8 entries. The
+fullest buffer goes first, and buffers of equal level are served round robin
+from the slice after the last one served. The root takes the half whose
+fullest buffer holds more entries, and alternates between the halves on equal
+levels. Each half registers the level of its fullest buffer, and the root
+registers its choice from those levels, so that no compare sits on the path
+along the spine. It therefore acts on levels two cycles old. The release flow
+is ``{local flow, slice index}``, with the half as the top bit of the slice
+index.
+
+The release link carries exactly the arrival rate, so its backlog takes up
+the swing of the held descriptors (see Back-end queues). Served longest
+first, the backlog spreads over the buffers of all eight slices, 64 entries,
+before the release queue of any slice starts to fill. Round robin would give
+a busy slice one eighth of the link and a busy half one half, while the
+busiest of eight slices carries about 15% of 256 random flows and a half
+often more than half of them. That slice or half would then keep the whole
+backlog in its own 8 entries and 4 waiting jobs, and hold back arrivals for
+every slice. A full buffer is served at least once in every four grants of its
+half, and a half that holds one is not passed over for a half whose levels
+are lower, so a slice whose buffer stays full still gets about one eighth of
+the link. The order of releases between slices is otherwise free.
+
+The buffer depth equals the slice's release credits, because a credit goes
+back only when its entry is popped. A credit taken at S5 is free again 6
 cycles later (S6, S7, the slice's output register, the top's buffer, which can
 pop it at once, the credit register and the slice's credit counter), so 6
 credits let one slice alone release at full rate. The 2 further entries of
-each buffer have no derivation (see Budgets, Cells). The root
-alternates between the halves when both have data. The release flow is
-``{local flow, slice index}``, with the half as the top bit of the slice
-index. With every slice busy, each slice gets at least one eighth of the
-release link.
+each buffer add 16 entries of backlog.
 
 The root takes each half through an elastic stage of 2 entries with a
 registered ready, so no ready path runs along the spine. The release port
@@ -622,11 +690,11 @@ never wait longer than ``FLUSH_CYCLES``. ``FLUSH_CYCLES`` 0 flushes at once.
 A consumer index that makes the producer index minus the consumer index
 exceed the ring size counts as a full ring.
 
-The master issues bursts at least 2 cycles apart and keeps at most 8 waiting
-for B, one entry of its burst queue each. W beats may go before their AW
-handshake, in AW order. ``axi_bready`` is high whenever the master is out of
-reset. A response other than OKAY is not retried. The top node's counters
-count as follows:
+AW handshakes are at least 2 cycles apart, whatever ``axi_awready`` does.
+The master keeps at most 8 bursts waiting for B, one entry of its burst
+queue each. W beats may go before their AW handshake, in AW order.
+``axi_bready`` is high whenever the master is out of reset. A response other
+than OKAY is not retried. The top node's counters count as follows:
 
 ================== ==========================================================
 counter            counts
@@ -683,8 +751,8 @@ no transfer starts into a reset, the outputs that offer or accept a transfer
 ``axi_bready`` and ``ring_out_valid``) are gated with the synchroniser output
 of their own reset, which falls with the pin. The inputs of the same
 handshakes (``arr_valid``, ``rel_ready``, ``axi_awready``, ``axi_wready``,
-``axi_bvalid``) are gated in the same way, so they are ignored from the moment
-the pin falls.
+``axi_bvalid`` and ``ring_in_valid``) are gated in the same way, so they are
+ignored from the moment the pin falls.
 
 Pipeline and latency
 --------------------
@@ -737,10 +805,14 @@ Throughput
 * The spill root takes one record per cycle. An AXI4 beat carries two, so the
   W channel needs about half of the cycles to keep up with it.
 
-The testbench's workload run offers an arrival every cycle with bounded
-reordering. It must accept at least 99.9% of the offered arrivals and release
-in at least 99.5% of the cycles, and a light-load run must show an in-order
-latency of at most 12 cycles.
+The testbench's workload run offers an arrival of one of 256 flows in every
+cycle, the flow picked at random. Each flow has a random 12-bit flow index,
+which places it on a slice at random, and a random start PSN. Each flow's
+PSNs arrive in random order within a window of 4, so no PSN is more than 3
+places from its order. Accepted arrivals and releases are counted over 60,000
+cycles after the first 3,000. The run must accept at least 99.9% of the
+offered arrivals and release in at least 99.5% of the cycles, and a
+light-load run must show an in-order latency of at most 12 cycles.
 
 Clocks and modes
 ----------------
@@ -1368,6 +1440,18 @@ since their drops add: 1.0% inside a slice, fed at its M6 supply pins, and
 7.0 mV and 10.5 mV. The analysis counts 4 mW for each ``fakeram_256x64`` and
 3 mW for each ``fakeregfile_128x64``: 28 mW a slice and 224 mW for the eight.
 The top's analysis takes each slice's power from that slice's own sign-off run.
+
+A slice is fed where the top's M7 straps cross its M6 supply pins. The strip
+has a strap of each net every 10.8 um, and two more straps a net run over each
+slice's middle. The slices step by 133.056 um (143.424 um across the stem),
+which is not a multiple of the pitch, so each slice sees the strip's straps at
+its own offset, and on five of the eight slices the end of a net's pins would
+lie 5.7 to 10.0 um from its nearest strap. Where that distance is more than
+5.4 um (half the pitch), the floorplan draws one more strap of the net about a
+micron inside the pins' end, so no point of a slice's pins is more than 5.4 um
+from a feed. The slice's own analysis is fed, for each net, at the crossings
+of the slice whose pins run farthest from a feed, and of those the one with
+the fewest feed points (``make flow-power-sources``).
 Timing figures that rest on the SRAMs' typical-only Liberty (218 ps from clock
 to read data, 50 ps setup and hold) are estimates, and the SRAM delays carry a
 10% derate each way.
@@ -1500,10 +1584,11 @@ below are on that basis. In rev A:
 The top's release buffers hold 8 entries a slice, where the credit loop of 6
 cycles needs 6 (see Release merge). The 2 further entries a slice, 1,056 flops
 in all, take about 3,800 cells of the top's flat count (34,733 as built, 30,977
-with 6 entries), and the plan leaves them out. The input FIFO keeps its 2 entries for
+with 6 entries). They hold part of the release link's backlog, and the
+planned count of the top leaves them out. The input FIFO keeps its 2 entries for
 the spare latency cycle (see Arrival port and credits). The clear queue and
-the waiting room of the detach queue and of the job queues have no derivation
-either. The plan counts them as built, and the run record gives the depth that
+the waiting room of the detach queue and of the spill job queue have no
+derivation either. The plan counts them as built, and the run record gives the depth that
 each needs and the cells it would save.
 
 The locked ``cells`` figures, 46,000 a slice and 32,000 at the top, are twice
@@ -1689,9 +1774,11 @@ two segments, PSNs modulo 16) did not finish in 15 minutes, so it runs as one
 flow with two segments at PSNs modulo 8, two flows with one segment and a
 bounded number of arrivals, and scripted sequences at PSNs modulo 16 for the
 three-visit and queue cases. It leaves out SACK, ECC, the sweep, clears, stuck
-segments and wheel timing, and has one bank. Its weakened variants fail as
-intended: a single busy bit per slot, a segment freed at detach, a bypass one
-result short and an accept margin of four jobs.
+segments and wheel timing, and has one bank. A write in the model waits for
+the older reads only when a release read of its slot is pending, as in the
+RTL. Its weakened variants fail as intended: a single busy bit per slot, a
+segment freed at detach, a bypass one result short, an accept margin of four
+jobs and a slot search that leaves out the job that the reader is working on.
 
 Two differences from the RTL stand. The model has one more register between
 the context read and the S4 result than the RTL, so it checks a bypass of four
@@ -1958,23 +2045,28 @@ mean and distance at SS and FF. The same script on the slice's ``4_cts.odb``
 of that run, with wires estimated from placement, read about 40 ps more
 insertion delay at the slow corner.
 
-Not run yet: flat timing of the strip and the port-register clocks of the top,
-since the top has no clock tree or routed database yet. The flat script was
-exercised on the routed slice with a stand-in top (eight slices wired in
-parallel to the slice's own ports) to check the reading and joining of the
-SPEF files and both broken-input cases, and those figures are not results.
+Flat timing (``make flat-timing``) of rev A's routed top, run 46, with slice
+run 20 passes in both modes at both corners:
+
+======= ======= ================================
+mode    corner  worst slack
+======= ======= ================================
+func    slow    setup +10.0 ps, hold +2.8 ps
+func    fast    hold +4.5 ps
+shift   slow    hold +16.7 ps
+shift   fast    hold +6.6 ps
+======= ======= ================================
+
+The port-register clocks of the same top (``make clock-ports
+LEVEL=rob_top``) pass. Its port registers of ``clk`` stand within 24.9 ps of
+the clock's mean arrival at the slow corner and 39.4 ps at the fast corner,
+against 55 ps. Rev B's top has not been run through either check.
 
 Known limitations
 -----------------
 
 The design as built has these weaknesses, each accepted:
 
-* A slot write waits for every older read of the slice, not only for those of
-  its own word or bank. A stalled spill engine (spill ring disabled or full)
-  with a segment spill queued therefore holds every younger write, and in time
-  every arrival of the slice, although the stalled reads touch none of their
-  slots. The rule is kept because it is safe and simple. Waiting only for older
-  reads of the same bank would narrow the stall.
 * A descriptor whose slice has no input credit waits in the top's port
   register with ``arr_ready`` low, so it holds back arrivals for every slice.
 * ``STATUS[0] = 0`` means that the last clear has reached the slice, not that
@@ -1987,10 +2079,10 @@ The design as built has these weaknesses, each accepted:
 The top-level testbench leaves these open:
 
 * ``EVICTIONS`` is not compared against the reference model.
-* Only the first low-water eviction of a run is checked for taking the oldest
-  segment.
+* Only the first low-water eviction of each of the two directed low-water
+  cases is checked for taking the oldest segment. Elsewhere the reference
+  model accepts a low-water eviction of any attached segment.
 * ``CLEAR_FLOW`` never races arrivals of its own flow.
-* SACK records (rev B) are not checked.
 * ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0, so the bench does
   not exercise scan.
 

@@ -10,7 +10,7 @@ MODEL_CFLAGS := -O2 -mcx16
 MODEL_RUNS := messages messages_evict_clears_init \
               pipeline pipeline_two_flows pipeline_three_visits pipeline_eight_releases \
               pipeline_bypass_3 pipeline_three_visits_busy_bit \
-              pipeline_free_at_detach pipeline_eight_releases_accept_4
+              pipeline_free_at_detach pipeline_eight_releases_accept_4 pipeline_three_visits_no_reader_search
 
 messages_SOURCE := rob_messages
 messages_DEADLOCK := stuck
@@ -46,6 +46,10 @@ pipeline_free_at_detach_FAILS := a listed segment has no read pending
 pipeline_eight_releases_accept_4_SOURCE := rob_pipeline
 pipeline_eight_releases_accept_4_SET := FLOWS=2 SEGMENTS=1 PSN_SPACE=16 SCRIPT=2 ACCEPT_JOBS=4 ACCEPT_WRITES=4
 pipeline_eight_releases_accept_4_FAILS := job queue overflow
+
+pipeline_three_visits_no_reader_search_SOURCE := rob_pipeline
+pipeline_three_visits_no_reader_search_SET := SEGMENTS=1 PSN_SPACE=16 SCRIPT=1 SEARCH_READER=false
+pipeline_three_visits_no_reader_search_FAILS := slot data is not the descriptor its read expects
 
 # RULES
 model_constant = -e 's/^  $(word 1,$(subst =, ,$(1))): [^;]*;/  $(word 1,$(subst =, ,$(1))): $(word 2,$(subst =, ,$(1)));/'

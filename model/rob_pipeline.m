@@ -18,6 +18,8 @@ const
   BYPASS_DEPTH: 4;          -- results compared at S3, S4 included
   BUSY_BIT_ONLY: false;     -- a write waits only for the busy bit of its slot
   FREE_AT_DETACH: false;    -- a detached segment returns at S4
+  SLOT_ORDER_ONLY: true;    -- a write waits only when a release read of its slot is pending
+  SEARCH_READER: true;      -- the slot search covers the job that the reader is working on
 
 type
   flow_t: 0..FLOWS-1;
@@ -177,6 +179,33 @@ begin
   return false;
 end;
 
+-- A release read of the slot that a write is about to fill, not issued yet
+function slot_read_pending(s: segment_t; slot: slot_t): boolean;
+var first: 0..SLOTS;
+begin
+  if SEARCH_READER & reader_busy & reader_job.kind = release_job & reader_job.run > 0 & reader_job.seg = s then
+    first := reader_step;
+    if first = 0 then first := 1; end;
+    for k := 1 to SLOTS - 1 do
+      if k >= first & k <= reader_job.run then
+        if slot_of(add(reader_job.psn, k)) = slot then return true; end;
+      end;
+    end;
+  end;
+  for i: 0..JOB_DEPTH-1 do
+    if i < job_count then
+      if jobs[i].kind = release_job & jobs[i].run > 0 & jobs[i].seg = s then
+        for k := 1 to SLOTS - 1 do
+          if k <= jobs[i].run then
+            if slot_of(add(jobs[i].psn, k)) = slot then return true; end;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 procedure list_free(s: segment_t);
 begin
   assert free_count < SEGMENTS "free list overflow";
@@ -222,7 +251,11 @@ begin
   writes[write_count].seg := s;
   writes[write_count].slot := slot_of(psn);
   writes[write_count].psn := psn;
-  writes[write_count].wait := reads_pending();
+  if SLOT_ORDER_ONLY & !slot_read_pending(s, slot_of(psn)) then
+    writes[write_count].wait := 0;
+  else
+    writes[write_count].wait := reads_pending();
+  end;
   write_count := write_count + 1;
 end;
 

@@ -30,6 +30,7 @@ package rob_model_pkg;
   localparam int ALTERNATIVES_MAX = 256;
   localparam longint RELEASE_LATE = 300;    // without back-pressure a release leaves well within this
   localparam int PENDING_FREE_MAX = 24;  // detached segments that may still wait for their reads
+  localparam longint FREE_MARGIN = 32;   // cycles a run's segment still counts as pending after its last release
   localparam longint CONFIG_GRACE = 2000;
   localparam int SACK_TICK_MIN = 16 * 8 * SEGMENTS;   // lowest TICK_CYCLES of rev B
   localparam longint SACK_SLACK = 2000;
@@ -176,6 +177,15 @@ package rob_model_pkg;
     endfunction
   endclass
 
+  // A segment detached at a head advance is freed once its busy slots have been read, and the last of those
+  // reads is issued before the run's last release leaves the block. A segment detached by an eviction or a
+  // clear counts as pending until the next quiet point.
+  typedef struct {
+    int flow;
+    longint order;       // the run's last release, -1 for an eviction or a clear
+    longint left;        // cycle that release left, 0 before
+  } pending_free_t;
+
   class flow_entry;
     flow_state alternatives[$];
     bit any_segment;
@@ -197,7 +207,8 @@ package rob_model_pkg;
     int pool_size[8];
     int attached_min[8];
     int attached_max[8];
-    int detaches[8];
+    pending_free_t frees_pending[8][$];
+    int arriving_flow;
     bit [1:0] inject_mode[8];
 
     int tick_cycles[8];
@@ -234,7 +245,6 @@ package rob_model_pkg;
       for (int s = 0; s < 8; s++) begin
         attached_min[s] = 0;
         attached_max[s] = 0;
-        detaches[s] = 0;
         inject_mode[s] = 0;
         arrivals[s] = 0;
         releases[s] = 0;
@@ -308,7 +318,23 @@ package rob_model_pkg;
     endfunction
 
     function int pending_free(int slice);
-      return (detaches[slice] < PENDING_FREE_MAX) ? detaches[slice] : PENDING_FREE_MAX;
+      forget_frees(slice);
+      return (frees_pending[slice].size() < PENDING_FREE_MAX) ? frees_pending[slice].size() : PENDING_FREE_MAX;
+    endfunction
+
+    function void release_left(int flow, longint order);
+      foreach (frees_pending[flow & 7][i])
+        if (frees_pending[flow & 7][i].flow == flow && frees_pending[flow & 7][i].order >= 0
+            && frees_pending[flow & 7][i].left == 0 && order >= frees_pending[flow & 7][i].order)
+          frees_pending[flow & 7][i].left = cycle;
+    endfunction
+
+    function void forget_frees(int slice);
+      pending_free_t kept[$];
+      foreach (frees_pending[slice][i])
+        if (frees_pending[slice][i].left == 0 || cycle - frees_pending[slice][i].left <= FREE_MARGIN)
+          kept.push_back(frees_pending[slice][i]);
+      frees_pending[slice] = kept;
     endfunction
 
     // 0 a segment is free, 1 the pool may be dry, 2 it is dry
@@ -375,10 +401,14 @@ package rob_model_pkg;
       state.spills.push_back(item);
     endfunction
 
-    function void detach(flow_state state, int slice);
+    function void detach(flow_state state, int slice, int flow = -1, longint order = -1);
+      pending_free_t entry;
+      entry.flow = flow;
+      entry.order = order;
+      entry.left = 0;
       state.segment = 0;
       state.stuck = 0;
-      detaches[slice]++;
+      frees_pending[slice].push_back(entry);
     endfunction
 
     function void evict(flow_state state, int slice, bit [2:0] reason);
@@ -442,7 +472,7 @@ package rob_model_pkg;
       end
       state.head = next;
       if (state.segment) begin
-        if (!state.held_any()) detach(state, slice);
+        if (!state.held_any()) detach(state, slice, arriving_flow, state.releases[state.releases.size() - 1].order);
         else state.age = cycle;
       end
     endfunction
@@ -551,6 +581,7 @@ package rob_model_pkg;
       data.length = length;
       data.inject = 0;
       arrivals[slice]++;
+      arriving_flow = flow;
       foreach (found.alternatives[i])
         eviction_variants(found.alternatives[i], slice, prior);
       held_flag = 0;
@@ -731,6 +762,7 @@ package rob_model_pkg;
       end
       if (kept.size() > 0) begin
         releases[slice]++;
+        release_left(flow, order);
         count_ecc(slice, matched);
         found.alternatives = kept;
         refresh(flow);
@@ -964,7 +996,7 @@ package rob_model_pkg;
         found.alternatives = kept;
         refresh(flow);
       end
-      for (int s = 0; s < 8; s++) detaches[s] = 0;
+      for (int s = 0; s < 8; s++) frees_pending[s].delete();
     endfunction
 
     // The state is exact only when every flow has one possible state.
@@ -1000,7 +1032,7 @@ package rob_model_pkg;
         timer_changed[s] = 0;
         attached_min[s] = 0;
         attached_max[s] = 0;
-        detaches[s] = 0;
+        frees_pending[s].delete();
         inject_mode[s] = 0;
         arrivals[s] = 0;
         releases[s] = 0;

@@ -253,6 +253,30 @@ module rob_tb;
     return item;
   endfunction
 
+  // goal workload traffic
+  int traffic_flows[$];
+  bit [23:0] traffic_lowest[int];      // lowest unsent PSN
+  bit [15:0] traffic_sent[int];        // bit i: PSN traffic_lowest + i sent
+  int traffic_span = 4;                // PSNs a flow picks from, from its lowest unsent one
+  bit traffic_on = 0;
+
+  function automatic arrival_t traffic_pick();
+    int flow = traffic_flows[rng.below(traffic_flows.size())];
+    int choices[$];
+    int offset;
+    arrival_t item;
+    for (int i = 0; i < traffic_span; i++)
+      if (!traffic_sent[flow][i]) choices.push_back(i);
+    offset = choices[rng.below(choices.size())];
+    item = bench.make_arrival(flow, traffic_lowest[flow] + offset);
+    traffic_sent[flow][offset] = 1;
+    while (traffic_sent[flow][0]) begin
+      traffic_sent[flow] >>= 1;
+      traffic_lowest[flow]++;
+    end
+    return item;
+  endfunction
+
   // Edges are counted in the arrival block itself, so the count and the handshake see the same edge.
   longint core_rise_cycle = 0;
   bit accept_log = 0;
@@ -288,6 +312,7 @@ module rob_tb;
                      core_run_edges));
 
     while (stream_on && bench.arrival_queue.size() < 4) bench.arrival_queue.push_back(stream_pick());
+    while (traffic_on && bench.arrival_queue.size() < 4) bench.arrival_queue.push_back(traffic_pick());
 
     if (!rst_n) begin
       arr_valid <= 0;
@@ -455,10 +480,13 @@ module rob_tb;
   burst_t bursts_open[$];
   response_t responses[$];
   int outstanding = 0;
+  longint bursts_started = 0;
   int awready_percent = 100;
   int wready_percent = 100;
   int b_delay_max = 2;
   int b_error_percent = 0;
+  bit wready_always = 0;         // beats taken ahead of their address, as AXI4 allows
+  logic [288:0] beats_ahead[$];  // last, strobes, data
   bit aw_waiting = 0;
   logic [71:0] aw_held;
   bit w_waiting = 0;
@@ -466,6 +494,25 @@ module rob_tb;
   int w_orphan_cycles = 0;
 
 
+
+  // One beat of the oldest open burst.
+  function automatic void take_beat(logic [255:0] data, logic [31:0] strobes, logic last_flag);
+    automatic longint beat_address = bursts_open[0].address + 32 * bursts_open[0].beat;
+    automatic bit last = bursts_open[0].beat == bursts_open[0].length - 1;
+    if (last_flag != last) fail($sformatf("WLAST %0d on beat %0d of %0d", last_flag, bursts_open[0].beat, bursts_open[0].length));
+    if (strobes != 32'hFFFF_FFFF && strobes != 32'h0000_FFFF && strobes != 32'hFFFF_0000)
+      fail($sformatf("write strobes %08h", strobes));
+    if (strobes[0]) record_written(beat_address, data[127:0]);
+    if (strobes[16]) record_written(beat_address + 16, data[255:128]);
+    bursts_open[0].beat++;
+    if (last) begin
+      response_t response;
+      void'(bursts_open.pop_front());
+      response.due = cycle + rng.below(b_delay_max + 1);
+      response.response = (b_error_percent > 0 && rng.below(100) < b_error_percent) ? 2'b10 : 2'b00;
+      responses.push_back(response);
+    end
+  endfunction
 
   function automatic void record_written(longint address, logic [127:0] record);
     longint index = bench.producer_expected;
@@ -491,6 +538,7 @@ module rob_tb;
   always @(posedge clk) begin
     if (!rst_n) begin
       bursts_open.delete();
+      beats_ahead.delete();
       responses.delete();
       outstanding = 0;
       aw_waiting = 0;
@@ -518,8 +566,13 @@ module rob_tb;
         if (!bench.spill_allowed && cycle > spill_block_cycle)
           fail("burst started while the spill ring is not enabled");
         bursts_open.push_back(burst);
+        bursts_started++;
         outstanding++;
         if (outstanding > 8) fail("more than 8 bursts wait for their response");
+        while (beats_ahead.size() > 0 && bursts_open.size() > 0) begin
+          automatic logic [288:0] beat = beats_ahead.pop_front();
+          take_beat(beat[255:0], beat[287:256], beat[288]);
+        end
       end
       aw_waiting = axi_awvalid && !axi_awready;
       aw_held = {axi_awaddr, axi_awlen};
@@ -528,25 +581,9 @@ module rob_tb;
       if (w_waiting && (!axi_wvalid || {axi_wdata, axi_wstrb, axi_wlast} != w_held))
         fail("write beat changed before it was accepted");
       if (axi_wvalid && axi_wready) begin
-        if (bursts_open.size() == 0)
-          fail("write beat with no burst open");
-        else begin
-          automatic longint beat_address = bursts_open[0].address + 32 * bursts_open[0].beat;
-          automatic bit last = bursts_open[0].beat == bursts_open[0].length - 1;
-          if (axi_wlast != last) fail($sformatf("WLAST %0d on beat %0d of %0d", axi_wlast, bursts_open[0].beat, bursts_open[0].length));
-          if (axi_wstrb != 32'hFFFF_FFFF && axi_wstrb != 32'h0000_FFFF && axi_wstrb != 32'hFFFF_0000)
-            fail($sformatf("write strobes %08h", axi_wstrb));
-          if (axi_wstrb[0]) record_written(beat_address, axi_wdata[127:0]);
-          if (axi_wstrb[16]) record_written(beat_address + 16, axi_wdata[255:128]);
-          bursts_open[0].beat++;
-          if (last) begin
-            response_t response;
-            void'(bursts_open.pop_front());
-            response.due = cycle + rng.below(b_delay_max + 1);
-            response.response = (b_error_percent > 0 && rng.below(100) < b_error_percent) ? 2'b10 : 2'b00;
-            responses.push_back(response);
-          end
-        end
+        if (bursts_open.size() > 0) take_beat(axi_wdata, axi_wstrb, axi_wlast);
+        else if (wready_always) beats_ahead.push_back({axi_wlast, axi_wstrb, axi_wdata});
+        else fail("write beat with no burst open");
       end
       w_waiting = axi_wvalid && !axi_wready;
       w_held = {axi_wdata, axi_wstrb, axi_wlast};
@@ -569,7 +606,7 @@ module rob_tb;
       end
 
       axi_awready <= awready_percent >= 100 || rng.below(100) < awready_percent;
-      axi_wready <= bursts_open.size() > 0 && (wready_percent >= 100 || rng.below(100) < wready_percent);
+      axi_wready <= (bursts_open.size() > 0 || wready_always) && (wready_percent >= 100 || rng.below(100) < wready_percent);
     end
 
     // host reads the ring
@@ -766,7 +803,7 @@ module rob_tb;
 
 
   // START OF A RUN
-  task automatic start_run(bit short_reset = 0);
+  task automatic start_run(bit short_reset = 0, bit spill_ring = 1);
     real length = short_reset ? RESET_NS : 60.0;
     // Both clocks run from a random state before the first reset, so it has its full length of edges.
     #(20.0);
@@ -782,7 +819,7 @@ module rob_tb;
     bench.wait_ready(600);
     bench.check_ids();
     bench.read_pool_sizes();
-    bench.enable_spill_ring(64'h0000_0040_0001_0000, 10);
+    if (spill_ring) bench.enable_spill_ring(64'h0000_0040_0001_0000, 10);
   endtask
 
 
@@ -817,6 +854,11 @@ module rob_tb;
     stream_next_psn.delete();
     stream_window.delete();
     stream_age.delete();
+    traffic_on = 0;
+    traffic_flows.delete();
+    traffic_lowest.delete();
+    traffic_sent.delete();
+    traffic_span = 4;
     accept_log = 0;
     accept_edge.delete();
     rel_ready_percent = 100;
@@ -826,6 +868,7 @@ module rob_tb;
     wready_percent = 100;
     b_delay_max = 2;
     b_error_percent = 0;
+    wready_always = 0;
     spill_order.delete();
     spill_order_log = 0;
     first_low_water_flow = -1;

@@ -42,52 +42,130 @@
   endtask
 
   // WORKLOAD
-  // With +tick_cycles the wheel runs at that period, which at 6,144 is the lowest that rev B allows. The
-  // stream then reorders within each flow, and six flows of every slice keep a segment open behind a lost
-  // PSN for the whole run, so every tick has segments to report. After the stream the run adds one flow at
-  // 15 holds in 16 arrivals and the light-load latency probes at the same period.
   task automatic test_workload();
-    int window = 16000;
     int ticks = 0;
+    if ($value$plusargs("tick_cycles=%d", ticks)) sustained_workload(ticks);
+    else goal_workload();
+  endtask
+
+  // The slices keep their reset configuration and every sink is ready. An arrival is offered in every cycle,
+  // from a flow picked at random among 256 with random indices, so the flows fall unevenly on the slices.
+  // The flow sends one of its unsent PSNs among the four from its lowest unsent one, so a PSN is at most
+  // three places out of order and none is lost or repeated. The figures are taken over 60,000 cycles after
+  // 3,000. +flows, +slice (every flow on that slice) and +reorder_places change the traffic, and a run with
+  // any of them prints its figures as notes and does not judge them.
+  task automatic goal_workload();
+    int window = 60000;
+    int flow_count = 256;
+    int places = 3;
+    int slice = -1;
+    bit reference = 0;
+    longint spilled[7] = '{default: 0};
+    real arrival_pct;
+    real release_pct;
+    void'($value$plusargs("cycles=%d", window));
+    if ($value$plusargs("flows=%d", flow_count)) reference = 1;
+    if ($value$plusargs("reorder_places=%d", places)) reference = 1;
+    if ($value$plusargs("slice=%d", slice)) reference = 1;
+    start_run();
+    b_delay_max = 3;
+    wready_always = 1;
+    for (int i = 0; i < flow_count; i++) begin
+      int flow;
+      bit [23:0] first = rng.next();
+      do flow = slice < 0 ? rng.below(4096) : bench.flow_of(slice, rng.below(512));
+      while (traffic_lowest.exists(flow));
+      traffic_flows.push_back(flow);
+      // The first arrival sets the head, so each flow opens with its lowest PSN.
+      bench.send(flow, first);
+      traffic_lowest[flow] = first + 1;
+      traffic_sent[flow] = 0;
+    end
+    traffic_span = places + 1;
+    traffic_on = 1;
+    bench.cycles(3000);
+    measuring = 1;
+    bench.cycles(window);
+    measuring = 0;
+    traffic_on = 0;
+
+    // close every gap
+    foreach (traffic_flows[i]) begin
+      int flow = traffic_flows[i];
+      for (int k = 0; k < traffic_span; k++)
+        if (!traffic_sent[flow][k]) bench.send(flow, traffic_lowest[flow] + k);
+    end
+
+    arrival_pct = 100.0 * window_accepted / window_offered;
+    release_pct = 100.0 * window_released / window_cycles;
+    note($sformatf("workload: %0d flows, PSNs up to %0d places out of order, window %0d cycles, %0d offered, %0d accepted, %0d released",
+                   flow_count, places, window_cycles, window_offered, window_accepted, window_released));
+    if (reference)
+      note($sformatf("workload of other traffic, not judged: arrivals %0.3f%%, releases in %0.3f%% of the cycles",
+                     arrival_pct, release_pct));
+    else begin
+      $display("FIGURE arrival_pct %0.3f", arrival_pct);
+      $display("FIGURE release_pct %0.3f", release_pct);
+      if (window_accepted * 1000 < window_offered * 999)
+        fail($sformatf("workload: %0.3f%% of the offered arrivals accepted, at least 99.9%% required", arrival_pct));
+      if (window_released * 1000 < window_cycles * 995)
+        fail($sformatf("workload: releases in %0.3f%% of the cycles, at least 99.5%% required", release_pct));
+    end
+    bench.drain();
+    for (int s = 0; s < 8; s++)
+      for (int r = 0; r < 7; r++) spilled[r] += model.spills[s][r];
+    note($sformatf("workload: spills by reason (duplicate, beyond, stale, pool dry, timeout, low water, cleared) %p", spilled));
+    bench.check_counters();
+  endtask
+
+  // The wheel runs at the period of +tick_cycles, which at 6,144 is the lowest that rev B allows. The stream
+  // reorders within each flow, and six flows of every slice keep a segment open behind a lost PSN for the
+  // whole run, so every tick has segments to report. After the stream the run adds one flow at 15 holds in
+  // 16 arrivals and the light-load latency probes at the same period.
+  task automatic sustained_workload(int ticks);
+    int window = 16000;
     int open_flows[$];
-    bit sustained = $value$plusargs("tick_cycles=%d", ticks);
+    real arrival_pct;
+    real release_pct;
     void'($value$plusargs("cycles=%d", window));
     start_run();
-    if (sustained) begin
-      bench.configure_slices(ticks, 15, 4, 16);
-      stream_reorder = 1;
-      for (int k = 0; k < 6; k++)
-        for (int s = 0; s < 8; s++) begin
-          int flow = bench.flow_of(s, 480 + k);
-          open_flows.push_back(flow);
-          stream_next_psn[flow] = 0;
-          bench.send(flow, 0);
-          for (int psn = 2; psn < 2 + (k + s) % 14; psn++) bench.send(flow, psn);
-          bench.send(flow, 20);
-        end
-      bench.wait_sent();
-    end
-    start_stream(64, sustained ? 32 : 16, sustained ? 40 : 12);
+    bench.configure_slices(ticks, 15, 4, 16);
+    stream_reorder = 1;
+    for (int k = 0; k < 6; k++)
+      for (int s = 0; s < 8; s++) begin
+        int flow = bench.flow_of(s, 480 + k);
+        open_flows.push_back(flow);
+        stream_next_psn[flow] = 0;
+        bench.send(flow, 0);
+        for (int psn = 2; psn < 2 + (k + s) % 14; psn++) bench.send(flow, psn);
+        bench.send(flow, 20);
+      end
+    bench.wait_sent();
+    start_stream(64, 32, 40);
     bench.cycles(400);
     measuring = 1;
     bench.cycles(window);
     measuring = 0;
     stop_stream();
-    $display("FIGURE arrival_pct %0.3f", 100.0 * window_accepted / window_offered);
-    $display("FIGURE release_pct %0.3f", 100.0 * window_released / window_cycles);
-    note($sformatf("workload window %0d cycles, %0d offered, %0d accepted, %0d released", window_cycles,
+    arrival_pct = 100.0 * window_accepted / window_offered;
+    release_pct = 100.0 * window_released / window_cycles;
+    $display("FIGURE sustained_arrival_pct %0.3f", arrival_pct);
+    $display("FIGURE sustained_release_pct %0.3f", release_pct);
+    note($sformatf("sustained workload window %0d cycles, %0d offered, %0d accepted, %0d released", window_cycles,
                    window_offered, window_accepted, window_released));
-    if (sustained) begin
-      bench.wait_sent();
-      holds_fifteen_in_sixteen(bench.flow_of(5, 77), 4000);
-      bench.drain();
-      latency_probes(48);
-      $display("FIGURE inorder_latency_cycles %0d", latency_worst);
-      foreach (open_flows[i]) bench.send(open_flows[i], 1);
-    end
+    if (window_accepted * 1000 < window_offered * 999)
+      fail($sformatf("sustained workload: %0.3f%% of the offered arrivals accepted, at least 99.9%% required", arrival_pct));
+    if (window_released * 1000 < window_cycles * 995)
+      fail($sformatf("sustained workload: releases in %0.3f%% of the cycles, at least 99.5%% required", release_pct));
+    bench.wait_sent();
+    holds_fifteen_in_sixteen(bench.flow_of(5, 77), 4000);
+    bench.drain();
+    latency_probes(48);
+    $display("FIGURE inorder_latency_cycles %0d", latency_worst);
+    foreach (open_flows[i]) bench.send(open_flows[i], 1);
     bench.drain();
     bench.check_counters();
-    if (sustained && bench.rev_b) begin
+    if (bench.rev_b) begin
       longint low;
       longint high;
       longint holds = 0;
@@ -1392,6 +1470,58 @@
     bench.check_counters();
   endtask
 
+  // The ring is programmed but never enabled, FLUSH_CYCLES 0, and six stale spill records wait in the block.
+  // A write of 1 to SPILL_ENABLE goes onto ring_in after a ring_clk edge and the ring reset starts 100 ps
+  // later, so the word reaches the first edge of the reset. It must be dropped, and no record may be
+  // written until the host enables the ring after the reset.
+  task automatic test_ring_reset_word();
+    longint base = 64'h0000_0000_0002_0000;
+    int size_log2 = 6;
+    int tags[4];
+    int tag;
+    bit [31:0] echo;
+    bit dropped;
+    int stale = 0;
+    longint bursts;
+    start_run(0, 0);
+    bursts = bursts_started;
+    bench.host_base = base;
+    bench.host_size_log2 = size_log2;
+    for (longint i = 0; i < bench.host_size(); i++) bench.memory[base + 16 * i] = {1'b1, 127'b0};
+    bench.ring_issue(1, 0, SPILL_BASE_LO, base[31:0], tags[0]);
+    bench.ring_issue(1, 0, SPILL_BASE_HI, base[63:32], tags[1]);
+    bench.ring_issue(1, 0, SPILL_SIZE_LOG2, size_log2, tags[2]);
+    bench.ring_issue(1, 0, FLUSH_CYCLES, 0, tags[3]);
+    for (int i = 0; i < 4; i++) bench.ring_collect(tags[i], echo, dropped);
+    for (int s = 0; s < 6; s++) begin
+      bench.send(bench.flow_of(s, 95), 0);
+      bench.send(bench.flow_of(s, 95), 0);
+    end
+    bench.wait_sent();
+    bench.cycles(200);
+    if (bursts_started != bursts) fail("ring reset word: bursts started before SPILL_ENABLE was written");
+
+    // the word on ring_in as the ring reset starts
+    bench.ring_issue(1, 0, SPILL_ENABLE, 1, tag);
+    wait (ring_in_valid === 1'b1);
+    #(0.1);
+    ring_rst_n = 0;
+    #(RESET_NS);
+    ring_rst_n = 1;
+    bench.ring_collect(tag, echo, dropped);
+    bench.cycles(300);
+    check_enable_cleared();
+    if (bursts_started != bursts || bench.records_written != 0)
+      fail($sformatf("ring reset word: %0d bursts and %0d spill records written after a SPILL_ENABLE write that reached the first ring_clk edge of a ring reset",
+                     bursts_started - bursts, bench.records_written));
+
+    bench.enable_spill_ring(base, size_log2, 0);
+    bench.drain();
+    for (int s = 0; s < 6; s++) stale += bench.spills_of(bench.flow_of(s, 95), STALE);
+    bench.expect_count("ring reset word: stale spills read after the enable", stale, 6);
+    bench.check_counters();
+  endtask
+
   // RESETS AT MINIMUM LENGTH ACROSS THE HANDSHAKES
   int sweep_flow = 0;
 
@@ -2212,6 +2342,7 @@
       "ecc": test_ecc();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
+      "ring_reset_word": test_ring_reset_word();
       "reset_config": test_reset_sweep(0);
       "reset_snapshot": test_reset_sweep(1);
       "spill_ring": test_spill_ring();

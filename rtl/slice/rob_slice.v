@@ -547,21 +547,25 @@ module rob_slice #(
       wire push = hold && queue_room;
       wire drop = hold && !queue_room;
 
+      /* verilator lint_off PINCONNECTEMPTY */
       rob_slice_job_queue #(
         .WIDTH (48),
         .DEPTH (8),
         .ROOM  (1)
       ) u_sack_queue (
-        .clk        (clk),
-        .rst_n      (core_rst_n),
-        .scan_en    (scan_en),
-        .push       (push),
-        .push_entry (hold_record),
-        .pop        (serve_queue),
-        .empty      (queue_empty),
-        .head_entry (queue_head),
-        .room       (queue_room_next)
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
+        .push        (push),
+        .push_entry  (hold_record),
+        .pop         (serve_queue),
+        .empty       (queue_empty),
+        .head_entry  (queue_head),
+        .room        (queue_room_next),
+        .entry_valid (),
+        .entries     ()
       );
+      /* verilator lint_on PINCONNECTEMPTY */
 
       always @(posedge clk) begin
         if (!core_rst_n)

@@ -55,7 +55,7 @@ module rob_slice_back #(
   // decides S1 on it and fills the job register three edges later, so four
   // jobs can still arrive after it falls, all for one queue at worst.
   localparam ACCEPT_ROOM   = 4;
-  localparam RELEASE_DEPTH = 8;
+  localparam RELEASE_DEPTH = 16;
   localparam SPILL_DEPTH   = 8;
   localparam WRITE_DEPTH   = 8;
   localparam FREE_DEPTH    = 16;
@@ -74,9 +74,7 @@ module rob_slice_back #(
   wire                     release_advance;
   wire                     spill_advance;
   wire [POSITION_BITS-1:0] release_issued;
-  wire [POSITION_BITS-1:0] spill_issued;
   wire [POSITION_BITS-1:0] release_queued;
-  wire [POSITION_BITS-1:0] spill_queued;
   wire                     release_room;
   wire                     spill_room;
   wire                     write_room;
@@ -100,9 +98,7 @@ module rob_slice_back #(
     .release_advance (release_advance),
     .spill_advance   (spill_advance),
     .release_issued  (release_issued),
-    .spill_issued    (spill_issued),
     .release_queued  (release_queued),
-    .spill_queued    (spill_queued),
     .release_room    (release_room),
     .spill_room      (spill_room),
     .write_room      (write_room),
@@ -112,6 +108,7 @@ module rob_slice_back #(
   );
 
   // RELEASE ENGINE
+  wire                hold_ordered;
   wire                release_credit_available;
   wire                release_request;
   wire [SEG_BITS-1:0] release_segment;
@@ -140,6 +137,9 @@ module rob_slice_back #(
     .job_segment      (job_segment),
     .job_run          (job_run),
     .room             (release_room),
+    .check_segment    (job_segment),
+    .check_slot       (job_psn[3:0]),
+    .check_pending    (hold_ordered),
     .credit_available (release_credit_available),
     .read_request     (release_request),
     .read_segment     (release_segment),
@@ -218,12 +218,10 @@ module rob_slice_back #(
     .hold_handle       (job_handle),
     .hold_length       (job_length),
     .hold_inject       (job_inject),
+    .hold_ordered      (hold_ordered),
     .hold_release_mark (release_queued),
-    .hold_spill_mark   (spill_queued),
     .release_issued    (release_issued),
     .release_advance   (release_advance),
-    .spill_issued      (spill_issued),
-    .spill_advance     (spill_advance),
     .release_request   (release_request),
     .release_segment   (release_segment),
     .release_slot      (release_slot),

@@ -13,14 +13,12 @@ module rob_slice_bank #(
   input  wire                     push,
   input  wire [ADDRESS_BITS-1:0]  push_address,
   input  wire [62:0]              push_code,
+  input  wire                     push_ordered,      // an older release read of the slot is queued
   input  wire [POSITION_BITS-1:0] push_release_mark,
-  input  wire [POSITION_BITS-1:0] push_spill_mark,
 
   // read progress
   input  wire [POSITION_BITS-1:0] release_issued,
   input  wire                     release_advance,
-  input  wire [POSITION_BITS-1:0] spill_issued,
-  input  wire                     spill_advance,
 
   // read requests for this bank
   input  wire                     release_request,
@@ -46,38 +44,44 @@ module rob_slice_bank #(
   wire [PAYLOAD_BITS-1:0]       head_payload;
   wire [DEPTH-1:0]              entry_valid;
   wire [DEPTH-1:0]              entry_release_done;
-  wire [DEPTH-1:0]              entry_spill_done;
   wire [DEPTH*PAYLOAD_BITS-1:0] entry_payload;
   wire                          urgent;
   wire                          write_grant;
 
+  // A write never waits for a spill read. Spill reads come only from segment
+  // spills, which detach their segment, and the segment is not written again
+  // before it has been freed, after those reads.
+  /* verilator lint_off PINCONNECTEMPTY */
   rob_slice_order_queue #(
     .PAYLOAD_BITS  (PAYLOAD_BITS),
     .DEPTH         (DEPTH),
     .ROOM          (ROOM),
-    .POSITION_BITS (POSITION_BITS)
+    .POSITION_BITS (POSITION_BITS),
+    .SPILL_ORDER   (0)
   ) u_write_buffer (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
     .push               (push),
     .push_payload       ({push_address, push_code}),
+    .push_ordered       (push_ordered),
     .push_release_mark  (push_release_mark),
-    .push_spill_mark    (push_spill_mark),
+    .push_spill_mark    ({POSITION_BITS{1'b0}}),
     .pop                (write_grant),
     .release_issued     (release_issued),
     .release_advance    (release_advance),
-    .spill_issued       (spill_issued),
-    .spill_advance      (spill_advance),
+    .spill_issued       ({POSITION_BITS{1'b0}}),
+    .spill_advance      (1'b0),
     .head_ready         (head_ready),
     .head_payload       (head_payload),
     .entry_valid        (entry_valid),
     .entry_release_done (entry_release_done),
-    .entry_spill_done   (entry_spill_done),
+    .entry_spill_done   (),
     .entry_payload      (entry_payload),
     .room               (room),
     .urgent             (urgent)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // ARBITER
   // Release reads go before spill reads. A ready write goes when no read
@@ -87,9 +91,10 @@ module rob_slice_bank #(
   assign spill_grant     = spill_request && !release_request && !write_grant;
 
   // FORWARDING SEARCH
-  // A buffered write is older than the read now issuing exactly when every
-  // read of that engine queued before the write has issued. The youngest
-  // such write of the word is the one the read must see.
+  // A buffered write is older than the release read now issuing exactly when
+  // every release read queued before the write has issued. Every buffered
+  // write of a word is older than a spill read of it. The youngest such
+  // write of the word is the one the read must see.
   reg [DEPTH-1:0] release_match;
   reg [DEPTH-1:0] spill_match;
   integer e;
@@ -101,8 +106,7 @@ module rob_slice_bank #(
       if (entry_valid[e] && entry_release_done[e] &&
           entry_payload[e*PAYLOAD_BITS + 63 +: ADDRESS_BITS] == release_address)
         release_match = {{(DEPTH-1){1'b0}}, 1'b1} << e;
-      if (entry_valid[e] && entry_spill_done[e] &&
-          entry_payload[e*PAYLOAD_BITS + 63 +: ADDRESS_BITS] == spill_address)
+      if (entry_valid[e] && entry_payload[e*PAYLOAD_BITS + 63 +: ADDRESS_BITS] == spill_address)
         spill_match = {{(DEPTH-1){1'b0}}, 1'b1} << e;
     end
   end

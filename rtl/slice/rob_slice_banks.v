@@ -16,14 +16,12 @@ module rob_slice_banks #(
   input  wire [19:0]              hold_handle,
   input  wire [11:0]              hold_length,
   input  wire [1:0]               hold_inject,
+  input  wire                     hold_ordered,      // an older release read of the slot is queued
   input  wire [POSITION_BITS-1:0] hold_release_mark,
-  input  wire [POSITION_BITS-1:0] hold_spill_mark,
 
   // read progress
   input  wire [POSITION_BITS-1:0] release_issued,
   input  wire                     release_advance,
-  input  wire [POSITION_BITS-1:0] spill_issued,
-  input  wire                     spill_advance,
 
   // slot reads at S5
   input  wire                     release_request,
@@ -86,12 +84,10 @@ module rob_slice_banks #(
         .push              (hold_push && hold_psn[1:0] == b),
         .push_address      (hold_address),
         .push_code         (hold_code),
+        .push_ordered      (hold_ordered),
         .push_release_mark (hold_release_mark),
-        .push_spill_mark   (hold_spill_mark),
         .release_issued    (release_issued),
         .release_advance   (release_advance),
-        .spill_issued      (spill_issued),
-        .spill_advance     (spill_advance),
         .release_request   (release_request && release_slot[1:0] == b),
         .release_address   (release_address),
         .spill_request     (spill_request && spill_slot[1:0] == b),

@@ -14,7 +14,10 @@ module rob_slice_job_queue #(
 
   output wire             empty,
   output wire [WIDTH-1:0] head_entry,
-  output wire             room
+  output wire             room,
+
+  output wire [DEPTH-1:0]       entry_valid,  // waiting jobs, by position
+  output wire [DEPTH*WIDTH-1:0] entries
 );
 
   localparam POINTER_BITS = $clog2(DEPTH);
@@ -24,7 +27,6 @@ module rob_slice_job_queue #(
   localparam [COUNT_BITS-1:0]   COUNT_STEP   = 1;
   localparam [COUNT_BITS-1:0]   ROOM_LIMIT   = DEPTH - ROOM;
 
-  wire [DEPTH*WIDTH-1:0] entries;
   reg [POINTER_BITS-1:0] read_pointer;
   reg [POINTER_BITS-1:0] write_pointer;
   reg [COUNT_BITS-1:0]   count;
@@ -57,8 +59,11 @@ module rob_slice_job_queue #(
   genvar g;
   generate
     for (g = 0; g < DEPTH; g = g + 1) begin : g_entry
-      wire            entry_clk;
-      reg [WIDTH-1:0] entry;
+      localparam [POINTER_BITS-1:0] POSITION = g;
+
+      wire                    entry_clk;
+      reg [WIDTH-1:0]         entry;
+      wire [POINTER_BITS-1:0] distance = POSITION - read_pointer;  // place in the queue
 
       rob_clock_gate u_gate (
         .clk       (clk),
@@ -71,6 +76,7 @@ module rob_slice_job_queue #(
         entry <= push_entry;
 
       assign entries[g*WIDTH +: WIDTH] = entry;
+      assign entry_valid[g]             = {1'b0, distance} < count;
     end
   endgenerate
 

@@ -20,9 +20,7 @@ module rob_slice_jobs #(
   input  wire                     release_advance, // release slot read issued
   input  wire                     spill_advance,   // spill slot read issued
   output reg  [POSITION_BITS-1:0] release_issued,
-  output reg  [POSITION_BITS-1:0] spill_issued,
   output reg  [POSITION_BITS-1:0] release_queued,
-  output reg  [POSITION_BITS-1:0] spill_queued,
 
   input  wire                     release_room,
   input  wire                     spill_room,
@@ -37,6 +35,9 @@ module rob_slice_jobs #(
   localparam [1:0] KIND_SPILL_SEGMENT = 2'd3;
 
   localparam [POSITION_BITS-1:0] POSITION_STEP = 1;
+
+  reg [POSITION_BITS-1:0] spill_issued;
+  reg [POSITION_BITS-1:0] spill_queued;
 
   // READS OF THE NEW JOB
   // Reads are counted per engine in job order. A job's reads are numbered
@@ -95,6 +96,7 @@ module rob_slice_jobs #(
     .scan_en            (scan_en),
     .push               (job_valid && job_detach),
     .push_payload       (job_segment),
+    .push_ordered       (1'b1),
     .push_release_mark  (release_queued_next),
     .push_spill_mark    (spill_queued_next),
     .pop                (free_ready),

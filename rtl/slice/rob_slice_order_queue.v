@@ -3,7 +3,8 @@ module rob_slice_order_queue #(
   parameter PAYLOAD_BITS  = 8,
   parameter DEPTH         = 8,
   parameter ROOM          = 4,   // free entries needed to keep accepting jobs
-  parameter POSITION_BITS = 8
+  parameter POSITION_BITS = 8,
+  parameter SPILL_ORDER   = 1    // entries also wait for older spill reads
 ) (
   input  wire                          clk,
   input  wire                          rst_n,
@@ -11,6 +12,7 @@ module rob_slice_order_queue #(
 
   input  wire                          push,
   input  wire [PAYLOAD_BITS-1:0]       push_payload,
+  input  wire                          push_ordered,        // the entry waits for its release mark
   input  wire [POSITION_BITS-1:0]      push_release_mark,   // release reads queued ahead of the entry
   input  wire [POSITION_BITS-1:0]      push_spill_mark,     // spill reads queued ahead of the entry
   input  wire                          pop,
@@ -43,7 +45,7 @@ module rob_slice_order_queue #(
   wire [POSITION_BITS-1:0] release_issued_next = release_issued + {{(POSITION_BITS-1){1'b0}}, release_advance};
   wire [POSITION_BITS-1:0] spill_issued_next   = spill_issued + {{(POSITION_BITS-1){1'b0}}, spill_advance};
 
-  wire push_release_done = (push_release_mark == release_issued_next);
+  wire push_release_done = !push_ordered || (push_release_mark == release_issued_next);
   wire push_spill_done   = (push_spill_mark == spill_issued_next);
 
   reg [DEPTH-1:0] release_done_next;
@@ -68,7 +70,9 @@ module rob_slice_order_queue #(
   wire [DEPTH-1:0]               spill_done_above   = {1'b0, spill_done_next[DEPTH-1:1]};
   wire [DEPTH*PAYLOAD_BITS-1:0]  payload_above      = {{PAYLOAD_BITS{1'b0}}, payload[DEPTH*PAYLOAD_BITS-1:PAYLOAD_BITS]};
   wire [DEPTH*POSITION_BITS-1:0] release_mark_above = {{POSITION_BITS{1'b0}}, release_mark[DEPTH*POSITION_BITS-1:POSITION_BITS]};
+  /* verilator lint_off UNUSEDSIGNAL */
   wire [DEPTH*POSITION_BITS-1:0] spill_mark_above   = {{POSITION_BITS{1'b0}}, spill_mark[DEPTH*POSITION_BITS-1:POSITION_BITS]};
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -99,7 +103,6 @@ module rob_slice_order_queue #(
       wire                     entry_clk;
       reg [PAYLOAD_BITS-1:0]   entry_payload_q;
       reg [POSITION_BITS-1:0]  entry_release_mark;
-      reg [POSITION_BITS-1:0]  entry_spill_mark;
 
       rob_clock_gate u_gate (
         .clk       (clk),
@@ -112,26 +115,40 @@ module rob_slice_order_queue #(
         if (load_slot[g]) begin
           entry_payload_q    <= push_payload;
           entry_release_mark <= push_release_mark;
-          entry_spill_mark   <= push_spill_mark;
         end else begin
           entry_payload_q    <= payload_above[g*PAYLOAD_BITS +: PAYLOAD_BITS];
           entry_release_mark <= release_mark_above[g*POSITION_BITS +: POSITION_BITS];
-          entry_spill_mark   <= spill_mark_above[g*POSITION_BITS +: POSITION_BITS];
         end
       end
 
       assign payload[g*PAYLOAD_BITS +: PAYLOAD_BITS]       = entry_payload_q;
       assign release_mark[g*POSITION_BITS +: POSITION_BITS] = entry_release_mark;
-      assign spill_mark[g*POSITION_BITS +: POSITION_BITS]   = entry_spill_mark;
+
+      if (SPILL_ORDER) begin : g_spill_mark
+        reg [POSITION_BITS-1:0] entry_spill_mark;
+
+        always @(posedge entry_clk) begin
+          if (load_slot[g])
+            entry_spill_mark <= push_spill_mark;
+          else
+            entry_spill_mark <= spill_mark_above[g*POSITION_BITS +: POSITION_BITS];
+        end
+
+        assign spill_mark[g*POSITION_BITS +: POSITION_BITS] = entry_spill_mark;
+      end else begin : g_no_spill_mark
+        assign spill_mark[g*POSITION_BITS +: POSITION_BITS] = {POSITION_BITS{1'b0}};
+      end
     end
   endgenerate
 
   // OUTPUTS
-  assign head_ready         = valid[0] && release_done[0] && spill_done[0];
+  wire [DEPTH-1:0] spill_clear = SPILL_ORDER ? spill_done : valid;
+
+  assign head_ready         = valid[0] && release_done[0] && spill_clear[0];
   assign head_payload       = payload[PAYLOAD_BITS-1:0];
   assign entry_valid        = valid;
   assign entry_release_done = release_done;
-  assign entry_spill_done   = spill_done;
+  assign entry_spill_done   = spill_clear;
   assign entry_payload      = payload;
 
   // Room counts the occupancy after this edge. Urgent uses the present one,

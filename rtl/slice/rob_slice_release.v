@@ -18,6 +18,11 @@ module rob_slice_release #(
   input  wire [3:0]          job_run,
   output wire                room,
 
+  // older reads of a slot about to be written
+  input  wire [SEG_BITS-1:0] check_segment,
+  input  wire [3:0]          check_slot,
+  output wire                check_pending,
+
   // slot read at S5
   input  wire                credit_available,
   output wire                read_request,
@@ -38,25 +43,31 @@ module rob_slice_release #(
   localparam WIDTH = 9 + 24 + 20 + 12 + SEG_BITS + 4;
 
   // JOB QUEUE
-  wire             queue_empty;
-  wire [WIDTH-1:0] queue_head;
-  wire             queue_push;
-  wire             queue_pop;
+  wire                   queue_empty;
+  wire [WIDTH-1:0]       queue_head;
+  wire                   queue_push;
+  wire                   queue_pop;
+  wire [DEPTH-1:0]       queue_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [DEPTH*WIDTH-1:0] queue_entries;   // only segment, first slot and run are searched
+  /* verilator lint_on UNUSEDSIGNAL */
 
   rob_slice_job_queue #(
     .WIDTH (WIDTH),
     .DEPTH (DEPTH),
     .ROOM  (ROOM)
   ) u_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (queue_push),
-    .push_entry ({job_flow, job_psn, job_handle, job_length, job_segment, job_run}),
-    .pop        (queue_pop),
-    .empty      (queue_empty),
-    .head_entry (queue_head),
-    .room       (room)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (queue_push),
+    .push_entry  ({job_flow, job_psn, job_handle, job_length, job_segment, job_run}),
+    .pop         (queue_pop),
+    .empty       (queue_empty),
+    .head_entry  (queue_head),
+    .room        (room),
+    .entry_valid (queue_valid),
+    .entries     (queue_entries)
   );
 
   // CURRENT JOB
@@ -135,5 +146,31 @@ module rob_slice_release #(
         current_remaining <= current_remaining - 4'd1;
     end
   end
+
+  // PENDING READS OF A SLOT
+  // A slot write must wait only for an older read of the same slot, which
+  // exists when a flow keeps its segment and its PSNs come round to a slot
+  // whose release read is still queued. Each waiting job and the current
+  // one are searched for the slot in the run that they have yet to read.
+  wire [DEPTH-1:0] queue_hit;
+
+  genvar q;
+  generate
+    for (q = 0; q < DEPTH; q = q + 1) begin : g_search
+      wire [3:0]          entry_slot    = queue_entries[q*WIDTH + WIDTH-30 -: 4];   // psn[3:0]
+      wire [SEG_BITS-1:0] entry_segment = queue_entries[q*WIDTH + 4 +: SEG_BITS];
+      wire [3:0]          entry_run     = queue_entries[q*WIDTH +: 4];
+      wire [3:0]          distance      = check_slot - entry_slot - 4'd1;         // from the first PSN of its run
+
+      assign queue_hit[q] = queue_valid[q] && entry_segment == check_segment && distance < entry_run;
+    end
+  endgenerate
+
+  wire [3:0] current_first    = current_carried ? current_psn[3:0] + 4'd1 : current_psn[3:0];
+  wire [3:0] current_distance = check_slot - current_first;
+  wire       current_hit      = current_valid && current_segment == check_segment &&
+                                current_distance < current_remaining;
+
+  assign check_pending = current_hit || (queue_hit != {DEPTH{1'b0}});
 
 endmodule

@@ -64,21 +64,25 @@ module rob_slice_spill #(
                                              : {job_handle, job_length};
   wire [WIDTH-1:0] job_entry = {job_segment_read, job_flow, job_psn, job_reason, job_payload};
 
+  /* verilator lint_off PINCONNECTEMPTY */
   rob_slice_job_queue #(
     .WIDTH (WIDTH),
     .DEPTH (DEPTH),
     .ROOM  (ROOM)
   ) u_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (queue_push),
-    .push_entry (job_entry),
-    .pop        (queue_pop),
-    .empty      (queue_empty),
-    .head_entry (queue_head),
-    .room       (room)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (queue_push),
+    .push_entry  (job_entry),
+    .pop         (queue_pop),
+    .empty       (queue_empty),
+    .head_entry  (queue_head),
+    .room        (room),
+    .entry_valid (),
+    .entries     ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // CURRENT JOB
   reg                current_valid;

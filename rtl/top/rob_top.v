@@ -570,14 +570,17 @@ module rob_top #(
   wire        west_rel_valid;
   wire [65:0] west_rel_data;
   wire [1:0]  west_rel_index;
+  wire [3:0]  west_rel_level;
   wire        east_rel_valid;
   wire [65:0] east_rel_data;
   wire [1:0]  east_rel_index;
+  wire [3:0]  east_rel_level;
   wire [1:0]  rel_half_ready;
 
   rob_top_merge_half #(
-    .WIDTH (66),
-    .DEPTH (8)
+    .WIDTH         (66),
+    .DEPTH         (8),
+    .LONGEST_FIRST (1)
   ) u_release_west (
     .clk       (clk),
     .rst_n     (top_rst_n),
@@ -588,12 +591,14 @@ module rob_top #(
     .out_valid (west_rel_valid),
     .out_data  (west_rel_data),
     .out_index (west_rel_index),
+    .out_level (west_rel_level),
     .out_ready (rel_half_ready[0])
   );
 
   rob_top_merge_half #(
-    .WIDTH (66),
-    .DEPTH (8)
+    .WIDTH         (66),
+    .DEPTH         (8),
+    .LONGEST_FIRST (1)
   ) u_release_east (
     .clk       (clk),
     .rst_n     (top_rst_n),
@@ -604,6 +609,7 @@ module rob_top #(
     .out_valid (east_rel_valid),
     .out_data  (east_rel_data),
     .out_index (east_rel_index),
+    .out_level (east_rel_level),
     .out_ready (rel_half_ready[1])
   );
 
@@ -615,6 +621,8 @@ module rob_top #(
     .half_valid   ({east_rel_valid, west_rel_valid}),
     .west_data    ({west_rel_data, 1'b0, west_rel_index}),
     .east_data    ({east_rel_data, 1'b1, east_rel_index}),
+    .west_level   (west_rel_level),
+    .east_level   (east_rel_level),
     .half_ready   (rel_half_ready),
     .rel_valid    (release_valid),
     .rel_ready    (rel_ready && core_port_n),
@@ -635,6 +643,7 @@ module rob_top #(
   wire [1:0]  east_spill_index;
   wire [1:0]  spill_half_ready;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   rob_top_merge_half #(
     .WIDTH (69),
     .DEPTH (4)
@@ -648,6 +657,7 @@ module rob_top #(
     .out_valid (west_spill_valid),
     .out_data  (west_spill_data),
     .out_index (west_spill_index),
+    .out_level (),
     .out_ready (spill_half_ready[0])
   );
 
@@ -664,8 +674,10 @@ module rob_top #(
     .out_valid (east_spill_valid),
     .out_data  (east_spill_data),
     .out_index (east_spill_index),
+    .out_level (),
     .out_ready (spill_half_ready[1])
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // SPILL PACKER
   wire [7:0]  flush_cycles;
@@ -1025,7 +1037,7 @@ module rob_top #(
     .rst_n              (top_rst_n),
     .ring_clk           (ring_clk),
     .ring_rst_n         (top_ring_rst_n),
-    .ring_in_valid      (ring_in_valid),
+    .ring_in_valid      (ring_in_valid && ring_port_n),
     .ring_in_write      (ring_in_write),
     .ring_in_ack        (ring_in_ack),
     .ring_in_hop        (ring_in_hop),

@@ -11,7 +11,8 @@ module rob_top_credit_fifo #(
   output wire             out_valid,
   output wire [WIDTH-1:0] out_data,
   input  wire             pop,
-  output reg              credit
+  output reg              credit,
+  output wire [$clog2(DEPTH+1)-1:0] level  // entries held
 );
 
   localparam POINTER_BITS = $clog2(DEPTH);
@@ -70,6 +71,7 @@ module rob_top_credit_fifo #(
   end
 
   assign out_valid = count != {(POINTER_BITS+1){1'b0}};
+  assign level     = count;
   assign out_data  = entry[read_pointer];
 
 endmodule

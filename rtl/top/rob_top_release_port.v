@@ -7,6 +7,8 @@ module rob_top_release_port (
   input  wire [1:0]  half_valid,
   input  wire [68:0] west_data,
   input  wire [68:0] east_data,
+  input  wire [3:0]  west_level,  // fullest slice buffer of the half
+  input  wire [3:0]  east_level,
   output wire [1:0]  half_ready,
 
   // RELEASE PORT
@@ -52,20 +54,28 @@ module rob_top_release_port (
   );
 
   // ROOT ARBITER
+  // The half with the fuller slice buffer goes first, as in the halves, and
+  // equal levels alternate. The levels cross the spine, so the choice is
+  // registered and lags them by a cycle.
   reg  last_east;
+  reg  east_first;
   wire port_ready;
 
-  wire pick_east = east_valid && (!west_valid || !last_east);
+  wire pick_east = east_valid && (!west_valid || east_first);
   wire take      = port_ready && (west_valid || east_valid);
 
   assign west_take = take && !pick_east;
   assign east_take = take && pick_east;
 
+  wire last_east_next = take ? pick_east : last_east;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      last_east <= 1'b1;
-    end else if (take) begin
-      last_east <= pick_east;
+      last_east  <= 1'b1;
+      east_first <= 1'b0;
+    end else begin
+      last_east  <= last_east_next;
+      east_first <= east_level > west_level || (east_level == west_level && !last_east_next);
     end
   end
 
