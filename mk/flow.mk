@@ -12,15 +12,15 @@ flow_dir = $(FLOW_BUILD)/$(1)$(VARIANT_SUFFIX)
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(call flow_dir,$(1)) ROB_VARIANT=$(ROB_VARIANT) \
-  NUM_CORES=$(FLOW_THREADS) $(FLOW_OVERRIDES) $(VARIANT_SETTINGS) $(call level_settings,$(1))
+  NUM_CORES=$(FLOW_THREADS) $(FLOW_OVERRIDES) $(PIN_SETTINGS) $(call level_settings,$(1))
 
-# Variant b keeps rev A's pins at both levels: its floorplan and placement
-# place every pin from the list written from rev A's final database, in place
-# of the pin regions and the pin placer. Variant a's settings and stage keys
-# are untouched by this.
-VARIANT_SETTINGS = $(if $(filter b,$(ROB_VARIANT)),POST_MACRO_PLACE_TCL=$(FLOW_ROOT)/flow/scripts/pins_rev_a.tcl \
-  PRE_IO_PLACEMENT_TCL=$(FLOW_ROOT)/flow/scripts/pins_rev_a.tcl)
-variant_pin_inputs = $(if $(filter b,$(ROB_VARIANT)),flow/scripts/pins_rev_a.tcl flow/$(1)/pins_rev_a.tcl)
+# Both revisions keep the pins of rev A's signed-off layout at both levels:
+# the floorplan and the placement place every pin from the list written from
+# that database, in place of the pin regions and the pin placer, so a new
+# netlist cannot move a pin.
+PIN_SETTINGS = POST_MACRO_PLACE_TCL=$(FLOW_ROOT)/flow/scripts/pins_rev_a.tcl \
+  PRE_IO_PLACEMENT_TCL=$(FLOW_ROOT)/flow/scripts/pins_rev_a.tcl
+variant_pin_inputs = flow/scripts/pins_rev_a.tcl flow/$(1)/pins_rev_a.tcl
 
 # Rev B's top carries the SACK merge in the same strip as rev A's logic, and
 # its global route overflowed on M4 and M6 where the strip's M5 straps drop

@@ -1,8 +1,11 @@
 # CLOCK TREE
-# BUFx12 roots with leaves clustered near the registers. Each slice's clk pin
-# is a sink with the slice's own insertion delay from its Liberty view, so
-# the builder balances the top's registers against the slice registers. The
-# slices' ring_clk pins hang on taps of their own (top_cts_prepare.tcl).
+# BUFx12 roots with leaves clustered near the registers. The builder makes
+# the trees of the top's own registers and clock gates only. The slices' clk
+# pins are taken off the net before the tree (top_cts_prepare.tcl) and fed
+# afterwards from a trunk of their own, which is balanced with the top's
+# groups on each slice's insertion delay from its Liberty view
+# (top_clock_trunk.tcl). The slices' ring_clk pins hang on taps of their own
+# (top_cts_prepare.tcl).
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40

@@ -1,7 +1,7 @@
 # REV A PINS
-# Variant b (rev B) keeps rev A's pins: every signal pin is placed where rev
-# A's routed database has it, with its layer and size, and fixed, so the pin
-# placer that runs after this hook has nothing left to place. The list is
+# Both revisions keep the pins of rev A's signed-off layout: every signal pin
+# is placed where that database has it, with its layer and size, and fixed, so
+# the pin placer that runs after this hook has nothing left to place. The list is
 # generated from rev A's final database (make flow-rev-a-pins). No pin region
 # is set, since a region over fixed pins leaves the placer no slot.
 set pin_list $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/pins_rev_a.tcl

@@ -120,3 +120,113 @@ foreach slice [instances_of_master rob_slice] {
     utl::info FLW 943 "[$net getName] centre strap over [$slice getName] with $vias vias."
   }
 }
+
+# SLICE EDGE STRAPS
+# The slices step by 133.056 um (143.424 um across the stem), which is not a
+# multiple of the strip's 10.8 um pitch, so each slice sees the strip's straps
+# at its own offset and some slices have an end of their M6 pins up to 10 um
+# from the nearest strap of a net. Where that distance is more than half the
+# pitch, one more M7 strap of the net is drawn over the slice near that end,
+# with a via onto every pin of the net that it crosses, so no end of a pin is
+# farther from a feed than the middle of a span between two straps.
+set half_pitch [to_dbu 5.4]
+set end_offset [to_dbu 1.0]
+set step [to_dbu 0.1]
+
+proc slice_pins {slice net} {
+  set pins {}
+  foreach iterm [$slice getITerms] {
+    if {[$iterm getNet] ne $net} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[[$geometry getTechLayer] getName] eq "M6"} {
+          lappend pins $geometry
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+foreach slice [instances_of_master rob_slice] {
+  lassign [$slice getLocation] x y
+  set box [$slice getBBox]
+  set edge_pins {}
+  foreach iterm [$slice getITerms] {
+    if {[lsearch {clk ring_clk} [[$iterm getMTerm] getName]] < 0} continue
+    set pin [$iterm getBBox]
+    if {[$pin yMin] - [$box yMin] < [to_dbu 1.0] || [$box yMax] - [$pin yMax] < [to_dbu 1.0]} {
+      lappend edge_pins [list [$pin xMin] [$pin xMax]]
+    }
+  }
+  foreach net $nets {
+    set pins [slice_pins $slice $net]
+    set pin_low [expr {$x + [lindex [lsort -integer [lmap pin $pins {$pin xMin}]] end]}]
+    set pin_high [expr {$x + [lindex [lsort -integer [lmap pin $pins {$pin xMax}]] 0]}]
+    set centres {}
+    foreach strap [m7_boxes $block $m7 $net] {
+      lassign $strap x1 x2
+      if {$x1 >= $pin_low && $x2 <= $pin_high} {
+        lappend centres [expr {($x1 + $x2) / 2}]
+      }
+    }
+    set centres [lsort -integer $centres]
+    if {![llength $centres]} {
+      utl::error FLW 945 "no M7 strap of [$net getName] crosses the pins of [$slice getName]"
+    }
+    foreach side {west east} {
+      if {$side eq "west"} {
+        set gap [expr {[lindex $centres 0] - $pin_low}]
+      } else {
+        set gap [expr {$pin_high - [lindex $centres end]}]
+      }
+      if {$gap <= $half_pitch} continue
+
+      # The strap moves inward from a micron inside the pins' end until it
+      # clears every M7 strap and the edge pins.
+      set placed ""
+      for {set move 0} {$move * $step <= $half_pitch} {incr move} {
+        if {$side eq "west"} {
+          set strap_left [expr {$pin_low + $end_offset + $move * $step}]
+        } else {
+          set strap_left [expr {$pin_high - $end_offset - $via_width - $move * $step}]
+        }
+        set strap_right [expr {$strap_left + $via_width}]
+        set clear 1
+        foreach other $nets {
+          foreach existing [m7_boxes $block $m7 $other] {
+            lassign $existing x1 x2
+            if {$strap_left < $x2 + $clearance && $x1 < $strap_right + $clearance} {
+              set clear 0
+            }
+          }
+        }
+        foreach pin $edge_pins {
+          lassign $pin x1 x2
+          if {$strap_left - $pin_clearance < $x2 && $x1 < $strap_right + $pin_clearance} {
+            set clear 0
+          }
+        }
+        if {$clear} {
+          set placed $strap_left
+          break
+        }
+      }
+      if {$placed eq ""} {
+        utl::error FLW 946 "no room for the $side edge strap of [$net getName] over [$slice getName]"
+      }
+      set swire [lindex [$net getSWires] 0]
+      set strap_left $placed
+      set strap_right [expr {$strap_left + $via_width}]
+      odb::dbSBox_create $swire $m7 $strap_left [$box yMin] $strap_right [$box yMax] STRIPE
+      set vias 0
+      foreach pin $pins {
+        if {$x + [$pin xMin] > $strap_left || $x + [$pin xMax] < $strap_right} continue
+        odb::dbSBox_create $swire $via [expr {$strap_left + $via_width / 2}] \
+          [expr {$y + ([$pin yMin] + [$pin yMax]) / 2}] STRIPE
+        incr vias
+      }
+      utl::info FLW 947 "[$net getName] $side edge strap over [$slice getName], [format %.2f [to_um $gap]] um from the pins' end, with $vias vias."
+    }
+  }
+}
