@@ -6,29 +6,36 @@ SIGNOFF_THREADS ?= 8
 
 include $(wildcard mk/*.mk)
 
-.PHONY: help ci ci-bench ci-mutants ci-early ci-check signoff
+.PHONY: help ci ci-bench ci-mutants-a ci-mutants-b ci-early ci-check signoff
 help:
-	@echo "make ci         what CI runs: bench and mutants, slice placement, early sign-off, floorplan check"
+	@echo "make ci         what CI runs: bench, coverage and mutants of both revisions, slice placement, early sign-off, floorplan check"
 	@echo "make sim-all    the bench's twelve runs under Verilator"
 	@echo "make model      Murphi models of the ordering protocol"
 	@echo "make flow-place LEVEL=rob_slice    synthesis, floorplan and placement of one level"
 	@echo "make signoff    both revisions to GDS, the sign-off of all four, flat timing and the project's own checks (REVISIONS=a for one)"
 
 # CI
-# The bench, the mutants and the slice's placement run side by side, each
-# sign-off run in a folder of its own, at 4 + 6 + 4 threads.
+# The bench, coverage and mutants run for both revisions at both levels, side
+# by side with the slice's placement, each sign-off run in a folder of its
+# own, at 4 + 4 + 4 + 3 threads. The flow, the early sign-off and the
+# floorplan check take rev A.
 CI_OUT = build/signoff/ci
 ci:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-bench ci-mutants ci-flow FLOW_THREADS=4
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-bench ci-mutants-a ci-mutants-b ci-flow FLOW_THREADS=3
 	$(MAKE) --no-print-directory ci-early ci-check
 
 ci-bench:
-	signoff run signoff/rob_top.toml --only lock,design,bench,coverage -j 4 --out $(CI_OUT)/rob_top-bench
-	signoff run signoff/rob_slice.toml --only lock,design,bench,coverage -j 4 --out $(CI_OUT)/rob_slice-bench
+	failed=0; for variant in a b; do \
+	  for level in rob_top rob_slice; do \
+	    signoff run signoff/$$level.toml -D variant=$$variant --only lock,design,bench,coverage -j 4 \
+	      --out $(CI_OUT)/$$level-$$variant-bench || failed=1; \
+	  done; \
+	done; exit $$failed
 
-ci-mutants:
-	signoff run signoff/rob_slice.toml --only mutants -j 6 --out $(CI_OUT)/rob_slice-mutants
-	signoff run signoff/rob_top.toml --only mutants -j 6 --out $(CI_OUT)/rob_top-mutants
+ci-mutants-a ci-mutants-b: ci-mutants-%:
+	failed=0; for level in rob_slice rob_top; do \
+	  signoff run signoff/$$level.toml -D variant=$* --only mutants -j 4 --out $(CI_OUT)/$$level-$*-mutants || failed=1; \
+	done; exit $$failed
 
 ci-early: flow-top-synth
 	signoff run signoff/rob_slice.toml --early build/flow/rob_slice/placed.odb

@@ -25,33 +25,27 @@ the stem between `u_slice3` and `u_slice4`.
 The routed top (run 46): the slices crossed by the top's M7 straps, with the
 top's logic along the south edge.
 
-**Status: rev A signed off at both levels; rev B signed off at the slice
-only.** One `make signoff REVISIONS=a` from a clean checkout of commit
-`d562c9d` (a fresh clone with the build folder of runs 20 and 46, every
-stage kept) read SIGNOFF PASS for `rob_slice-a` and `rob_top-a`, flat timing, make checks and both clock-port checks passing; its last step, the hand-off, failed on the project's own input check, which compared file dates (mended in `91b10b7`, after which `make handoff REVISIONS=a` in the same checkout passed, in 11 min 46 s).
-Rev A's slice (run 20) and rev B's slice (run 25, on rev A's pins
-and floorplan) are routed to GDS and their sign-off runs read SIGNOFF PASS.
-Rev A's top (run 46, on slice run 20's views) reads SIGNOFF PASS: setup
-+10.0 ps at SS and hold +6.6 ps, with every other check passing (see
-[runs/signoff.csv](runs/signoff.csv)). It is the routed ECO of run 44 (one
-round of hold buffers and repeaters on run 35's routed database, whose
-route had ended on one M2 marker beside `u_slice4`), mended by the route
-repair stage: the marker's net given new guides on M4 and M7 away from the
-slice's edge, and the whole top routed again from its guides, down to no
-marker after 28 passes (see [runs/top_eco.rst](runs/top_eco.rst)). Flat
-timing of run 46 with slice run 20 (`make flat-timing`) passes in func and
-shift at SS and FF (worst hold +2.8 ps, func at SS), and `make clock-ports`
-passes (39.4 ps at FF against 55 ps). Rev B's top is detail-routed with
-two router markers left (run 50): its tree step now brings each clock gate
-branch to its group's mean before the repair, which took the late
-`u_release_west` entries that had kept run 49's markers under `u_slice1`
-back near the slices' clock pins, and the ECO rounds on the global routes
-then met setup (+0.7 ps at SS) and hold (+10.0 ps at FF) with 681 hold
-buffers (run 48: 1,461). The detailed route came down to 2 markers after
-pass 32 and kept them to its last pass: M6 shorts of `u_slice0`'s
-`ring_clk` tap net at the core's west edge. Its routed ECO, route repair,
-final and sign-off stages have not run yet (see
-[runs/top_b_clock.rst](runs/top_b_clock.rst)).
+**Status: the RTL of both revisions changed after rev A's sign-off, and
+both revisions are being laid out again; neither is signed off at this
+commit.** Rev A signed off at both levels on commit `d562c9d`'s RTL (slice
+run 20, top run 46, SIGNOFF PASS, flat timing and the port-register clock
+check passing), and rev B's slice on run 25. Two defects then changed the RTL
+of both revisions. Under reordered traffic at one arrival a cycle (256 flows
+placed on the slices at random, each PSN up to 3 places out of order) the
+block accepted 99.28% to 99.55% of the offered arrivals on four seeds against
+99.9%, since the release link runs at exactly the arrival rate and the
+busiest slice's release queue held arrivals back; the release merge now
+serves the fullest slice buffer first, a slot write waits only for an older
+release read of its own slot, and the release job queue holds 16 jobs. A
+word offered on `ring_in` as a ring reset started was taken; the ring input
+is now gated with the ring port's reset. The bench's workload run now offers
+that traffic and accepts 100% of the arrivals, with releases in 99.975% of
+the cycles, in both revisions. The slices of both revisions are laid out
+again from synthesis (runs 51 and 52), and the tops have not been laid out
+on the new RTL. The slice's drop analysis now takes the feed points of the
+worst of the eight slice positions, and the top floorplan draws an M7 strap
+near a slice's pin ends wherever the strip's straps leave them more than
+5.4 um from a feed (specification, Power and IR drop).
 
 ## RTL freeze
 
@@ -60,7 +54,15 @@ reason from a report, a review or a failing test, and say which: commit
 `949e81e` registers the spill root's inputs and the outstanding-burst flag
 and loads the write port's spare on every word (run 18's timing and
 crossings reports), and rev B's additions leave variant a's netlist
-unchanged. The outlines, which rev B keeps:
+unchanged. The throughput mend (the release merge, the slot write rule and
+the release job queue) and the gated ring input change both variants, from
+the bench's workload and ring reset runs, which failed before them. `make
+check-variant-a` compares variant a with the netlist of the commit that
+brought them (`35c32af`). The same mend applied by hand to the RTL of
+`949e81e` (before rev B) gave a byte-identical slice netlist, and a top
+netlist with the same 10,490 flops but another combinational mapping
+(34,910 against 34,632 cells), whose equivalence has not been proven. Both revisions keep rev A's outline and the pins of its
+signed-off layout:
 
 | outline | width | height | area |
 |---|---|---|---|
@@ -69,7 +71,10 @@ unchanged. The outlines, which rev B keeps:
 
 ## Targets and results
 
-Run numbers refer to [runs/runs.rst](runs/runs.rst). Rev A's slice figures
+Run numbers refer to [runs/runs.rst](runs/runs.rst). The layout figures
+below are those of the signed-off layouts, on the RTL before the throughput
+mend and the gated ring input; the bench, coverage and cell figures are of
+the current RTL. Rev A's slice figures
 are from the sign-off run on run 20 (at commit `c0e9e05` for its layout) and
 its top figures from the sign-off run on run 46 (built on slice run 20's
 views, at commit `af5d889` for its layout), which read SIGNOFF PASS and are
@@ -77,8 +82,9 @@ recorded in `runs/signoff.csv`; `make signoff REVISIONS=a` from a clean
 checkout of commit `d562c9d` read SIGNOFF PASS for both again on the same
 databases. Where a figure of the top is run 35's, the row says so. Rev B's slice figures are from the sign-off run on run 25, at commit
 `cf6e053` for its layout. Rev B's top has no routed database (runs 48 and
-49) and no sign-off run, so its column is empty at the top. Bench, coverage and mutant figures are from the same
-sign-off runs. Paths that touch the SRAMs rest on their typical-only views,
+49) and no sign-off run, so its column is empty at the top. Bench and
+coverage figures are from `signoff run --only lock,design,bench,coverage` of
+the current RTL, and mutant figures from CI's mutant runs. Paths that touch the SRAMs rest on their typical-only views,
 so those timing figures are estimates.
 
 | target | specification | rev A | rev B | from |
@@ -86,8 +92,8 @@ so those timing figures are estimates.
 | core clock, setup at SS with 5% OCV | 1.10 ns | slice +31.7 ps; top +10.0 ps | slice +14.3 ps; top not signed off | runs 20, 46, 25, sign-off |
 | hold, worst corner | 8 ps uncertainty | slice +2.6 ps; top +6.6 ps | slice +6.3 ps | runs 20, 46, 25, sign-off |
 | ring clock | 4.0 ns, asynchronous | met at both levels; crossings pass | slice met, crossings pass | runs 20, 46, 25, sign-off |
-| arrival throughput | 99.9% | 100% | 100% | bench `workload` |
-| release throughput | 99.5% | 100% | 100% | bench `workload` |
+| arrival throughput | 99.9% | 100% | 100% | bench `workload` (256 flows, PSNs up to 3 places out of order) |
+| release throughput | 99.5% | 99.975% | 99.975% | bench `workload` |
 | in-order latency | 12 cycles | 11 cycles | 11 cycles | bench `latency` |
 | slice utilisation | 51% (A), near 55% (B) | 52.62% | 61.55% | runs 20 and 25, `make check-utilisation` |
 | floorplan of rev B | rev A's outline, pins, macros | | slice identical; top not compared | run 25, `make check-floorplan-revisions` |
@@ -96,7 +102,7 @@ so those timing figures are estimates.
 | SLVT share | 35% at most | slice 5.36%; top 3.82% | | runs 20 and 35, `make check-vt` |
 | static IR drop | 1.0% slice, 1.5% top | slice 0.95% (6.65 mV); top 0.75% on VDD (5.28 mV), 1.17% on VSS (8.22 mV), with 68.21 mW a slice | slice 0.95% (6.65 mV) | runs 20, 46, 25, sign-off |
 | clock-pin slew at TT | 60 ps | slice 54.7 ps; top passes (one clock net over 52 ps by the flow's extraction) | slice 42.3 ps | runs 20, 46, 25, sign-off |
-| cells at synthesis | 50,200 / 31,000 (A), 54,600 / 32,900 (B) | 50,151 slice, 34,725 top | 57,155 slice, 43,896 top | `make unit-cells` |
+| cells at synthesis | 50,200 / 31,000 (A), 54,600 / 32,900 (B) | 51,361 slice, 34,632 top | 58,329 slice, 43,828 top | the flow's synthesis |
 | SRAMs | 64 | 64 (8 per slice) | 8 per slice | |
 | slew at every pin | Liberty's 320 ps | slice 270.5 ps; top passes (4 nets over 290 ps by the flow's extraction) | slice passes | runs 20, 46, 25, sign-off |
 | port-register skew | 55 ps (the sign-off bar) | slice 20.8 ps; top 39.4 ps at FF (`make clock-ports`) | slice 12.7 ps | runs 20, 46, 25, sign-off |
@@ -109,24 +115,20 @@ so those timing figures are estimates.
 
 Closed: the specification, interface and review documents (rev B's sections
 reviewed, five findings fixed); two Murphi models (`make model`); the RTL of
-both levels in both variants, with variant a's netlist shown unchanged by rev
-B (`make check-variant-a`); the self-checking bench with twelve runs in
-variant a and fifteen in variant b, SACK records checked against the
-reference model, coverage and mutants above their bars; rev A's slice from
-RTL to GDS with a clean sign-off run (run 20) and frozen views; rev B's slice
-on rev A's pins and floorplan with a clean sign-off run (run 25) and its
-views; the floorplan comparison of the revisions (`make
-check-floorplan-revisions`, the slice identical); the hand-off target
-(`make handoff`, rev A written from slice run 20 and top run 46); rev A's top routed to GDS with a clean sign-off run (run 46), flat timing
-and the port-register clock check passing on it; rev A's part of `make
-signoff` from a clean checkout (`d562c9d`).
+both levels in both variants, with the throughput mend and the gated ring
+input; the self-checking bench with twelve runs in each variant, the workload
+run on reordered traffic, SACK records checked against the reference model,
+coverage above its bar; the floorplan comparison target (`make
+check-floorplan-revisions`); the hand-off target (`make handoff`); rev A's
+sign-off at both levels on the RTL before the mend (runs 20 and 46, with
+flat timing, the port-register clock check and `make signoff REVISIONS=a`
+from a clean checkout of `d562c9d`).
 
-Open, with their figures in `signoff/pending`: rev B's top (run 50 is
-detail-routed with two router markers left, and its routed ECO, route
-repair, final and sign-off stages have not run), and with it
-rev B's flat timing and the top's floorplan comparison; rev B's slice utilisation (61.55% against an aim near 55%);
-the release 1.0. The known limitations of the design are listed in the
-specification.
+Open, with their figures in `signoff/pending`: the layout and sign-off of
+both revisions at both levels on the current RTL, with flat timing, the
+floorplan comparison and the hand-off views; rev B's slice utilisation
+(61.55% in run 25 against an aim near 55%); the release 1.0. The known
+limitations of the design are listed in the specification.
 
 ## Documents
 
@@ -147,10 +149,11 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the bench, coverage and mutants of both levels through `signoff`, the
-slice flow through placement with its CI checks, the early sign-off of the
-placed slice and of the top's synthesised netlist, and the floorplan check on
-a deliberately broken copy.
+It runs through `signoff` the bench, coverage and mutants of both levels in
+both revisions (variants a and b), and for rev A the slice flow through
+placement with its CI checks, the early sign-off of the placed slice and of
+the top's synthesised netlist, and the floorplan check on a deliberately
+broken copy.
 
 `make signoff` builds both levels of both revisions from a clean checkout to
 GDS, writes each slice's views from its routed database, runs the sign-off of
