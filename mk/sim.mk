@@ -32,7 +32,7 @@ sim_args_timeout = +test=timeout
 sim_args_backpressure = +test=backpressure +seed=3
 sim_args_ecc = +test=ecc
 sim_args_core_reset = +test=core_reset +seed=5
-sim_args_ring_reset = +test=ring_reset +seed=6
+sim_args_ring_reset = +test=ring_reset,ring_reset_word +seed=6
 sim_args_reset_config = +test=reset_config +verilator+rand+reset+2
 sim_args_reset_snapshot = +test=reset_snapshot +verilator+rand+reset+2
 sim_args_spill_ring = +test=spill_ring
