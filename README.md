@@ -83,8 +83,8 @@ checkout of commit `d562c9d` read SIGNOFF PASS for both again on the same
 databases. Where a figure of the top is run 35's, the row says so. Rev B's slice figures are from the sign-off run on run 25, at commit
 `cf6e053` for its layout. Rev B's top has no routed database (runs 48 and
 49) and no sign-off run, so its column is empty at the top. Bench and
-coverage figures are from `signoff run --only lock,design,bench,coverage` of
-the current RTL, and mutant figures from CI's mutant runs. Paths that touch the SRAMs rest on their typical-only views,
+coverage figures, and the mutant figures, are from CI's runs of the current
+RTL (a clean clone of `c839f14`). Paths that touch the SRAMs rest on their typical-only views,
 so those timing figures are estimates.
 
 | target | specification | rev A | rev B | from |
@@ -108,8 +108,8 @@ so those timing figures are estimates.
 | port-register skew | 55 ps (the sign-off bar) | slice 20.8 ps; top 39.4 ps at FF (`make clock-ports`) | slice 12.7 ps | runs 20, 46, 25, sign-off |
 | power | | 68.2 mW a slice, 556 mW the top | 68.9 mW a slice | runs 20, 46, 25, sign-off |
 | DRC and LVS | clean | clean at both levels | slice clean | runs 20, 46, 25, sign-off |
-| coverage | 90% | slice 99.8% lines, 99.2% branches; top 99.8%, 99.5% | slice 99.8%, 99.3% | sign-off |
-| mutants caught | 85% / 70% | slice 86.7% / 100%; top 90.0% / 90.0% | slice 86.7% / 100% | sign-off |
+| coverage | 90% | slice 99.8% lines, 99.3% branches; top 99.8%, 99.5% | slice 99.8%, 99.3%; top 99.9%, 99.6% | CI, commit `c839f14` |
+| mutants caught | 85% / 70% | slice 86.7% / 100%; top 93.3% / 90.0% | slice 86.7% / 100%; top 90.0% / 90.0% | CI, commit `c839f14` |
 
 ## What is closed and what is open
 
@@ -170,10 +170,11 @@ B in `build/flow/LEVEL-b`), `make check-variant-a`, `make unit-cells`,
 `make flow-top-power-sources`, `make flow-picture`,
 `make flow-picture-placed`, `make -f mk/flow.mk flow-clock-groups` and `make -f mk/flow.mk flow-group-paths GROUP_ROOT=...`.
 
-A clean clone ran `.ci/run` with an empty HOME in 22 min 41 s on this
-machine (commit `7624dc4`, at the lowest priority beside a twelve-thread
-detailed route; 18 min 48 s for `77863ec` beside rev A's flat timing),
-against an aim of 20; the bench, the mutants
-and the slice's placement run side by side.
+A clean clone of commit `c839f14` ran `.ci/run` with an empty HOME in
+40 min 56 s on this machine, at the lowest priority beside the detailed
+routes of both slices, against an aim of 20; the bench, the mutants of each
+revision and the slice's placement run side by side. Rev B's bench runs take
+41 to 44 s of simulation together, over the 40 s that the sign-off command
+asks for, which slows its gate simulations and mutants.
 
 `build/` holds every generated file and is not committed.
