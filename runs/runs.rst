@@ -63,6 +63,8 @@ run  level          stage        WNS (ps)  TNS (ps) hold overflow DRC   area    
 48   rob_top-b      GRT ECO      -14.7     -16      +10  0        stop  east strip spread     `Rev B clocks`_
 49   rob_top-b      detail route --        --       --   0        stop  202 left, pass 16     `Rev B clocks`_
 50   rob_top-b      detail route +0.7      0        +10  0        2     gate branches, 2 left `Rev B clocks`_
+51   rob_slice      GDS, signoff +36.9     0        +10  0        0     7,842 um2, 54.00%     `Slices 51 and 52`_
+52   rob_slice-b    GDS, signoff +16.4     0        +7.4 0        0     9,128 um2, 62.77%     `Slices 51 and 52`_
 ==== ============== ============ ========= ======== ==== ======== ===== ===================== =========================
 
 Run 20 is the current slice and signs off (SIGNOFF PASS); its views are
@@ -208,6 +210,13 @@ the core's west edge (x 1.7 to 8.0 um, y 113.7 um). The route stage wrote
 its database with them; the names, routed ECO, route repair and final
 stages have not run yet (`Rev B clocks`_).
 
+Runs 51 and 52 are the slices of both revisions laid out again from
+synthesis after the throughput mend and the gated ring input (`Reordered
+traffic`_), in a build folder that started empty, on rev A's pins; both
+read SIGNOFF PASS with the drop analysis fed at the worst slice position
+(`Slice feed points`_), and both miss their utilisation aims
+(`Slices 51 and 52`_).
+
 Rev A's sign-off from a clean checkout: ``make signoff REVISIONS=a`` at
 commit ``d562c9d``, in a fresh clone beside the working one with the build
 folder of runs 20 and 46, kept every stage of both levels (no stage ran
@@ -251,3 +260,6 @@ The pictures ``rob_slice_routed.png`` (run 20) and ``rob_top_routed.png``
 .. _Top routed ECO: top_eco.rst
 .. _Rev B strip: top_b_strip.rst
 .. _Rev B clocks: top_b_clock.rst
+.. _Slices 51 and 52: slice_runs_51_52.rst
+.. _Reordered traffic: throughput.rst
+.. _Slice feed points: slice_feeds.rst

@@ -1,36 +1,38 @@
 name,figure,value
 rob_slice-a,bench_arrival_pct,100
 rob_slice-a,bench_inorder_latency_cycles,11
-rob_slice-a,bench_release_pct,100
-rob_slice-a,cell_area_um2,7639.66
+rob_slice-a,bench_release_pct,99.975
+rob_slice-a,cell_area_um2,7841.58
 rob_slice-a,core_area_um2,19590.1
 rob_slice-a,die_area_um2,19896.4
 rob_slice-a,excepted_endpoints,1876
 rob_slice-a,exceptions,12
-rob_slice-a,hold_slack_ns,0.002626
+rob_slice-a,hold_slack_ns,0.00997
 rob_slice-a,max_delays_ns,11.1
 rob_slice-a,period_ns,1.1
-rob_slice-a,power_mw,68.2127
-rob_slice-a,setup_slack_ns,0.031662
-rob_slice-a,synth_cells,50151
-rob_slice-a,timed_endpoints,41352
-rob_slice-a,wire_length_um,295905
+rob_slice-a,power_mw,68.6488
+rob_slice-a,setup_slack_ns,0.036903
+rob_slice-a,synth_cells,51353
+rob_slice-a,timed_endpoints,42628
+rob_slice-a,wire_length_um,308402
 rob_slice-b,bench_arrival_pct,100
 rob_slice-b,bench_inorder_latency_cycles,11
-rob_slice-b,bench_release_pct,100
-rob_slice-b,cell_area_um2,8949.09
+rob_slice-b,bench_release_pct,99.975
+rob_slice-b,bench_sustained_arrival_pct,100
+rob_slice-b,bench_sustained_release_pct,100
+rob_slice-b,cell_area_um2,9128
 rob_slice-b,core_area_um2,19590.1
 rob_slice-b,die_area_um2,19896.4
 rob_slice-b,excepted_endpoints,2132
 rob_slice-b,exceptions,12
-rob_slice-b,hold_slack_ns,0.006266
+rob_slice-b,hold_slack_ns,0.00735
 rob_slice-b,max_delays_ns,11.1
 rob_slice-b,period_ns,1.1
-rob_slice-b,power_mw,68.9219
-rob_slice-b,setup_slack_ns,0.014288
-rob_slice-b,synth_cells,57155
-rob_slice-b,timed_endpoints,48976
-rob_slice-b,wire_length_um,367423
+rob_slice-b,power_mw,68.8016
+rob_slice-b,setup_slack_ns,0.016366
+rob_slice-b,synth_cells,58321
+rob_slice-b,timed_endpoints,50252
+rob_slice-b,wire_length_um,376519
 rob_top-a,bench_arrival_pct,100
 rob_top-a,bench_inorder_latency_cycles,11
 rob_top-a,bench_release_pct,100

@@ -33,10 +33,10 @@ u_slice7   9.58 / 5.40 um       8.91 / 5.40 um
 (``top_pdn_centre.tcl``): where a pin's end lies more than 5.4 um from the
 nearest strap of its net, one more M7 strap of that net about a micron
 inside the end, with a via onto each of its 30 pins. The floorplan drew 14,
-on slices 1, 2, 4, 5 and 7 (the log's FLW-0947 lines), for example::
+on slices 1, 2, 4, 5 and 7 (the log's FLW-0967 lines), for example::
 
-    [INFO FLW-0947] VDD west edge strap over u_slice7, 9.58 um from the pins' end, with 30 vias.
-    [INFO FLW-0947] VSS east edge strap over u_slice2, 9.99 um from the pins' end, with 30 vias.
+    [INFO FLW-0967] VDD west edge strap over u_slice7, 9.58 um from the pins' end, with 30 vias.
+    [INFO FLW-0967] VSS east edge strap over u_slice2, 9.99 um from the pins' end, with 30 vias.
 
 Every slice is then within 5.4 um of a feed, set by the spans between
 straps, and the feed-point file takes, for each net, the slice with the

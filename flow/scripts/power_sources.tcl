@@ -38,7 +38,7 @@ proc slice_feeds {block slice name} {
           lappend points [format {["M6", %.3f, %.3f]} [to_um $x] [to_um $y]]
         }
         if {![llength $xs]} {
-          utl::error FLW 933 "an M6 pin of $name of [$slice getName] at y [to_um $y] um has no strap"
+          utl::error FLW 934 "an M6 pin of $name of [$slice getName] at y [to_um $y] um has no strap"
         }
         set xs [lsort -integer $xs]
         set reach [expr {max($reach, [lindex $xs 0] - [$box xMin], [$box xMax] - [lindex $xs end])}]

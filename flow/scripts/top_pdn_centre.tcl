@@ -172,7 +172,7 @@ foreach slice [instances_of_master rob_slice] {
     }
     set centres [lsort -integer $centres]
     if {![llength $centres]} {
-      utl::error FLW 945 "no M7 strap of [$net getName] crosses the pins of [$slice getName]"
+      utl::error FLW 964 "no M7 strap of [$net getName] crosses the pins of [$slice getName]"
     }
     foreach side {west east} {
       if {$side eq "west"} {
@@ -213,7 +213,7 @@ foreach slice [instances_of_master rob_slice] {
         }
       }
       if {$placed eq ""} {
-        utl::error FLW 946 "no room for the $side edge strap of [$net getName] over [$slice getName]"
+        utl::error FLW 965 "no room for the $side edge strap of [$net getName] over [$slice getName]"
       }
       set swire [lindex [$net getSWires] 0]
       set strap_left $placed
@@ -226,7 +226,7 @@ foreach slice [instances_of_master rob_slice] {
           [expr {$y + ([$pin yMin] + [$pin yMax]) / 2}] STRIPE
         incr vias
       }
-      utl::info FLW 947 "[$net getName] $side edge strap over [$slice getName], [format %.2f [to_um $gap]] um from the pins' end, with $vias vias."
+      utl::info FLW 967 "[$net getName] $side edge strap over [$slice getName], [format %.2f [to_um $gap]] um from the pins' end, with $vias vias."
     }
   }
 }

@@ -25,9 +25,9 @@ the stem between `u_slice3` and `u_slice4`.
 The routed top (run 46): the slices crossed by the top's M7 straps, with the
 top's logic along the south edge.
 
-**Status: the RTL of both revisions changed after rev A's sign-off, and
-both revisions are being laid out again; neither is signed off at this
-commit.** Rev A signed off at both levels on commit `d562c9d`'s RTL (slice
+**Status: the RTL of both revisions changed after rev A's sign-off; the
+slices of both revisions sign off on it, and the tops are being laid out
+again, so neither revision is signed off at the top at this commit.** Rev A signed off at both levels on commit `d562c9d`'s RTL (slice
 run 20, top run 46, SIGNOFF PASS, flat timing and the port-register clock
 check passing), and rev B's slice on run 25. Two defects then changed the RTL
 of both revisions. Under reordered traffic at one arrival a cycle (256 flows
@@ -40,9 +40,12 @@ release read of its own slot, and the release job queue holds 16 jobs. A
 word offered on `ring_in` as a ring reset started was taken; the ring input
 is now gated with the ring port's reset. The bench's workload run now offers
 that traffic and accepts 100% of the arrivals, with releases in 99.975% of
-the cycles, in both revisions. The slices of both revisions are laid out
-again from synthesis (runs 51 and 52), and the tops have not been laid out
-on the new RTL. The slice's drop analysis now takes the feed points of the
+the cycles, in both revisions. The slices of both revisions, laid out
+again from synthesis on rev A's pins, read SIGNOFF PASS (runs 51 and 52:
+setup +36.9 and +16.4 ps at SS, hold +10.0 and +7.4 ps), and both miss
+their utilisation aims (54.00% and 62.77%). The tops are laid out again on
+their views (runs 53 and 54) and have no detailed route or sign-off run on
+the new RTL. The slice's drop analysis now takes the feed points of the
 worst of the eight slice positions, and the top floorplan draws an M7 strap
 near a slice's pin ends wherever the strip's straps leave them more than
 5.4 um from a feed (specification, Power and IR drop).
@@ -71,43 +74,39 @@ signed-off layout:
 
 ## Targets and results
 
-Run numbers refer to [runs/runs.rst](runs/runs.rst). The layout figures
-below are those of the signed-off layouts, on the RTL before the throughput
-mend and the gated ring input; the bench, coverage and cell figures are of
-the current RTL. Rev A's slice figures
-are from the sign-off run on run 20 (at commit `c0e9e05` for its layout) and
-its top figures from the sign-off run on run 46 (built on slice run 20's
-views, at commit `af5d889` for its layout), which read SIGNOFF PASS and are
-recorded in `runs/signoff.csv`; `make signoff REVISIONS=a` from a clean
-checkout of commit `d562c9d` read SIGNOFF PASS for both again on the same
-databases. Where a figure of the top is run 35's, the row says so. Rev B's slice figures are from the sign-off run on run 25, at commit
-`cf6e053` for its layout. Rev B's top has no routed database (runs 48 and
-49) and no sign-off run, so its column is empty at the top. Bench and
-coverage figures, and the mutant figures, are from CI's runs of the current
-RTL (a clean clone of `c839f14`). Paths that touch the SRAMs rest on their typical-only views,
-so those timing figures are estimates.
+Run numbers refer to [runs/runs.rst](runs/runs.rst). The slice figures of
+both revisions are from the sign-off runs on runs 51 (rev A) and 52 (rev B),
+on the current RTL, which read SIGNOFF PASS and are recorded in
+`runs/signoff.csv`. Rev A's top figures are from the sign-off run on run 46
+(on slice run 20's views), on the RTL before the throughput mend and the
+gated ring input, and do not stand for the current RTL; where a figure of the
+top is run 35's, the row says so. Rev B's top has not been laid out on the
+current RTL. Bench and coverage figures, and the mutant figures, are from
+CI's runs of the current RTL (a clean clone of `c839f14`). Paths that touch
+the SRAMs rest on their typical-only views, so those timing figures are
+estimates.
 
 | target | specification | rev A | rev B | from |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.10 ns | slice +31.7 ps; top +10.0 ps | slice +14.3 ps; top not signed off | runs 20, 46, 25, sign-off |
-| hold, worst corner | 8 ps uncertainty | slice +2.6 ps; top +6.6 ps | slice +6.3 ps | runs 20, 46, 25, sign-off |
-| ring clock | 4.0 ns, asynchronous | met at both levels; crossings pass | slice met, crossings pass | runs 20, 46, 25, sign-off |
+| core clock, setup at SS with 5% OCV | 1.10 ns | slice +36.9 ps; top +10.0 ps (run 46) | slice +16.4 ps; top not laid out | runs 51, 46, 52, sign-off |
+| hold, worst corner | 8 ps uncertainty | slice +10.0 ps; top +6.6 ps (run 46) | slice +7.4 ps | runs 51, 46, 52, sign-off |
+| ring clock | 4.0 ns, asynchronous | met at both levels; crossings pass | slice met, crossings pass | runs 51, 46, 52, sign-off |
 | arrival throughput | 99.9% | 100% | 100% | bench `workload` (256 flows, PSNs up to 3 places out of order) |
 | release throughput | 99.5% | 99.975% | 99.975% | bench `workload` |
 | in-order latency | 12 cycles | 11 cycles | 11 cycles | bench `latency` |
-| slice utilisation | 51% (A), near 55% (B) | 52.62% | 61.55% | runs 20 and 25, `make check-utilisation` |
-| floorplan of rev B | rev A's outline, pins, macros | | slice identical; top not compared | run 25, `make check-floorplan-revisions` |
-| channels between slices | 10 um at most | 9.828 um | | run 35, `make check-channels` |
-| routing layers | slice M6, top M7 | slice M2 to M6, top M2 to M7 | slice M2 to M6 | runs 20, 35, 25 |
-| SLVT share | 35% at most | slice 5.36%; top 3.82% | | runs 20 and 35, `make check-vt` |
-| static IR drop | 1.0% slice, 1.5% top | slice 0.95% (6.65 mV); top 0.75% on VDD (5.28 mV), 1.17% on VSS (8.22 mV), with 68.21 mW a slice | slice 0.95% (6.65 mV) | runs 20, 46, 25, sign-off |
-| clock-pin slew at TT | 60 ps | slice 54.7 ps; top passes (one clock net over 52 ps by the flow's extraction) | slice 42.3 ps | runs 20, 46, 25, sign-off |
-| cells at synthesis | 50,200 / 31,000 (A), 54,600 / 32,900 (B) | 51,361 slice, 34,632 top | 58,329 slice, 43,828 top | the flow's synthesis |
+| slice utilisation | 51% (A), near 55% (B) | 54.00% | 62.77% | runs 51 and 52, `make check-utilisation` |
+| floorplan of rev B | rev A's outline, pins, macros | | slice identical; top not compared | runs 51 and 52, `make check-floorplan-revisions` |
+| channels between slices | 10 um at most | 9.828 um (run 35) | | run 35, `make check-channels` |
+| routing layers | slice M6, top M7 | slice M2 to M6, top M2 to M7 (run 35) | slice M2 to M6 | runs 51, 35, 52 |
+| SLVT share | 35% at most | slice 5.04%; top 3.82% (run 35) | slice 4.94% | runs 51, 35, 52, `make check-vt` |
+| static IR drop | 1.0% slice, 1.5% top | slice 0.95% (6.64 mV) at the worst slice position's feeds; top 0.75% on VDD (5.28 mV), 1.17% on VSS (8.22 mV), with 68.21 mW a slice (run 46) | slice 0.95% (6.64 mV) | runs 51, 46, 52, sign-off |
+| clock-pin slew at TT | 60 ps | slice 40.0 ps; top passes (run 46; one clock net over 52 ps by the flow's extraction) | slice 39.5 ps | runs 51, 46, 52, sign-off |
+| cells at synthesis | 50,200 / 31,000 (A), 54,600 / 32,900 (B) | 51,361 slice, 34,632 top | 58,329 slice, 43,828 top | the flow's synthesis, runs 51 to 54 |
 | SRAMs | 64 | 64 (8 per slice) | 8 per slice | |
-| slew at every pin | Liberty's 320 ps | slice 270.5 ps; top passes (4 nets over 290 ps by the flow's extraction) | slice passes | runs 20, 46, 25, sign-off |
-| port-register skew | 55 ps (the sign-off bar) | slice 20.8 ps; top 39.4 ps at FF (`make clock-ports`) | slice 12.7 ps | runs 20, 46, 25, sign-off |
-| power | | 68.2 mW a slice, 556 mW the top | 68.9 mW a slice | runs 20, 46, 25, sign-off |
-| DRC and LVS | clean | clean at both levels | slice clean | runs 20, 46, 25, sign-off |
+| slew at every pin | Liberty's 320 ps | slice passes; top passes (run 46; 4 nets over 290 ps by the flow's extraction) | slice passes | runs 51, 46, 52, sign-off |
+| port-register skew | 55 ps (the sign-off bar) | slice 16.4 ps; top 39.4 ps at FF (run 46, `make clock-ports`) | slice 26.2 ps | runs 51, 46, 52, sign-off |
+| power | | 68.6 mW a slice; 556 mW the top (run 46) | 68.8 mW a slice | runs 51, 46, 52, sign-off |
+| DRC and LVS | clean | clean at both levels | slice clean | runs 51, 46, 52, sign-off |
 | coverage | 90% | slice 99.8% lines, 99.3% branches; top 99.8%, 99.5% | slice 99.8%, 99.3%; top 99.9%, 99.6% | CI, commit `c839f14` |
 | mutants caught | 85% / 70% | slice 86.7% / 100%; top 93.3% / 90.0% | slice 86.7% / 100%; top 90.0% / 90.0% | CI, commit `c839f14` |
 
