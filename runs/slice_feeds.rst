@@ -44,7 +44,20 @@ fewest feed points among those (slice 0, 420 a net). On the floorplan
 without the edge straps the same script picks slice 7 for VDD and slice 2 for
 VSS, as it must.
 
-Not run: the slice's drop analysis at the old worst positions (slice 7's
-VDD and slice 2's VSS without edge straps), which needs a routed slice; the
-edge straps were drawn from the geometry above. The worst position is chosen
-by distance to a feed, not by an analysis of each of the eight positions.
+The drop analysis on routed slice run 51 (the sign-off command's power and
+ir checks, with a scratch copy of the slice's configuration that reads the
+feed points written from the floorplan without edge straps) shows why the
+straps are needed:
+
+============================= =================== ===================
+feed points                   VDD                 VSS
+============================= =================== ===================
+worst slice, no edge straps   1.41% (9.89 mV),    1.74% (12.2 mV),
+                              slice 7's           slice 2's
+worst slice, edge straps      0.95% (6.64 mV)     0.95% (6.64 mV)
+============================= =================== ===================
+
+Both misses sit under the context table at the slice's far corner (x 5.8 um
+and 118.5 um, y 144 um), against the 1.0% (7.0 mV) of the specification; the
+second row is run 51's sign-off run. The worst position is chosen by
+distance to a feed, not by an analysis of each of the eight positions.
