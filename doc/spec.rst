@@ -1451,7 +1451,9 @@ lie 5.7 to 10.0 um from its nearest strap. Where that distance is more than
 micron inside the pins' end, so no point of a slice's pins is more than 5.4 um
 from a feed. The slice's own analysis is fed, for each net, at the crossings
 of the slice whose pins run farthest from a feed, and of those the one with
-the fewest feed points (``make flow-power-sources``).
+the fewest feed points (``make flow-power-sources``). Without the added
+straps the routed slice drops 1.41% on VDD and 1.74% on VSS at its worst
+positions, and 0.95% with them (run record Slice feed points).
 Timing figures that rest on the SRAMs' typical-only Liberty (218 ps from clock
 to read data, 50 ps setup and hold) are estimates, and the SRAM delays carry a
 10% derate each way.
