@@ -10,11 +10,15 @@ defined in the interface specification, and the behaviour and budgets behind
 them in the specification.
 
 Figures in these notes are rev A's, from slice run 20 and top run 35, unless
-they name another run. Rev B's top is not detail-routed yet, so no rev B
-figure is given. Rev A's top signs off from run 46, the routed ECO of run 35
-with its route repaired (SIGNOFF PASS: setup +10.0 ps at SS, hold +6.6 ps);
-its flat timing with slice run 20 passes in both modes at SS and FF, and
-rev A's hand-off views are written from it (``make handoff``). Timing figures that
+they name another run, and belong to the RTL before the throughput mend and
+the gated ring input. Rev A's top signed off from run 46, the routed ECO of
+run 35 with its route repaired (SIGNOFF PASS: setup +10.0 ps at SS, hold
++6.6 ps), and its flat timing with slice run 20 passed in both modes at SS
+and FF. The current RTL changes the top and the slice of both revisions. Its
+slices sign off (runs 51 and 52), but its tops have no routed database yet,
+so these notes give no figure of the current RTL's tops, and ``make
+handoff`` has no current top to write from. Pin positions, the outline and
+the power pins are unchanged, since both revisions take rev A's pins. Timing figures that
 involve the SRAMs rest on their typical-only models and are estimates.
 
 Instantiation
