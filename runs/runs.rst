@@ -65,6 +65,8 @@ run  level          stage        WNS (ps)  TNS (ps) hold overflow DRC   area    
 50   rob_top-b      detail route +0.7      0        +10  0        2     gate branches, 2 left `Rev B clocks`_
 51   rob_slice      GDS, signoff +36.9     0        +10  0        0     7,842 um2, 54.00%     `Slices 51 and 52`_
 52   rob_slice-b    GDS, signoff +16.4     0        +7.4 0        0     9,128 um2, 62.77%     `Slices 51 and 52`_
+53   rob_top        GRT ECO      +25.1     0        +10  0        stop  536 hold buffers      `Tops 53 and 54`_
+54   rob_top-b      GRT ECO      +18.2     0        +10  0        stop  1,093 hold buffers    `Tops 53 and 54`_
 ==== ============== ============ ========= ======== ==== ======== ===== ===================== =========================
 
 Run 20 is the current slice and signs off (SIGNOFF PASS); its views are
@@ -215,7 +217,10 @@ synthesis after the throughput mend and the gated ring input (`Reordered
 traffic`_), in a build folder that started empty, on rev A's pins; both
 read SIGNOFF PASS with the drop analysis fed at the worst slice position
 (`Slice feed points`_), and both miss their utilisation aims
-(`Slices 51 and 52`_).
+(`Slices 51 and 52`_). Runs 53 and 54 are the tops on their views: both
+met setup and hold on the global routes after three ECO rounds (the rows'
+figures), and their detailed routes were stopped with the session, rev A's
+at 38,823 markers after its first pass (`Tops 53 and 54`_).
 
 Rev A's sign-off from a clean checkout: ``make signoff REVISIONS=a`` at
 commit ``d562c9d``, in a fresh clone beside the working one with the build
@@ -263,3 +268,4 @@ The pictures ``rob_slice_routed.png`` (run 20) and ``rob_top_routed.png``
 .. _Slices 51 and 52: slice_runs_51_52.rst
 .. _Reordered traffic: throughput.rst
 .. _Slice feed points: slice_feeds.rst
+.. _Tops 53 and 54: top_runs_53_54.rst

@@ -43,9 +43,12 @@ that traffic and accepts 100% of the arrivals, with releases in 99.975% of
 the cycles, in both revisions. The slices of both revisions, laid out
 again from synthesis on rev A's pins, read SIGNOFF PASS (runs 51 and 52:
 setup +36.9 and +16.4 ps at SS, hold +10.0 and +7.4 ps), and both miss
-their utilisation aims (54.00% and 62.77%). The tops are laid out again on
-their views (runs 53 and 54) and have no detailed route or sign-off run on
-the new RTL. The slice's drop analysis now takes the feed points of the
+their utilisation aims (54.00% and 62.77%). The tops, laid out again on their
+views (runs 53 and 54), met setup and hold on the global routes after their
+ECO rounds (setup +25.1 and +18.2 ps at SS, hold +10.1 and +10.0 ps at FF),
+and their detailed routes were stopped unfinished, so they have no routed
+database or sign-off run on the new RTL (see
+[runs/top_runs_53_54.rst](runs/top_runs_53_54.rst)). The slice's drop analysis now takes the feed points of the
 worst of the eight slice positions, and the top floorplan draws an M7 strap
 near a slice's pin ends wherever the strip's straps leave them more than
 5.4 um from a feed (specification, Power and IR drop).
@@ -117,16 +120,20 @@ reviewed, five findings fixed); two Murphi models (`make model`); the RTL of
 both levels in both variants, with the throughput mend and the gated ring
 input; the self-checking bench with twelve runs in each variant, the workload
 run on reordered traffic, SACK records checked against the reference model,
-coverage above its bar; the floorplan comparison target (`make
-check-floorplan-revisions`); the hand-off target (`make handoff`); rev A's
+coverage above its bar; the slices of both revisions on the current RTL
+with clean sign-off runs (runs 51 and 52) and the slice floorplan comparison
+passing (`make check-floorplan-revisions`); the hand-off target (`make
+handoff`); `make check-variant-a` against the mend's commit; rev A's
 sign-off at both levels on the RTL before the mend (runs 20 and 46, with
 flat timing, the port-register clock check and `make signoff REVISIONS=a`
 from a clean checkout of `d562c9d`).
 
-Open, with their figures in `signoff/pending`: the layout and sign-off of
-both revisions at both levels on the current RTL, with flat timing, the
-floorplan comparison and the hand-off views; rev B's slice utilisation
-(61.55% in run 25 against an aim near 55%); the release 1.0. The known
+Open, with their figures in `signoff/pending`: the tops of both revisions
+on the current RTL (runs 53 and 54 met timing on the global routes; no
+detailed route has finished), with flat timing, the top floorplan comparison
+and the hand-off views; the slice utilisation of both revisions (54.00%
+against 51% for rev A, 62.77% against near 55% for rev B); the release
+1.0. The known
 limitations of the design are listed in the specification.
 
 ## Documents
@@ -169,9 +176,10 @@ B in `build/flow/LEVEL-b`), `make check-variant-a`, `make unit-cells`,
 `make flow-top-power-sources`, `make flow-picture`,
 `make flow-picture-placed`, `make -f mk/flow.mk flow-clock-groups` and `make -f mk/flow.mk flow-group-paths GROUP_ROOT=...`.
 
-A clean clone of commit `c839f14` ran `.ci/run` with an empty HOME in
-40 min 56 s on this machine, at the lowest priority beside the detailed
-routes of both slices, against an aim of 20; the bench, the mutants of each
+A clean clone of commit `f4f811e` ran `.ci/run` with an empty HOME in
+33 min 22 s on this machine, at the lowest priority beside the layouts of
+both tops (`c839f14`: 40 min 56 s beside the detailed routes of both
+slices), against an aim of 20; the bench, the mutants of each
 revision and the slice's placement run side by side. Rev B's bench runs take
 41 to 44 s of simulation together, over the 40 s that the sign-off command
 asks for, which slows its gate simulations and mutants.
