@@ -1147,7 +1147,13 @@ incremental global router keeps the guides of the nets that the round did
 not edit, so the detailed router starts from the same guides as the route
 stage's, the ``ring_clk`` tap nets' M7 guides among them. The stage then
 extracts and times the result and reports it (``route_eco.tcl`` with no
-rounds), as the flow's own reading of the routed top.
+rounds), as the flow's own reading of the routed top. The round edits only
+where the routed database, as the flow's extraction reads it, has a hold
+endpoint under +3 ps at FF or TT or a pin over 310 ps at SS; otherwise the
+database goes on untouched. Those margins cover the difference between the
+flow's extraction and sign-off's (hold: -14.7 against -14.7 ps on run 35,
++7.2 against +6.6 ps on run 46; slew: equal pin for pin on run 23), while the
+round's targets of +10 ps and 280 ps also cover the new route of every net.
 
 A marker that the router leaves after its last pass is mended in a stage of
 its own (``route_repair.tcl``), between the routed ECO and the final stage.

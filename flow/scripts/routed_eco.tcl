@@ -46,6 +46,16 @@ set global 0
 # hold target is the global rounds' +10 ps.
 set data_slew_target 280.0
 set hold_target 10.0
+# A round edits only where the database as it stands would miss sign-off by
+# the flow's reading, with a margin for the difference between the flow's
+# extraction and sign-off's: hold under +3 ps at FF or TT (sign-off read
+# -14.7 ps where the flow read -14.7 on run 35, and +6.6 ps where it read
+# +7.2 on run 46), or a pin over 310 ps at SS (the flow read run 23's slews
+# as sign-off did, pin for pin). A database that misses neither is written
+# untouched, since no wire moves; once a round edits, it mends every
+# endpoint and net under the targets above, which allow for the new route.
+set hold_trigger 3.0
+set data_slew_trigger 310.0
 set hold_step 10.0
 set hold_buffer BUFx2_ASAP7_75t_L
 set repeater BUFx6f_ASAP7_75t_L
@@ -181,8 +191,15 @@ if {$phase eq "analyse"} {
     }
     lappend hold [[db_iterm $sta_pin] getName] $count
   }
+  set triggers [expr {[llength [slow_data_nets $data_slew_trigger]] +
+    [dict size [failing_ends min {fast typical} $hold_trigger]]}]
   utl::info FLW 981 "Routed ECO round $round: [llength $data_nets] nets over $data_slew_target ps at SS,\
-    [expr {[llength $hold] / 2}] hold endpoints under $hold_target ps."
+    [expr {[llength $hold] / 2}] hold endpoints under $hold_target ps; $triggers nets or endpoints over\
+    $data_slew_trigger ps or under $hold_trigger ps."
+  if {$triggers == 0} {
+    set data_nets {}
+    set hold {}
+  }
   set findings [open $::env(RESULTS_DIR)/5_reco_$round.tcl w]
   puts $findings "# Written by routed_eco.tcl, round $round, from $::env(ECO_INPUT)"
   puts $findings [list set eco_data_nets $data_nets]
