@@ -1446,6 +1446,10 @@ since their drops add: 1.0% inside a slice, fed at its M6 supply pins, and
 7.0 mV and 10.5 mV. The analysis counts 4 mW for each ``fakeram_256x64`` and
 3 mW for each ``fakeregfile_128x64``: 28 mW a slice and 224 mW for the eight.
 The top's analysis takes each slice's power from that slice's own sign-off run.
+The top is fed where the chip grid's M8 rows, one of each net every 15 um,
+cross its M7 straps. The feed points are written from each revision's own
+grid (``make flow-top-power-sources``), since rev B's straps stand at other
+offsets.
 
 A slice is fed where the top's M7 straps cross its M6 supply pins. The strip
 has a strap of each net every 10.8 um, and two more straps a net run over each

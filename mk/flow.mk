@@ -332,10 +332,14 @@ flow-group-paths:
 	$(call orfs,rob_top) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_group_paths.tcl RUN_LOG_NAME_STEM=group_paths \
 	  GROUPS_DB=$(CLOCK_GROUPS_DB) GROUP_ROOT=$(GROUP_ROOT) $(eco_corners)
 
-# Feed points of the top's drop analysis, from the routed top
+# Feed points of the top's drop analysis, a file for each revision, since
+# their grids differ. The route stage draws the last straps, so any database
+# from its ECO rounds on will serve (TOP_SOURCES_DB).
 .PHONY: flow-top-power-sources
+TOP_SOURCES_DB ?= $(call flow_results,rob_top)/6_final.odb
 flow-top-power-sources:
-	SOURCES_DB=$(call flow_results,rob_top)/6_final.odb ROW_PITCH=15 SOURCES_OUT=$(FLOW_ROOT)/signoff/rob_top_sources.toml \
+	SOURCES_DB=$(TOP_SOURCES_DB) ROW_PITCH=15 SOURCES_OUT=$(FLOW_ROOT)/signoff/rob_top_sources_$(ROB_VARIANT).toml \
+	  SOURCES_VARIANT=$(ROB_VARIANT) \
 	  openroad -exit -no_init -threads 1 $(FLOW_ROOT)/flow/scripts/top_power_sources.tcl
 
 # Synthesis of the top on the slice's views

@@ -1,4 +1,4 @@
-include = ["signoff/rob_top.limits.toml", "signoff/rob_top_sources.toml", "signoff/rob_top_$variant.toml"]
+include = ["signoff/rob_top.limits.toml", "signoff/rob_top_sources_$variant.toml", "signoff/rob_top_$variant.toml"]
 name = "rob_top-$variant"
 design = "designs/rob_top_$variant.json"
 patience = 8

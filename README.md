@@ -173,7 +173,7 @@ slice's Liberty of each revision into `build/handoff/REV/LEVEL`, with a
 manifest (`REVISIONS=a` for rev A alone). Other targets: `make sim-all` (`VARIANT=b` for rev B),
 `make model`, `make flow-final LEVEL=rob_slice` (`ROB_VARIANT=b` builds rev
 B in `build/flow/LEVEL-b`), `make check-variant-a`, `make unit-cells`,
-`make flow-top-power-sources`, `make flow-picture`,
+`make flow-top-power-sources` (`ROB_VARIANT=b` for rev B), `make flow-picture`,
 `make flow-picture-placed`, `make -f mk/flow.mk flow-clock-groups` and `make -f mk/flow.mk flow-group-paths GROUP_ROOT=...`.
 
 A clean clone of commit `f4f811e` ran `.ci/run` with an empty HOME in
