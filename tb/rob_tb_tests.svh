@@ -286,6 +286,75 @@
     bench.expect_count($sformatf("job order with %0d blockers: releases", blockers), bench.releases_of(flow), 35);
   endtask
 
+  // Slot writes wait in a bank's write buffer behind release reads that the held release link stops. In each
+  // pass one release job of the main flow reads seven slots and the next reads one. Three slots of the first
+  // job are held again, two in bank 1 and one in bank 3, and then the slot of the second, in bank 1 behind
+  // the other two. A hold of another flow queues behind them in bank 1 and is read by its own release while
+  // it still waits, so that read takes the buffered word. The reads resume with the link, and passes of 15
+  // reads each give the read counts both parities. In the first pass a hold of a third flow waits in bank 3
+  // while that flow is cleared, so its spill read takes the buffered word as well.
+  task automatic case_buffered_writes(int slice);
+    int main = bench.flow_of(slice, 230);
+    int plug = bench.flow_of(slice, 231);
+    int reader = bench.flow_of(slice, 232);
+    int victim = bench.flow_of(slice, 233);
+    bit [23:0] base = 1000;
+    bit [23:0] read_base = 2000;
+    bit [23:0] plug_psn = 0;
+    int main_releases = 1;
+    int reader_releases = 1;
+    int quiet = bench.quiet_cycles;
+    bench.quiet_cycles = 60;
+    bench.send(main, base - 1);
+    bench.send(reader, read_base - 1);
+    bench.send(victim, 2999);
+    bench.send(plug, plug_psn++);
+    bench.drain();
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int psn = 1; psn <= 7; psn++) bench.send(main, base + psn);
+      bench.send(main, base + 9);
+      bench.send(main, base + 12);
+      bench.drain();
+
+      // writes queued behind stopped reads
+      rel_hold = 1;
+      for (int i = 0; i < 20; i++) bench.send(plug, plug_psn++);
+      bench.send(main, base);
+      bench.send(main, base + 17);
+      bench.send(main, base + 21);
+      bench.send(main, base + 23);
+      bench.send(main, base + 8);
+      bench.send(main, base + 25);
+      bench.send(reader, read_base + 1);
+      bench.send(reader, read_base);
+      if (pass == 0) bench.send(victim, 3003);
+      bench.wait_sent();
+      bench.cycles(40);
+      if (pass == 0) bench.clear_flow(victim, 5000);
+      rel_hold = 0;
+
+      // close the run and open the next pass
+      bench.send(main, base + 10);
+      bench.send(main, base + 11);
+      bench.send(main, base + 14);
+      for (int psn = 13; psn <= 24; psn++)
+        if (psn != 14 && psn != 17 && psn != 21 && psn != 23) bench.send(main, base + psn);
+      base += 28;
+      read_base += 4;
+      bench.send(main, base - 2);
+      bench.send(main, base - 1);
+      bench.send(reader, read_base - 2);
+      bench.send(reader, read_base - 1);
+      bench.drain();
+      main_releases += 28;
+      reader_releases += 4;
+    end
+    bench.quiet_cycles = quiet;
+    bench.expect_count("buffered writes: releases of the main flow", bench.releases_of(main), main_releases);
+    bench.expect_count("buffered writes: releases of the reading flow", bench.releases_of(reader), reader_releases);
+    bench.expect_count("buffered writes: cleared spills", bench.spills_of(victim, CLEARED), 1);
+  endtask
+
   // Same-flow arrivals at a gap of 1 to 5 bench.cycles, filled by other flows of the slice or left bench.idle.
   int filler_psn[int];
 
@@ -611,6 +680,7 @@
     bench.configure_slices(0, 4, 0, 16);
     case_slot_reuse(0);
     for (int blockers = 0; blockers <= 24; blockers += 3) case_job_order(blockers % 8, blockers, 60 + 2 * blockers);
+    case_buffered_writes(0);
     for (int gap = 1; gap <= 5; gap++)
       for (int pattern = 0; pattern < 5; pattern++)
         for (int idle_fill = 0; idle_fill < 2; idle_fill++)
@@ -1467,7 +1537,56 @@
     for (int s = 0; s < 8; s++)
       if (s % 2 == 0) bench.expect_count("clear before a ring reset: releases", bench.releases_of(cleared[s]), 5);
       else bench.expect_count("injection before a ring reset: releases", bench.releases_of(injected[s]), 5);
+    slow_core_clears();
     bench.check_counters();
+  endtask
+
+  // The configuration image stays as sent until the core has loaded it. With clk at 2.1 ns the core loads
+  // it after the next ring_clk edge, so a clear of one flow in every slice and a plain write after it are
+  // sent at that ratio of the clocks.
+  task automatic slow_core_clears();
+    int flows[8];
+    int tags[8];
+    bit [31:0] echo;
+    bit lost;
+    real nominal_ns = period_ns;
+    period_ns = 2.1;
+    bench.cycles(4);
+    for (int s = 0; s < 8; s++) begin
+      int local_flow = 452;
+      while (stream_next_psn.exists(bench.flow_of(s, local_flow))) local_flow++;
+      flows[s] = bench.flow_of(s, local_flow);
+      bench.send(flows[s], 0);
+      bench.send(flows[s], 2);
+      bench.send(flows[s], 3);
+    end
+    bench.drain();
+    bench.slices_write(CLEAR_PSN, 700);
+    for (int s = 0; s < 8; s++) bench.wait_status_clear(s + 1, 1);
+    for (int s = 0; s < 8; s++) begin
+      model.clear(flows[s], 700);
+      bench.ring_issue(1, s + 1, CLEAR_FLOW, flows[s] >> 3, tags[s]);
+    end
+    for (int s = 0; s < 8; s++) bench.ring_collect(tags[s], echo, lost);
+    for (int s = 0; s < 8; s++) bench.wait_status_clear(s + 1, 1);
+    bench.cycles(60);
+    for (int s = 0; s < 8; s++) bench.send(flows[s], 702);
+    bench.wait_sent();
+    // A write that carries no command must not repeat the clear.
+    bench.slices_write(EVICT_WAIT, 16);
+    for (int s = 0; s < 8; s++) bench.wait_status_clear(s + 1, 1);
+    bench.cycles(60);
+    for (int s = 0; s < 8; s++) begin
+      bench.send(flows[s], 700);
+      bench.send(flows[s], 701);
+    end
+    bench.drain();
+    period_ns = nominal_ns;
+    bench.cycles(4);
+    for (int s = 0; s < 8; s++) begin
+      bench.expect_count("clear with a slow core clock: cleared spills", bench.spills_of(flows[s], CLEARED), 2);
+      bench.expect_count("clear with a slow core clock: releases", bench.releases_of(flows[s]), 4);
+    end
   endtask
 
   // The ring is programmed but never enabled, FLUSH_CYCLES 0, and six stale spill records wait in the block.
