@@ -1,0 +1,79 @@
+Surviving mutants
+=================
+
+The sign-off command's mutant check of CI on commit ``c839f14`` passed both
+bars at both levels, and left nine distinct survivors. We added two cases to
+the bench for the four that the bench could reach, and give below the reason
+why the other five cannot change any output.
+
+Caught by the new cases
+-----------------------
+
+Each mutant was applied by hand to a copy of the RTL, in the named instance
+only, and the bench of variant a run on it. The unchanged RTL passes every
+run of both variants.
+
+============================================= =========================================== ============================================
+survivor                                      why the bench missed it                     run on the mutant, first message
+============================================= =========================================== ============================================
+``rob_slice_banks.v:142``, bank 0's write     no release read in slice 0 took its word    reorder: ``release flow 1856 PSN 2001
+buffer held in reset, seen by                 from a buffered write                       handle 0 length 0 error 0 not expected``
+``release_forward_s7``
+``rob_slice_bank.v:109``, bank 3's            no spill read in slice 0 met its slot's     reorder: ``spill flow 1864 PSN 3003 handle 0
+``spill_match`` stuck at 0                    write still in bank 3's buffer (the cases   length 0 reason 6 error 0 not expected``
+                                              that do run on slices 3 to 7)
+``rob_slice_order_queue.v:114``, bank 1,      no buffered write stood at position 2 of    reorder: ``release flow 1840 PSN 1009 handle
+entry 2, bit 0 of its release mark stuck at 0 bank 1 with an odd mark                     2ab19 length 3112 error 0 not expected``
+``rob_ring_config_crossing.v:96``,            at a core clock of 1.1 ns the image is      ring_reset: ``spill flow 3619 PSN 702 ...
+``u_slice3``, bit 35 of the ring-side image   loaded before the next ring_clk edge, so    reason 1 error 0 not expected``
+inverted                                      the bit is never sampled
+============================================= =========================================== ============================================
+
+The reorder run now holds the release link while slot writes of slice 0
+wait in banks 1 and 3 behind stopped reads, in four passes of 15 reads so
+that the read counts take both parities, and clears a flow whose hold waits
+in bank 3. The ring_reset run ends with a clear of one flow in every slice,
+and a plain write after it, sent with the core clock at 2.1 ns.
+
+Equivalent mutants
+------------------
+
+* ``rob_secded_decode.v:51``, bit 1 (slice) or bit 5 (top, ``u_slice6``) of
+  the constant 63 inverted in the ``corrected`` term. Both only matter on a
+  read with a parity error and a syndrome of 61 or 31. Every stored word comes
+  from the encoder, with bit 0 or bits 0 and 1 flipped by ``ECC_INJECT``, and
+  a slot is read only after its own write, so the only syndromes that occur
+  are 0, 3 with odd parity and 6 with even parity.
+* ``rob_top_credit_fifo.v:52``, ``u_release_east`` buffer 1's ``credit``
+  register without its reset. During reset it loads ``pop``, which is 0 from
+  the second reset cycle on, since ``count`` is reset. The one credit pulse
+  of the first cycle reaches slice 5 while slice 5 is itself in reset, because
+  its reset pipeline has the same depth and a reset lasts at least 48 ns.
+* ``rob_slice_pool.v:88``, ``u_slice4`` segment 33 selected without
+  ``update_valid``. With the update stage idle, its allocate and detach bits
+  are 0, and its other fields still hold the last valid update, which already
+  wrote the same values into that segment.
+* ``rob_top_axi_master.v:56`` (rev B), bit 18 of ``20'hFFFFF`` inverted. The
+  spill size exponent resets to 4 and is loaded only from the clamped image
+  field, so it lies between 4 and 20, and any shift of 2 or more pushes bit 18
+  out of the 20-bit mask.
+
+Results
+-------
+
+The sign-off command's mutant check on the new bench (one thread each):
+
+=========== ============ ============ ========================================
+level       all          control      survivors left
+=========== ============ ============ ========================================
+rob_slice-a 29 of 30     20 of 20     SEC-DED constant, bit 1
+rob_top-a   29 of 30     18 of 20     SEC-DED constant, bit 5; credit FIFO;
+                                      pool
+rob_slice-b 29 of 30     20 of 20     SEC-DED constant, bit 1
+=========== ============ ============ ========================================
+
+Rev B's top was not run with the new bench outside CI. Every survivor left
+is in the list above. The new cases add 5 us of simulated time to variant a's
+runs (485 to 490 us) and 4 us to variant b's (599 to 603 us). The crossing
+mutant was not built against the old bench, so that the old bench misses it
+rests on the sign-off command's report alone.
