@@ -49,6 +49,10 @@ rob_top_b_cts_inputs = flow/scripts/top_cts_prepare_b.tcl flow/scripts/top_cts_r
 rob_top_b_cts_settings = POST_CTS_TCL=$(FLOW_ROOT)/flow/scripts/top_cts_repair_b.tcl
 stage_level_settings = $(if $(filter b,$(ROB_VARIANT)),$($(1)_b_$(2)_settings))
 rob_top_b_grt_inputs = flow/scripts/top_grt_repair_b.tcl
+# The slice clock tap nets' guides are drawn again before the detailed route,
+# with the slices kept out of their M7 columns (top_clock_taps_b.tcl, run 50).
+rob_top_b_route_settings = PRE_DETAIL_ROUTE_TCL=$(FLOW_ROOT)/flow/scripts/top_clock_taps_b.tcl
+rob_top_b_route_inputs = flow/scripts/top_clock_taps_b.tcl
 level_settings = $(if $(filter b,$(ROB_VARIANT)),$($(1)_b_settings))
 level_inputs = $(if $(filter b,$(ROB_VARIANT)),$($(1)_b_$(2)_inputs))
 flow_results = $(call flow_dir,$(1))/results/asap7/$(1)/base
@@ -81,7 +85,7 @@ cts_inputs = $(call flow_common,$(1)) flow/$(1)/cts.mk $($(1)_cts_scripts) $(cal
 # (grt), then the ECO rounds on the global routes and the detailed route.
 grt_inputs = $(call flow_common,$(1)) flow/$(1)/route.mk $($(1)_grt_scripts) $(call level_inputs,$(1),grt) \
   $(call flow_dir,$(1))/stamps/cts.sha
-route_inputs = $(call flow_common,$(1)) flow/$(1)/route.mk $($(1)_route_scripts) \
+route_inputs = $(call flow_common,$(1)) flow/$(1)/route.mk $($(1)_route_scripts) $(call level_inputs,$(1),route) \
   $(call flow_dir,$(1))/stamps/$(or $($(1)_before_route),cts).sha
 names_inputs = $(call flow_common,$(1)) flow/scripts/port_net_names.tcl $(call flow_dir,$(1))/stamps/route.sha
 eco_inputs = $(call flow_common,$(1)) flow/scripts/routed_eco.tcl flow/scripts/route_eco.tcl flow/scripts/top_clock_taps.tcl flow/scripts/top_centre_straps.tcl flow/scripts/floorplan_util.tcl \
@@ -128,7 +132,8 @@ grt_steps = do-5_1_grt$(if $(and $(filter rob_top,$(LEVEL)),$(filter b,$(ROB_VAR
 # The ECO sessions time TT as well, for the clock-pin slew and hold there.
 eco_corners = CORNERS='slow fast typical' 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(call PORT_DRIVER_LIB,TT) $$(SLICE_VIEWS)/rob_slice_typical.lib'
 top_route_steps = run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_1_grt_eco ECO_MODE=global \
-  ECO_ROUNDS=3 $(eco_corners) && $(call orfs,$(LEVEL)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+  ECO_ROUNDS=3 $(eco_corners) && $(call orfs,$(LEVEL)) $(call stage_level_settings,$(LEVEL),route) \
+  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 route_steps = $(if $(filter rob_top,$(LEVEL)),$(top_route_steps),do-route)
 names_steps = run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/port_net_names.tcl RUN_LOG_NAME_STEM=5_4_port_net_names
 # The routed top's last misses (hold, slew) are mended by one round on the
