@@ -1119,7 +1119,12 @@ run 30's global routes, read back from the written database, the default
 width gave 55 to 60 ps at the pins at TT, against 128 to 139 ps on M3. A
 first version on M5 with twice the width and spacing on M4 and M5 left
 Rect Only markers in detailed routing, since the kit allows only rectangles
-on M2 to M5 (run 33).
+on M2 to M5 (run 33). Rev B's ``u_slice0`` tap lies under the slice, so the
+column found from it ran over the slice and its stack at the pin's row
+dropped onto the slice's M4 to M6 (run 50). Rev B therefore draws the tap
+guides once more before its detailed route, with the slices kept out of the
+columns as well (``top_clock_taps_b.tcl``). Rev A's columns clear the slices
+as drawn.
 
 The first round also draws two M7 straps a net over the middle of each slice
 where the floorplan's centre straps had to stand off it
