@@ -1098,7 +1098,10 @@ routes to -14.7 ps on the extracted wires, on paths launched in the centre
 group and captured in the west group, whose clock skew at FF grew from
 53.6 to 75.6 ps (the centre group's leaf wires came out faster than the
 estimate and the trunk's west half slower). The +10 ps target does not
-cover that step, which stays open (run records, Top ECO).
+cover that step, which stays open (run records, Top ECO). On run 55 the
+worst hold at FF went from +10.1 to -9.1 ps: the gated entry branches came
+out 6 to 14 ps faster than their estimate, and the leaf nets of the ECO's
+clock driver copies up to 12.6 ps slower (run records, Tops 53 and 54).
 
 The slice's Liberty view gives each input check as a single value, taken
 with the slice's own port driver on a short wire, so at the top a slow edge

@@ -13,21 +13,23 @@ Each mutant was applied by hand to a copy of the RTL, in the named instance
 only, and the bench of variant a run on it. The unchanged RTL passes every
 run of both variants.
 
-============================================= =========================================== ============================================
-survivor                                      why the bench missed it                     run on the mutant, first message
-============================================= =========================================== ============================================
-``rob_slice_banks.v:142``, bank 0's write     no release read in slice 0 took its word    reorder: ``release flow 1856 PSN 2001
-buffer held in reset, seen by                 from a buffered write                       handle 0 length 0 error 0 not expected``
-``release_forward_s7``
-``rob_slice_bank.v:109``, bank 3's            no spill read in slice 0 met its slot's     reorder: ``spill flow 1864 PSN 3003 handle 0
-``spill_match`` stuck at 0                    write still in bank 3's buffer (the cases   length 0 reason 6 error 0 not expected``
-                                              that do run on slices 3 to 7)
-``rob_slice_order_queue.v:114``, bank 1,      no buffered write stood at position 2 of    reorder: ``release flow 1840 PSN 1009 handle
-entry 2, bit 0 of its release mark stuck at 0 bank 1 with an odd mark                     2ab19 length 3112 error 0 not expected``
-``rob_ring_config_crossing.v:96``,            at a core clock of 1.1 ns the image is      ring_reset: ``spill flow 3619 PSN 702 ...
-``u_slice3``, bit 35 of the ring-side image   loaded before the next ring_clk edge, so    reason 1 error 0 not expected``
-inverted                                      the bit is never sampled
-============================================= =========================================== ============================================
+* ``rob_slice_banks.v:142``, bank 0's write buffer held in reset where
+  ``release_forward_s7`` reads it. No release read in slice 0 took its word
+  from a buffered write. The reorder run on the mutant fails with ``release
+  flow 1856 PSN 2001 handle 0 length 0 error 0 not expected``.
+* ``rob_slice_bank.v:109``, bank 3's ``spill_match`` stuck at 0. No spill
+  read in slice 0 met its slot's write still in bank 3's buffer (the cases
+  that do run on slices 3 to 7). The reorder run fails with ``spill flow 1864
+  PSN 3003 handle 0 length 0 reason 6 error 0 not expected``.
+* ``rob_slice_order_queue.v:114``, bit 0 of the release mark of bank 1's
+  entry 2 stuck at 0. No buffered write stood at that position with an odd
+  mark. The reorder run fails with ``release flow 1840 PSN 1009 handle 2ab19
+  length 3112 error 0 not expected`` (it carried PSN 1025's data).
+* ``rob_ring_config_crossing.v:96``, bit 35 of ``u_slice3``'s ring-side
+  image inverted. At a core clock of 1.1 ns the core loads the image before
+  the next ``ring_clk`` edge, so the bit is never sampled. The ring_reset
+  run fails with ``spill flow 3619 PSN 702 ... reason 1 error 0 not
+  expected`` (slice 3's clear was lost).
 
 The reorder run now holds the release link while slot writes of slice 0
 wait in banks 1 and 3 behind stopped reads, in four passes of 15 reads so
@@ -61,7 +63,7 @@ Equivalent mutants
 Results
 -------
 
-The sign-off command's mutant check on the new bench (one thread each):
+CI's mutant check on commit ``800a90c``, the first with the new cases:
 
 =========== ============ ============ ========================================
 level       all          control      survivors left
@@ -70,10 +72,12 @@ rob_slice-a 29 of 30     20 of 20     SEC-DED constant, bit 1
 rob_top-a   29 of 30     18 of 20     SEC-DED constant, bit 5; credit FIFO;
                                       pool
 rob_slice-b 29 of 30     20 of 20     SEC-DED constant, bit 1
+rob_top-b   28 of 30     18 of 20     the spill ring mask; SEC-DED constant,
+                                      bit 5; credit FIFO; pool
 =========== ============ ============ ========================================
 
-Rev B's top was not run with the new bench outside CI. Every survivor left
-is in the list above. The new cases add 5 us of simulated time to variant a's
-runs (485 to 490 us) and 4 us to variant b's (599 to 603 us). The crossing
-mutant was not built against the old bench, so that the old bench misses it
-rests on the sign-off command's report alone.
+Every survivor left is in the list of equivalent mutants above. The new
+cases add 5 us of simulated time to variant a's runs (485 to 490 us) and
+4 us to variant b's (599 to 603 us). The crossing mutant was not built
+against the old bench, so that the old bench misses it rests on the sign-off
+command's report alone.

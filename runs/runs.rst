@@ -67,6 +67,9 @@ run  level          stage        WNS (ps)  TNS (ps) hold overflow DRC   area    
 52   rob_slice-b    GDS, signoff +16.4     0        +7.4 0        0     9,128 um2, 62.77%     `Slices 51 and 52`_
 53   rob_top        GRT ECO      +25.1     0        +10  0        stop  536 hold buffers      `Tops 53 and 54`_
 54   rob_top-b      GRT ECO      +18.2     0        +10  0        stop  1,093 hold buffers    `Tops 53 and 54`_
+55   rob_top        detail route +19.1     0        -9.1 0        0     225 routed ECO cells  `Tops 53 and 54`_
+56   rob_top-b      detail route --        --       --   0        stop  12,658 left, pass 1   `Tops 53 and 54`_
+57   rob_top-b      detail route --        --       --   0        stop  tap columns, pass 0   `Tops 53 and 54`_
 ==== ============== ============ ========= ======== ==== ======== ===== ===================== =========================
 
 Run 20 is the current slice and signs off (SIGNOFF PASS); its views are
@@ -221,6 +224,16 @@ read SIGNOFF PASS with the drop analysis fed at the worst slice position
 met setup and hold on the global routes after three ECO rounds (the rows'
 figures), and their detailed routes were stopped with the session, rev A's
 at 38,823 markers after its first pass (`Tops 53 and 54`_).
+
+Run 55 is rev A's route stage again on run 53's global routes: the
+detailed route ended with no marker after 27 passes (3 h 59 min at seven
+threads). On its extracted wires hold at FF read -9.1 ps (the row's
+figures are the routed ECO's analysis), so the routed ECO placed 225 cells
+and began to route the whole top again, and was stopped in its first pass
+with the session. The step in hold comes from the clock estimate of the
+gated entry branches (`Tops 53 and 54`_). Runs 56 and 57 are rev B's route
+stage again, without and with the tap guides drawn clear of the slices;
+both were stopped early to leave the cores to run 55.
 
 Rev A's sign-off from a clean checkout: ``make signoff REVISIONS=a`` at
 commit ``d562c9d``, in a fresh clone beside the working one with the build

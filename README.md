@@ -83,15 +83,15 @@ on the current RTL, which read SIGNOFF PASS and are recorded in
 `runs/signoff.csv`. Rev A's top figures are from the sign-off run on run 46
 (on slice run 20's views), on the RTL before the throughput mend and the
 gated ring input, and do not stand for the current RTL; where a figure of the
-top is run 35's, the row says so. Rev B's top has not been laid out on the
-current RTL. Bench and coverage figures, and the mutant figures, are from
-CI's runs of the current RTL (a clean clone of `c839f14`). Paths that touch
+top is run 35's, the row says so. Rev B's top has no routed database on
+the current RTL. Bench and coverage figures, and the mutant figures, are from
+CI's runs of the current RTL (a clean clone of `800a90c`). Paths that touch
 the SRAMs rest on their typical-only views, so those timing figures are
 estimates.
 
 | target | specification | rev A | rev B | from |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.10 ns | slice +36.9 ps; top +10.0 ps (run 46) | slice +16.4 ps; top not laid out | runs 51, 46, 52, sign-off |
+| core clock, setup at SS with 5% OCV | 1.10 ns | slice +36.9 ps; top +10.0 ps (run 46) | slice +16.4 ps; top not routed | runs 51, 46, 52, sign-off |
 | hold, worst corner | 8 ps uncertainty | slice +10.0 ps; top +6.6 ps (run 46) | slice +7.4 ps | runs 51, 46, 52, sign-off |
 | ring clock | 4.0 ns, asynchronous | met at both levels; crossings pass | slice met, crossings pass | runs 51, 46, 52, sign-off |
 | arrival throughput | 99.9% | 100% | 100% | bench `workload` (256 flows, PSNs up to 3 places out of order) |
@@ -110,17 +110,19 @@ estimates.
 | port-register skew | 55 ps (the sign-off bar) | slice 16.4 ps; top 39.4 ps at FF (run 46, `make clock-ports`) | slice 26.2 ps | runs 51, 46, 52, sign-off |
 | power | | 68.6 mW a slice; 556 mW the top (run 46) | 68.8 mW a slice | runs 51, 46, 52, sign-off |
 | DRC and LVS | clean | clean at both levels | slice clean | runs 51, 46, 52, sign-off |
-| coverage | 90% | slice 99.8% lines, 99.3% branches; top 99.8%, 99.5% | slice 99.8%, 99.3%; top 99.9%, 99.6% | CI, commit `c839f14` |
-| mutants caught | 85% / 70% | slice 86.7% / 100%; top 93.3% / 90.0% | slice 86.7% / 100%; top 90.0% / 90.0% | CI, commit `c839f14` |
+| coverage | 90% | slice 99.8% lines, 99.3% branches; top 99.8%, 99.5% | slice 99.8%, 99.3%; top 99.9%, 99.6% | CI, commit `800a90c` |
+| mutants caught | 85% / 70% | slice 96.7% / 100%; top 96.7% / 90.0% | slice 96.7% / 100%; top 93.3% / 90.0% | CI, commit `800a90c`; survivors in `runs/mutants.rst` |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents (rev B's sections
 reviewed, five findings fixed); two Murphi models (`make model`); the RTL of
 both levels in both variants, with the throughput mend and the gated ring
-input; the self-checking bench with twelve runs in each variant, the workload
-run on reordered traffic, SACK records checked against the reference model,
-coverage above its bar; the slices of both revisions on the current RTL
+input; the self-checking bench with twelve runs in variant a and fifteen in
+variant b, the workload run on reordered traffic, SACK records checked
+against the reference model, coverage above its bar, and every surviving
+mutant either caught by a case added for it or shown to be equivalent
+(`runs/mutants.rst`); the slices of both revisions on the current RTL
 with clean sign-off runs (runs 51 and 52) and the slice floorplan comparison
 passing (`make check-floorplan-revisions`); the hand-off target (`make
 handoff`); `make check-variant-a` against the mend's commit; rev A's
@@ -129,12 +131,14 @@ flat timing, the port-register clock check and `make signoff REVISIONS=a`
 from a clean checkout of `d562c9d`).
 
 Open, with their figures in `signoff/pending`: the tops of both revisions
-on the current RTL (runs 53 and 54 met timing on the global routes; no
-detailed route has finished), with flat timing, the top floorplan comparison
-and the hand-off views; the slice utilisation of both revisions (54.00%
-against 51% for rev A, 62.77% against near 55% for rev B); the release
-1.0. The known
-limitations of the design are listed in the specification.
+on the current RTL, with flat timing, the top floorplan comparison and the
+hand-off views. Rev A's detailed route ended with no marker (run 55), but
+its extracted wires miss hold at FF by 9.1 ps, so its routed ECO, which
+routes the whole top again, is the next step; rev B's detailed route has
+not finished (runs 56 and 57 were stopped early). Also open: the slice
+utilisation of both revisions (54.00% against 51% for rev A, 62.77% against
+near 55% for rev B) and the release 1.0. The known limitations of the
+design are listed in the specification.
 
 ## Documents
 
