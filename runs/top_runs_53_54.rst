@@ -101,6 +101,27 @@ earlier on the extracted wires than the global routes' estimate. The
 global rounds' target of +10 ps at FF therefore leaves up to 24 ps of this
 step uncovered, as on run 35.
 
+A trial of an incremental routed ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a scratch copy of the routed ECO script (not in the flow), the same 225
+cells were placed on run 55's routed database, but only 5,396 nets lost
+their wires: those that the edits touched and those with an M1 to M3 guide
+within 0.6 um of a new cell, since the earlier trials' markers (runs 36 and
+38) lay against the new cells' pins and rails. At fourteen threads, beside
+CI, the detailed router's first pass took 35 min 50 s over the whole die
+(the full route's: 36 min at seven threads) and ended with 21,634 markers,
+and the router then stopped on DRT-1231 at an untouched scan-enable pin
+(``u_spill_west.g_buffer[1].u_buffer.g_entry[3].data[46]``/SE, net
+``net11548``), as in runs 36 and 38. A second trial with that net's
+wires taken off as well got past that point: its first pass read 21,651
+markers in about 21 minutes (fourteen threads, alone), and its second pass
+stood at 9,693 markers at 70% when it was stopped with the session, near
+where the full route's second pass ended (9,267). Whether it would reach no
+marker, and when, is not known. Its passes take about as long as a full
+route's, so it promises no large saving, and the routed ECO stays a route
+of the whole top.
+
 Rev B's route, runs 56 and 57
 -----------------------------
 

@@ -180,12 +180,12 @@ B in `build/flow/LEVEL-b`), `make check-variant-a`, `make unit-cells`,
 `make flow-top-power-sources` (`ROB_VARIANT=b` for rev B), `make flow-picture`,
 `make flow-picture-placed`, `make -f mk/flow.mk flow-clock-groups` and `make -f mk/flow.mk flow-group-paths GROUP_ROOT=...`.
 
-A clean clone of commit `f4f811e` ran `.ci/run` with an empty HOME in
-33 min 22 s on this machine, at the lowest priority beside the layouts of
-both tops (`c839f14`: 40 min 56 s beside the detailed routes of both
-slices), against an aim of 20; the bench, the mutants of each
-revision and the slice's placement run side by side. Rev B's bench runs take
-41 to 44 s of simulation together, over the 40 s that the sign-off command
-asks for, which slows its gate simulations and mutants.
+A clean clone of commit `d887d62` ran `.ci/run` with an empty HOME in
+36 min 3 s on this machine, at the lowest priority beside a fourteen-thread
+detailed route (`800a90c`: 28 min 31 s beside another), against an aim of
+20; the bench, the mutants of each revision and the slice's placement run
+side by side. Under that load rev B's bench runs took 50 to 66 s together
+(and rev A's slice runs 44 s in `d887d62`'s run), over the 40 s that the
+sign-off command asks for, which slows its gate simulations and mutants.
 
 `build/` holds every generated file and is not committed.
