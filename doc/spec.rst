@@ -440,9 +440,11 @@ six standard deviations of the held count:
   before it holds arrivals back, 18 descriptors, 1.6 times that. With 8
   entries it would take 4 jobs, 6 descriptors.
 * 256 flows at a window of 4, sharing the release link: 6 x 1.00 x 16 = 96
-  descriptors. The top's release buffers, served longest first, take 64 (see
-  Release merge), and the release queues 12 jobs of 2.3 descriptors in each
-  slice, 220 in all, about three times the swing together.
+  descriptors. The top's release buffers take 64 (see Release merge), and the
+  release queues 12 jobs of 2.3 descriptors in each slice, 220 in all, about
+  three times the swing together. With every slice waiting each gets one
+  eighth of the link, so the busiest slice's share of the swing falls on its
+  own 8 entries and 12 jobs.
 
 A write that waited for every older read would wait behind the whole backlog,
 up to 12 jobs of 2.3 reads, and the write buffers would hold arrivals back
@@ -587,8 +589,9 @@ Top units
      - a buffered bus down the stem and along the spine: the 65 descriptor bits
        with the local flow, one valid for each slice, and the credit returns
    * - release merge
-     - one merge in each half (8-entry buffer per slice, fullest first), then
-       the root at the centre and the release port register
+     - one merge in each half (8-entry buffer per slice, fullest first within
+       a bound of four grants), then the root at the centre and the release
+       port register
    * - spill merge and packer
      - one fair merge in each half (4-entry buffer per slice), then the root
        and a 16-record store at the centre
@@ -628,28 +631,43 @@ fits.
 Release merge
 ~~~~~~~~~~~~~
 
-Each half merges its four slices from per-slice buffers of 8 entries. The
-fullest buffer goes first, and buffers of equal level are served round robin
-from the slice after the last one served. The root takes the half whose
-fullest buffer holds more entries, and alternates between the halves on equal
-levels. Each half registers the level of its fullest buffer, and the root
-registers its choice from those levels, so that no compare sits on the path
-along the spine. It therefore acts on levels two cycles old. The release flow
-is ``{local flow, slice index}``, with the half as the top bit of the slice
-index.
+Each half merges its four slices from per-slice buffers of 8 entries, and
+the root at the centre merges the two halves. A slice with releases waiting
+gets at least one eighth of the release link:
+
+* A buffer with an entry waiting is served at least once in every four grants
+  of its half.
+* A half with an entry waiting at the root is taken at least once in every two
+  grants of the link.
+
+Within those bounds the fullest buffer goes first, and buffers of equal level
+are served round robin from the slice after the last one served. Each buffer
+counts the grants of its half to the other buffers since it was last served or
+became non-empty (0 to 3). When k waiting buffers have each been passed over
+4 - k times or more, only those k can be served, which is the earliest
+deadline rule for four buffers with a deadline of four grants, so no count
+passes 3. The root takes the half that was passed over at the last grant if it
+still waits, and otherwise the half whose fullest buffer holds more entries,
+alternating on equal levels, so with both halves waiting it alternates. Each
+half registers the level of its fullest buffer, and the root registers its
+choice, so that no compare sits on the path along the spine. It therefore acts
+on levels two cycles old. The release flow is ``{local flow, slice index}``,
+with the half as the top bit of the slice index.
+
+An entry popped from a slice buffer waits behind at most three entries of its
+half (the half's output register and the root's two-entry stage), each taken
+within two grants of the link, so a lone descriptor reaches the port register
+within 14 grants of the link after it enters an empty buffer.
 
 The release link carries exactly the arrival rate, so its backlog takes up
 the swing of the held descriptors (see Back-end queues). Served longest
-first, the backlog spreads over the buffers of all eight slices, 64 entries,
-before the release queue of any slice starts to fill. Round robin would give
-a busy slice one eighth of the link and a busy half one half, while the
-busiest of eight slices carries about 15% of 256 random flows and a half
-often more than half of them. That slice or half would then keep the whole
-backlog in its own 8 entries and 4 waiting jobs, and hold back arrivals for
-every slice. A full buffer is served at least once in every four grants of its
-half, and a half that holds one is not passed over for a half whose levels
-are lower, so a slice whose buffer stays full still gets about one eighth of
-the link. The order of releases between slices is otherwise free.
+first, the backlog spreads over the buffers of the slices whose deadlines
+allow it, before the release queue of any slice starts to fill. With every
+slice waiting, the two bounds leave no choice and each slice gets exactly one
+eighth, while the busiest of eight slices carries about 15% of 256 random
+flows. The busiest slice then takes up the backlog in its own 8 entries and
+its release queue, so the workload run's arrival figure depends on how the
+flows fall on the slices.
 
 The buffer depth equals the slice's release credits, because a credit goes
 back only when its entry is popped. A credit taken at S5 is free again 6

@@ -98,3 +98,66 @@ releases go first, so mutants in the comparison are likely to survive; the
 timing of the new paths rests on synthesis without wires (the write-buffer
 and release-queue paths within 6 to 35 ps of before, the half merge from 609
 to 516 ps of slack) until the slices and tops are placed.
+
+Release merge with a bound
+--------------------------
+
+Served purely longest first, a slice buffer with fewer entries was passed
+over for as long as another buffer of its half stayed fuller, and a half for
+as long as the other half's levels stayed higher, so a lone descriptor could
+wait thousands of cycles behind a backlog of other slices. The merge now
+serves a waiting buffer at least once in every four grants of its half and a
+waiting half at least once in every two grants of the link (specification,
+Release merge), and stays longest first within those bounds.
+
+With every slice waiting the bounds leave no choice, so the busiest slice
+gets one eighth of the link until another buffer runs empty. The workload
+run on the same RTL otherwise, 24 seeds each (``+seed=N``, rev A; the
+figures are arrivals accepted and releases per cycle, in percent):
+
+===== ================= =================
+seed  longest first     with the bound
+===== ================= =================
+1     100.000, 99.975   100.000, 99.975
+2     100.000, 99.972   100.000, 99.972
+3     100.000, 99.963   99.988, 99.962
+4     100.000, 99.962   99.902, 99.923
+5     100.000, 99.933   99.953, 99.903
+6     100.000, 99.990   100.000, 99.990
+7     100.000, 99.955   99.970, 99.940
+8     100.000, 99.953   99.940, 99.925
+9     100.000, 99.955   99.775, 99.758
+10    100.000, 99.953   99.902, 99.863
+11    100.000, 99.970   99.970, 99.965
+12    100.000, 99.940   99.902, 99.863
+13    100.000, 99.962   99.947, 99.938
+14    100.000, 99.945   100.000, 99.945
+15    100.000, 99.997   99.997, 99.997
+16    100.000, 99.977   99.922, 99.932
+17    100.000, 99.972   100.000, 99.972
+18    100.000, 99.975   100.000, 99.975
+19    100.000, 99.952   100.000, 99.952
+20    100.000, 99.972   99.875, 99.877
+21    100.000, 99.958   99.980, 99.958
+22    100.000, 99.948   99.878, 99.870
+23    100.000, 99.958   99.925, 99.883
+24    100.000, 99.967   99.952, 99.960
+===== ================= =================
+
+The bench's run (seed 1) accepts 100% with releases in 99.975% of the
+cycles in both revisions, but seeds 9, 20 and 22 accept fewer than 99.9% of
+the offered arrivals. On seed 9 the reference model also stopped following
+flow 2406 (264 possible states, more than the bench follows), so that run
+fails on the model as well; the cause of the model's branching was not
+traced. Each bound alone was measured on seeds 4, 5, 9, 10 and 12:
+the half bound with the root by level gave 99.950% to 100%, and the root
+bound with the halves purely longest first 99.920% to 100%. Together they
+leave the busiest slice one eighth of the link whenever every slice waits.
+With 16 flows on slice 0, one place out of order, seeds 1 to 3 still
+accept 100%.
+
+Not tried: a deadline counted in grants of the link across both halves,
+which would leave the root free while no slice is close to its bound; the
+pipeline between a buffer and the root (three entries) makes its bound
+longer than eight grants. The slice's release queue and write buffers are
+unchanged, since a deeper queue means laying out both slices again.

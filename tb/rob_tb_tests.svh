@@ -1052,6 +1052,151 @@
     bench.quiet_cycles = quiet;
   endtask
 
+  // A flow index of the slice, from local_flow on, that has carried no traffic in this run.
+  function automatic int unused_flow(int slice, inout int local_flow);
+    int flow;
+    do flow = bench.flow_of(slice, local_flow++ % 512);
+    while (stream_next_psn.exists(flow) || traffic_lowest.exists(flow) || bench.releases_of(flow) > 0);
+    return flow;
+  endfunction
+
+  // Two in-order flows on each busy slice offer an arrival in every cycle while rel_ready is high in half the
+  // cycles, so the top's buffers of the busy slices stay nearly full. At cycle 2,000 one descriptor of a new
+  // flow arrives on the lone slice, which releases it at once into its own buffer, where it is the only entry.
+  //
+  // The slice's output register writes it into that buffer on the 8th edge after its arrival handshake. At
+  // that edge up to three entries of its own half wait beyond the buffers (half register and root skid), and
+  // two more wait in the port register and its spare. Its half serves it within four grants, and the root
+  // takes at most one entry of the other half before each entry of this half, so it must leave within
+  // 2 + 2 * (3 + 3 + 1) = 16 releases after that edge, its own included.
+  task automatic case_lone_release(int lone_slice, bit [7:0] busy);
+    int local_flow = 300;
+    int lone = unused_flow(lone_slice, local_flow);
+    bit [23:0] lone_psn = rng.next();
+    bit accepted = 0;
+    bit left = 0;
+    int edges = 0;              // since its arrival handshake
+    int releases_after = 0;     // from the 9th edge on, its own included
+    bench.configure_slices(0, 4, 0, 16);
+
+    // busy flows
+    for (int s = 0; s < 8; s++)
+      if (busy[s])
+        for (int i = 0; i < 2; i++) begin
+          int flow = unused_flow(s, local_flow);
+          bit [23:0] first = rng.next();
+          traffic_flows.push_back(flow);
+          bench.send(flow, first);
+          traffic_lowest[flow] = first + 1;
+          traffic_sent[flow] = 0;
+        end
+    traffic_span = 1;
+    rel_ready_percent = 50;
+    traffic_on = 1;
+
+    // Traffic stops at cycle 6,000, and on a late release the watch goes on while the backlog drains.
+    for (int n = 0; n < 9000; n++) begin
+      if (n == 2000) bench.send(lone, lone_psn);
+      if (n == 6000) begin
+        traffic_on = 0;
+        rel_ready_percent = 100;
+      end
+      if (n >= 6000 && left) break;
+      @(posedge clk);
+      if (accepted && !left) edges++;
+      if (accepted && !left && edges > 8 && rel_valid && rel_ready) begin
+        releases_after++;
+        left = rel_flow == lone[11:0] && rel_psn == lone_psn;
+      end
+      if (!accepted && arr_valid && arr_ready && arr_flow == lone[11:0] && arr_psn == lone_psn) accepted = 1;
+    end
+    bench.drain();
+    traffic_flows.delete();
+    traffic_lowest.delete();
+    traffic_sent.delete();
+    traffic_span = 4;
+
+    if (!accepted)
+      fail($sformatf("lone release: the descriptor of slice %0d was not accepted", lone_slice));
+    else if (!left)
+      fail($sformatf("lone release: the descriptor of slice %0d still waits after %0d releases, %0d cycles after its arrival",
+                     lone_slice, releases_after, edges));
+    else if (releases_after > 16)
+      fail($sformatf("lone release: the descriptor of slice %0d left as release %0d after it reached the top's buffer, %0d cycles after its arrival, 16 at most",
+                     lone_slice, releases_after, edges));
+    else
+      note($sformatf("lone release: the descriptor of slice %0d left as release %0d after it reached the top's buffer, %0d cycles after its arrival",
+                     lone_slice, releases_after, edges));
+  endtask
+
+  // Every slice builds a backlog of in-order arrivals while rel_ready is low, offered to the slices in turn
+  // until arr_ready falls, and the link then takes a release in every cycle with no new arrivals. Slices 1
+  // and 2 get an arrival in every other round only, so their supply runs out while the other buffers are
+  // still kept full, and their last entries must not wait behind those buffers. Until the first slice has
+  // released all it was sent, each half serves its waiting buffers in turn and the root alternates between
+  // the halves, so each slice must get one eighth of those releases. One release less is allowed, because
+  // the eight entries between the buffers and the pin when the link restarts were picked while the buffers
+  // filled.
+  task automatic case_backlog_shares();
+    int local_flow = 340;
+    int flows[8][2];
+    bit [23:0] next_psn[8][2];
+    int sent[8] = '{default: 0};
+    int seen[8] = '{default: 0};
+    int total = 0;
+    int turn = 0;
+    int low_cycles = 0;
+    int waited = 0;
+    bit emptied = 0;
+    bench.configure_slices(0, 4, 0, 16);
+    for (int s = 0; s < 8; s++)
+      for (int i = 0; i < 2; i++) begin
+        flows[s][i] = unused_flow(s, local_flow);
+        next_psn[s][i] = rng.next();
+      end
+
+    // backlog
+    rel_hold = 1;
+    while (low_cycles < 16 && waited < 2000) begin
+      if (bench.arrival_queue.size() < 2) begin
+        int slice = turn % 8;
+        int round = turn / 8;
+        if (round % 2 == 0 || (slice != 1 && slice != 2)) begin
+          bench.send(flows[slice][round % 2], next_psn[slice][round % 2]++);
+          sent[slice]++;
+        end
+        turn++;
+      end
+      bench.cycles(1);
+      waited++;
+      low_cycles = bench.arr_ready_now ? 0 : low_cycles + 1;
+    end
+    if (low_cycles < 16) fail("backlog shares: arr_ready stays high with the release link held off");
+
+    // drain at full rate
+    rel_hold = 0;
+    waited = 0;
+    while (!emptied && waited < 2000) begin
+      bench.cycles(1);
+      waited++;
+      total = 0;
+      for (int s = 0; s < 8; s++) begin
+        seen[s] = bench.releases_of(flows[s][0]) + bench.releases_of(flows[s][1]);
+        total += seen[s];
+        if (seen[s] == sent[s]) emptied = 1;
+      end
+    end
+    bench.drain();
+
+    if (!emptied) fail($sformatf("backlog shares: no slice had released its backlog after %0d cycles", waited));
+    for (int s = 0; s < 8; s++)
+      if (seen[s] < total / 8 - 1)
+        fail($sformatf("backlog shares: slice %0d got %0d of the %0d releases made while every slice had releases waiting, at least %0d expected",
+                       s, seen[s], total, total / 8 - 1));
+    note($sformatf("backlog shares: %0d sent, %0d releases while every slice had releases waiting, by slice %0d %0d %0d %0d %0d %0d %0d %0d",
+                   sent.sum(), total, seen[0], seen[1], seen[2], seen[3], seen[4], seen[5], seen[6], seen[7]));
+  endtask
+
   task automatic test_backpressure();
     start_run();
     bench.enable_spill_ring(64'h0000_0000_0800_0000, 6, 8);
@@ -1078,6 +1223,10 @@
     b_delay_max = 2;
     bench.cycles(200);
     case_release_margin(5);
+    case_lone_release(7, 8'b0111_1111);
+    case_lone_release(3, 8'b1111_0111);
+    case_lone_release(1, 8'b1111_0000);
+    case_backlog_shares();
     bench.check_counters();
   endtask
 

@@ -55,10 +55,14 @@ module rob_top_release_port (
 
   // ROOT ARBITER
   // The half with the fuller slice buffer goes first, as in the halves, and
-  // equal levels alternate. The levels cross the spine, so the choice is
-  // registered and lags them by a cycle.
+  // equal levels alternate, but a half that was passed over at the last grant
+  // while it had an entry waiting goes first at the next, so a waiting half
+  // gets at least one grant in every two. The levels cross the spine, so the
+  // choice is registered and lags them by a cycle.
   reg  last_east;
   reg  east_first;
+  reg  west_passed;
+  reg  east_passed;
   wire port_ready;
 
   wire pick_east = east_valid && (!west_valid || east_first);
@@ -67,15 +71,23 @@ module rob_top_release_port (
   assign west_take = take && !pick_east;
   assign east_take = take && pick_east;
 
-  wire last_east_next = take ? pick_east : last_east;
+  wire last_east_next   = take ? pick_east : last_east;
+  wire west_passed_next = take ? west_valid && east_take : west_passed;
+  wire east_passed_next = take ? east_valid && west_take : east_passed;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      last_east  <= 1'b1;
-      east_first <= 1'b0;
+      last_east   <= 1'b1;
+      east_first  <= 1'b0;
+      west_passed <= 1'b0;
+      east_passed <= 1'b0;
     end else begin
-      last_east  <= last_east_next;
-      east_first <= east_level > west_level || (east_level == west_level && !last_east_next);
+      last_east   <= last_east_next;
+      west_passed <= west_passed_next;
+      east_passed <= east_passed_next;
+      east_first  <= east_passed_next ||
+                     (!west_passed_next &&
+                      (east_level > west_level || (east_level == west_level && !last_east_next)));
     end
   end
 
