@@ -62,9 +62,11 @@ and loads the write port's spare on every word (run 18's timing and
 crossings reports), and rev B's additions leave variant a's netlist
 unchanged. The throughput mend (the release merge, the slot write rule and
 the release job queue) and the gated ring input change both variants, from
-the bench's workload and ring reset runs, which failed before them. `make
-check-variant-a` compares variant a with the netlist of the commit that
-brought them (`35c32af`). The same mend applied by hand to the RTL of
+the bench's workload and ring reset runs, which failed before them (commit
+`35c32af`). The release merge's bound (a waiting slice gets at least one
+eighth of the link) changes the top of both variants, from the bench's
+backpressure run, which failed before it (commit `597291d`). `make
+check-variant-a` compares variant a with the netlist of that commit. The same mend applied by hand to the RTL of
 `949e81e` (before rev B) gave a byte-identical slice netlist, and a top
 netlist with the same 10,490 flops but another combinational mapping
 (34,910 against 34,632 cells), whose equivalence has not been proven. Both revisions keep rev A's outline and the pins of its
