@@ -50,9 +50,11 @@ rob_top_b_cts_settings = POST_CTS_TCL=$(FLOW_ROOT)/flow/scripts/top_cts_repair_b
 stage_level_settings = $(if $(filter b,$(ROB_VARIANT)),$($(1)_b_$(2)_settings))
 rob_top_b_grt_inputs = flow/scripts/top_grt_repair_b.tcl
 # The slice clock tap nets' guides are drawn again before the detailed route,
-# with the slices kept out of their M7 columns (top_clock_taps_b.tcl, run 50).
+# with the slices kept out of their M7 columns (top_clock_taps_b.tcl, run 50),
+# and the setup misses left on the global routes are mended by VT swaps
+# (top_setup_vt_b.tcl, run 59).
 rob_top_b_route_settings = PRE_DETAIL_ROUTE_TCL=$(FLOW_ROOT)/flow/scripts/top_clock_taps_b.tcl
-rob_top_b_route_inputs = flow/scripts/top_clock_taps_b.tcl
+rob_top_b_route_inputs = flow/scripts/top_clock_taps_b.tcl flow/scripts/top_setup_vt_b.tcl
 level_settings = $(if $(filter b,$(ROB_VARIANT)),$($(1)_b_settings))
 level_inputs = $(if $(filter b,$(ROB_VARIANT)),$($(1)_b_$(2)_inputs))
 flow_results = $(call flow_dir,$(1))/results/asap7/$(1)/base

@@ -34,3 +34,8 @@ proc m7_straps {block m7} {
   return $boxes
 }
 lift_slice_clock_nets
+
+# SETUP
+# On the same routes, the last setup misses are mended by VT swaps
+# (top_setup_vt_b.tcl).
+source $::env(FLOW_SCRIPTS)/top_setup_vt_b.tcl
