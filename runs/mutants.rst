@@ -55,6 +55,14 @@ Equivalent mutants
   ``update_valid``. With the update stage idle, its allocate and detach bits
   are 0, and its other fields still hold the last valid update, which already
   wrote the same values into that segment.
+* ``rob_slice.v:519`` (rev B), ``r1_valid`` stuck at 1 in the clock gate
+  enable of a segment's head copy. The classifier's result fields
+  (``r1_head``, ``r1_seg_valid``, ``r1_seg_ptr``) load only with a valid
+  operation, so with ``r1_valid`` low the gate can only write the head copy
+  of the last operation's segment with the head that this operation already
+  wrote there. A later operation on that segment writes its own head first.
+  This mutant was drawn first by CI on commit ``b1dde75``; it was argued from
+  the RTL and not applied by hand.
 * ``rob_top_axi_master.v:56`` (rev B), bit 18 of ``20'hFFFFF`` inverted. The
   spill size exponent resets to 4 and is loaded only from the clamped image
   field, so it lies between 4 and 20, and any shift of 2 or more pushes bit 18
@@ -81,3 +89,7 @@ cases add 5 us of simulated time to variant a's runs (485 to 490 us) and
 4 us to variant b's (599 to 603 us). The crossing mutant was not built
 against the old bench, so that the old bench misses it rests on the sign-off
 command's report alone.
+
+CI's mutant check on commit ``b1dde75`` (the release merge's bound) gave the
+same figures except in rev B's slice, where the control mutants read 19 of
+20: the one left is the head copy gate enable above.
