@@ -70,7 +70,10 @@ run  level          stage        WNS (ps)  TNS (ps) hold overflow DRC   area    
 55   rob_top        detail route +19.1     0        -9.1 0        0     225 routed ECO cells  `Tops 53 and 54`_
 56   rob_top-b      detail route --        --       --   0        stop  12,658 left, pass 1   `Tops 53 and 54`_
 57   rob_top-b      detail route --        --       --   0        stop  tap columns, pass 0   `Tops 53 and 54`_
-==== ============== ============ ========= ======== ==== ======== ===== ===================== =========================
+==== ============== ============ ========= ======== ==== ======== ===== =================58   rob_top        detail route +7.6      0        -4.0 0        0     42 routed ECO misses    `Tops 58 to 60`_
+59   rob_top-b      GRT ECO      -12.6     -19      +10  0        stop  SACK merge setup      `Tops 58 to 60`_
+60   rob_top-b      detail route --        --       --   0        stop  865 left, pass 6      `Tops 58 to 60`_
+==== =========================
 
 Run 20 is the current slice and signs off (SIGNOFF PASS); its views are
 frozen for rev A. Run 23 is the current top, built on them: routed to GDS
@@ -282,3 +285,4 @@ The pictures ``rob_slice_routed.png`` (run 20) and ``rob_top_routed.png``
 .. _Reordered traffic: throughput.rst
 .. _Slice feed points: slice_feeds.rst
 .. _Tops 53 and 54: top_runs_53_54.rst
+.. _Tops 58 to 60: top_runs_58_60.rst
