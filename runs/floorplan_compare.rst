@@ -84,6 +84,42 @@ rev B run has not been made::
     PASS floorplan A = B: die, 369 pins, 8 macros identical
     FAIL floorplan B: .../build/flow/rob_top-b/results/asap7/rob_top/base/6_final.odb does not exist
 
+Tops, run 58 against run 59
+---------------------------
+
+Neither top of the current RTL has a final database yet, so the comparison
+was run by hand on the databases that exist, with the script and the
+settings of the target (``FLOORPLAN_A`` and ``FLOORPLAN_B``, one thread):
+run 58's routed database (rev A, ``5_route_routed.odb``) against run 59's
+database after the tree (rev B, ``4_cts.odb``). Die, signal pins and slice
+placement are fixed from the floorplan stage on, so this reading stands for
+them; it is not the target's reading on the final databases. It fails on one
+difference::
+
+    note: A .../rob_top/.../5_route_routed.odb: block rob_top, 676 pins, 8 macros, die (0 0 1068930 188730) at 1000 per um
+    note: B .../rob_top-b/.../4_cts.odb: block rob_top, 676 pins, 8 macros, die (0 0 1068930 188730) at 1000 per um
+    FAIL pin VSS: A M7 (395840 22509 396384 188199), B
+    FAIL floorplan A != B: 1 differences (die, 676 pins, 8 macros compared)
+
+The same comparison of the two tops' databases after the tap cells
+(``2_3_floorplan_tapcell.odb``) passes, and after the power grid
+(``2_floorplan.odb``) it fails on the same shape, so the power grid step
+makes the difference. Rev A's grid holds a VSS strap on M7 at x 395.84 to
+396.384 um, from y 22.509 um to the top edge, in the channel between
+``u_slice2`` and ``u_slice3``, joined to VSS stubs on M6 that run from
+x 394.98 um to it on each of the 30 M6 rows of the slices' height. Rev B's
+grid has neither the strap nor the stubs, and so lacks one of the shapes of
+rev A's VSS pin. The two grid scripts differ only in their M5 straps (each
+net every 10.8 um in rev B, a pair every 5.4 um in rev A); the likely cause
+is that the grid generator leaves out a strap that joins nothing, which was
+not traced further. All 676 signal and supply pins otherwise agree,
+as do the die and the eight slices.
+
+The top of rev B therefore does not yet keep rev A's supply pins. The mend
+lies in rev B's strip grid (draw rev A's M7 straps and their stubs), which
+changes rev B's floorplan stage and with it every later stage of rev B's
+top; it is not made at this commit.
+
 Broken copy
 -----------
 

@@ -10,7 +10,7 @@ and a top (`rob_top`) that steers, merges and spills along a strip.
 
 ![routed slice](runs/rob_slice_routed.png)
 
-The routed slice (run 20): four descriptor banks in two stacks at the west and
+The routed slice (run 51, rev A): four descriptor banks in two stacks at the west and
 east edges, four context tables along the north edge, M5 in blue and the M6
 straps in red.
 
@@ -22,7 +22,7 @@ the stem between `u_slice3` and `u_slice4`.
 
 ![routed top](runs/rob_top_routed.png)
 
-The routed top (run 46): the slices crossed by the top's M7 straps, with the
+The routed top (run 61, rev A): the slices crossed by the top's M7 straps, with the
 top's logic along the south edge.
 
 **Status: the RTL of both revisions changed after rev A's sign-off; the
@@ -49,13 +49,12 @@ revisions, but 3 of 24 seeds accept 99.775% to 99.878%
 laid out again from synthesis on rev A's pins, read SIGNOFF PASS (runs 51 and
 52: setup +36.9 and +16.4 ps at SS, hold +10.0 and +7.4 ps), and both miss
 their utilisation aims (54.00% and 62.77%). The tops are being laid out again
-from the merge's bound (runs 58 to 60,
-[runs/top_runs_58_60.rst](runs/top_runs_58_60.rst)): rev A's detailed route
-ended with no marker (run 58), but its extracted wires read hold -4.0 ps at
-FF and setup +7.6 ps at SS, so its routed ECO, which routes the whole top
-again, is the next step; rev B's detailed route (run 60, with VT swaps that
-mend a setup miss of its SACK merge on the global routes) was stopped after
-pass 6 at 865 markers.
+from the merge's bound ([runs/top_runs_58_60.rst](runs/top_runs_58_60.rst),
+[runs/top_runs_61_62.rst](runs/top_runs_61_62.rst)): rev A's routed ECO
+routed the whole top again to no marker and its final stage wrote the GDS
+(run 61), and its sign-off run (not recorded) passed DRC, LVS and IR and failed on one hold endpoint at FF (-5.9 ps), one pin over the slew limit at SS (328.7 ps), the slice's sign-off run being older than the merge's bound, and the recorded figures of run 46; rev B's detailed route
+ended with no marker (run 62), but its extracted wires miss setup by 49.7 ps
+at SS in the write port, which the routed ECO, as it stands, does not mend.
 The slice's drop analysis takes the feed points of the worst of the eight
 slice positions, and the top floorplan draws an M7 strap near a slice's pin
 ends wherever the strip's straps leave them more than 5.4 um from a feed
@@ -93,8 +92,9 @@ on the current RTL, which read SIGNOFF PASS and are recorded in
 `runs/signoff.csv`. Rev A's top figures are from the sign-off run on run 46
 (on slice run 20's views), on the RTL before the throughput mend and the
 gated ring input, and do not stand for the current RTL; where a figure of the
-top is run 35's, the row says so. Neither top has a routed database on the
-current RTL. Bench and coverage figures, and the mutant figures, are from
+top is run 35's, the row says so. Neither top signs off on the current RTL yet:
+rev A's (run 61) misses one hold endpoint and one pin slew in its sign-off
+run, and rev B's (run 62) misses setup on its extracted wires. Bench and coverage figures, and the mutant figures, are from
 CI's runs of the current RTL (a clean clone of `b1dde75`). Paths that touch
 the SRAMs rest on their typical-only views, so those timing figures are
 estimates.
@@ -143,7 +143,11 @@ from a clean checkout of `d562c9d`).
 
 Open, with their figures in `signoff/pending`: the tops of both revisions
 on the current RTL, with flat timing, the top floorplan comparison and the
-hand-off views (rev A routed, its routed ECO next; rev B in its detailed route). Also open: the slice utilisation of both
+hand-off views (rev A routed and through its final stage, with two
+sign-off misses left for an ECO on the routed database; rev B routed, with a setup miss of 49.7 ps on its extracted wires). The top
+floorplan comparison, read by hand on the databases that exist, fails on one
+shape: rev B's grid lacks one of rev A's VSS straps on M7, in the channel
+between `u_slice2` and `u_slice3` ([runs/floorplan_compare.rst](runs/floorplan_compare.rst)). Also open: the slice utilisation of both
 revisions (54.00% against 51% for rev A, 62.77% against near 55% for rev B)
 and the release 1.0.
 
@@ -157,7 +161,12 @@ sign-off's readings; the step in hold from the global routes to the extracted
 wires (run 55: up to 24 ps, on paths into and out of the gated entry
 registers) is left to the routed ECO, since about 6,800 endpoints launched
 from those registers lie between +10 and +25 ps at FF on run 53's global
-routes. The known limitations of the design are listed in the specification.
+routes; the routed ECO reads each endpoint once and then routes the whole
+top again, which moved one of its mended endpoints to -5.9 ps (run 61); the
+global-route estimate reads the output registers of the release and spill
+merges' west halves 21 to 89 ps kinder in setup than the extracted wires do,
+on high-fanout nets whose wire capacitance agrees and whose delay does not
+(run 58, traced in [runs/top_runs_61_62.rst](runs/top_runs_61_62.rst)). The known limitations of the design are listed in the specification.
 
 ## Documents
 
