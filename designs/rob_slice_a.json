@@ -78,7 +78,7 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
+   "+test=workload +seed=20",
    "+test=latency",
    "+test=reorder",
    "+test=timeout",

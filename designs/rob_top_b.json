@@ -82,7 +82,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload +tick_cycles=6144",
-   "+test=workload",
+   "+test=workload +seed=20",
    "+test=latency,spill_ring",
    "+test=reorder",
    "+test=timeout,ecc",

@@ -219,7 +219,7 @@ depends on it is written in terms of it.
    * - timer wheel
      - 16 buckets, tick counter, expiry and low-water selection
    * - release engine
-     - a queue of 16 release jobs and the current one, one descriptor per
+     - a queue of 32 release jobs and the current one, one descriptor per
        cycle
    * - spill engine
      - a queue of 8 spill jobs and the current one, one record per cycle
@@ -390,8 +390,8 @@ write without such a read may leave at once, and it is older than every read
 of its slot that issues while it waits, so it can serve them by forwarding. An
 issued count moves by at most one a cycle, so one equality check for each
 mark, kept in a sticky flag, finds that moment. The release queue holds at
-most 15 reads for each of its 17 jobs (16 waiting and the current one), 255 in
-all, and the spill queue 135, so the counts are 8 bits wide.
+most 15 reads for each of its 33 jobs (32 waiting and the current one), 495 in
+all, and the spill queue 135, so the counts are 9 bits wide.
 
 These rules replace a busy bit per slot. A single busy bit fails when a slot
 is visited three times before its first release read issues (held, released,
@@ -411,7 +411,7 @@ for one queue at worst.
 ================ ========= ==================================================
 queue            entries   arrivals are held back when
 ================ ========= ==================================================
-release jobs     16 + 1    more than 12 jobs wait
+release jobs     32 + 1    more than 28 jobs wait
 spill jobs       8 + 1     more than 4 jobs wait
 detached         16        more than 12 segments wait
 write buffer     8 a bank  more than 4 writes wait in any bank
@@ -436,18 +436,31 @@ with a standard deviation of 0.47, and a job carries 1.5. We give the backlog
 six standard deviations of the held count:
 
 * One slice with 16 flows at a window of 2, a slice alone at full rate: 6 x
-  0.47 x 4 = 11.3 descriptors, 7.5 jobs. The queue takes 12 waiting jobs
-  before it holds arrivals back, 18 descriptors, 1.6 times that. With 8
-  entries it would take 4 jobs, 6 descriptors.
-* 256 flows at a window of 4, sharing the release link: 6 x 1.00 x 16 = 96
-  descriptors. The top's release buffers take 64 (see Release merge), and the
-  release queues 12 jobs of 2.3 descriptors in each slice, 220 in all, about
-  three times the swing together. With every slice waiting each gets one
-  eighth of the link, so the busiest slice's share of the swing falls on its
-  own 8 entries and 12 jobs.
+  0.47 x 4 = 11.3 descriptors, 7.5 jobs. The queue takes 28 waiting jobs
+  before it holds arrivals back, 42 descriptors, 3.7 times that.
+* 256 flows at a window of 4, sharing the release link: the held count has a
+  standard deviation of 1.00 x 16 = 16 descriptors. With every slice waiting,
+  the bounds of the release merge give each slice exactly one eighth of the
+  link, while the busiest of eight slices takes 15 to 18% of the arrivals (38
+  to 45 of 256 random flows). Its backlog then grows by 0.03 to 0.05
+  descriptors a cycle, and a slice with less than an eighth of the flows
+  drains by an eighth less its share, on average about seven times slower.
+  So the link's backlog gathers in the busiest slice until the others run
+  empty, and that slice's own top buffer (8 entries, see Release merge) and
+  release queue take up the link's swing alone, not the 64 entries of all
+  the top's buffers.
+* Held back in fewer than 0.1% of the cycles means that the swing may pass
+  the busiest slice's room in fewer than 0.1% of them, 3.1 standard
+  deviations, 50 descriptors, if the held count were normal. The queue takes
+  28 waiting jobs of 2.3 descriptors before it holds arrivals back, and with
+  its top buffer that is 72 descriptors, 4.5 standard deviations. A queue of
+  16 takes 12 jobs, 36 descriptors with the buffer, 2.2 standard deviations,
+  and the workload run then held arrivals back in up to 0.23% of the cycles.
+  The queue's pointers wrap, so its depth is a power of two, and 32 is the
+  next depth above 16.
 
 A write that waited for every older read would wait behind the whole backlog,
-up to 12 jobs of 2.3 reads, and the write buffers would hold arrivals back
+up to 28 jobs of 2.3 reads, and the write buffers would hold arrivals back
 first. A write waits only for an older read of its own slot (see Job order).
 With PSNs at most 3 places out of order that needs the head of a flow to move
 13 PSNs past a release read that has not issued, so a buffer holds little more
@@ -666,8 +679,7 @@ allow it, before the release queue of any slice starts to fill. With every
 slice waiting, the two bounds leave no choice and each slice gets exactly one
 eighth, while the busiest of eight slices carries about 15% of 256 random
 flows. The busiest slice then takes up the backlog in its own 8 entries and
-its release queue, so the workload run's arrival figure depends on how the
-flows fall on the slices.
+its release queue, which is sized for that (see Back-end queues).
 
 The buffer depth equals the slice's release credits, because a credit goes
 back only when its entry is popped. A credit taken at S5 is free again 6

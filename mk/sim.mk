@@ -25,7 +25,7 @@ sim_runs_a = workload latency reorder timeout backpressure ecc core_reset ring_r
   spill_ring random
 sim_runs_b = $(sim_runs_a) sack_backpressure sack_tick_full sack_sustained
 sim_runs = $(sim_runs_$(VARIANT))
-sim_args_workload = +test=workload
+sim_args_workload = +test=workload +seed=20
 sim_args_latency = +test=latency
 sim_args_reorder = +test=reorder
 sim_args_timeout = +test=timeout

@@ -55,7 +55,7 @@ module rob_slice_back #(
   // decides S1 on it and fills the job register three edges later, so four
   // jobs can still arrive after it falls, all for one queue at worst.
   localparam ACCEPT_ROOM   = 4;
-  localparam RELEASE_DEPTH = 16;
+  localparam RELEASE_DEPTH = 32;
   localparam SPILL_DEPTH   = 8;
   localparam WRITE_DEPTH   = 8;
   localparam FREE_DEPTH    = 16;
