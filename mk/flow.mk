@@ -267,17 +267,32 @@ flow-timing:
 
 check-floorplan:
 	$(call orfs,$(LEVEL)) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$(call flow_dir,$(LEVEL))/placed.odb
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$(call flow_dir,$(LEVEL))/placed.odb \
+	  CHECK_PENDING=$(FLOW_ROOT)/signoff/pending CHECK_VARIANT=$(ROB_VARIANT)
 
-# A copy of the placed slice with one bank turned R180 must fail the check.
+# A copy of the placed slice with one bank turned R180 must fail the check,
+# and so must the placed slice against a pending list without its row.
 check-floorplan-broken:
 	$(call orfs,rob_slice) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/break_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=break_floorplan CHECK_DB=$(FLOW_BUILD)/rob_slice/placed.odb \
 	  BROKEN_DB=$(FLOW_BUILD)/rob_slice/broken.odb
 	if $(call orfs,rob_slice) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan_broken CHECK_DB=$(FLOW_BUILD)/rob_slice/broken.odb; then \
+	  RUN_LOG_NAME_STEM=check_floorplan_broken CHECK_DB=$(FLOW_BUILD)/rob_slice/broken.odb \
+	  CHECK_PENDING=$(FLOW_ROOT)/signoff/pending CHECK_VARIANT=a; then \
 	  echo "check_floorplan passed a slice with a bank turned R180"; exit 1; \
 	else echo "check_floorplan rejected the broken copy, as it must"; fi
+	@# A utilisation miss that the pending list does not name must fail.
+	: > $(FLOW_BUILD)/rob_slice/no_pending
+	if $(call orfs,rob_slice) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_unlisted CHECK_DB=$(FLOW_BUILD)/rob_slice/placed.odb \
+	  CHECK_PENDING=$(FLOW_BUILD)/rob_slice/no_pending CHECK_VARIANT=a \
+	  > $(FLOW_BUILD)/rob_slice/check_floorplan_unlisted.out 2>&1; then \
+	  if grep -q '^MISS utilisation' $(FLOW_BUILD)/rob_slice/check_floorplan_unlisted.out; then \
+	    echo "check_floorplan passed a utilisation miss that no pending row lists"; exit 1; fi; \
+	  echo "the placed slice is within its utilisation band, so there is no miss to list"; \
+	elif grep -q '^FAIL utilisation' $(FLOW_BUILD)/rob_slice/check_floorplan_unlisted.out; then \
+	  echo "check_floorplan failed an unlisted utilisation miss, as it must"; \
+	else tail -5 $(FLOW_BUILD)/rob_slice/check_floorplan_unlisted.out; exit 1; fi
 
 flow-ci-checks:
 	$(call orfs,$(LEVEL)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/ci_checks.tcl \

@@ -161,3 +161,62 @@ which would leave the root free while no slice is close to its bound; the
 pipeline between a buffer and the root (three entries) makes its bound
 longer than eight grants. The slice's release queue and write buffers are
 unchanged, since a deeper queue means laying out both slices again.
+
+Release job queue of 32
+-----------------------
+
+With the merge's bounds, every waiting slice gets exactly one eighth of the
+link, and the busiest slice, with 15 to 18% of the flows, takes up the
+link's swing in its own top buffer and release queue (specification,
+Back-end queues). The queue was deepened from 16 to 32 jobs (28 waiting
+before arrivals are held back, against 12), commit ``d095f70``. Its
+pointers wrap, so its depth is a power of two: a trial with 24 entries
+released descriptors out of order from the first thousand cycles on every
+seed tried and is not a legal size.
+
+The workload run before and after, on builds of the bench and RTL of commit
+``d095f70`` with the queue at 16 and at 32 (``+test=workload +seed=N``, rev
+A; arrivals accepted and releases per cycle, in percent):
+
+===== ================= ===========================
+seed  queue of 16       queue of 32
+===== ================= ===========================
+1     100.000, 99.975   100.000, 99.975
+2     100.000, 99.972   100.000, 99.972
+3     99.988, 99.962    100.000, 99.963
+4     99.902, 99.923    100.000, 99.962
+5     99.953, 99.903    100.000, 99.933
+6     100.000, 99.990   100.000, 99.990
+7     99.970, 99.940    100.000, 99.955
+8     99.940, 99.925    100.000, 99.953
+9     99.775, 99.758    100.000, 99.955 (model fails)
+10    99.902, 99.863    100.000, 99.953 (model fails)
+11    99.970, 99.965    100.000, 99.970
+12    99.902, 99.863    100.000, 99.940
+13    99.947, 99.938    100.000, 99.962
+14    100.000, 99.945   100.000, 99.945
+15    99.997, 99.997    100.000, 99.997
+16    99.922, 99.932    100.000, 99.977
+17    100.000, 99.972   100.000, 99.972
+18    100.000, 99.975   100.000, 99.975
+19    100.000, 99.952   100.000, 99.952
+20    99.875, 99.877    100.000, 99.972
+21    99.980, 99.958    100.000, 99.958
+22    99.878, 99.870    99.988, 99.948
+23    99.925, 99.883    100.000, 99.958
+24    99.952, 99.960    100.000, 99.967
+===== ================= ===========================
+
+The bench's workload run now takes seed 20, which fails with the queue of
+16 (99.875%, BENCH FAIL) and passes with 32 (100.000%, releases in 99.972%
+of the cycles), in both revisions (``make sim-all``, ``VARIANT=b``). The
+lowest over seeds 1 to 24 is 99.988% (seed 22), and the in-order latency
+stays 11 cycles (bench ``latency``).
+
+On seeds 9 and 10 the run with the queue of 32 accepts 100% but fails on the
+reference model, which stops following one flow each (flows 2406 and 3794,
+257 to 368 possible states against the 256 it follows); with the queue of
+16 seed 9 failed the same way. A trial with the model following 1,024
+states did not finish either seed in 15 minutes. The model's branching on
+those seeds is not traced, and the two seeds are listed as a weakness of the
+bench, not of the block.

@@ -94,10 +94,30 @@ set utilisation [expr {100.0 * $cell_area / $free}]
 lappend notes [format "utilisation %.1f%% (cells %.0f um2, free core %.0f um2)" \
   $utilisation [expr {$cell_area / $dbu / $dbu}] [expr {$free / $dbu / $dbu}]]
 set range [dict get $target utilisation]
+set listed {}
 if {[llength $range] == 2} {
   lassign $range low high
   if {$utilisation < $low || $utilisation > $high} {
-    lappend failures [format "utilisation %.1f%% is outside %.0f to %.0f%%" $utilisation $low $high]
+    set miss [format "utilisation %.1f%% is outside %.0f to %.0f%%" $utilisation $low $high]
+    # A utilisation miss that signoff/pending lists for this revision is
+    # printed as a listed miss and does not fail the check, as sign-off
+    # treats its pending list; any other failure fails it.
+    set row "rev-$::env(CHECK_VARIANT)-utilisation"
+    set rows {}
+    if {![file exists $::env(CHECK_PENDING)]} {
+      puts "FAIL pending list $::env(CHECK_PENDING) does not exist"
+      exit 1
+    }
+    set pending [open $::env(CHECK_PENDING)]
+    foreach line [split [read $pending] \n] {
+      lappend rows [lindex [split [string trim $line]] 0]
+    }
+    close $pending
+    if {$row in $rows} {
+      lappend listed "$miss (listed in signoff/pending as $row)"
+    } else {
+      lappend failures $miss
+    }
   }
 }
 
@@ -266,6 +286,9 @@ if {$reached != $scan_flops} {
 foreach note $notes {
   puts "note: $note"
 }
+foreach miss $listed {
+  puts "MISS $miss"
+}
 foreach failure [lrange $failures 0 49] {
   puts "FAIL $failure"
 }
@@ -273,4 +296,8 @@ if {[llength $failures]} {
   puts "check_floorplan $level: [llength $failures] failed"
   exit 1
 }
-puts "check_floorplan $level: passed"
+if {[llength $listed]} {
+  puts "check_floorplan $level: passed, with [llength $listed] listed miss"
+} else {
+  puts "check_floorplan $level: passed"
+}
