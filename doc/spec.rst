@@ -1401,6 +1401,13 @@ It is placed at a density of 0.65, and its global route takes a layer
 adjustment of 0.22 where the platform gives 0.25. The trials that led there
 are in the run records (Rev B top: the strip's global route). Rev A's top
 keeps its grid and settings, since its databases were built on them.
+With rev A's M5 pairs, rev A's grid generator also joined the channel
+between ``u_slice2`` and ``u_slice3`` by a VSS strap on M7 (x 395.84 to
+396.384 um, from the strip's top VSS strap on M6 to the core's top edge),
+which is a shape of rev A's VSS pin; rev B's grid joins that channel through
+VDD instead, so rev B draws that strap itself, as a shape of its VSS pin
+dropped onto the same M6 strap (``top_pdn_b_channel.tcl``), and both tops
+have the same supply pins.
 
 Two clock steps are rev B's own as well. The top's ``ring_clk`` registers
 hang on a tap of the slices' tap net, placed at their centroid, so that the

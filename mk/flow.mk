@@ -33,14 +33,16 @@ variant_pin_inputs = flow/scripts/pins_rev_a.tcl flow/$(1)/pins_rev_a.tcl
 # are balanced again on the global routes (run 31, top_grt_repair_b.tcl).
 # After the global placement, the cells under slices 5 and 6, where the east
 # buffers and the SACK merge crowded the detailed route (run 39), are spread
-# over the spine's height (top_band_b.tcl).
+# over the spine's height (top_band_b.tcl). Its grid draws the VSS strap on
+# M7 that rev A's grid has in the channel between u_slice2 and u_slice3, so
+# that both revisions have the same supply pins (top_pdn_b_channel.tcl).
 rob_top_b_settings = PDN_TCL=$(FLOW_ROOT)/flow/scripts/top_pdn_b.tcl \
-  FASTROUTE_TCL=$(FLOW_ROOT)/flow/scripts/top_fastroute_b.tcl PLACE_DENSITY=0.65 \
+  POST_PDN_TCL=$(FLOW_ROOT)/flow/scripts/top_pdn_b_channel.tcl FASTROUTE_TCL=$(FLOW_ROOT)/flow/scripts/top_fastroute_b.tcl PLACE_DENSITY=0.65 \
   POST_GLOBAL_PLACE_TCL=$(FLOW_ROOT)/flow/scripts/top_band_b.tcl \
   PRE_CTS_TCL=$(FLOW_ROOT)/flow/scripts/top_cts_prepare_b.tcl \
   POST_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/scripts/top_grt_repair_b.tcl
 # Each stage is keyed on the content of the files that it reads.
-rob_top_b_floorplan_inputs = flow/scripts/top_pdn_b.tcl flow/scripts/top_fastroute_b.tcl
+rob_top_b_floorplan_inputs = flow/scripts/top_pdn_b.tcl flow/scripts/top_pdn_b_channel.tcl flow/scripts/top_fastroute_b.tcl
 rob_top_b_place_inputs = flow/scripts/top_band_b.tcl
 rob_top_b_cts_inputs = flow/scripts/top_cts_prepare_b.tcl flow/scripts/top_cts_repair_b.tcl
 # A setting that only one stage reads is given to that stage alone, so that

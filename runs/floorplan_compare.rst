@@ -142,3 +142,21 @@ Not compared
 The power grid, routing blockages, macro halos and the placement status of
 pins and macros are not compared, nor is anything inside a slice instance at
 the top, which is held by the slice's own comparison.
+
+Rev B's channel strap
+---------------------
+
+Rev B's grid now draws the VSS strap on M7 that rev A's grid has in the
+channel between ``u_slice2`` and ``u_slice3``, as a shape of its VSS pin,
+dropped by the grid's M6 to M7 via onto the strip's top VSS strap on M6
+(``top_pdn_b_channel.tcl``, a hook after rev B's grid). Rev B's floorplan
+stage was run on its own in a scratch folder, on rev B's last synthesised
+netlist and the flow's rev B settings, and the comparison target's script
+then read it against rev A's floorplan database (run 58's ``2_floorplan.odb``,
+``make -f mk/checks.mk check-floorplan-revisions REVISION_LEVELS=rob_top``
+with both databases named)::
+
+    PASS floorplan A = B: die, 676 pins, 8 macros identical
+
+The comparison of the final databases waits for rev B's top to be laid out
+again from its floorplan with this grid.
