@@ -78,8 +78,12 @@ flow_rtl = $($(1)_list) $(shell sed -e 's/\#.*//' -e '/^[+-]/d' $(FLOW_ROOT)/$($
 netlist_key = $(call flow_dir,$(1))/stamps/netlist.sha
 synth_inputs = $(call flow_common,$(1)) $(call flow_rtl,$(1)) $($(1)_blocks)
 rob_top_blocks = $(addprefix $(or $(SLICE_VIEWS),build/flow/rob_slice$(VARIANT_SUFFIX)/views)/,rob_slice.lef rob_slice_slow.lib rob_slice_fast.lib)
+# The top's floorplan also reads the slice's views (its LEF places the
+# slices and their obstructions, and its Liberty times every later stage),
+# which can change while the top's netlist does not.
 floorplan_inputs = $(call flow_common,$(1)) flow/$(1)/floorplan.mk flow/scripts/floorplan_util.tcl flow/scripts/scan_swap.tcl \
-  $($(1)_floorplan_scripts) $(call variant_pin_inputs,$(1)) $(call level_inputs,$(1),floorplan) $(call netlist_key,$(1))
+  $($(1)_floorplan_scripts) $(call variant_pin_inputs,$(1)) $(call level_inputs,$(1),floorplan) $(call netlist_key,$(1)) \
+  $($(1)_blocks)
 place_inputs = $(call flow_common,$(1)) flow/$(1)/place.mk flow/scripts/floorplan_util.tcl \
   flow/scripts/scan_stitch.tcl flow/scripts/place_connect.tcl $($(1)_place_scripts) $(call level_inputs,$(1),place) \
   $(call flow_dir,$(1))/stamps/floorplan.sha
