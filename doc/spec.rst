@@ -1531,9 +1531,10 @@ placed utilisation (run 5)           50.8%
 ==================================== ==========
 
 Rev B lands near 57% in the same outline (see Revisions). The release queue
-of 16 jobs and the slot search for reordered traffic (see Back-end queues)
-add about 1,200 cells to each revision, and the routed slices measure 54.00%
-(rev A, run 51) and 62.77% (rev B, run 52), both over their aims.
+of 32 jobs and the slot search for reordered traffic (see Back-end queues)
+add about 6,000 cells to each revision (about 1,200 for the search and the
+first 16 jobs, about 4,800 for the next 16), and the routed slices measure
+59.63% (rev A, run 63) and 68.19% (rev B, run 64), both over their aims.
 
 A scan flop (``SDFHx1``) is 0.365 um2 and a two-input NAND 0.058 um2, so the
 flop count decides whether the slice holds its planned cells.

@@ -93,3 +93,24 @@ command's report alone.
 CI's mutant check on commit ``b1dde75`` (the release merge's bound) gave the
 same figures except in rev B's slice, where the control mutants read 19 of
 20: the one left is the head copy gate enable above.
+
+Survivors with the release queue of 32
+--------------------------------------
+
+The slice sign-off runs of runs 63 and 64 and the unrecorded top sign-off
+run of run 65 (commit ``fde67c4``'s RTL) drew two survivors that are new,
+besides those above (the SEC-DED constant, the credit FIFO's reset, the
+pool's update enable, the head copy's gate enable):
+
+- ``rtl/slice/rob_slice_order_queue.v:114``: bit 8 of a write buffer
+  entry's release mark stuck at 0 (both revisions). The read counts are 9
+  bits wide since the queue of 32 jobs; the mark's top bit differs from the
+  issued count's only when a write waits while the count passes a multiple
+  of 256.
+- ``rtl/slice/rob_slice_job_queue.v:66``: bit 0 of entry 31's position
+  inverted in the release queue's distance (top, rev A), so entry 31 counts
+  as waiting one place early or late; it matters only when the queue holds
+  about 28 jobs or more and a write searches for a pending read of its slot.
+
+Neither is caught by a case of the bench yet, nor argued equivalent; both
+are open.

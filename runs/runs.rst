@@ -75,6 +75,10 @@ run  level          stage        WNS (ps)  TNS (ps) hold overflow DRC   area    
 60   rob_top-b      detail route --        --       --   0        stop  865 left, pass 6      `Tops 58 to 60`_
 61   rob_top        GDS, signoff +8.9      0        -5.9 0        0     2 sign-off misses     `Tops 61 and 62`_
 62   rob_top-b      detail route -49.7     -947     -17  0        0     53 setup misses       `Tops 61 and 62`_
+63   rob_slice      GDS, signoff +27.4     0        +9.4 0        0     8,667 um2, 59.63%     `Runs 63 to 66`_
+64   rob_slice-b    GDS, signoff +31.7     0        +10  0        0     9,921 um2, 68.19%     `Runs 63 to 66`_
+65   rob_top        GDS, signoff --        --       -23  0        --    LEF of run 51         `Runs 63 to 66`_
+66   rob_top-b      global route +9.9      0        --   0        --    channel strap         `Runs 63 to 66`_
 ==== ============== ============ ========= ======== ==== ======== ===== ===================== =========================
 
 Run 20 is the current slice and signs off (SIGNOFF PASS); its views are
@@ -299,3 +303,4 @@ The pictures ``rob_slice_routed.png`` (run 51) and ``rob_top_routed.png``
 .. _Tops 53 and 54: top_runs_53_54.rst
 .. _Tops 58 to 60: top_runs_58_60.rst
 .. _Tops 61 and 62: top_runs_61_62.rst
+.. _Runs 63 to 66: runs_63_66.rst

@@ -1,38 +1,38 @@
 name,figure,value
 rob_slice-a,bench_arrival_pct,100
 rob_slice-a,bench_inorder_latency_cycles,11
-rob_slice-a,bench_release_pct,99.975
-rob_slice-a,cell_area_um2,7841.58
+rob_slice-a,bench_release_pct,99.972
+rob_slice-a,cell_area_um2,8666.82
 rob_slice-a,core_area_um2,19590.1
 rob_slice-a,die_area_um2,19896.4
 rob_slice-a,excepted_endpoints,1876
 rob_slice-a,exceptions,12
-rob_slice-a,hold_slack_ns,0.00997
+rob_slice-a,hold_slack_ns,0.009449
 rob_slice-a,max_delays_ns,11.1
 rob_slice-a,period_ns,1.1
-rob_slice-a,power_mw,68.6488
-rob_slice-a,setup_slack_ns,0.036903
-rob_slice-a,synth_cells,51353
-rob_slice-a,timed_endpoints,42628
-rob_slice-a,wire_length_um,308402
+rob_slice-a,power_mw,68.8226
+rob_slice-a,setup_slack_ns,0.027369
+rob_slice-a,synth_cells,56237
+rob_slice-a,timed_endpoints,47744
+rob_slice-a,wire_length_um,349315
 rob_slice-b,bench_arrival_pct,100
 rob_slice-b,bench_inorder_latency_cycles,11
-rob_slice-b,bench_release_pct,99.975
+rob_slice-b,bench_release_pct,99.972
 rob_slice-b,bench_sustained_arrival_pct,100
 rob_slice-b,bench_sustained_release_pct,100
-rob_slice-b,cell_area_um2,9128
+rob_slice-b,cell_area_um2,9921.33
 rob_slice-b,core_area_um2,19590.1
 rob_slice-b,die_area_um2,19896.4
 rob_slice-b,excepted_endpoints,2132
 rob_slice-b,exceptions,12
-rob_slice-b,hold_slack_ns,0.00735
+rob_slice-b,hold_slack_ns,0.010425
 rob_slice-b,max_delays_ns,11.1
 rob_slice-b,period_ns,1.1
-rob_slice-b,power_mw,68.8016
-rob_slice-b,setup_slack_ns,0.016366
-rob_slice-b,synth_cells,58321
-rob_slice-b,timed_endpoints,50252
-rob_slice-b,wire_length_um,376519
+rob_slice-b,power_mw,68.9066
+rob_slice-b,setup_slack_ns,0.031722
+rob_slice-b,synth_cells,62983
+rob_slice-b,timed_endpoints,55368
+rob_slice-b,wire_length_um,393019
 rob_top-a,bench_arrival_pct,100
 rob_top-a,bench_inorder_latency_cycles,11
 rob_top-a,bench_release_pct,100

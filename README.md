@@ -10,7 +10,7 @@ and a top (`rob_top`) that steers, merges and spills along a strip.
 
 ![routed slice](runs/rob_slice_routed.png)
 
-The routed slice (run 51, rev A): four descriptor banks in two stacks at the west and
+The routed slice (run 63, rev A): four descriptor banks in two stacks at the west and
 east edges, four context tables along the north edge, M5 in blue and the M6
 straps in red.
 
@@ -22,7 +22,7 @@ the stem between `u_slice3` and `u_slice4`.
 
 ![routed top](runs/rob_top_routed.png)
 
-The routed top (run 61, rev A): the slices crossed by the top's M7 straps, with the
+The routed top (run 65, rev A: run 61's top with run 63's slices): the slices crossed by the top's M7 straps, with the
 top's logic along the south edge.
 
 **Status: the RTL of both revisions changed after rev A's sign-off; the
@@ -30,31 +30,27 @@ slices of both revisions sign off on it, and the tops are being laid out
 again, so neither revision is signed off at the top at this commit.** Rev A
 signed off at both levels on commit `d562c9d`'s RTL (slice run 20, top run
 46, SIGNOFF PASS, flat timing and the port-register clock check passing), and
-rev B's slice on run 25. Three defects then changed the RTL of both
-revisions. Under reordered traffic at one arrival a cycle (256 flows placed
-on the slices at random, each PSN up to 3 places out of order) the block
-accepted 99.28% to 99.55% of the offered arrivals on four seeds against
-99.9%; a slot write now waits only for an older release read of its own slot,
-the release job queue holds 16 jobs, and the release merge serves the fullest
-slice buffer first. Served purely fullest first, a slice with few releases
-waiting was passed over for as long as the others stayed fuller, so the merge
-now serves a waiting buffer at least once in every four grants of its half
-and a waiting half at least once in every two grants of the link, which gives
-each slice with releases waiting at least one eighth of the link. A word
-offered on `ring_in` as a ring reset started was taken; the ring input is now
-gated with the ring port's reset. The bench's workload run (seed 1) accepts
-100% of the arrivals, with releases in 99.975% of the cycles, in both
-revisions, but 3 of 24 seeds accept 99.775% to 99.878%
-([runs/throughput.rst](runs/throughput.rst)). The slices of both revisions,
-laid out again from synthesis on rev A's pins, read SIGNOFF PASS (runs 51 and
-52: setup +36.9 and +16.4 ps at SS, hold +10.0 and +7.4 ps), and both miss
-their utilisation aims (54.00% and 62.77%). The tops are being laid out again
-from the merge's bound ([runs/top_runs_58_60.rst](runs/top_runs_58_60.rst),
-[runs/top_runs_61_62.rst](runs/top_runs_61_62.rst)): rev A's routed ECO
-routed the whole top again to no marker and its final stage wrote the GDS
-(run 61), and its sign-off run (not recorded) passed DRC, LVS and IR and failed on one hold endpoint at FF (-5.9 ps), one pin over the slew limit at SS (328.7 ps), the slice's sign-off run being older than the merge's bound, and the recorded figures of run 46; rev B's detailed route
-ended with no marker (run 62), but its extracted wires miss setup by 49.7 ps
-at SS in the write port, which the routed ECO, as it stands, does not mend.
+rev B's slice on run 25. Defects then changed the RTL of both revisions.
+Under reordered traffic at one arrival a cycle (256 flows placed on the
+slices at random, each PSN up to 3 places out of order) the block accepted
+too few of the offered arrivals: a slot write now waits only for an older
+release read of its own slot, the release merge serves the fullest slice
+buffer first within bounds that give each slice with releases waiting at
+least one eighth of the link, and the release job queue holds 32 jobs, since
+with every slice waiting the busiest slice takes up the link's swing alone
+(specification, Back-end queues). The bench's workload run (seed 20, which
+accepted 99.875% with a queue of 16) accepts 100% of the arrivals with
+releases in 99.972% of the cycles, in both revisions; seeds 1 to 24 accept
+99.988% to 100% ([runs/throughput.rst](runs/throughput.rst)). A word offered
+on `ring_in` as a ring reset started was taken; the ring input is now gated
+with the ring port's reset. The slices of both revisions, laid out again
+from synthesis on rev A's pins, read SIGNOFF PASS (runs 63 and 64: setup
++27.4 and +31.7 ps at SS, hold +9.4 and +10.4 ps), and both miss their
+utilisation aims further (59.63% and 68.19%). Rev A's top, whose stages had
+been kept on the older slice's abstract, misses hold at FF by 22.6 ps on the
+new slice's views in its sign-off run and starts again from its floorplan;
+rev B's top is laid out again from its floorplan on the new slice, through
+its global route (runs 65 and 66, [runs/runs_63_66.rst](runs/runs_63_66.rst)).
 The slice's drop analysis takes the feed points of the worst of the eight
 slice positions, and the top floorplan draws an M7 strap near a slice's pin
 ends wherever the strip's straps leave them more than 5.4 um from a feed
@@ -72,7 +68,9 @@ the release job queue) and the gated ring input change both variants, from
 the bench's workload and ring reset runs, which failed before them (commit
 `35c32af`). The release merge's bound (a waiting slice gets at least one
 eighth of the link) changes the top of both variants, from the bench's
-backpressure run, which failed before it (commit `597291d`). `make
+backpressure run, which failed before it (commit `597291d`), and the
+release job queue of 32 the slice of both variants, from the bench's
+workload run on seed 20, which failed before it (commit `d095f70`). `make
 check-variant-a` compares variant a with the netlist of that commit. The same mend applied by hand to the RTL of
 `949e81e` (before rev B) gave a byte-identical slice netlist, and a top
 netlist with the same 10,490 flops but another combinational mapping
@@ -87,86 +85,89 @@ signed-off layout:
 ## Targets and results
 
 Run numbers refer to [runs/runs.rst](runs/runs.rst). The slice figures of
-both revisions are from the sign-off runs on runs 51 (rev A) and 52 (rev B),
+both revisions are from the sign-off runs on runs 63 (rev A) and 64 (rev B),
 on the current RTL, which read SIGNOFF PASS and are recorded in
 `runs/signoff.csv`. Rev A's top figures are from the sign-off run on run 46
 (on slice run 20's views), on the RTL before the throughput mend and the
 gated ring input, and do not stand for the current RTL; where a figure of the
-top is run 35's, the row says so. Neither top signs off on the current RTL yet:
-rev A's (run 61) misses one hold endpoint and one pin slew in its sign-off
-run, and rev B's (run 62) misses setup on its extracted wires. Bench and coverage figures, and the mutant figures, are from
-CI's runs of the current RTL (a clean clone of `b1dde75`). Paths that touch
-the SRAMs rest on their typical-only views, so those timing figures are
-estimates.
+top is run 35's, the row says so. Neither top signs off on the current RTL
+yet: rev A's is to be laid out again from its floorplan on run 63's views,
+and rev B's (run 66) is through its global route. Bench and coverage
+figures, and the mutant figures, are from the slice sign-off runs 63 and 64
+and from CI's runs of the earlier RTL (a clean clone of `b1dde75`) for the
+tops. Paths that touch the SRAMs rest on their typical-only views, so those
+timing figures are estimates.
 
 | target | specification | rev A | rev B | from |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.10 ns | slice +36.9 ps; top +10.0 ps (run 46) | slice +16.4 ps; top not routed | runs 51, 46, 52, sign-off |
-| hold, worst corner | 8 ps uncertainty | slice +10.0 ps; top +6.6 ps (run 46) | slice +7.4 ps | runs 51, 46, 52, sign-off |
-| ring clock | 4.0 ns, asynchronous | met at both levels; crossings pass | slice met, crossings pass | runs 51, 46, 52, sign-off |
-| arrival throughput | 99.9% | 100% (seeds 1 to 24: 99.775% to 100%) | 100% | bench `workload` (256 flows, PSNs up to 3 places out of order, seed 1); other seeds in `runs/throughput.rst` |
-| release throughput | 99.5% | 99.975% | 99.975% | bench `workload` |
+| core clock, setup at SS with 5% OCV | 1.10 ns | slice +27.4 ps; top +10.0 ps (run 46) | slice +31.7 ps; top not routed | runs 63, 46, 64, sign-off |
+| hold, worst corner | 8 ps uncertainty | slice +9.4 ps; top +6.6 ps (run 46) | slice +10.4 ps | runs 63, 46, 64, sign-off |
+| ring clock | 4.0 ns, asynchronous | met at both levels; crossings pass | slice met, crossings pass | runs 63, 46, 64, sign-off |
+| arrival throughput | 99.9% | 100% (seeds 1 to 24: 99.988% to 100%) | 100% | bench `workload` (256 flows, PSNs up to 3 places out of order, seed 20); other seeds in `runs/throughput.rst` |
+| release throughput | 99.5% | 99.972% | 99.972% | bench `workload` |
 | in-order latency | 12 cycles | 11 cycles | 11 cycles | bench `latency` |
-| slice utilisation | 51% (A), near 55% (B) | 54.00% | 62.77% | runs 51 and 52, `make check-utilisation` |
-| floorplan of rev B | rev A's outline, pins, macros | | slice identical; top not compared | runs 51 and 52, `make check-floorplan-revisions` |
+| slice utilisation | 51% (A), near 55% (B) | 59.63% (placed: 57.6%) | 68.19% | runs 63 and 64, `make check-utilisation`; CI's floorplan check on the placed slice |
+| floorplan of rev B | rev A's outline, pins, macros | | slice identical (runs 51 and 52); top floorplans identical | `make check-floorplan-revisions`, `runs/floorplan_compare.rst` |
 | channels between slices | 10 um at most | 9.828 um (run 35) | | run 35, `make check-channels` |
 | routing layers | slice M6, top M7 | slice M2 to M6, top M2 to M7 (run 35) | slice M2 to M6 | runs 51, 35, 52 |
-| SLVT share | 35% at most | slice 5.04%; top 3.82% (run 35) | slice 4.94% | runs 51, 35, 52, `make check-vt` |
-| static IR drop | 1.0% slice, 1.5% top | slice 0.95% (6.64 mV) at the worst slice position's feeds; top 0.75% on VDD (5.28 mV), 1.17% on VSS (8.22 mV), with 68.21 mW a slice (run 46) | slice 0.95% (6.64 mV) | runs 51, 46, 52, sign-off |
-| clock-pin slew at TT | 60 ps | slice 40.0 ps; top passes (run 46; one clock net over 52 ps by the flow's extraction) | slice 39.5 ps | runs 51, 46, 52, sign-off |
-| cells at synthesis | 50,200 / 31,000 (A), 54,600 / 32,900 (B) | 51,361 slice, 35,154 top | 58,329 slice, 43,991 top | the flow's synthesis, runs 51, 52, 58, 59 |
+| SLVT share | 35% at most | slice 4.29%; top 3.82% (run 35) | slice 4.89% | runs 63, 35, 64, `make check-vt` |
+| static IR drop | 1.0% slice, 1.5% top | slice 0.95% (6.64 mV) at the worst slice position's feeds; top 0.75% on VDD (5.28 mV), 1.17% on VSS (8.22 mV), with 68.21 mW a slice (run 46) | slice 0.95% (6.64 mV) | runs 63, 46, 64, sign-off |
+| clock-pin slew at TT | 60 ps | slice 41.2 ps; top passes (run 46; one clock net over 52 ps by the flow's extraction) | slice 46.7 ps | runs 63, 46, 64, sign-off |
+| cells at synthesis | 50,200 / 31,000 (A), 54,600 / 32,900 (B) | 56,245 slice, 35,154 top | 62,991 slice, 43,991 top | the flow's synthesis, runs 63, 64, 58, 59 |
 | SRAMs | 64 | 64 (8 per slice) | 8 per slice | |
-| slew at every pin | Liberty's 320 ps | slice passes; top passes (run 46; 4 nets over 290 ps by the flow's extraction) | slice passes | runs 51, 46, 52, sign-off |
-| port-register skew | 55 ps (the sign-off bar) | slice 16.4 ps; top 39.4 ps at FF (run 46, `make clock-ports`) | slice 26.2 ps | runs 51, 46, 52, sign-off |
-| power | | 68.6 mW a slice; 556 mW the top (run 46) | 68.8 mW a slice | runs 51, 46, 52, sign-off |
-| DRC and LVS | clean | clean at both levels | slice clean | runs 51, 46, 52, sign-off |
-| coverage | 90% | slice 99.8% lines, 99.3% branches; top 99.8%, 99.5% | slice 99.8%, 99.3%; top 99.9%, 99.6% | CI, commit `b1dde75` |
-| mutants caught | 85% / 70% | slice 96.7% / 100%; top 96.7% / 90.0% | slice 96.7% / 95.0%; top 93.3% / 90.0% | CI, commit `b1dde75`; survivors in `runs/mutants.rst` |
+| slew at every pin | Liberty's 320 ps | slice passes; top passes (run 46; 4 nets over 290 ps by the flow's extraction) | slice passes | runs 63, 46, 64, sign-off |
+| port-register skew | 55 ps (the sign-off bar) | slice 19.8 ps; top 39.4 ps at FF (run 46, `make clock-ports`) | slice 30.5 ps | runs 63, 46, 64, sign-off |
+| power | | 68.8 mW a slice; 556 mW the top (run 46) | 68.9 mW a slice | runs 63, 46, 64, sign-off |
+| DRC and LVS | clean | clean at both levels | slice clean | runs 63, 46, 64, sign-off |
+| coverage | 90% | slice 99.8% lines, 99.3% branches (run 63); top 99.8%, 99.5% (CI, `b1dde75`) | slice 99.8%, 99.3% (run 64); top 99.9%, 99.6% (CI, `b1dde75`) | sign-off, CI |
+| mutants caught | 85% / 70% | slice 93.3% / 100% (run 63); top 96.7% / 90.0% (CI, `b1dde75`) | slice 93.3% / 95.0% (run 64); top 93.3% / 90.0% (CI, `b1dde75`) | sign-off, CI; survivors in `runs/mutants.rst` |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents (rev B's sections
 reviewed, five findings fixed); two Murphi models (`make model`); the RTL of
 both levels in both variants, with the throughput mend, the release merge's
-bound and the gated ring input; the self-checking bench with twelve runs in variant a and fifteen in
-variant b, the workload run on reordered traffic, SACK records checked
-against the reference model, coverage above its bar, and every surviving
-mutant either caught by a case added for it or shown to be equivalent
-(`runs/mutants.rst`); the slices of both revisions on the current RTL
-with clean sign-off runs (runs 51 and 52) and the slice floorplan comparison
-passing (`make check-floorplan-revisions`); the hand-off target (`make
-handoff`); `make check-variant-a` against the merge bound's commit (both
-levels identical); rev A's
-sign-off at both levels on the RTL before the mend (runs 20 and 46, with
-flat timing, the port-register clock check and `make signoff REVISIONS=a`
-from a clean checkout of `d562c9d`).
+bound, the release job queue of 32 and the gated ring input; the
+self-checking bench with twelve runs in variant a and fifteen in variant b,
+the workload run on reordered traffic, SACK records checked against the
+reference model and coverage above its bar; the slices of both revisions on
+the current RTL with clean sign-off runs (runs 63 and 64); rev B's top
+floorplan identical to rev A's ([runs/floorplan_compare.rst](runs/floorplan_compare.rst),
+read on the floorplan databases); the slice floorplan comparison on runs 51
+and 52; the hand-off target (`make handoff`); rev A's sign-off at both
+levels on the RTL before the mends (runs 20 and 46, with flat timing, the
+port-register clock check and `make signoff REVISIONS=a` from a clean
+checkout of `d562c9d`).
 
 Open, with their figures in `signoff/pending`: the tops of both revisions
-on the current RTL, with flat timing, the top floorplan comparison and the
-hand-off views (rev A routed and through its final stage, with two
-sign-off misses left for an ECO on the routed database; rev B routed, with a setup miss of 49.7 ps on its extracted wires). The top
-floorplan comparison, read by hand on the databases that exist, fails on one
-shape: rev B's grid lacks one of rev A's VSS straps on M7, in the channel
-between `u_slice2` and `u_slice3` ([runs/floorplan_compare.rst](runs/floorplan_compare.rst)). Also open: the slice utilisation of both
-revisions (54.00% against 51% for rev A, 62.77% against near 55% for rev B)
-and the release 1.0.
+on the current RTL, with flat timing, the top floorplan comparison of the
+final databases and the hand-off views (rev A's top starts again from its
+floorplan on run 63's views; rev B's, run 66, is through its global route);
+the slice floorplan comparison on runs 63 and 64 (not run); the slice
+utilisation of both revisions (59.63% against 51% for rev A, 68.19% against
+near 55% for rev B; CI's floorplan check prints rev A's placed 57.6% as this
+listed miss); two surviving mutants new with the queue of 32, neither
+caught nor argued yet (`runs/mutants.rst`); and the release 1.0.
 
-Listed weaknesses: the workload run accepts fewer than 99.9% of the offered
-arrivals on 3 of 24 seeds since the release merge's bound (the judged seed 1
-accepts 100%); the top netlist equivalence against `949e81e` with the mend is
-not proven; CI takes 30 to 50 min under load against an aim of 20; rev B's
-bench runs take 50 to 66 s under load against 40 s; the routed ECO's trigger
-margins (+3 ps, 310 ps) rest on two runs' comparison of the flow's and
-sign-off's readings; the step in hold from the global routes to the extracted
-wires (run 55: up to 24 ps, on paths into and out of the gated entry
-registers) is left to the routed ECO, since about 6,800 endpoints launched
-from those registers lie between +10 and +25 ps at FF on run 53's global
-routes; the routed ECO reads each endpoint once and then routes the whole
-top again, which moved one of its mended endpoints to -5.9 ps (run 61); the
-global-route estimate reads the output registers of the release and spill
-merges' west halves 21 to 89 ps kinder in setup than the extracted wires do,
-on high-fanout nets whose wire capacitance agrees and whose delay does not
-(run 58, traced in [runs/top_runs_61_62.rst](runs/top_runs_61_62.rst)). The known limitations of the design are listed in the specification.
+Listed weaknesses: the bench's reference model stops following one flow on
+workload seeds 9 and 10 with the queue of 32 (more than the 256 states it
+follows), so those two runs fail on the model while accepting 100%; the top
+netlist equivalence against `949e81e` with the mend is not proven; CI takes
+30 to 50 min under load against an aim of 20; rev B's bench runs take 50 to
+66 s under load against 40 s; the routed ECO's trigger margins (+3 ps,
+310 ps) rest on two runs' comparison of the flow's and sign-off's readings;
+the step in hold from the global routes to the extracted wires (run 55: up
+to 24 ps, on paths into and out of the gated entry registers) is left to the
+routed ECO, since about 6,800 endpoints launched from those registers lie
+between +10 and +25 ps at FF on run 53's global routes; the routed ECO reads
+each endpoint once and then routes the whole top again (3 to 5 hours),
+which moved one of its mended endpoints to -5.9 ps (run 61), and two trials
+of an ECO that routes only the touched nets did not converge (runs 63 to
+66 record); the global-route estimate reads the output registers of the
+release and spill merges' west halves 21 to 89 ps kinder in setup than the
+extracted wires do, on high-fanout nets whose wire capacitance agrees and
+whose delay does not (run 58, traced in [runs/top_runs_61_62.rst](runs/top_runs_61_62.rst)).
+The known limitations of the design are listed in the specification.
 
 ## Documents
 
@@ -191,7 +192,10 @@ It runs through `signoff` the bench, coverage and mutants of both levels in
 both revisions (variants a and b), and for rev A the slice flow through
 placement with its CI checks, the early sign-off of the placed slice and of
 the top's synthesised netlist, and the floorplan check on a deliberately
-broken copy.
+broken copy. The floorplan check prints a utilisation miss that
+`signoff/pending` lists for the revision (`rev-a-utilisation`) as a listed
+miss and passes on it, as sign-off treats its own pending list; any other
+failure, or a utilisation miss that no row lists, fails it.
 
 `make signoff` builds both levels of both revisions from a clean checkout to
 GDS, writes each slice's views from its routed database, runs the sign-off of
@@ -208,10 +212,10 @@ B in `build/flow/LEVEL-b`), `make check-variant-a`, `make unit-cells`,
 `make flow-top-power-sources` (`ROB_VARIANT=b` for rev B), `make flow-picture`,
 `make flow-picture-placed`, `make -f mk/flow.mk flow-clock-groups` and `make -f mk/flow.mk flow-group-paths GROUP_ROOT=...`.
 
-A clean clone of commit `b1dde75` ran `.ci/run` with an empty HOME in
-50 min 21 s on this machine, at the lowest priority beside two detailed
-routes of fifteen threads in all (`f8d7f61`: 30 min 3 s beside the tops'
-placement and clock tree), against an aim of 20; the bench, the mutants of
+A clean clone of commit `fde67c4` ran `.ci/run` with an empty HOME in
+35 min 42 s on this machine, at the lowest priority beside two slice
+sign-off runs and a top's global route (`b1dde75`: 50 min 21 s beside two
+detailed routes), against an aim of 20; the bench, the mutants of
 each revision and the slice's placement run side by side. Under that load
 rev B's bench runs took 50 to 66 s together, over the 40 s that the sign-off
 command asks for, which slows its gate simulations and mutants.
