@@ -220,3 +220,12 @@ reference model, which stops following one flow each (flows 2406 and 3794,
 states did not finish either seed in 15 minutes. The model's branching on
 those seeds is not traced, and the two seeds are listed as a weakness of the
 bench, not of the block.
+
+Seeds 25 to 48 were run the same way on the bench of commit ``d095f70``
+(rev A, three at a time, each with a limit of 15 minutes). 22 ended with
+BENCH PASS, accepting 99.953% (seed 42) to 100% of the offered arrivals,
+with releases in 99.927% to 99.983% of the cycles. Seeds 33 and 40 printed
+nothing before the limit stopped them (the bench buffers its output), so
+their figures are unknown; that the reference model's branching held them,
+as on seeds 9 and 10, is likely but was not traced. Over the 44 seeds that
+ended, the lowest arrival figure is 99.953%.

@@ -40,8 +40,8 @@ least one eighth of the link, and the release job queue holds 32 jobs, since
 with every slice waiting the busiest slice takes up the link's swing alone
 (specification, Back-end queues). The bench's workload run (seed 20, which
 accepted 99.875% with a queue of 16) accepts 100% of the arrivals with
-releases in 99.972% of the cycles, in both revisions; seeds 1 to 24 accept
-99.988% to 100% ([runs/throughput.rst](runs/throughput.rst)). A word offered
+releases in 99.972% of the cycles, in both revisions; the 44 of seeds 1 to
+48 that ended accept 99.953% to 100% ([runs/throughput.rst](runs/throughput.rst)). A word offered
 on `ring_in` as a ring reset started was taken; the ring input is now gated
 with the ring port's reset. The slices of both revisions, laid out again
 from synthesis on rev A's pins, read SIGNOFF PASS (runs 63 and 64: setup
@@ -103,7 +103,7 @@ timing figures are estimates.
 | core clock, setup at SS with 5% OCV | 1.10 ns | slice +27.4 ps; top +10.0 ps (run 46) | slice +31.7 ps; top not routed | runs 63, 46, 64, sign-off |
 | hold, worst corner | 8 ps uncertainty | slice +9.4 ps; top +6.6 ps (run 46) | slice +10.4 ps | runs 63, 46, 64, sign-off |
 | ring clock | 4.0 ns, asynchronous | met at both levels; crossings pass | slice met, crossings pass | runs 63, 46, 64, sign-off |
-| arrival throughput | 99.9% | 100% (seeds 1 to 24: 99.988% to 100%) | 100% | bench `workload` (256 flows, PSNs up to 3 places out of order, seed 20); other seeds in `runs/throughput.rst` |
+| arrival throughput | 99.9% | 100% (44 seeds of 1 to 48 that ended: 99.953% to 100%) | 100% | bench `workload` (256 flows, PSNs up to 3 places out of order, seed 20); other seeds in `runs/throughput.rst` |
 | release throughput | 99.5% | 99.972% | 99.972% | bench `workload` |
 | in-order latency | 12 cycles | 11 cycles | 11 cycles | bench `latency` |
 | slice utilisation | 51% (A), near 55% (B) | 59.63% (placed: 57.6%) | 68.19% | runs 63 and 64, `make check-utilisation`; CI's floorplan check on the placed slice |
@@ -151,7 +151,8 @@ caught nor argued yet (`runs/mutants.rst`); and the release 1.0.
 
 Listed weaknesses: the bench's reference model stops following one flow on
 workload seeds 9 and 10 with the queue of 32 (more than the 256 states it
-follows), so those two runs fail on the model while accepting 100%; the top
+follows), so those two runs fail on the model while accepting 100%, and
+seeds 33 and 40 did not end within 15 minutes (not traced); the top
 netlist equivalence against `949e81e` with the mend is not proven; CI takes
 30 to 50 min under load against an aim of 20; rev B's bench runs take 50 to
 66 s under load against 40 s; the routed ECO's trigger margins (+3 ps,
