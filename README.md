@@ -213,10 +213,9 @@ B in `build/flow/LEVEL-b`), `make check-variant-a`, `make unit-cells`,
 `make flow-top-power-sources` (`ROB_VARIANT=b` for rev B), `make flow-picture`,
 `make flow-picture-placed`, `make -f mk/flow.mk flow-clock-groups` and `make -f mk/flow.mk flow-group-paths GROUP_ROOT=...`.
 
-A clean clone of commit `fde67c4` ran `.ci/run` with an empty HOME in
-35 min 42 s on this machine, at the lowest priority beside two slice
-sign-off runs and a top's global route (`b1dde75`: 50 min 21 s beside two
-detailed routes), against an aim of 20; the bench, the mutants of
+A clean clone of commit `1291191` ran `.ci/run` with an empty HOME in
+29 min 49 s on this machine, at the lowest priority beside a top sign-off
+run and a top's placement (`fde67c4`: 35 min 42 s), against an aim of 20; the bench, the mutants of
 each revision and the slice's placement run side by side. Under that load
 rev B's bench runs took 50 to 66 s together, over the 40 s that the sign-off
 command asks for, which slows its gate simulations and mutants.
