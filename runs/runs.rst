@@ -79,6 +79,7 @@ run  level          stage        WNS (ps)  TNS (ps) hold overflow DRC   area    
 64   rob_slice-b    GDS, signoff +31.7     0        +10  0        0     9,921 um2, 68.19%     `Runs 63 to 66`_
 65   rob_top        GDS, signoff --        --       -23  0        --    LEF of run 51         `Runs 63 to 66`_
 66   rob_top-b      global route +9.9      0        --   0        --    channel strap         `Runs 63 to 66`_
+67   rob_top        global route +21.9     0        --   0        --    run 63's abstract     `Runs 63 to 66`_
 ==== ============== ============ ========= ======== ==== ======== ===== ===================== =========================
 
 Run 20 is the current slice and signs off (SIGNOFF PASS); its views are

@@ -80,7 +80,10 @@ The last one names the cause of the first: the top's stages were keyed on
 its netlist, which the slice's views do not change, so the flow kept a top
 laid out on run 51's abstract. The top's floorplan is now keyed on the
 slice's views as well (commit ``1291191``), so rev A's top starts again from
-its floorplan, on run 63's views.
+its floorplan, on run 63's views: run 67 ran it again from its floorplan
+through its global route with the flow's repair (6 threads, about 45
+minutes; setup +21.9 ps at SS on the global routes, hold left to the route
+stage's ECO rounds). Its route stage has not started.
 
 Rev B's top (run 66)
 --------------------

@@ -48,7 +48,8 @@ from synthesis on rev A's pins, read SIGNOFF PASS (runs 63 and 64: setup
 +27.4 and +31.7 ps at SS, hold +9.4 and +10.4 ps), and both miss their
 utilisation aims further (59.63% and 68.19%). Rev A's top, whose stages had
 been kept on the older slice's abstract, misses hold at FF by 22.6 ps on the
-new slice's views in its sign-off run and starts again from its floorplan;
+new slice's views in its sign-off run and was laid out again from its
+floorplan through its global route (run 67);
 rev B's top is laid out again from its floorplan on the new slice, through
 its global route (runs 65 and 66, [runs/runs_63_66.rst](runs/runs_63_66.rst)).
 The slice's drop analysis takes the feed points of the worst of the eight
@@ -91,8 +92,8 @@ on the current RTL, which read SIGNOFF PASS and are recorded in
 (on slice run 20's views), on the RTL before the throughput mend and the
 gated ring input, and do not stand for the current RTL; where a figure of the
 top is run 35's, the row says so. Neither top signs off on the current RTL
-yet: rev A's is to be laid out again from its floorplan on run 63's views,
-and rev B's (run 66) is through its global route. Bench and coverage
+yet: rev A's (run 67, on run 63's views) and rev B's (run 66, on run 64's)
+are through their global routes. Bench and coverage
 figures, and the mutant figures, are from the slice sign-off runs 63 and 64
 and from CI's runs of the earlier RTL (a clean clone of `b1dde75`) for the
 tops. Paths that touch the SRAMs rest on their typical-only views, so those
@@ -141,8 +142,9 @@ checkout of `d562c9d`).
 
 Open, with their figures in `signoff/pending`: the tops of both revisions
 on the current RTL, with flat timing, the top floorplan comparison of the
-final databases and the hand-off views (rev A's top starts again from its
-floorplan on run 63's views; rev B's, run 66, is through its global route);
+final databases and the hand-off views (both tops are laid out again from
+their floorplans on the new slices through their global routes, runs 66 and
+67);
 the slice floorplan comparison on runs 63 and 64 (not run); the slice
 utilisation of both revisions (59.63% against 51% for rev A, 68.19% against
 near 55% for rev B; CI's floorplan check prints rev A's placed 57.6% as this
