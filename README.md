@@ -51,7 +51,7 @@ been kept on the older slice's abstract, misses hold at FF by 22.6 ps on the
 new slice's views in its sign-off run and was laid out again from its
 floorplan through its global route (run 67);
 rev B's top is laid out again from its floorplan on the new slice, through
-its global route (runs 65 and 66, [runs/runs_63_66.rst](runs/runs_63_66.rst)).
+its global route (runs 65 to 67, [runs/runs_63_66.rst](runs/runs_63_66.rst)).
 The slice's drop analysis takes the feed points of the worst of the eight
 slice positions, and the top floorplan draws an M7 strap near a slice's pin
 ends wherever the strip's straps leave them more than 5.4 um from a feed
