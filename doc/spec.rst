@@ -224,7 +224,7 @@ depends on it is written in terms of it.
    * - spill engine
      - a queue of 8 spill jobs and the current one, one record per cycle
    * - detach queue
-     - 16 detached segments waiting for their older reads
+     - 32 detached segments waiting for their older reads
    * - ring node
      - configuration, commands and counter snapshots on ``ring_clk``, with
        handshakes into ``clk``
@@ -413,7 +413,7 @@ queue            entries   arrivals are held back when
 ================ ========= ==================================================
 release jobs     32 + 1    more than 28 jobs wait
 spill jobs       8 + 1     more than 4 jobs wait
-detached         16        more than 12 segments wait
+detached         32        more than 28 segments wait
 write buffer     8 a bank  more than 4 writes wait in any bank
 ================ ========= ==================================================
 
@@ -458,6 +458,15 @@ six standard deviations of the held count:
   and the workload run then held arrivals back in up to 0.23% of the cycles.
   The queue's pointers wrap, so its depth is a power of two, and 32 is the
   next depth above 16.
+
+The detached queue fills with the same backlog. A detached segment leaves it
+only when every read of its own job and of every older job has issued (see
+Job order), and each job detaches at most one segment, so while the release
+backlog stands at its limit, every release job in it may have a detached
+segment waiting behind the oldest unissued read. The detached queue is
+therefore sized as the release queue: 32 entries, held back above 28. At 16
+entries, held back above 12, it could hold arrivals back while the release
+queue still had room.
 
 A write that waited for every older read would wait behind the whole backlog,
 up to 28 jobs of 2.3 reads, and the write buffers would hold arrivals back

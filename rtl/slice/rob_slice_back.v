@@ -58,7 +58,10 @@ module rob_slice_back #(
   localparam RELEASE_DEPTH = 32;
   localparam SPILL_DEPTH   = 8;
   localparam WRITE_DEPTH   = 8;
-  localparam FREE_DEPTH    = 16;
+  // A detached segment waits for the release reads queued before it, so the
+  // detached queue fills with the release backlog and takes the release
+  // queue's depth (specification, Back-end queues).
+  localparam FREE_DEPTH    = 32;
 
   // Read counts must cover every read that can be queued and not issued.
   localparam RELEASE_READS = 15 * (RELEASE_DEPTH + 1);
