@@ -1539,11 +1539,16 @@ slice outline                        123.228 x 161.46 um
 placed utilisation (run 5)           50.8%
 ==================================== ==========
 
-Rev B lands near 57% in the same outline (see Revisions). The release queue
-of 32 jobs and the slot search for reordered traffic (see Back-end queues)
-add about 6,000 cells to each revision (about 1,200 for the search and the
-first 16 jobs, about 4,800 for the next 16), and the routed slices measure
-59.63% (rev A, run 63) and 68.19% (rev B, run 64), both over their aims.
+The sign-off limits cap the slice's die at 19,900 um2 and the top's at
+201,750 um2, so this outline (19,896 um2) cannot grow, and the slice's
+utilisation follows from its cells. The queues that reordered traffic needs
+(see Back-end queues: the slot search, the release queue of 32 jobs and the
+detached queue of 32 segments) raise the synthesised cell area to 7,936 um2
+in rev A and 9,007 um2 in rev B. The routed slice of rev A measures 62.10%
+(run 68), and rev B's measured 68.19% with the detached queue of 16 (run
+64), over the aims of 51% and near 55%. Meeting them in this outline needs
+about 1,630 um2 (18%) less cell area in rev A for the same function; no such
+reduction has been made.
 
 A scan flop (``SDFHx1``) is 0.365 um2 and a two-input NAND 0.058 um2, so the
 flop count decides whether the slice holds its planned cells.

@@ -80,6 +80,10 @@ run  level          stage        WNS (ps)  TNS (ps) hold overflow DRC   area    
 65   rob_top        GDS, signoff --        --       -23  0        --    LEF of run 51         `Runs 63 to 66`_
 66   rob_top-b      global route +9.9      0        --   0        --    channel strap         `Runs 63 to 66`_
 67   rob_top        global route +21.9     0        --   0        --    run 63's abstract     `Runs 63 to 66`_
+68   rob_slice      GDS, signoff +43.6     0        +11  0        0     9,029 um2, 62.10%     `Runs 68 to 71`_
+69   rob_slice-b    detail route --        --       --   --       stop  killed, out of memory `Runs 68 to 71`_
+70   rob_top        placement    --        --       --   --       stop  killed, out of memory `Runs 68 to 71`_
+71   rob_top        global route +20.0     0        -65  0        --    run 68's views        `Runs 68 to 71`_
 ==== ============== ============ ========= ======== ==== ======== ===== ===================== =========================
 
 Run 20 is the current slice and signs off (SIGNOFF PASS); its views are
@@ -305,3 +309,4 @@ The pictures ``rob_slice_routed.png`` (run 51) and ``rob_top_routed.png``
 .. _Tops 58 to 60: top_runs_58_60.rst
 .. _Tops 61 and 62: top_runs_61_62.rst
 .. _Runs 63 to 66: runs_63_66.rst
+.. _Runs 68 to 71: runs_68_71.rst

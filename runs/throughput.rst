@@ -229,3 +229,51 @@ nothing before the limit stopped them (the bench buffers its output), so
 their figures are unknown; that the reference model's branching held them,
 as on seeds 9 and 10, is likely but was not traced. Over the 44 seeds that
 ended, the lowest arrival figure is 99.953%.
+
+Detached queue of 32
+--------------------
+
+A detached segment leaves the detached queue only when every read of its
+own job and of every older job has issued, so with the release job queue at
+32 the detached queue of 16 (held back above 12 segments) could hold
+arrivals back while the release queue still had room. Commit ``c8ebc2f``
+gives it the release queue's depth and margin, 32 entries held back above 28
+(specification, Back-end queues). The synthesised slice of rev A grows from
+7,619 to 7,936 um2 of cells (the flow's synthesis of ``7e7889a`` and of
+``c8ebc2f``; 9,007 um2 in rev B).
+
+Before the mend, the workload run was repeated on a build of the bench and
+RTL of commit ``7e7889a`` (release queue of 32, detached queue of 16; rev A,
+``+test=workload +seed=N``, up to five at a time, each with a limit of 25
+minutes) for 443 further streams, seeds 49 to 452, 455, 457 and 601 to 637.
+None accepted less than 99.9% of the offered arrivals:
+
+* 415 ended with their figures. The lowest arrival figures are 99.920%
+  (seeds 325 and 362, releases in 99.880% and 99.888% of the cycles),
+  99.923% (seed 179) and 99.928% (seed 623); the lowest release figure is
+  99.880% (seed 325).
+* 404 ended with BENCH PASS.
+* 11 ended with BENCH FAIL on the reference model, which stopped following
+  one flow (more than the 256 states it follows) on seeds 63, 64, 102, 140,
+  195, 306, 342, 410 and 428; on seeds 388 and 449 it did so as well and
+  then expected spills and releases of that flow that the block, which
+  spilled nothing, did not make. Each of them accepted at least 99.950%.
+* 28 printed nothing before the limit stopped them (seeds 51, 77, 104, 163,
+  171, 182, 188, 196, 214, 215, 219, 226, 240, 244, 245, 254, 257, 270, 301,
+  356, 365, 392, 398, 414, 437, 442, 448 and 636), so their figures are
+  unknown.
+
+So the project's workload run does not fail before this mend on any stream
+run, and the bench has no run that fails with the detached queue of 16 and
+passes with 32. Over all streams of this workload that ended on the RTL
+before the mend (seeds 1 to 48 on ``d095f70``'s, and those above), the
+lowest arrival figure is 99.920%.
+
+After the mend, on a build of ``c8ebc2f`` (rev A), the five lowest or
+model-failing streams above were run again: seeds 325 and 99 accept 100%
+with releases in 99.960% and 99.940% of the cycles (BENCH PASS); seeds 179,
+130 and 64 accept 100% with releases in 99.920%, 99.982% and 99.970%, and
+fail on the reference model as above (on seed 64 followed by expected spills
+and a release that the block did not make). Both variants' full bench suites pass
+(``make sim-all``, ``VARIANT=b``), with the workload run of seed 20 at 100%
+and 99.972% and the in-order latency at 11 cycles.

@@ -10,7 +10,7 @@ and a top (`rob_top`) that steers, merges and spills along a strip.
 
 ![routed slice](runs/rob_slice_routed.png)
 
-The routed slice (run 63, rev A): four descriptor banks in two stacks at the west and
+The routed slice (run 68, rev A): four descriptor banks in two stacks at the west and
 east edges, four context tables along the north edge, M5 in blue and the M6
 straps in red.
 
@@ -25,37 +25,29 @@ the stem between `u_slice3` and `u_slice4`.
 The routed top (run 65, rev A: run 61's top with run 63's slices): the slices crossed by the top's M7 straps, with the
 top's logic along the south edge.
 
-**Status: the RTL of both revisions changed after rev A's sign-off; the
-slices of both revisions sign off on it, and the tops are being laid out
-again, so neither revision is signed off at the top at this commit.** Rev A
-signed off at both levels on commit `d562c9d`'s RTL (slice run 20, top run
-46, SIGNOFF PASS, flat timing and the port-register clock check passing), and
-rev B's slice on run 25. Defects then changed the RTL of both revisions.
-Under reordered traffic at one arrival a cycle (256 flows placed on the
-slices at random, each PSN up to 3 places out of order) the block accepted
-too few of the offered arrivals: a slot write now waits only for an older
-release read of its own slot, the release merge serves the fullest slice
-buffer first within bounds that give each slice with releases waiting at
-least one eighth of the link, and the release job queue holds 32 jobs, since
-with every slice waiting the busiest slice takes up the link's swing alone
-(specification, Back-end queues). The bench's workload run (seed 20, which
-accepted 99.875% with a queue of 16) accepts 100% of the arrivals with
-releases in 99.972% of the cycles, in both revisions; the 44 of seeds 1 to
-48 that ended accept 99.953% to 100% ([runs/throughput.rst](runs/throughput.rst)). A word offered
-on `ring_in` as a ring reset started was taken; the ring input is now gated
-with the ring port's reset. The slices of both revisions, laid out again
-from synthesis on rev A's pins, read SIGNOFF PASS (runs 63 and 64: setup
-+27.4 and +31.7 ps at SS, hold +9.4 and +10.4 ps), and both miss their
-utilisation aims further (59.63% and 68.19%). Rev A's top, whose stages had
-been kept on the older slice's abstract, misses hold at FF by 22.6 ps on the
-new slice's views in its sign-off run and was laid out again from its
-floorplan through its global route (run 67);
-rev B's top is laid out again from its floorplan on the new slice, through
-its global route (runs 65 to 67, [runs/runs_63_66.rst](runs/runs_63_66.rst)).
-The slice's drop analysis takes the feed points of the worst of the eight
-slice positions, and the top floorplan draws an M7 strap near a slice's pin
-ends wherever the strip's straps leave them more than 5.4 um from a feed
-(specification, Power and IR drop).
+**Status: neither revision is signed off at the top on the current RTL.**
+The last layouts that finished and signed off at the top are rev A's, on the
+RTL of commit `d562c9d` (slice run 20, top run 46, SIGNOFF PASS, flat timing
+and the port-register clock check passing); rev B's top has none. Since
+then the RTL of both revisions changed: a word offered on `ring_in` as a ring
+reset started is dropped (the ring input is gated with the ring port's
+reset), the release merge gives each slice with releases waiting at least
+one eighth of the link within two bounds, a slot write waits only for an
+older release read of its own slot, and the release job queue and the
+detached queue hold 32 entries each, from their derivations for reordered
+traffic at one arrival a cycle (specification, Back-end queues). On this
+RTL (commit `c8ebc2f`) rev A's slice reads SIGNOFF PASS (run 68: setup
++43.6 ps at SS, hold +11.5 ps), and its utilisation is 62.10% against 51%,
+in the outline that the sign-off limit on the slice's die keeps. Rev B's
+slice (run 69) and rev A's top (run 70) were stopped by an out-of-memory
+kill; rev A's top was then laid out again through its global route (run 71:
+setup +20.0 ps at SS, hold -65.3 ps at FF left to the route stage), and
+rev B has no slice on the current RTL, so neither top is routed
+([runs/runs_68_71.rst](runs/runs_68_71.rst)). The bench's workload run
+(seed 20) accepts 100% of the arrivals with releases in 99.972% of the
+cycles in both revisions; with the detached queue of 16 none of 443 further
+streams accepted less than 99.9% (lowest 99.920%), so the bench has no run
+that fails before that mend ([runs/throughput.rst](runs/throughput.rst)).
 
 ## RTL freeze
 
@@ -71,8 +63,10 @@ the bench's workload and ring reset runs, which failed before them (commit
 eighth of the link) changes the top of both variants, from the bench's
 backpressure run, which failed before it (commit `597291d`), and the
 release job queue of 32 the slice of both variants, from the bench's
-workload run on seed 20, which failed before it (commit `d095f70`). `make
-check-variant-a` compares variant a with the netlist of that commit. The same mend applied by hand to the RTL of
+workload run on seed 20, which failed before it (commit `d095f70`), and
+the detached queue of 32 the slice of both variants, from its derivation
+(commit `c8ebc2f`; no bench run fails before it). `make check-variant-a`
+compares variant a with the netlist of that commit. The same mend applied by hand to the RTL of
 `949e81e` (before rev B) gave a byte-identical slice netlist, and a top
 netlist with the same 10,490 flops but another combinational mapping
 (34,910 against 34,632 cells), whose equivalence has not been proven. Both revisions keep rev A's outline and the pins of its
@@ -85,54 +79,54 @@ signed-off layout:
 
 ## Targets and results
 
-Run numbers refer to [runs/runs.rst](runs/runs.rst). The slice figures of
-both revisions are from the sign-off runs on runs 63 (rev A) and 64 (rev B),
-on the current RTL, which read SIGNOFF PASS and are recorded in
-`runs/signoff.csv`. Rev A's top figures are from the sign-off run on run 46
-(on slice run 20's views), on the RTL before the throughput mend and the
-gated ring input, and do not stand for the current RTL; where a figure of the
-top is run 35's, the row says so. Neither top signs off on the current RTL
-yet: rev A's (run 67, on run 63's views) and rev B's (run 66, on run 64's)
-are through their global routes. Bench and coverage
-figures, and the mutant figures, are from the slice sign-off runs 63 and 64
-and from CI's runs of the earlier RTL (a clean clone of `b1dde75`) for the
-tops. Paths that touch the SRAMs rest on their typical-only views, so those
+Run numbers refer to [runs/runs.rst](runs/runs.rst). Rev A's slice
+figures are from the sign-off run on run 68, on the current RTL, which reads
+SIGNOFF PASS and is recorded in `runs/signoff.csv`. Rev B's slice figures
+are from the sign-off run on run 64, on the RTL before the detached queue of
+32, and do not stand for the current RTL. Rev A's top figures are from the
+sign-off run on run 46 (on slice run 20's views), on the RTL before the
+throughput mend and the gated ring input, and do not stand for the current
+RTL either; where a figure of the top is run 35's, the row says so. Neither
+top is laid out on the current RTL. Bench and coverage figures, and the
+mutant figures, are from the slice sign-off runs 68 and 64 and from CI's
+runs of the earlier RTL (a clean clone of `b1dde75`) for the tops. Paths that touch the SRAMs rest on their typical-only views, so those
 timing figures are estimates.
 
 | target | specification | rev A | rev B | from |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.10 ns | slice +27.4 ps; top +10.0 ps (run 46) | slice +31.7 ps; top not routed | runs 63, 46, 64, sign-off |
-| hold, worst corner | 8 ps uncertainty | slice +9.4 ps; top +6.6 ps (run 46) | slice +10.4 ps | runs 63, 46, 64, sign-off |
-| ring clock | 4.0 ns, asynchronous | met at both levels; crossings pass | slice met, crossings pass | runs 63, 46, 64, sign-off |
-| arrival throughput | 99.9% | 100% (44 seeds of 1 to 48 that ended: 99.953% to 100%) | 100% | bench `workload` (256 flows, PSNs up to 3 places out of order, seed 20); other seeds in `runs/throughput.rst` |
+| core clock, setup at SS with 5% OCV | 1.10 ns | slice +43.6 ps; top +10.0 ps (run 46) | slice +31.7 ps (run 64); top not routed | runs 68, 46, 64, sign-off |
+| hold, worst corner | 8 ps uncertainty | slice +11.5 ps; top +6.6 ps (run 46) | slice +10.4 ps (run 64) | runs 68, 46, 64, sign-off |
+| ring clock | 4.0 ns, asynchronous | met at both levels; crossings pass | slice met, crossings pass | runs 68, 46, 64, sign-off |
+| arrival throughput | 99.9% | 100% (before the detached queue of 32, 459 seeds that ended: 99.920% to 100%) | 100% | bench `workload` (256 flows, PSNs up to 3 places out of order, seed 20); other seeds in `runs/throughput.rst` |
 | release throughput | 99.5% | 99.972% | 99.972% | bench `workload` |
 | in-order latency | 12 cycles | 11 cycles | 11 cycles | bench `latency` |
-| slice utilisation | 51% (A), near 55% (B) | 59.63% (placed: 57.6%) | 68.19% | runs 63 and 64, `make check-utilisation`; CI's floorplan check on the placed slice |
+| slice utilisation | 51% (A), near 55% (B) | 62.10% (placed: 59.9%, CI) | 68.19% (run 64) | runs 68 and 64, `make check-utilisation`; CI's floorplan check on the placed slice |
 | floorplan of rev B | rev A's outline, pins, macros | | slice identical (runs 51 and 52); top floorplans identical | `make check-floorplan-revisions`, `runs/floorplan_compare.rst` |
 | channels between slices | 10 um at most | 9.828 um (run 35) | | run 35, `make check-channels` |
 | routing layers | slice M6, top M7 | slice M2 to M6, top M2 to M7 (run 35) | slice M2 to M6 | runs 51, 35, 52 |
-| SLVT share | 35% at most | slice 4.29%; top 3.82% (run 35) | slice 4.89% | runs 63, 35, 64, `make check-vt` |
-| static IR drop | 1.0% slice, 1.5% top | slice 0.95% (6.64 mV) at the worst slice position's feeds; top 0.75% on VDD (5.28 mV), 1.17% on VSS (8.22 mV), with 68.21 mW a slice (run 46) | slice 0.95% (6.64 mV) | runs 63, 46, 64, sign-off |
-| clock-pin slew at TT | 60 ps | slice 41.2 ps; top passes (run 46; one clock net over 52 ps by the flow's extraction) | slice 46.7 ps | runs 63, 46, 64, sign-off |
-| cells at synthesis | 50,200 / 31,000 (A), 54,600 / 32,900 (B) | 56,245 slice, 35,154 top | 62,991 slice, 43,991 top | the flow's synthesis, runs 63, 64, 58, 59 |
+| SLVT share | 35% at most | slice 4.60%; top 3.82% (run 35) | slice 4.89% (run 64) | runs 68, 35, 64, `make check-vt` |
+| static IR drop | 1.0% slice, 1.5% top | slice 0.95% (6.64 mV) at the worst slice position's feeds; top 0.75% on VDD (5.28 mV), 1.17% on VSS (8.22 mV), with 68.21 mW a slice (run 46) | slice 0.95% (6.64 mV) | runs 68, 46, 64, sign-off |
+| clock-pin slew at TT | 60 ps | slice 43.8 ps; top passes (run 46; one clock net over 52 ps by the flow's extraction) | slice 46.7 ps | runs 68, 46, 64, sign-off |
+| cells at synthesis | 50,200 / 31,000 (A), 54,600 / 32,900 (B) | 58,470 slice, 35,154 top | 62,991 slice, 43,991 top | the flow's synthesis, runs 68, 64, 58, 59 |
 | SRAMs | 64 | 64 (8 per slice) | 8 per slice | |
-| slew at every pin | Liberty's 320 ps | slice passes; top passes (run 46; 4 nets over 290 ps by the flow's extraction) | slice passes | runs 63, 46, 64, sign-off |
-| port-register skew | 55 ps (the sign-off bar) | slice 19.8 ps; top 39.4 ps at FF (run 46, `make clock-ports`) | slice 30.5 ps | runs 63, 46, 64, sign-off |
-| power | | 68.8 mW a slice; 556 mW the top (run 46) | 68.9 mW a slice | runs 63, 46, 64, sign-off |
-| DRC and LVS | clean | clean at both levels | slice clean | runs 63, 46, 64, sign-off |
-| coverage | 90% | slice 99.8% lines, 99.3% branches (run 63); top 99.8%, 99.5% (CI, `b1dde75`) | slice 99.8%, 99.3% (run 64); top 99.9%, 99.6% (CI, `b1dde75`) | sign-off, CI |
-| mutants caught | 85% / 70% | slice 93.3% / 100% (run 63); top 96.7% / 90.0% (CI, `b1dde75`) | slice 93.3% / 95.0% (run 64); top 93.3% / 90.0% (CI, `b1dde75`) | sign-off, CI; survivors in `runs/mutants.rst` |
+| slew at every pin | Liberty's 320 ps | slice passes; top passes (run 46; 4 nets over 290 ps by the flow's extraction) | slice passes | runs 68, 46, 64, sign-off |
+| port-register skew | 55 ps (the sign-off bar) | slice 32.8 ps; top 39.4 ps at FF (run 46, `make clock-ports`) | slice 30.5 ps | runs 68, 46, 64, sign-off |
+| power | | 69.0 mW a slice; 556 mW the top (run 46) | 68.9 mW a slice | runs 68, 46, 64, sign-off |
+| DRC and LVS | clean | clean at both levels | slice clean | runs 68, 46, 64, sign-off |
+| coverage | 90% | slice 99.8% lines, 99.3% branches (run 68); top 99.8%, 99.5% (CI, `b1dde75`) | slice 99.8%, 99.3% (run 64); top 99.9%, 99.6% (CI, `b1dde75`) | sign-off, CI |
+| mutants caught | 85% / 70% | slice 93.3% / 100% (run 68); top 96.7% / 90.0% (CI, `b1dde75`) | slice 93.3% / 95.0% (run 64); top 93.3% / 90.0% (CI, `b1dde75`) | sign-off, CI; survivors in `runs/mutants.rst` |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents (rev B's sections
 reviewed, five findings fixed); two Murphi models (`make model`); the RTL of
 both levels in both variants, with the throughput mend, the release merge's
-bound, the release job queue of 32 and the gated ring input; the
+bound, the release job queue and detached queue of 32 and the gated ring
+input; the
 self-checking bench with twelve runs in variant a and fifteen in variant b,
 the workload run on reordered traffic, SACK records checked against the
-reference model and coverage above its bar; the slices of both revisions on
-the current RTL with clean sign-off runs (runs 63 and 64); rev B's top
+reference model and coverage above its bar; rev A's slice on the current
+RTL with a clean sign-off run (run 68); rev B's top
 floorplan identical to rev A's ([runs/floorplan_compare.rst](runs/floorplan_compare.rst),
 read on the floorplan databases); the slice floorplan comparison on runs 51
 and 52; the hand-off target (`make handoff`); rev A's sign-off at both
@@ -140,23 +134,33 @@ levels on the RTL before the mends (runs 20 and 46, with flat timing, the
 port-register clock check and `make signoff REVISIONS=a` from a clean
 checkout of `d562c9d`).
 
-Open, with their figures in `signoff/pending`: the tops of both revisions
-on the current RTL, with flat timing, the top floorplan comparison of the
-final databases and the hand-off views (both tops are laid out again from
-their floorplans on the new slices through their global routes, runs 66 and
-67);
-the slice floorplan comparison on runs 63 and 64 (not run); the slice
-utilisation of both revisions (59.63% against 51% for rev A, 68.19% against
-near 55% for rev B; CI's floorplan check prints rev A's placed 57.6% as this
-listed miss); two surviving mutants new with the queue of 32, neither
-caught nor argued yet (`runs/mutants.rst`); and the release 1.0.
+Open, with their figures in `signoff/pending`: rev B's slice on the current
+RTL (run 69 stopped by an out-of-memory kill in its detailed route); the
+tops of both revisions on the current RTL (rev A's through its global route,
+run 71), with flat timing, the port-register clock check, the
+channel and Vt checks of the top, the top's IR drop with the edge straps,
+the top floorplan comparison of the final databases and the hand-off views;
+the slice floorplan comparison on the current RTL (not run); the slice
+utilisation of both revisions (62.10% against 51% for rev A, run 68;
+68.19% against near 55% for rev B, run 64, before the detached queue of 32;
+CI's floorplan check prints rev A's placed 59.9% as this listed miss), which
+the outline that the limit on the slice's die keeps cannot meet without
+about 1,630 um2 less cell area for the same function; a bench run that
+fails with the detached queue of 16 (none of 443 further streams did);
+two surviving mutants of run 68, neither caught nor argued yet (bit 1 of
+the constant 63 in `rob_secded_decode.v:51` and bit 8 of a write buffer
+entry's release mark in `rob_slice_order_queue.v:114`,
+`runs/mutants.rst`); and the release 1.0.
 
 Listed weaknesses: the bench's reference model stops following one flow on
-workload seeds 9 and 10 with the queue of 32 (more than the 256 states it
-follows), so those two runs fail on the model while accepting 100%, and
-seeds 33 and 40 did not end within 15 minutes (not traced); the top
+some workload streams (more than the 256 states it follows: seeds 9 and 10,
+and 11 of seeds 49 to 637 with the detached queue of 16, two of them then
+expecting outputs that the block did not make), so those runs fail on the
+model, and 30 streams did not end within their time limit (not traced);
+the unit table of the specification's Cells budget predates the detached
+queue of 32; the top
 netlist equivalence against `949e81e` with the mend is not proven; CI takes
-30 to 50 min under load against an aim of 20; rev B's bench runs take 50 to
+30 to 55 min under load against an aim of 20; rev B's bench runs take 50 to
 66 s under load against 40 s; the routed ECO's trigger margins (+3 ps,
 310 ps) rest on two runs' comparison of the flow's and sign-off's readings;
 the step in hold from the global routes to the extracted wires (run 55: up
@@ -215,9 +219,10 @@ B in `build/flow/LEVEL-b`), `make check-variant-a`, `make unit-cells`,
 `make flow-top-power-sources` (`ROB_VARIANT=b` for rev B), `make flow-picture`,
 `make flow-picture-placed`, `make -f mk/flow.mk flow-clock-groups` and `make -f mk/flow.mk flow-group-paths GROUP_ROOT=...`.
 
-A clean clone of commit `1291191` ran `.ci/run` with an empty HOME in
-29 min 49 s on this machine, at the lowest priority beside a top sign-off
-run and a top's placement (`fde67c4`: 35 min 42 s), against an aim of 20; the bench, the mutants of
+A clean clone of commit `48c5ab6` ran `.ci/run` with an empty HOME in
+54 min 7 s on this machine, beside a slice sign-off run and a slice's
+detailed route (`1291191`: 29 min 49 s beside a top sign-off run and a top's
+placement), against an aim of 20; the bench, the mutants of
 each revision and the slice's placement run side by side. Under that load
 rev B's bench runs took 50 to 66 s together, over the 40 s that the sign-off
 command asks for, which slows its gate simulations and mutants.
