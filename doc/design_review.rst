@@ -32,7 +32,9 @@ two protocol models (``make model``). A row marked pending has no run yet.
        forward from older buffered writes, and a detached segment is freed
        only when all reads up to its detaching job have issued (Job order).
      - bench reorder (slot reuse with ``rel_ready`` low, job order with
-       blockers), model rob_pipeline
+       blockers), bench spill_ring (new flows take segments while a cleared
+       segment's spill reads wait behind a stalled AXI4 port), model
+       rob_pipeline
    * - R2
      - Flow 5 allocates segment 9 in S4. Two other flows follow. The next
        arrival of flow 5 reads the context before the write lands and is

@@ -114,3 +114,46 @@ pool's update enable, the head copy's gate enable):
 
 Neither is caught by a case of the bench yet, nor argued equivalent; both
 are open.
+
+The spill mark of a detached segment
+------------------------------------
+
+``rtl/slice/rob_slice_order_queue.v:49``, ``push_spill_done`` with ``!=``
+for ``==``: in the detached queue (the order queue's only instance with
+spill order; the write buffers tie the spill mark off), a detach whose
+spill reads are still queued counts them as issued, and one whose reads
+have all issued waits a cycle, or until the count wraps if a younger spill
+read issues in that cycle. The first makes a segment free while its spill
+reads wait. Applied by hand to a copy of the RTL at commit ``171ec31``, it
+passes all twelve runs of variant a's bench of that commit. In those runs
+every spill read issues within a few cycles of its job, and no new flow
+takes and writes the freed segment first: an allocation takes the free
+head that the pool chose at the allocation before, so a segment freed
+since then is taken only by the second new segment after it.
+
+The spill_ring run now adds ``case_free_after_spill_reads`` (slice 2):
+four flows hold 15 slots each in the segments 0 to 3 of an empty pool,
+the AXI4 port is stalled, and three of the flows are cleared, then the
+one in segment 0. The first 27 of their 60 spill reads issue (counted in
+a run of the mutant with a trace added) and fill the slice's spill credits
+and the half's store, so segment 0's reads wait.
+Four new flows then take segments and hold 15 slots each, and the port
+resumes. With the mutant, segments 0, 2 and 3 are freed at their clears,
+the new flows write slots of them, and the cleared records are read from
+the new flows' words. Runs of the bench with the case, built with Verilator
+on this machine (the mutant was not run in rev B's bench):
+
+=================== ================================================
+RTL                 runs
+=================== ================================================
+unchanged, rev A    all 12 runs pass
+unchanged, rev B    all 15 runs pass
+mutant, rev A       spill_ring fails with 37 checks (first: ``spill
+                    flow 818 PSN 14 handle 7199 length 2773 reason 6
+                    error 0 not expected`` at cycle 8094); the other
+                    11 runs pass
+=================== ================================================
+
+The case adds about 1 us of simulated time to the spill_ring run (11 us to
+12 us). The sign-off command's own mutant check has not been run on this
+bench.

@@ -1987,6 +1987,46 @@
                      second_slice, position, first_slice));
   endtask
 
+  // A detached segment goes back to the pool only after its spill reads (Job order). Flow `early` takes
+  // the lowest free segment of a pool with no segment attached, and three other flows the next ones,
+  // each holding 15 slots. With the AXI4 port stalled the three are cleared first: their 45 spill records
+  // fill the slice's 4 spill credits and the half's store, so the 15 reads of the last clear, of `early`,
+  // cannot issue. Four new flows then take segments and hold 15 slots each. The pool chose the first of
+  // them before the clears, and each later one is the lowest free segment, so were the segment of `early`
+  // freed before its reads, a new flow would write the words that its cleared records are read from.
+  task automatic case_free_after_spill_reads(int slice, int local_flow);
+    int early = bench.flow_of(slice, local_flow);
+    int blockers[3];
+    int fresh[4];
+    foreach (blockers[i]) blockers[i] = bench.flow_of(slice, local_flow + 1 + i);
+    foreach (fresh[i]) fresh[i] = bench.flow_of(slice, local_flow + 4 + i);
+    bench.send(early, 0);
+    for (int psn = 2; psn <= 16; psn++) bench.send(early, psn);
+    foreach (blockers[i]) begin
+      bench.send(blockers[i], 0);
+      for (int psn = 2; psn <= 16; psn++) bench.send(blockers[i], psn);
+    end
+    bench.wait_sent();
+    bench.cycles(60);
+    awready_percent = 0;
+    foreach (blockers[i]) bench.clear_flow(blockers[i], 100);
+    bench.clear_flow(early, 100);
+    foreach (fresh[i]) begin
+      bench.send(fresh[i], 0);
+      for (int psn = 2; psn <= 16; psn++) bench.send(fresh[i], psn);
+    end
+    bench.wait_sent();
+    bench.cycles(100);
+    awready_percent = 100;
+    foreach (fresh[i]) bench.send(fresh[i], 1);
+    bench.drain();
+    bench.expect_count("free after spill reads: cleared spills", bench.spills_of(early, CLEARED), 15);
+    foreach (blockers[i])
+      bench.expect_count("free after spill reads: cleared spills of a blocker", bench.spills_of(blockers[i], CLEARED), 15);
+    foreach (fresh[i])
+      bench.expect_count("free after spill reads: releases of a new flow", bench.releases_of(fresh[i]), 17);
+  endtask
+
   task automatic test_spill_ring();
     bit [31:0] value;
     longint start;
@@ -2047,6 +2087,9 @@
     // the root alternates between the halves, whichever filled the store
     case_root_alternation(1, 6, 88);
     case_root_alternation(5, 2, 90);
+
+    // a detached segment waits for its spill reads
+    case_free_after_spill_reads(2, 100);
 
     // either reset clears the enable, the host enables again and records start at index 0
     ring_reset(RESET_NS);
