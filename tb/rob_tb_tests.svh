@@ -1197,6 +1197,46 @@
                    sent.sum(), total, seen[0], seen[1], seen[2], seen[3], seen[4], seen[5], seen[6], seen[7]));
   endtask
 
+  // Each filled gap makes a release job that detaches its segment until the job's reads issue. The release
+  // and detached queues each take 29 jobs before arrivals are held back, and the top takes 9 more into the
+  // slice's 8 input credits and its port register, so all 38 must be taken with the link held off.
+  task automatic case_detached_queue(int slice);
+    int local_flow = 400;
+    int flows[38];
+    bit [23:0] heads[38];
+    int taken;
+    bench.configure_slices(0, 4, 0, 16);
+    foreach (flows[i]) begin
+      flows[i] = unused_flow(slice, local_flow);
+      heads[i] = rng.next();
+    end
+
+    // open the flows
+    foreach (flows[i]) bench.send(flows[i], heads[i]);
+    bench.drain();
+
+    // two held PSNs behind each gap
+    foreach (flows[i]) begin
+      bench.send(flows[i], heads[i] + 2);
+      bench.send(flows[i], heads[i] + 3);
+    end
+    bench.wait_sent();
+    bench.cycles(60);
+
+    // fill the gaps with the release link held off
+    rel_hold = 1;
+    bench.cycles(4);
+    foreach (flows[i]) bench.send(flows[i], heads[i] + 1);
+    bench.cycles(500);
+    taken = $size(flows) - bench.arrival_queue.size();
+    rel_hold = 0;
+    bench.drain();
+
+    bench.expect_count("detached queue: gaps filled with the release link held off", taken, $size(flows));
+    foreach (flows[i])
+      bench.expect_count($sformatf("detached queue: releases of flow %0d", flows[i]), bench.releases_of(flows[i]), 4);
+  endtask
+
   task automatic test_backpressure();
     start_run();
     bench.enable_spill_ring(64'h0000_0000_0800_0000, 6, 8);
@@ -1223,6 +1263,7 @@
     b_delay_max = 2;
     bench.cycles(200);
     case_release_margin(5);
+    case_detached_queue(6);
     case_lone_release(7, 8'b0111_1111);
     case_lone_release(3, 8'b1111_0111);
     case_lone_release(1, 8'b1111_0000);
