@@ -76,7 +76,8 @@ flow_rtl = $($(1)_list) $(shell sed -e 's/\#.*//' -e '/^[+-]/d' $(FLOW_ROOT)/$($
 # source attributes, which carry the checkout's path and the RTL's line
 # numbers, so that an RTL edit that leaves the netlist alone reruns nothing.
 netlist_key = $(call flow_dir,$(1))/stamps/netlist.sha
-synth_inputs = $(call flow_common,$(1)) $(call flow_rtl,$(1)) $($(1)_blocks)
+synth_inputs = $(call flow_common,$(1)) $(call flow_rtl,$(1)) $($(1)_blocks) $($(1)_synth_scripts)
+rob_slice_synth_scripts = flow/scripts/synth_clock_gates.tcl
 rob_top_blocks = $(addprefix $(or $(SLICE_VIEWS),build/flow/rob_slice$(VARIANT_SUFFIX)/views)/,rob_slice.lef rob_slice_slow.lib rob_slice_fast.lib)
 # The top's floorplan also reads the slice's views (its LEF places the
 # slices and their obstructions, and its Liberty times every later stage),

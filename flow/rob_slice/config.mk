@@ -13,6 +13,13 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/rob_slice_flow.sdc
 # meaning.
 export SYNTH_ARGS = -noabc -nofsm
 
+# Registers that share a load enable of 8 bits or more get a clock gate in
+# place of a hold multiplexer a bit, and ABC maps for area. Both are kept for
+# the slice's utilisation (specification, Utilisation).
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth_clock_gates.tcl
+export CLOCK_GATE_MIN_BITS = 8
+export ABC_AREA = 1
+
 # MACROS
 export ADDITIONAL_LEFS = $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
 BLOCK_LIBS_SLOW = $(KIT_DIR)/lib/NLDM/fakeram_256x64.lib $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib

@@ -40,3 +40,33 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 utl::info FLW 910 "Swapped $swapped flops for scan flops."
+
+# CLOCK GATES OF SYNTHESIS
+# Gates that synthesis inserted have SE tied low. Each goes to scan_en, so
+# that its registers shift, and a tie cell left without a load is removed.
+# Gates of the RTL already have SE on scan_en.
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable_pin [$inst findITerm SE]
+  set net [$enable_pin getNet]
+  if {$net eq "NULL"} continue
+  set tie ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {[string match TIELO* [[[$iterm getInst] getMaster] getName]]} { set tie [$iterm getInst] }
+    } else {
+      incr loads
+    }
+  }
+  if {$tie eq ""} continue
+  $enable_pin disconnect
+  $enable_pin connect $scan_enable
+  incr joined
+  if {$loads == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+utl::info FLW 911 "Joined $joined clock gates of synthesis to scan_en."
