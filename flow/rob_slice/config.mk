@@ -14,11 +14,13 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/rob_slice_flow.sdc
 export SYNTH_ARGS = -noabc -nofsm
 
 # Registers that share a load enable of 8 bits or more get a clock gate in
-# place of a hold multiplexer a bit, and ABC maps for area. Both are kept for
-# the slice's utilisation (specification, Utilisation).
+# place of a hold multiplexer a bit, for the slice's utilisation
+# (specification, Utilisation). ABC keeps its timing-driven mapping: mapped
+# for area, the slice took 0.9 points less after the clock tree, but its
+# units, each mapped on its own, came to 13.7% above the flat synthesis,
+# beyond the 10% within which the unit table reads against the layout.
 export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth_clock_gates.tcl
 export CLOCK_GATE_MIN_BITS = 8
-export ABC_AREA = 1
 
 # MACROS
 export ADDITIONAL_LEFS = $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
