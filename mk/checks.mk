@@ -294,12 +294,12 @@ endif
 # VARIANT A NETLIST
 # Variant a of each level is synthesised by the flow's own synth stage and
 # compared byte for byte with the netlist of the last commit that changed
-# variant a on purpose (the detached queue of 32 segments), built
+# variant a on purpose (the slice's clock gates of synthesis), built
 # the same way from that commit's own files. The netlist's source
 # attributes hold the checkout's path and line numbers, so both runs set the
 # flow's SYNTH_REPEATABLE_BUILD, which leaves them out. Both top runs read one
 # copy of the slice's views, taken before either starts.
-BASELINE_COMMIT = c8ebc2f
+BASELINE_COMMIT = 6f7aa12
 VARIANT_A_BUILD ?= $(CHECKS_ROOT)/build/variant_a
 variant_a_netlist = $(VARIANT_A_BUILD)/$(1)/$(2)/results/asap7/$(2)/base/1_2_yosys.v
 
