@@ -264,8 +264,15 @@ None accepted less than 99.9% of the offered arrivals:
   unknown.
 
 So the project's workload run does not fail before this mend on any stream
-run, and the bench has no run that fails with the detached queue of 16 and
-passes with 32. Over all streams of this workload that ended on the RTL
+run. The backpressure run does, since commit ``142738c``: in its case of
+the detached queue, 38 flows of one slice each hold two PSNs behind a gap,
+and the gaps are filled with ``rel_ready`` held low, so each filling job
+detaches a segment and every arrival must still be taken. On the RTL of
+``c8ebc2f``'s parent (the detached queue of 16) it takes 29 of the 38
+gap-filling arrivals in both variants and fails (``detached queue: gaps
+filled with the release link held off: 29 seen, 38 expected``). On the
+RTL of ``c8ebc2f`` it takes all 38, and the bench's twelve runs of variant
+a and fifteen of variant b pass. Over all streams of this workload that ended on the RTL
 before the mend (seeds 1 to 48 on ``d095f70``'s, and those above), the
 lowest arrival figure is 99.920%.
 
