@@ -1048,6 +1048,15 @@ buffers and detach queue, the top's merge buffers and spill store). The gated
 flops hold data only and have no reset, so no reset waits on a gate's enable.
 No gate stands in front of a synchroniser or a reset pipeline stage.
 
+The slice's synthesis adds a gate (``ICGx2_ASAP7_75t_L``) on each further load
+enable shared by 8 flops or more, since the kit has no flop with an enable and
+each enabled bit would otherwise carry a hold multiplexer. It gates registers
+with no reset and registers whose synchronous reset acts only while the enable
+is high; a register whose reset overrides its enable keeps its multiplexers.
+Synthesis ties these gates' ``SE`` low, and the scan swap on the floorplan
+joins it to ``scan_en``, so they too are open in shift. The gates add no flop,
+so the chains keep their lengths.
+
 Clock trees
 -----------
 
