@@ -1586,102 +1586,138 @@ strip         432,600   469,700
 
 Rev B adds about 8% in all, in the proportions of the first estimates (25,000
 against 23,000 a slice, 17,000 against 16,000 at the top). Those estimates
-were not built up from the units, and were about half of what the units hold. The storage sets the count: a slice holds about 10,000 flops and the top
-10,400, and each flop brings two to four cells of logic (load enables, read
-multiplexers, compares, counters).
+were not built up from the units, and were about half of what the units hold.
+The storage sets the count: the plan gave a slice about 10,000 flops and the
+top 10,400, and each flop brings two to four cells of logic (load enables,
+read multiplexers, compares, counters). As built, rev A's slice holds 11,985
+flops and 236 clock gates on the load enables of 8 bits or more (see Scan and
+clock gating), and its top 10,396 flops.
 
 The unit synthesis (run record "Cells by unit", ``make unit-cells``) gives
-each unit's share. Since each unit is mapped on its own, its units add up 7.0%
-above the flat count at the slice and 4.2% at the top, so the unit figures
-below are on that basis. In rev A:
+each unit's share. Since each unit is mapped on its own, rev A's units add up
+6.4% above the flat count at the slice (54,923 against 51,629) and
+2.4% at the top (35,984 against 35,154), so the unit figures below
+are on that basis. The planned column is the plan. The column as built is
+rev A's unit synthesis on the current RTL and flow (run record "Cells by
+unit", Current RTL):
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 54
+   :widths: 30 10 10 50
 
    * - unit
-     - cells
+     - planned
+     - rev A as built
      - what sets the count
    * - bank scheduler, descriptor banks
      - 16,230
+     - 14,685
      - 4 write buffers of 8 entries of 87 bits (slot word, word address, two
        read marks) with their forwarding compares, SEC-DED encode, 4 SRAMs
    * - segment pool
      - 7,640
+     - 5,239
      - 48 segments of 27 bits in flops, the free list, the bitmap read at S2
    * - ring node, crossings
      - 5,050
+     - 4,328
      - the 391-bit counter snapshot, held in both clocks, and the 72-bit
        configuration image
    * - timer wheel, low water
      - 3,640
+     - 3,713
      - 48 expiry compares and three 48-way picks
    * - release and spill engines
      - 5,540
-     - 9 jobs of 75 and 69 bits, the PSN-order mask
+     - 12,242
+     - release queue of 32 + 1 jobs of 75 bits, spill queue of 8 + 1 jobs
+       of 69 bits (see Back-end queues), the PSN-order mask
    * - input FIFO
      - 2,970
+     - 1,671
      - 8 entries of 65 bits, one for each input credit
    * - classify, S4 loop
      - 2,420
+     - 2,135
      - offset compares, head advance, the job register
    * - job order, detach queue
      - 2,300
-     - 16 detached segments of 22 bits, read counts
+     - 4,461
+     - 32 detached segments of 22 bits (see Back-end queues), read counts
    * - counters
      - 2,990
+     - 2,941
      - sixteen 32-bit counters
    * - release and spill outputs
      - 2,170
+     - 1,684
      - S6, S7 and the port register of each port, with SEC-DED decode
    * - context table, S2, S3, command queue, wiring
      - 2,740
+     - 1,824
      - 4 register files, 3 bypassed contexts, 4 clears of 33 bits
    * - slice, at unit synthesis
      - 53,690
-     - 50,159 flat as built, planned 50,200
+     - 54,923
+     - 51,629 flat; planned 50,200 flat
    * - release merge
      - 9,440
-     - 8 slices, 6 entries of 66 bits each (12,082 as built with 8)
+     - 12,178
+     - 8 slices, 6 entries of 66 bits each in the plan, 8 as built
    * - spill merge
      - 7,630
+     - 7,816
      - 8 slices, 4 entries of 69 bits each
    * - spill root, record store
      - 4,940
+     - 4,936
      - 16 records of 72 bits, one burst
    * - AXI4 master, W port
      - 4,260
+     - 4,259
      - the 289-bit W port register with its spare entry
    * - ring head, crossings
      - 3,290
+     - 3,294
      - configuration and counters in both clocks
    * - release root, port
      - 2,960
+     - 2,472
      - two 2-entry stages and the port with its spare entry
    * - arrival port, ring return, resets, wiring
      - 1,020
+     - 1,029
      - 68-bit port register and 8 credit counters, two 47-bit ring stages
    * - top, at unit synthesis
      - 33,540
-     - 34,733 flat as built, planned 31,000
+     - 35,984
+     - 35,154 flat; planned 31,000 flat
+
+The slice's storage grew with the queues that reordered traffic needs: the
+release and detach rows hold the release queue of 32 jobs and the detached
+queue of 32 segments, where the plan had 8 + 1 jobs and 16 segments. The
+clock gates take the hold multiplexers off the gated registers, which is
+where the pool, banks, input FIFO and outputs read below their plan.
 
 The top's release buffers hold 8 entries a slice, where the credit loop of 6
 cycles needs 6 (see Release merge). The 2 further entries a slice, 1,056 flops
-in all, take about 3,800 cells of the top's flat count (34,733 as built, 30,977
-with 6 entries). They hold part of the release link's backlog, and the
-planned count of the top leaves them out. The input FIFO keeps its 2 entries for
+in all, take about 3,800 cells of the top's flat count (run record "Cells by
+unit", Depths), and the planned count of the top leaves them out. They hold
+part of the release link's backlog. The input FIFO keeps its 2 entries for
 the spare latency cycle (see Arrival port and credits). The clear queue and
-the waiting room of the detach queue and of the spill job queue have no
-derivation either. The plan counts them as built, and the run record gives the depth that
-each needs and the cells it would save.
+the waiting room of the spill job queue have no derivation either. The plan
+counts them as built, and the run record gives the depth that each needs and
+the cells it would save.
 
 The locked ``cells`` figures, 46,000 a slice and 32,000 at the top, are twice
 the first estimates and are the specification's limits. The sign-off size
 check passes a synthesised netlist of up to 1.5 times them (69,000 and
-48,000). Rev A as built synthesises to 50,159 and 34,733 cells, 1.09 times the
-locked figures and 73% and 72% of the bar. The plan puts rev B at 79% of the
-slice's bar and 69% of the top's. The planned size is held by choosing
-``SEGMENTS`` at trial synthesis and by the slice's utilisation.
+48,000). Rev A as built synthesises to 51,629 and 35,154 cells, 1.12 and
+1.10 times the locked figures and 75% and 73% of the bar. Rev B's
+slice synthesises to 58,361 cells, 85% of the bar, where the plan put it at
+79%, and the plan puts rev B's top at 69% of its bar. The planned size is
+held by choosing ``SEGMENTS`` at trial synthesis and by the slice's
+utilisation.
 
 Revisions
 ---------
@@ -1833,9 +1869,10 @@ SACK counters and their addresses, the rev B ID) stands in generate blocks on
 with ``SACK_EXPORT`` 1, and variant b of the top reads variant b's slice
 views. Variant a builds in ``build/flow/LEVEL`` as before.
 
-Variant a's synthesised netlist must not change. A project check synthesises
-variant a of each level and compares ``1_2_yosys.v`` byte for byte with the
-netlist of the last commit before rev B's RTL, and its ``-broken`` twin must
+Variant a's synthesised netlist must not change with rev B's RTL. A project
+check synthesises variant a of each level and compares ``1_2_yosys.v`` byte
+for byte with the netlist of the last commit that changed variant a on
+purpose (the slice's clock gates of synthesis), and its ``-broken`` twin must
 fail on a copy with one cell changed. The floorplan stage hashes that netlist,
 so an unchanged one also keeps rev A's databases from the floorplan on.
 

@@ -219,6 +219,81 @@ requirements allow.
 
 The RTL was not changed. Rev B is in the next section.
 
+Current RTL
+-----------
+
+``make unit-cells`` on the tree of this section's commit (rev A, variant a),
+with one thread each: the RTL of commit ``c8ebc2f`` (the release job queue
+and the detached queue of 32) and the slice's synthesis with clock gates on
+each load enable of 8 bits or more, ABC mapped for timing (commit
+``6f7aa12``). The top read the slice views written from run 77's placed
+database. The flat slice gives the count of run 77's synthesis:
+
+========= ========== ========== ========
+level     flat       units      gap
+========= ========== ========== ========
+rob_slice 51,629     54,923     +6.4%
+rob_top   35,154     35,984     +2.4%
+========= ========== ========== ========
+
+rob_slice, current RTL
+~~~~~~~~~~~~~~~~~~~~~~
+
+================================ = ====== ====== =========== ====== ====== ======= ===========================================
+unit                             n flops  logic  clock gates macros total  planned reason
+================================ = ====== ====== =========== ====== ====== ======= ===========================================
+slice ports and wiring           1 2      58     0           0      60     60      buffers between units
+input FIFO                       1 604    1,058  9           0      1,671  2,970   8 x 65 bits, one entry a credit
+command queue, S1 select         1 150    450    4           0      604    900     4 clears x 33 bits, depth not derived
+context table, S2, S3            1 312    841    3           4      1,160  1,780   4 register files, 3 bypassed contexts
+classify, S4 loop                1 170    1,963  2           0      2,135  2,420   offset compares, head advance, job register
+segment pool                     1 1,406  3,737  96          0      5,239  7,640   48 x 27 bits, free list, bitmap read
+timer wheel, low water           1 348    3,364  1           0      3,713  3,640   48 expiry compares, three 48-way picks
+front-end counters               1 192    897    0           0      1,089  1,090   six 32-bit counters
+back-end counters                1 320    1,532  0           0      1,852  1,900   ten 32-bit counters
+job order, detach queue          1 908    3,521  32          0      4,461  2,300   32 x 22 bits, depth derived
+release engine                   1 2,493  6,990  34          0      9,517  2,560   32 + 1 jobs x 75 bits
+spill engine                     1 671    2,044  10          0      2,725  2,980   8 + 1 jobs x 69 bits, PSN-order mask
+bank scheduler, descriptor banks 1 3,022  11,619 40          4      14,685 16,230  4 x 8 writes x 87 bits, forwarding
+release output                   1 207    631    2           0      840    1,100   S6, S7, port register, SEC-DED decode
+spill output                     1 215    627    2           0      844    1,070   S6, S7, port register, SEC-DED decode
+ring node, crossings             1 1,099  3,228  1           0      4,328  5,050   391-bit snapshot in both clocks
+-------------------------------- - ------ ------ ----------- ------ ------ ------- -------------------------------------------
+total                              12,119 42,560 236         8      54,923 53,690
+================================ = ====== ====== =========== ====== ====== ======= ===========================================
+
+rob_top, current RTL
+~~~~~~~~~~~~~~~~~~~~
+
+========================= = ====== ====== =========== ====== ====== ======= =========================================
+unit                      n flops  logic  clock gates macros total  planned reason
+========================= = ====== ====== =========== ====== ====== ======= =========================================
+top wiring, 8 slices      1 0      67     0           8      75     70      buffers, the slices as blocks
+reset synchronisers       2 10     64     0           0      74     70      2 synchronisers, pipelined copies
+arrival port, credits     1 119    469    0           0      588    590     68-bit port register, 8 credit counters
+release merge, two halves 2 4,478  7,636  64          0      12,178 9,440   8 x 8 x 66 bits, 6 a slice needed
+release root, port        1 460    2,012  0           0      2,472  2,960   two skid stages, port with spare
+spill merge, two halves   2 2,422  5,362  32          0      7,816  7,630   8 x 4 x 69 bits, one entry a credit
+spill root, record store  1 1,474  3,446  16          0      4,936  4,940   16 x 72 bits, one burst
+AXI4 master, W port       1 632    3,627  0           0      4,259  4,260   289-bit W register with spare
+ring head, crossings      1 717    2,577  0           0      3,294  3,290   configuration and counters in both clocks
+ring return               1 94     198    0           0      292    290     two 47-bit stages
+------------------------- - ------ ------ ----------- ------ ------ ------- -----------------------------------------
+total                       10,406 25,458 112         8      35,984 33,540
+========================= = ====== ====== =========== ====== ====== ======= =========================================
+
+The planned column is the plan, and the reason column gives what sets each
+unit's count as built. The clock gates take the hold multiplexer off every
+gated register bit, so the units whose registers they gate read below the
+949e81e figures above (the pool 5,239 against 7,643, the input FIFO 1,671
+against 2,968), while the release engine and the job order and detach
+queue hold four times the jobs and twice the detached segments of the plan
+(9,517 against 2,560 and 4,461 against 2,300). The top's RTL has changed
+since 949e81e (the release merge and its bounds, the gated ring input):
+its release root reads 2,472 against 2,956 and its merges within 3% of
+their earlier figures. Its slice blocks and SRAMs count one cell each, as
+above.
+
 Rev B
 -----
 

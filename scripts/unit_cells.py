@@ -6,7 +6,8 @@ import sys
 # UNITS
 # Each unit is one module of the RTL, with every module below it merged in
 # by synthesis. The level's own module holds the wiring between units. The
-# planned figure is the specification's count for the unit at synthesis.
+# planned figure is the specification's count for the unit at synthesis, and
+# the reason what sets the unit's count as built.
 UNITS = {
     "rob_slice": [
         ("rob_slice", "slice ports and wiring", 60, "buffers between units"),
@@ -18,9 +19,9 @@ UNITS = {
         ("rob_slice_timer", "timer wheel, low water", 3640, "48 expiry compares, three 48-way picks"),
         ("rob_slice_counters", "front-end counters", 1090, "six 32-bit counters"),
         ("rob_slice_back", "back-end counters", 1900, "ten 32-bit counters"),
-        ("rob_slice_jobs", "job order, detach queue", 2300, "16 x 22 bits, waiting room not derived"),
-        ("rob_slice_release", "release engine", 2560, "9 jobs x 75 bits"),
-        ("rob_slice_spill", "spill engine", 2980, "9 jobs x 69 bits, PSN-order mask"),
+        ("rob_slice_jobs", "job order, detach queue", 2300, "32 x 22 bits, depth derived"),
+        ("rob_slice_release", "release engine", 2560, "32 + 1 jobs x 75 bits"),
+        ("rob_slice_spill", "spill engine", 2980, "8 + 1 jobs x 69 bits, PSN-order mask"),
         ("rob_slice_banks", "bank scheduler, descriptor banks", 16230, "4 x 8 writes x 87 bits, forwarding"),
         ("rob_slice_release_output", "release output", 1100, "S6, S7, port register, SEC-DED decode"),
         ("rob_slice_spill_output", "spill output", 1070, "S6, S7, port register, SEC-DED decode"),

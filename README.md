@@ -45,9 +45,10 @@ setup +20.0 ps at SS, hold -65.3 ps at FF left to the route stage), and
 rev B has no slice on the current RTL, so neither top is routed
 ([runs/runs_68_71.rst](runs/runs_68_71.rst)). The bench's workload run
 (seed 20) accepts 100% of the arrivals with releases in 99.972% of the
-cycles in both revisions; with the detached queue of 16 none of 443 further
-streams accepted less than 99.9% (lowest 99.920%), so the bench has no run
-that fails before that mend ([runs/throughput.rst](runs/throughput.rst)).
+cycles in both revisions, and the backpressure run's case of the detached
+queue takes all 38 gap-filling arrivals with the release link held off,
+where the detached queue of 16 took 29 in both variants and failed
+([runs/throughput.rst](runs/throughput.rst)).
 
 ## RTL freeze
 
@@ -65,8 +66,11 @@ backpressure run, which failed before it (commit `597291d`), and the
 release job queue of 32 the slice of both variants, from the bench's
 workload run on seed 20, which failed before it (commit `d095f70`), and
 the detached queue of 32 the slice of both variants, from its derivation
-(commit `c8ebc2f`; no bench run fails before it). `make check-variant-a`
-compares variant a with the netlist of that commit. The same mend applied by hand to the RTL of
+and the bench's backpressure run, which fails before it (commit `c8ebc2f`,
+with the case of commit `142738c`). The slice's synthesis with clock gates
+on its load enables (commit `6f7aa12`) changes variant a's slice netlist
+without an RTL change, and `make check-variant-a` compares variant a with
+the netlist of that commit. The same mend applied by hand to the RTL of
 `949e81e` (before rev B) gave a byte-identical slice netlist, and a top
 netlist with the same 10,490 flops but another combinational mapping
 (34,910 against 34,632 cells), whose equivalence has not been proven. Both revisions keep rev A's outline and the pins of its
@@ -145,8 +149,7 @@ utilisation of both revisions (62.10% against 51% for rev A, run 68;
 68.19% against near 55% for rev B, run 64, before the detached queue of 32;
 CI's floorplan check prints rev A's placed 59.9% as this listed miss), which
 the outline that the limit on the slice's die keeps cannot meet without
-about 1,630 um2 less cell area for the same function; a bench run that
-fails with the detached queue of 16 (none of 443 further streams did);
+about 1,630 um2 less cell area for the same function;
 two surviving mutants of run 68, neither caught nor argued yet (bit 1 of
 the constant 63 in `rob_secded_decode.v:51` and bit 8 of a write buffer
 entry's release mark in `rob_slice_order_queue.v:114`,
@@ -157,8 +160,7 @@ some workload streams (more than the 256 states it follows: seeds 9 and 10,
 and 11 of seeds 49 to 637 with the detached queue of 16, two of them then
 expecting outputs that the block did not make), so those runs fail on the
 model, and 30 streams did not end within their time limit (not traced);
-the unit table of the specification's Cells budget predates the detached
-queue of 32; the top
+the top
 netlist equivalence against `949e81e` with the mend is not proven; CI takes
 30 to 55 min under load against an aim of 20; rev B's bench runs take 50 to
 66 s under load against 40 s; the routed ECO's trigger margins (+3 ps,
