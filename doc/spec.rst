@@ -1552,12 +1552,20 @@ The sign-off limits cap the slice's die at 19,900 um2 and the top's at
 201,750 um2, so this outline (19,896 um2) cannot grow, and the slice's
 utilisation follows from its cells. The queues that reordered traffic needs
 (see Back-end queues: the slot search, the release queue of 32 jobs and the
-detached queue of 32 segments) raise the synthesised cell area to 7,936 um2
-in rev A and 9,007 um2 in rev B. The routed slice of rev A measures 62.10%
-(run 68), and rev B's measured 68.19% with the detached queue of 16 (run
-64), over the aims of 51% and near 55%. Meeting them in this outline needs
-about 1,630 um2 (18%) less cell area in rev A for the same function; no such
-reduction has been made.
+detached queue of 32 segments) raise the slice's cells. Its synthesis puts
+a clock gate on each load enable of 8 bits or more (see Scan and clock
+gating), which takes the hold multiplexer off every gated register bit, so
+the synthesised cell area is 7,257 um2 in rev A and 8,314 um2 in rev B
+(7,936 and 9,007 um2 without the gates). The gated registers' clocks arrive
+ahead of the other sinks, and the short paths into them lose the delay of
+their multiplexers, so the hold repair adds buffers: rev A's slice reads
+55.40% placed, 59.73% after the clock tree (4,369 hold buffers) and 59.82%
+on the global routes, and rev B's 63.67%, 67.74% (3,502) and 68.04% (run
+records Runs 72 to 79, runs 77 and 78), over the aims of 51% and near
+55%. Rev A at 51% in this outline needs 7,478 um2 of cells, about 1,290 um2
+(15%) less than on its global routes, for the same function. The synthesis
+settings and the clock-tree change tried for it, and why none reached it,
+are in that record; the miss is open.
 
 A scan flop (``SDFHx1``) is 0.365 um2 and a two-input NAND 0.058 um2, so the
 flop count decides whether the slice holds its planned cells.

@@ -84,6 +84,14 @@ run  level          stage        WNS (ps)  TNS (ps) hold overflow DRC   area    
 69   rob_slice-b    detail route --        --       --   --       stop  killed, out of memory `Runs 68 to 71`_
 70   rob_top        placement    --        --       --   --       stop  killed, out of memory `Runs 68 to 71`_
 71   rob_top        global route +20.0     0        -65  0        --    run 68's views        `Runs 68 to 71`_
+72   rob_slice      global route --        --       --   0        stop  1,608 hold buffers    `Runs 72 to 79`_
+73   rob_slice      detail route --        --       --   0        stop  session ended         `Runs 72 to 79`_
+74   rob_slice-b    global route --        --       --   --       stop  session ended         `Runs 72 to 79`_
+75   rob_slice      detail route --        --       --   0        stop  session ended         `Runs 72 to 79`_
+76   rob_slice-b    detail route --        --       --   0        stop  session ended         `Runs 72 to 79`_
+77   rob_slice      GDS, signoff +15.1     0        +3   0        0     8,770 um2, 59.82%     `Runs 72 to 79`_
+78   rob_slice-b    detail route --        --       --   0        stop  stopped, pass 2       `Runs 72 to 79`_
+79   rob_top        global route +21.2     0        -38  0        --    run 77's views        `Runs 72 to 79`_
 ==== ============== ============ ========= ======== ==== ======== ===== ===================== =========================
 
 Run 20 is the current slice and signs off (SIGNOFF PASS); its views are
@@ -310,3 +318,4 @@ The pictures ``rob_slice_routed.png`` (run 51) and ``rob_top_routed.png``
 .. _Tops 61 and 62: top_runs_61_62.rst
 .. _Runs 63 to 66: runs_63_66.rst
 .. _Runs 68 to 71: runs_68_71.rst
+.. _Runs 72 to 79: runs_72_79.rst

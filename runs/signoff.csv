@@ -2,19 +2,19 @@ name,figure,value
 rob_slice-a,bench_arrival_pct,100
 rob_slice-a,bench_inorder_latency_cycles,11
 rob_slice-a,bench_release_pct,99.972
-rob_slice-a,cell_area_um2,9029.47
+rob_slice-a,cell_area_um2,8694.3
 rob_slice-a,core_area_um2,19590.1
 rob_slice-a,die_area_um2,19896.4
 rob_slice-a,excepted_endpoints,1876
 rob_slice-a,exceptions,12
-rob_slice-a,hold_slack_ns,0.011508
+rob_slice-a,hold_slack_ns,0.003262
 rob_slice-a,max_delays_ns,11.1
 rob_slice-a,period_ns,1.1
-rob_slice-a,power_mw,69.0008
-rob_slice-a,setup_slack_ns,0.043595
-rob_slice-a,synth_cells,58470
-rob_slice-a,timed_endpoints,49504
-rob_slice-a,wire_length_um,355172
+rob_slice-a,power_mw,64.1257
+rob_slice-a,setup_slack_ns,0.015132
+rob_slice-a,synth_cells,51621
+rob_slice-a,timed_endpoints,49766
+rob_slice-a,wire_length_um,350524
 rob_slice-b,bench_arrival_pct,100
 rob_slice-b,bench_inorder_latency_cycles,11
 rob_slice-b,bench_release_pct,99.972

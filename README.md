@@ -10,7 +10,7 @@ and a top (`rob_top`) that steers, merges and spills along a strip.
 
 ![routed slice](runs/rob_slice_routed.png)
 
-The routed slice (run 68, rev A): four descriptor banks in two stacks at the west and
+The routed slice (run 77, rev A): four descriptor banks in two stacks at the west and
 east edges, four context tables along the north edge, M5 in blue and the M6
 straps in red.
 
@@ -35,15 +35,28 @@ reset), the release merge gives each slice with releases waiting at least
 one eighth of the link within two bounds, a slot write waits only for an
 older release read of its own slot, and the release job queue and the
 detached queue hold 32 entries each, from their derivations for reordered
-traffic at one arrival a cycle (specification, Back-end queues). On this
-RTL (commit `c8ebc2f`) rev A's slice reads SIGNOFF PASS (run 68: setup
-+43.6 ps at SS, hold +11.5 ps), and its utilisation is 62.10% against 51%,
-in the outline that the sign-off limit on the slice's die keeps. Rev B's
-slice (run 69) and rev A's top (run 70) were stopped by an out-of-memory
-kill; rev A's top was then laid out again through its global route (run 71:
-setup +20.0 ps at SS, hold -65.3 ps at FF left to the route stage), and
-rev B has no slice on the current RTL, so neither top is routed
-([runs/runs_68_71.rst](runs/runs_68_71.rst)). The bench's workload run
+traffic at one arrival a cycle (specification, Back-end queues). The
+slice's synthesis now also puts a clock gate on each load enable of 8 bits
+or more (commit `6f7aa12`). On this tree rev A's slice reads **SIGNOFF
+FAIL** (run 77: setup +15.1 ps at SS, hold +3.3 ps, 59.82% utilisation
+against 51%): every check passes but the comparison of the final netlist
+with the RTL, where 514 of 11,901 registers' next states differ, with 166
+registers of the RTL and 92 of the netlist left without a partner (among
+them `u_back.spill_segment` and unnamed netlist registers). The cause is
+not traced; the comparison of the final with the synthesised netlist, the
+gate-level runs and the bench pass. Run 68, on the same RTL synthesised
+without the clock gates, read SIGNOFF PASS, but the tree no longer makes
+that slice. Run 77's views are written
+([runs/runs_72_79.rst](runs/runs_72_79.rst)). Rev B's slice on
+this tree (run 78) was stopped in the second pass of its detailed route,
+which needs about four hours at six threads, so rev B has no routed slice
+and no views on the current RTL, and its top was not started. Rev A's top
+was laid out on run 68's views (the same RTL, synthesised without the clock
+gates) through its global route (run 71: setup +20.0 ps at SS, hold
+-65.3 ps at FF left to the route stage,
+[runs/runs_68_71.rst](runs/runs_68_71.rst)), and again on run 77's views
+(run 79: setup +21.2 ps at SS, hold -38.3 ps on the global routes, no
+overflow). Neither top is routed on the current RTL. The bench's workload run
 (seed 20) accepts 100% of the arrivals with releases in 99.972% of the
 cycles in both revisions, and the backpressure run's case of the detached
 queue takes all 38 gap-filling arrivals with the release link held off,
@@ -84,41 +97,42 @@ signed-off layout:
 ## Targets and results
 
 Run numbers refer to [runs/runs.rst](runs/runs.rst). Rev A's slice
-figures are from the sign-off run on run 68, on the current RTL, which reads
-SIGNOFF PASS and is recorded in `runs/signoff.csv`. Rev B's slice figures
+figures are from the sign-off run on run 77, on the current RTL and the
+slice's synthesis with clock gates, which reads SIGNOFF FAIL (the RTL
+comparison above) and is recorded in `runs/signoff.csv`. Rev B's slice figures
 are from the sign-off run on run 64, on the RTL before the detached queue of
 32, and do not stand for the current RTL. Rev A's top figures are from the
 sign-off run on run 46 (on slice run 20's views), on the RTL before the
 throughput mend and the gated ring input, and do not stand for the current
 RTL either; where a figure of the top is run 35's, the row says so. Neither
-top is laid out on the current RTL. Bench and coverage figures, and the
-mutant figures, are from the slice sign-off runs 68 and 64 and from CI's
+top is routed on the current RTL. Bench and coverage figures, and the
+mutant figures, are from the slice sign-off runs 77 and 64 and from CI's
 runs of the earlier RTL (a clean clone of `b1dde75`) for the tops. Paths that touch the SRAMs rest on their typical-only views, so those
 timing figures are estimates.
 
 | target | specification | rev A | rev B | from |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.10 ns | slice +43.6 ps; top +10.0 ps (run 46) | slice +31.7 ps (run 64); top not routed | runs 68, 46, 64, sign-off |
-| hold, worst corner | 8 ps uncertainty | slice +11.5 ps; top +6.6 ps (run 46) | slice +10.4 ps (run 64) | runs 68, 46, 64, sign-off |
-| ring clock | 4.0 ns, asynchronous | met at both levels; crossings pass | slice met, crossings pass | runs 68, 46, 64, sign-off |
+| core clock, setup at SS with 5% OCV | 1.10 ns | slice +15.1 ps; top +10.0 ps (run 46) | slice +31.7 ps (run 64); top not routed | runs 77, 46, 64, sign-off |
+| hold, worst corner | 8 ps uncertainty | slice +3.3 ps; top +6.6 ps (run 46) | slice +10.4 ps (run 64) | runs 77, 46, 64, sign-off |
+| ring clock | 4.0 ns, asynchronous | met at both levels; crossings pass | slice met, crossings pass | runs 77, 46, 64, sign-off |
 | arrival throughput | 99.9% | 100% (before the detached queue of 32, 459 seeds that ended: 99.920% to 100%) | 100% | bench `workload` (256 flows, PSNs up to 3 places out of order, seed 20); other seeds in `runs/throughput.rst` |
 | release throughput | 99.5% | 99.972% | 99.972% | bench `workload` |
 | in-order latency | 12 cycles | 11 cycles | 11 cycles | bench `latency` |
-| slice utilisation | 51% (A), near 55% (B) | 62.10% (placed: 59.9%, CI) | 68.19% (run 64) | runs 68 and 64, `make check-utilisation`; CI's floorplan check on the placed slice |
+| slice utilisation | 51% (A), near 55% (B) | 59.82% (placed: 55.5%, CI) | 68.04% on the global routes (run 78) | runs 77 and 78, `make check-utilisation`; CI's floorplan check on the placed slice |
 | floorplan of rev B | rev A's outline, pins, macros | | slice identical (runs 51 and 52); top floorplans identical | `make check-floorplan-revisions`, `runs/floorplan_compare.rst` |
 | channels between slices | 10 um at most | 9.828 um (run 35) | | run 35, `make check-channels` |
 | routing layers | slice M6, top M7 | slice M2 to M6, top M2 to M7 (run 35) | slice M2 to M6 | runs 51, 35, 52 |
-| SLVT share | 35% at most | slice 4.60%; top 3.82% (run 35) | slice 4.89% (run 64) | runs 68, 35, 64, `make check-vt` |
-| static IR drop | 1.0% slice, 1.5% top | slice 0.95% (6.64 mV) at the worst slice position's feeds; top 0.75% on VDD (5.28 mV), 1.17% on VSS (8.22 mV), with 68.21 mW a slice (run 46) | slice 0.95% (6.64 mV) | runs 68, 46, 64, sign-off |
-| clock-pin slew at TT | 60 ps | slice 43.8 ps; top passes (run 46; one clock net over 52 ps by the flow's extraction) | slice 46.7 ps | runs 68, 46, 64, sign-off |
-| cells at synthesis | 50,200 / 31,000 (A), 54,600 / 32,900 (B) | 58,470 slice, 35,154 top | 62,991 slice, 43,991 top | the flow's synthesis, runs 68, 64, 58, 59 |
+| SLVT share | 35% at most | slice 4.78%; top 3.82% (run 35) | slice 4.89% (run 64) | runs 77, 35, 64, `make check-vt` |
+| static IR drop | 1.0% slice, 1.5% top | slice 0.95% (6.64 mV) at the worst slice position's feeds; top 0.75% on VDD (5.28 mV), 1.17% on VSS (8.22 mV), with 68.21 mW a slice (run 46) | slice 0.95% (6.64 mV) | runs 77, 46, 64, sign-off |
+| clock-pin slew at TT | 60 ps | slice 43.8 ps (run 68); top passes (run 46; one clock net over 52 ps by the flow's extraction) | slice 46.7 ps | runs 77, 46, 64, sign-off |
+| cells at synthesis | 50,200 / 31,000 (A), 54,600 / 32,900 (B) | 51,629 slice, 35,154 top | 58,361 slice (run 78), 43,991 top | the flow's synthesis, runs 77, 79, 78, 64, 58, 59 |
 | SRAMs | 64 | 64 (8 per slice) | 8 per slice | |
-| slew at every pin | Liberty's 320 ps | slice passes; top passes (run 46; 4 nets over 290 ps by the flow's extraction) | slice passes | runs 68, 46, 64, sign-off |
-| port-register skew | 55 ps (the sign-off bar) | slice 32.8 ps; top 39.4 ps at FF (run 46, `make clock-ports`) | slice 30.5 ps | runs 68, 46, 64, sign-off |
-| power | | 69.0 mW a slice; 556 mW the top (run 46) | 68.9 mW a slice | runs 68, 46, 64, sign-off |
-| DRC and LVS | clean | clean at both levels | slice clean | runs 68, 46, 64, sign-off |
-| coverage | 90% | slice 99.8% lines, 99.3% branches (run 68); top 99.8%, 99.5% (CI, `b1dde75`) | slice 99.8%, 99.3% (run 64); top 99.9%, 99.6% (CI, `b1dde75`) | sign-off, CI |
-| mutants caught | 85% / 70% | slice 93.3% / 100% (run 68); top 96.7% / 90.0% (CI, `b1dde75`) | slice 93.3% / 95.0% (run 64); top 93.3% / 90.0% (CI, `b1dde75`) | sign-off, CI; survivors in `runs/mutants.rst` |
+| slew at every pin | Liberty's 320 ps | slice passes; top passes (run 46; 4 nets over 290 ps by the flow's extraction) | slice passes | runs 77, 46, 64, sign-off |
+| port-register skew | 55 ps (the sign-off bar) | slice 41.5 ps at SS; top 39.4 ps at FF (run 46, `make clock-ports`) | slice 30.5 ps | runs 77, 46, 64, sign-off |
+| power | | 64.1 mW a slice; 556 mW the top (run 46) | 68.9 mW a slice | runs 77, 46, 64, sign-off |
+| DRC and LVS | clean | clean at both levels | slice clean | runs 77, 46, 64, sign-off |
+| coverage | 90% | slice 99.8% lines, 99.3% branches (run 77); top 99.8%, 99.5% (CI, `b1dde75`) | slice 99.8%, 99.3% (run 64); top 99.9%, 99.6% (CI, `b1dde75`) | sign-off, CI |
+| mutants caught | 85% / 70% | slice 93.3% / 100% (run 77); top 96.7% / 90.0% (CI, `b1dde75`) | slice 93.3% / 95.0% (run 64); top 93.3% / 90.0% (CI, `b1dde75`) | sign-off, CI; survivors in `runs/mutants.rst` |
 
 ## What is closed and what is open
 
@@ -130,7 +144,8 @@ input; the
 self-checking bench with twelve runs in variant a and fifteen in variant b,
 the workload run on reordered traffic, SACK records checked against the
 reference model and coverage above its bar; rev A's slice on the current
-RTL with a clean sign-off run (run 68); rev B's top
+RTL with a clean sign-off run when synthesised without clock gates (run 68,
+a slice the tree no longer makes); rev B's top
 floorplan identical to rev A's ([runs/floorplan_compare.rst](runs/floorplan_compare.rst),
 read on the floorplan databases); the slice floorplan comparison on runs 51
 and 52; the hand-off target (`make handoff`); rev A's sign-off at both
@@ -138,19 +153,22 @@ levels on the RTL before the mends (runs 20 and 46, with flat timing, the
 port-register clock check and `make signoff REVISIONS=a` from a clean
 checkout of `d562c9d`).
 
-Open, with their figures in `signoff/pending`: rev B's slice on the current
-RTL (run 69 stopped by an out-of-memory kill in its detailed route); the
-tops of both revisions on the current RTL (rev A's through its global route,
-run 71), with flat timing, the port-register clock check, the
-channel and Vt checks of the top, the top's IR drop with the edge straps,
-the top floorplan comparison of the final databases and the hand-off views;
-the slice floorplan comparison on the current RTL (not run); the slice
-utilisation of both revisions (62.10% against 51% for rev A, run 68;
-68.19% against near 55% for rev B, run 64, before the detached queue of 32;
-CI's floorplan check prints rev A's placed 59.9% as this listed miss), which
-the outline that the limit on the slice's die keeps cannot meet without
-about 1,630 um2 less cell area for the same function;
-two surviving mutants of run 68, neither caught nor argued yet (bit 1 of
+Open, with their figures in `signoff/pending`: rev A's slice on the
+current tree, whose sign-off run fails on the comparison of its final
+netlist with the RTL (run 77, cause not traced); rev B's slice on the
+current RTL (run 78 stopped in its detailed route for want of time, run 69
+by an out-of-memory kill); the tops of both revisions on the current RTL
+(rev A's through its global route, runs 71 and 79), with flat timing, the
+port-register clock check, the channel and Vt checks of the top, the top's
+IR drop with the edge straps, the floorplan comparison of the final
+databases (the slice's reads identical on rev A's final and rev B's
+global-route databases) and the hand-off views; the slice utilisation of
+both revisions (59.82% against 51% for rev A, run 77; 68.04% on the global
+routes against near 55% for rev B, run 78; CI's floorplan check prints rev
+A's placed 55.5% as this listed miss), which the outline that the limit on
+the slice's die keeps cannot meet without about 1,290 um2 less cell area
+for the same function; two surviving mutants (run 77, as in run 68),
+neither caught nor argued yet (bit 1 of
 the constant 63 in `rob_secded_decode.v:51` and bit 8 of a write buffer
 entry's release mark in `rob_slice_order_queue.v:114`,
 `runs/mutants.rst`); and the release 1.0.
